@@ -1,0 +1,239 @@
+Irsina-QM specification
+=======================
+
+Irsina-QM is the multicast packet queue manager of one quarter of the line
+ports of a carrier router's traffic manager. It owns the cell pointers of an
+8192-cell packet buffer, links cells into packets and packets into 512 queues,
+replicates multicast packets onto up to twelve queues and returns one cell
+descriptor to the packet reader for every dequeue request of the scheduler.
+The payload never passes through the block. What is seen at the ports is given
+in the interface document; this document says how the block is built.
+
+The block is one flat level, ``irsina_qm``, on one clock of 800 MHz (``clk``)
+in ASAP7, with nine SRAM macros and about 50,000 placed cells.
+
+Cells, chains and queues
+------------------------
+
+A cell pointer is 13 bits. Cell 0 is never allocated, so pointer 0 is the null
+pointer. Link bank ``ptr[1:0]`` holds the cell's link entry at address
+``ptr[12:2]``, so consecutive cells of a packet usually fall in different
+banks.
+
+A unicast packet is a chain of data cells. Its cells are concatenated into the
+queue, so the last cell's ``next`` points at the first cell of the following
+element. A multicast packet keeps one payload chain. Each copy is one copy
+cell, a fresh cell that marks the copy in its queue and links into it like a
+one-cell element. The copy cell carries no bytes: the packet's first payload
+cell carries the header that all copies share. When the dequeue walk reaches a
+copy cell it returns it, walks the payload chain to its end of packet, and then
+goes on at the copy cell's ``next``.
+
+The entry of a queue's tail cell is not written when the element is appended,
+because its ``next`` is not known yet. The queue cache keeps it as the tail's
+pending record and writes the whole word once, when the next element is
+appended or when the queue is evicted (with ``next`` = 0). A refill reads the
+tail's entry back into the pending record before the cache entry can be used,
+so a cached queue that is not empty always has a valid pending record. Every
+link read is checked against the bank's queued writes and forwarded from them.
+
+The payload tail of a multicast packet is written once, by replication, with
+``next`` = 0 and end of packet set. The payload is never appended to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - job
+   * - reset
+     - ``qm_reset``
+     - two-flop pipeline of ``rst_n``; in scan mode the internal reset follows the pin
+   * - queue engine
+     - ``qm_queue_engine``
+     - queue cache, append pipeline, dequeue pipeline, miss handler, head and tail tables, queue configuration
+   * - cell store
+     - ``qm_cell_store``
+     - four link banks with arbiters, write queues and forwarding, free lists and cell offer, reference counts, release, discard engine, link init
+   * - ingress
+     - ``qm_ingress``
+     - link writes, descriptor decode, unicast appends, hold-off
+   * - replication
+     - ``qm_replicate``
+     - group table, copy cells, copies into the append pipeline, refusal accounting, payload tail word
+   * - configuration
+     - ``qm_config``
+     - operations, group staging register, counters, responses
+   * - egress
+     - ``qm_egress``
+     - descriptor FIFO, output flops, credit return, configuration responses
+
+Each unit's own section follows. The numbers that size the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - queues
+     - 512
+   * - cells
+     - 8192 in four banks of 2048
+   * - queue cache entries
+     - set at first synthesis within 40 to 96 (see the queue engine)
+   * - scheduler credits
+     - 16
+   * - egress FIFO
+     - 16 descriptors, so a request with a credit always finds room
+   * - free-cell FIFOs
+     - 8 cells per bank
+   * - cells kept back for copies
+     - 16
+   * - discard hold-off
+     - more than 512 refused cells waiting
+   * - minimum reset length
+     - 4 cycles
+   * - init
+     - 2,060 cycles at most
+
+Unit interfaces
+---------------
+
+Every signal between units is synchronous to ``clk``. A ready/valid pair moves
+one item at an edge where both are high. The internal reset ``rst`` is active
+high and synchronous.
+
+Bank access (cell store)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell store takes writes and reads by cell number and routes them to bank
+``cell[1:0]``. Writes carry 32 data bits, which the store encodes, and a 39-bit
+mask that inverts code bits after encoding (zero except for the configuration
+test write). A write accepted at an edge is seen by every read whose address
+reaches the bank after that edge. Writes on one port keep their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - signals
+     - from
+     - use
+   * - ``ing_wr_{valid,ready,cell,data}``
+     - ingress
+     - link writes of the writer
+   * - ``app_wr_{valid,ready,cell,data}``
+     - queue engine
+     - completed tail entries of the append pipeline
+   * - ``miss_wr_{valid,ready,cell,data}``
+     - queue engine
+     - pending records of evicted queues
+   * - ``aux_wr_{valid,ready,cell,data,flip}``
+     - replication, configuration
+     - payload tail entries; configuration test writes
+   * - ``miss_rd_{valid,ready,cell}``, ``miss_rd_resp_{valid,data}``
+     - queue engine
+     - refill of a tail's entry; corrected data, responses in order
+   * - ``aux_rd_{valid,ready,cell}``, ``aux_rd_resp_{valid,data,error}``
+     - configuration
+     - ``link_read``
+   * - ``deq_rd_valid[3:0]``, ``deq_rd_addr[3:0][10:0]``
+     - queue engine
+     - dequeue read, presented late in dequeue stage 3 and always served in that cycle
+   * - ``deq_rd_code[3:0][38:0]``
+     - cell store
+     - the code word of that read in stage 4, forwarded from the write queue where it matches
+
+The dequeue read has the first claim on its bank. The store chooses the bank's
+other access from registered state at the start of the cycle and keeps it for
+a later cycle when a dequeue read of the same bank arrives. The order of the
+other accesses is free-list pop reads, queued writes, refill and configuration
+reads, and discard reads.
+
+Free cells and discards (cell store)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - signals
+     - from
+     - use
+   * - ``ing_cell_{valid,ready,ptr}``
+     - cell store
+     - the port of the same name; low while 16 or fewer free cells remain
+   * - ``copy_cell_{valid,ready,ptr}``
+     - cell store
+     - copy cells for replication, served ahead of the writer
+   * - ``free_{valid,ready,cell}``
+     - replication
+     - refused copy cells, freed at once
+   * - ``disc_{valid,ready,head,tail,add,fanout}``
+     - replication, ingress
+     - a chain from head to tail to walk; with fanout 0 every cell is freed, otherwise ``add`` is added to each cell's count and the cell is freed when the count reaches ``fanout``
+   * - ``disc_hold``
+     - cell store
+     - more than 512 refused cells wait
+   * - ``egr_rel_*``
+     - egress pins
+     - releases, straight to the store
+   * - ``free_cells[12:0]``
+     - cell store
+     - free cells in lists and FIFOs
+   * - ``store_init_done``
+     - cell store
+     - free lists built and counts cleared
+
+Appends and dequeues (queue engine)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - signals
+     - from
+     - use
+   * - ``app_{valid,ready,kind,queue,head,tail,cells,tail_len,payload,fanout}``
+     - ingress, replication
+     - one element a cycle: kind 0 unicast (head, tail, cells, tail length), kind 1 copy (copy cell in head and tail, cells = payload cells + 1, payload head, fanout)
+   * - ``app_res_{valid,ok,kind,queue,head,tail}``
+     - queue engine
+     - one result per element, in order: appended or refused
+   * - ``sch_deq_*``, ``sch_enq_*``
+     - pins
+     - the scheduler ports, flopped at the north pins inside the engine
+   * - ``deq_out_{valid,data}``
+     - queue engine
+     - one egress descriptor per request, in request order, in dequeue stage 5
+   * - ``qcfg_{valid,ready,op,queue,data}``, ``qcfg_resp_{valid,data,error}``
+     - configuration
+     - ``limit_write``, ``queue_read``, ``queue_flush``
+   * - ``cnt_{corrected,uncorrectable,empty,miss}``
+     - queue engine
+     - one-cycle event pulses for the counters
+   * - ``queue_init_done``
+     - queue engine
+     - head and tail tables set
+
+The ingress and replication share the append port: the ingress drives it for
+unicast descriptors, replication for copies, and only one of them at a time,
+since the ingress takes no descriptor while a multicast one is replicated.
+
+Online
+~~~~~~
+
+The top ANDs ``store_init_done``, ``queue_init_done`` and the group table's
+init done into one registered ``online``, which drives the three online pins
+through a flop at each edge.
+
+.. include:: spec/queue_engine.rst
+.. include:: spec/cell_store.rst
+.. include:: spec/edges.rst
+.. include:: spec/models.rst
+.. include:: spec/floorplan.rst
