@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary traffic, limits and errors, resets, and the area and timing
+budgets. A second reading of the plan against the requirements added the cases
+N1 to N5. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are the
+testbench runs (``+test=NAME``) described in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A queue drains and its last cell is freed. The next append, or an eviction, writes the old tail's pending record into the freed cell and cuts a free list.
+     - The pending record has a valid bit. The dequeue that takes the tail clears it, and a taken tail is never written again. An evicted queue with a taken tail stores a null tail.
+     - ``handover``, ``evict``; free-cell audit at the end of every run
+   * - R2
+     - serious
+     - A one-cell queue is dequeued in stage 1 while an append two cycles later still sees it occupied. The new element is lost.
+     - Emptiness is decided at one point in request order and forwarded to the append pipeline. An append that finds the tail taken writes the head and no link word.
+     - ``handover`` (append offset swept from -2 to +6 cycles, data and copy cell tails); pipeline model
+   * - R3
+     - serious
+     - A copy cell is its queue's tail and is released at once. An append during the payload walk writes into the freed cell.
+     - A copy cell is read once, when dequeued. Its next, or the taken mark, goes into the walk state.
+     - ``handover``
+   * - R4
+     - serious
+     - Appends to q, x, q in consecutive cycles link the second q from a stale tail.
+     - The entry is written at the end of the modify stage, the lookup is bypassed from that write, and the modify stage takes its own last result.
+     - ``handover`` (q,q / q,x,q / q,x,y,q at full rate)
+   * - R5
+     - serious
+     - A queue is evicted and refilled. A dequeue of its tail takes a stale pending record of the entry's previous queue.
+     - A refill reads the tail's entry into the pending record before the entry is used (see N5).
+     - ``evict``
+   * - R6
+     - serious
+     - Requests to one queue in consecutive cycles wait for the walk loop, so the sustained run is capped near 0.65 operations a cycle.
+     - A following request takes its pointer from its predecessor's raw read data. A corrected error in those bits replays the following requests of that queue.
+     - ``latency`` (bursts of one to eight), ``workload``, ``ecc`` (single-bit error in a next field during a burst)
+   * - R7
+     - serious
+     - Refused cells are walked only in idle dequeue slots, at most 0.2 a cycle, and a fanout-12 group at its limits fills the buffer.
+     - A discard engine walks refused chains in spare bank slots, several at a time, and holds off the ingress above a backlog of 512 cells.
+     - ``limits`` (fanout-12 group at its limits, one unicast queue over its limit, free cells back to 8191)
+   * - R8
+     - serious
+     - The block is reset alone in mid-traffic while its peers keep credits, packets and undelivered cells.
+     - The online outputs stay low from reset to the end of init, nothing is accepted while they are low, and each peer drops its state.
+     - ``reset`` (minimum length, mid-traffic, access in the first cycle after online)
+   * - R9
+     - serious
+     - At 32 entries with one pinned, 32 active queues miss on every lookup.
+     - The discard engine keeps no cache entry, and the entry count is at least 40.
+     - first synthesis; ``workload`` prints the miss count
+   * - R10
+     - minor
+     - ``scan_en`` is held by case analysis in both modes, so its tree is never timed.
+     - Only ``scan_mode`` is held in the shift mode, and ``scan_en`` is a timed input.
+     - sign-off timing, mode ``shift``
+   * - R11
+     - minor
+     - Clock gates are closed during reset, so gated registers stay unknown.
+     - The internal reset opens every clock gate.
+     - four-state reset simulation; gate-level runs from random starts
+   * - R12
+     - minor
+     - A group is updated by several writes, and a multicast between them reaches a mix of old and new members.
+     - Members are collected in a staging register and written in one access.
+     - ``config``
+   * - R13
+     - minor
+     - The cell area was about 25% low, so the core would come out near 56% utilized.
+     - About 8,700 um2 of cells and a core near 51,000 um2; the entry count is set from the first synthesis.
+     - first synthesis and placement; floorplan check
+   * - R14
+     - minor
+     - Sign-off adds ``power.macro_mw`` to the SRAM Liberty's own power, so entering 3 and 1 mW counts twice.
+     - The floorplan section of the specification states how each macro reaches at least the customer's figure.
+     - sign-off power and IR
+   * - R15
+     - minor
+     - Init cleared every queue limit to 0, so all traffic was refused until configured.
+     - Init sets every queue empty with limit code 63.
+     - ``reset`` (traffic with no configuration)
+   * - R16
+     - minor
+     - The dequeue stage table claimed a spare stage but used exactly seven.
+     - Syndrome and correction share stage 4, which leaves stage 5 for distance.
+     - ``latency``
+   * - N1
+     - serious
+     - Queue a, b (tail). Requests in cycles 0 and 1, an append of c in cycle 3. The second request learns its pointer b only from a's read data, so it cannot mark the tail in stage 1, and a stage 5 write-back of b overwrites the head that the append wrote. c is lost.
+     - The tail is taken at the dequeue decision point, in request order, by comparing the request's pointer with the entry's current tail, with earlier appends forwarded. A request started on a wrong pointer is replayed or answered as empty.
+     - ``handover``; pipeline model
+   * - N2
+     - serious
+     - The writer takes every free cell while a multicast descriptor waits at the head of the ingress for copy cells. Nothing is left to dequeue, so nothing is released.
+     - Sixteen free cells are kept back for copy cells and never offered to the writer.
+     - ``reserve``; message model
+   * - N3
+     - serious
+     - Nothing writes a cloned header into the copy cell that the reader would fetch.
+     - A copy cell carries no bytes. Its descriptor names the first payload cell, which carries the shared header.
+     - ``multicast``
+   * - N4
+     - serious
+     - An append miss and a dequeue miss run together on queues that share a table word, or on the same queue, and lose an update or cache a queue twice.
+     - One miss handler serves both pipelines, one miss at a time, and repeats the lookup before each start.
+     - ``evict``; pipeline model
+   * - N5
+     - serious
+     - A one-cell queue is evicted and refilled without its pending record. An append then has no complete word to queue, and a dequeue reads next = 0 from the bank.
+     - The refill reads a non-null tail's entry into the pending record before the entry can be used.
+     - ``evict``

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off function groups, the flow to placement, early
+# sign-off on the placed database and the floorplan check. Every step runs;
+# the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+top=irsina_qm
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+for tool in signoff yosys openroad verilator; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "missing tool: $tool"
+    failures+=("tool/$tool")
+    failed=$((failed + 1))
+  fi
+done
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED (last lines of $logs/$name.log)"
+  fi
+  tail -n 25 "$logs/$name.log"
+}
+
+# function checks and the flow run side by side
+signoff run signoff/$top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/function \
+  >"$logs/function.log" 2>&1 &
+function_pid=$!
+
+step place make place
+
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "--- function passed"
+else
+  failed=$((failed + 1))
+  failures+=("function")
+  echo "--- function FAILED"
+fi
+tail -n 40 "$logs/function.log"
+
+step early signoff run signoff/$top.toml --early build/$top/placed.odb
+step floorplan make check-floorplan
+
+echo "failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
