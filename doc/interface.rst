@@ -327,7 +327,8 @@ Scheduler (``sch_*``)
 
 The scheduler starts with 16 credits when the online outputs rise. A request
 takes one credit. Each egress descriptor of kinds 0, 2 and 3 returns one credit
-by a pulse on ``sch_credit`` in the cycle after the reader takes it. Requests
+by a pulse on ``sch_credit`` two cycles after the cycle in which the reader
+takes it. Requests
 may name any queue, the same one in consecutive cycles too.
 
 A request of cycle t for a cached queue, with no miss and the reader ready, has

@@ -1,0 +1,326 @@
+Cell store
+----------
+
+The cell store (``qm_cell_store``) owns the four link banks and everything
+that hands cells out and takes them back. Link writes of the other units are
+encoded here and queued per bank, and every read of a bank is served from the
+bank's write queue when it holds a newer word than the macro. Free cells live
+in one list per bank, chained through the bank itself, with a small FIFO per
+bank in front of the offer to the writer. Cells come back through releases,
+refused copy cells and the discard engine, and multicast payload cells pass
+through their reference counts first.
+
+.. list-table:: Module hierarchy
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - instance
+     - module
+     - contents
+   * - ``u_bank0`` to ``u_bank3``
+     - ``qm_cs_link_bank``
+     - arbiter, 8-entry write queue, read forwarding, decoder for internal
+       reads, the macro ``u_sram`` (``qm_sram_2048x39``, macro ``u_macro``)
+   * - ``g_free_list[b].u_free_list``
+     - ``qm_cs_free_list``
+     - list head, tail and count, pop engine, 8-entry cell FIFO
+   * - ``u_offer``
+     - ``qm_cs_cell_offer``
+     - round-robin offer, copy-cell register, reserve, ``free_cells``
+   * - ``u_refcount``
+     - ``qm_cs_refcount``
+     - ``u_sram0`` and ``u_sram1`` (``qm_sram_256x64``), read-modify-write
+   * - ``u_release``
+     - ``qm_cs_release``
+     - release buffer, split by fanout
+   * - ``u_discard``
+     - ``qm_cs_discard``
+     - eight chain walkers, backlog count and ``disc_hold``
+   * - ``u_free_port``
+     - ``qm_cs_fifo2``
+     - buffer of refused copy cells
+
+Ports
+~~~~~
+
+The store has the signals of the unit interfaces (bank access, free cells and
+discards), the release pins, ``clk``, ``rst`` and ``scan_en``. The widths not
+given there are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - signal
+     - width
+     - use
+   * - ``*_wr_cell``, ``*_rd_cell``, ``free_cell``, ``disc_head``,
+       ``disc_tail``, ``ing_cell_ptr``, ``copy_cell_ptr``
+     - 13
+     - cell pointer
+   * - ``*_wr_data``, ``miss_rd_resp_data``, ``aux_rd_resp_data``
+     - 32
+     - link entry, uncoded; read responses are corrected
+   * - ``aux_wr_flip``
+     - 39
+     - code bits inverted after encoding
+   * - ``deq_rd_valid``
+     - 4
+     - one dequeue read per bank
+   * - ``deq_rd_addr0`` to ``deq_rd_addr3``
+     - 11
+     - word address ``ptr[12:2]`` in bank 0 to 3
+   * - ``deq_rd_code0`` to ``deq_rd_code3``
+     - 39
+     - raw code word of that read, one cycle later
+   * - ``disc_add``, ``disc_fanout``
+     - 4
+     - count added to each cell, fanout of the chain (0 frees)
+   * - ``disc_cells``
+     - 8
+     - cells in the chain, for the backlog count
+   * - ``free_cells``
+     - 13
+     - free cells in the lists and FIFOs
+   * - ``aux_rd_resp_error``
+     - 1
+     - the entry read had a double-bit error
+
+``ing_cell_valid``, ``ing_cell_ptr``, ``copy_cell_*``, ``egr_rel_ready``,
+``free_ready``, ``disc_hold``, ``free_cells``, ``store_init_done`` and the read
+responses come from flip-flops. ``egr_rel_ready`` is low during reset and
+rises two edges after ``store_init_done``, together with the online pins of
+the top, when the store is the last unit to finish its init. The first free
+cells are offered four edges after ``store_init_done``. The write readies, ``disc_ready``
+and ``miss_rd_ready``/``aux_rd_ready`` are a few gates from flip-flops, and
+``ing_wr_ready`` and ``app_wr_ready`` also depend on ``aux_wr_valid`` and
+``miss_wr_valid`` (see the write lanes below). ``deq_rd_code*`` is the only
+output with logic after a macro.
+
+Link banks
+~~~~~~~~~~
+
+Bank ``ptr[1:0]`` holds the entry of a cell at address ``ptr[12:2]``. Each
+bank does one access a cycle. At the start of the cycle the arbiter picks one
+access from registered state, in this order:
+
+1. free-list pop read,
+2. oldest queued write,
+3. refill read (``miss_rd``),
+4. configuration read (``aux_rd``),
+5. discard read.
+
+The dequeue read arrives late in the cycle and always takes the macro. The
+macro address is a 2:1 multiplexer between ``deq_rd_addr`` and the picked
+access, and the picked access is simply granted later when a dequeue read
+takes its cycle. The late path is this multiplexer, the macro pins and the
+forwarding compare, nothing else.
+
+Writes wait in an 8-entry circular queue per bank and reach the macro in
+order. Every read compares its final address with the valid entries of the
+queue, and the match vector is registered at the end of the address cycle.
+In the data cycle the read takes the newest matching entry in place of the
+macro data. The address cycle is a read, so the queue head has not moved and
+the entries matched are still in place. Because a write accepted at an edge
+is in the queue from that edge on, every read whose address reaches the bank
+after the edge sees it.
+
+``deq_rd_code`` is the forwarded code word itself, so the queue engine does
+the correction. Internal reads (pop, refill, configuration, discard) are
+registered once more and decoded in a third cycle by the bank's own decoder.
+
+.. list-table:: Internal read timing
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - work
+   * - address
+     - arbiter grant, macro address, forwarding compare
+   * - data
+     - macro data or newest queued word, registered
+   * - decode
+     - SEC-DED decode; the pop engine, the read responses and the discard
+       engine take the result (the discard engine registers it first)
+
+Write lanes
+~~~~~~~~~~~
+
+The four write ports share two lanes, and each lane has one encoder. Lane 0
+carries ``aux_wr`` or, when it is idle, ``ing_wr``. Lane 1 carries ``miss_wr``
+or ``app_wr``. The rare ports go first because evictions and configuration
+writes hold up a whole pipeline, while the writer and the append pipeline
+are buffered. ``aux_wr_flip`` is applied after encoding on lane 0 only.
+
+Each bank takes up to three entries an edge: lane 0, lane 1 and its own
+free-list write, in that order, which is also their order in the queue. The
+four write readies are one registered flag per bank, high while the bank's
+queue holds four entries or fewer after the edge, ANDed over the banks and
+with ``store_init_done``. A queue with four entries still has room for two
+lane writes and two free-list writes (one registered earlier, one new), so
+no write is ever refused after it has been accepted.
+
+Writes of one port keep their order because they use one lane. A free-list
+write goes into the same queue as the port writes, so a port write accepted
+before a cell is freed always lands before that cell's list entry.
+
+Free lists
+~~~~~~~~~~
+
+Each bank keeps its free cells in a list with a head, a tail and a count. A
+free cell's entry is a data-cell entry whose ``next`` is the cell after it in
+the list. Pushing a cell writes the old tail's entry with the new cell as
+``next``, and the new cell becomes the tail; its own entry is written only
+when the next cell is pushed. Popping reads the head's entry and makes its
+``next`` the new head. A list with one cell is popped without a read.
+
+A freed cell goes straight into the bank's 8-entry FIFO while the FIFO,
+counting a pop in flight, has room. Otherwise it is pushed onto the list. The
+pop engine reads the list while the FIFO holds five cells or fewer. One pop
+is in flight at a time, and it adds its cell to the FIFO three cycles after
+the grant. Pops and pushes cannot corrupt the list because:
+
+* a pop starts only with two or more cells in the list, so the entry that it
+  reads is never the tail entry that a push writes,
+* the list write of a push is registered for one cycle before it reaches the
+  write queue, and no pop starts while it waits there,
+* a push to an empty list (or in the cycle in which a one-cell list is taken
+  without a read) writes nothing.
+
+Each bank takes one freed cell a cycle. The sources are served in this order:
+the two freed-cell buffers of the reference counts, the discard engine
+(fanout 0), releases with fanout 0 and the free port. The counts go first
+because their pipeline only starts a read while its own buffer has room.
+
+Cell offer
+~~~~~~~~~~
+
+The offer moves at most one cell a cycle from the bank FIFOs, round-robin
+from the bank after the last one served. The copy-cell register is refilled
+first, whenever it is empty or being taken. The writer's register is refilled
+only while ``free_cells`` is above 16, so sixteen cells stay back for copies.
+Without this reserve the writer could hold every cell, a multicast packet at
+the head of the ingress would never get its copy cells, and no cell could be
+released again. The copy port is not held to the reserve.
+
+``free_cells`` counts the cells in the lists and the FIFOs. Cells waiting in
+the two offer registers are no longer counted. The count is loaded with 8191
+at the end of init and then follows every push (up to four an edge) and every
+cell moved to an offer register. The writer's ready arrives late, so it only
+selects between the two sums, with and without the cell taken.
+
+Reference counts
+~~~~~~~~~~~~~~~~
+
+A payload cell's count is the nibble ``ptr[4:1]`` of word ``ptr[12:5]`` in
+macro ``ptr[0]``. Releases with a non-zero fanout add one, discard walks add
+``disc_add``. An update reads the word, adds to the nibble and writes the
+word back from a write register. When the sum equals the fanout the nibble is
+written as zero and the cell goes to a two-entry buffer on its way to the free
+lists. The add and compare are done on all sixteen nibbles at once and the
+selected one is kept, so no wide select follows the macro data.
+
+Each macro has a waiting operation, a count stage and the write register. The
+write register goes to the macro in the cycle after it is loaded, ahead of any
+read, so a read is only issued while the register is empty. A read issued in
+the cycle in which the register is loaded finds the word there in its count
+stage and takes it instead of the macro data. Two updates of one word in a
+row are therefore both counted. A macro does one update every two cycles at
+best (read, write).
+
+Releases
+~~~~~~~~
+
+Releases enter a two-entry buffer whose ready is a flip-flop. Fanout 0 frees
+the cell at once (unicast and copy cells). Any other fanout is an update of
+the cell's count with add 1. The release that completes the count frees the
+cell and leaves the count at zero, so the next packet that uses the cell
+starts from zero.
+
+Discard engine
+~~~~~~~~~~~~~~
+
+A chain to discard is taken by one of eight walkers when one is idle
+(``disc_ready``). A walker reads the entry of its current cell through the
+cell's bank, using only the discard slot of the arbiter, and gets the
+``next`` pointer three cycles after the grant. It then parks the current cell
+and goes on with ``next``. The tail is given, so its entry is never read. A
+parked cell is handed on, one cell a cycle from all walkers, either to the
+free lists (fanout 0) or to the counts with the chain's add. Since a cell is
+handed on only after its entry has been read, a freed cell is never read by
+the walk again.
+
+A double-bit error or a null ``next`` ends the walk at the current cell. The
+rest of such a chain stays allocated until the next reset.
+
+Every cell discarded costs two bank accesses when the FIFOs are full, the
+read and the list write, so with the 1.75 spare slots a cycle of the
+sustained load the bound is near 0.85 cells a cycle. Chains of one cell need
+no read at all and go at one cell a cycle.
+
+The backlog counter adds ``disc_cells`` for each chain taken and subtracts one
+for every cell handed on, stopping at zero. ``disc_hold`` is a flip-flop that
+is high while the backlog after the edge is above 512. Chains not yet taken
+are not counted, but they wait on ``disc_ready``.
+
+Init
+~~~~
+
+``rst`` is synchronous and active high. While it is high every control flop
+takes its reset value, the lists take their final init values (head, tail and
+count), and the write queues, FIFOs and walkers are empty. The first word is
+written in the first cycle in which ``rst`` is low, and then one word a cycle
+into every bank, from address 0 to 2047: word ``a`` of bank ``b`` holds
+``next`` = cell ``{a + 1, b}``, and word 2047 holds ``next`` = 0. Bank 0's
+list starts at address 1, since cell 0 is never allocated, so the lists hold
+2047, 2048, 2048 and 2048 cells. The first 256 of these cycles also clear both
+count macros. ``store_init_done`` rises at the 2048th edge at which ``rst`` is
+sampled low, and ``free_cells`` reads 8191 from then on until the first cell is
+offered. Init takes the same time after every reset, whatever the state at the
+reset.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The write-queue storage of each bank (50 bits by 8), the FIFO storage of each
+free list and the write register of each count macro sit behind a
+``qm_clock_gate``. The enable is known early in the cycle (a lane or push
+valid, a FIFO write, a count stage in use), it is ORed with ``rst``, and the
+test enable is ``scan_en``. Only control state has a synchronous reset. The
+data registers (queue words, FIFO cells, walker pointers, count words) are
+never read before their valid bit is set.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - hazard
+     - how it is covered
+   * - read of a word whose write is still queued
+     - compare of the final macro address with every valid queue entry,
+       newest match taken in the data cycle
+   * - two queued writes of one word
+     - the match is resolved by age from the queue head, which does not move
+       during a read
+   * - dequeue read and internal access in one cycle
+     - the dequeue read wins the macro, the internal access keeps its request
+       and is granted later; no state changes without a grant
+   * - pop reading an entry that a push is writing
+     - pops only with two or more cells in the list, and none while a list
+       write waits in its register
+   * - freed cell written by a late port write
+     - port writes and list writes share the bank queue in acceptance order
+   * - write queue overflow
+     - registered ready with room for a full edge of lanes and pushes
+   * - two updates of one count word in a row
+     - write register ahead of reads, and forwarding from it in the count
+       stage
+   * - freed cell read again by a walk
+     - next pointer read before the cell is handed on
+   * - writer holding every free cell
+     - 16-cell reserve on the writer's offer, copy port served first
+   * - discard backlog draining the free lists
+     - ``disc_hold`` above 512 waiting cells; walkers only in spare slots

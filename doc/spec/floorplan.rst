@@ -1,0 +1,260 @@
+Floorplan, power grid, clocking and constraints
+-----------------------------------------------
+
+The block is a rectangle 1.4 times wider east-west than north-south. The four
+link banks stand in one spine on the south edge, the queue tables sit in the
+north of the region west of the spine, and the refcount banks sit east of it.
+The flow places every macro and pin by query from ``flow/floorplan.tcl``, with
+the numbers of ``flow/settings.tcl``, and ``scripts/check_floorplan.tcl`` holds
+the placed database to them (``make check-floorplan``).
+
+Size
+~~~~
+
+The core is sized from the synthesized netlist. We take the standard-cell area
+with every flop counted as its scan twin, add 12% for the buffers and resizing
+of placement and repair, add the macros, and divide by the 52% target. The
+utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells after synthesis
+     - 70,412, of which 14,471 flops
+   * - standard cells, flops as SDFH
+     - 11,119 um2
+   * - with 12% placement growth
+     - 12,453 um2
+   * - macros (LEF outlines)
+     - 17,761 um2
+   * - core at 52%
+     - 58,177 um2
+   * - core, width x height
+     - 285.4 x 203.9 um (aspect 1.40)
+   * - die, with a 2.16 um margin (eight rows) all round
+     - 289.7 x 208.2 um
+
+The plan's estimate was 8,700 um2 of cells and a 267 x 191 um core. The first
+synthesis has 14,471 flops instead of about 12,000, so the core came out 6%
+larger in each direction. The clock tree and hold buffers are not in the 12%,
+so utilization is expected to rise a few points after placement.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - master
+     - place
+     - orientation
+   * - link banks 0 to 3
+     - fakeram7_2048x39
+     - spine on the south edge, x = 120.3 to 225.6 um
+     - MY, R0, MY, R0
+   * - tail table
+     - fakeram_256x64
+     - north edge, against bank 0
+     - R0 (pins west)
+   * - head table
+     - fakeram_256x64
+     - north edge, 10 um west of the tail table
+     - MY (pins east)
+   * - group table
+     - fakeram_256x128
+     - north edge, 12 um in from the west edge
+     - MY (pins east)
+   * - refcount banks 0 and 1
+     - fakeram_256x64
+     - east region, stacked about the middle, 14 um east of bank 3
+     - R0 (pins west)
+
+The fakeram pins are all on one long edge on M4, so each macro is turned to face
+its logic. In the spine, bank 0 (MY) and bank 1 (R0) face each other across
+channel A, banks 2 and 3 across channel B, and banks 1 and 2 abut back to back.
+Each channel is 12 um wide and holds its two banks' address and write flops,
+write queues and SEC-DED logic. The spine is 4 x 20.33 + 2 x 12 = 105.3 um
+wide. The rest of the width is split about 2 to 1, which leaves 118 um for the
+west region and 62 um for the east region. The banks are 166.6 um tall, so a
+strip of 37 um remains north of the spine for the dequeue address path and the
+clock.
+
+The head and tail tables face one shared 10 um channel, where the queue cache
+writes back. The tail table abuts bank 0, whose west side has no pins. Between
+the group table and the head table, the north edge is left open for the
+scheduler pins and the flops behind them.
+
+Every macro has a 1 um halo in which no row is made, so the cells keep clear of
+the macro pins and of the macro grid. The floorplan stage stops when a macro
+lies outside the core, off the manufacturing grid, or on another macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``sch_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - north (M5)
+     - over the open span between group and head tables, x = 32.9 to 74.9 um
+   * - ``ing_*``, ``scan_in[15:0]``
+     - west (M4)
+     - whole edge
+   * - ``egr_*``, ``scan_out[15:0]``
+     - east (M4)
+     - whole edge
+
+Signals route on M2 to M7 (M1 holds the cell pins), so no signal or clock wire
+reaches M8 or M9.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+   * - M1, M2
+     - rails on every row boundary, 18 nm
+   * - M9
+     - straps 0.32 um wide, VDD and VSS 2.7 um apart, 5.4 um pitch
+   * - M2 to M9
+     - via stacks at every rail under a strap of its net
+   * - M5 over each SRAM
+     - straps 0.12 um at 2.16 um pitch, joined to the SRAM's M4 straps
+   * - M8 over each SRAM
+     - straps 0.8 um at 8.64 um pitch, joined to M5 below and M9 above
+
+M8 runs in the same direction as the rails. Over rows, an M8 strap would sit on
+top of the other net's rails and leave them without a via to M9, so M8 is used
+only over the SRAMs, where it ties each macro grid to the M9 straps. The M9
+pitch is small enough that each channel between macros (8 um and more) is
+crossed by both nets. The stacks through M6 to M9 use a cut pitch of 0.114 um,
+above the 0.078 um that V6 needs and the 0.114 um that V8 needs. M8 and M9 get
+8.4 and 8.9 mohm per square in the flow (``set_layer_rc``), since the platform
+gives them none.
+
+Static IR drop is held to 2.5% per rail with each link bank at 3 mW or more and
+each smaller macro at 1 mW or more. The SRAM Liberty charges every macro about
+2.15 mW from its clock alone (1.345 pJ on each clock edge at 800 MHz), and every
+macro runs on the free clock. Sign-off adds ``power.macro_mw`` on top, so we
+enter 0.9 mW for each link bank (3.05 mW together) and nothing for the smaller
+macros, which already stand at 2.15 mW.
+
+Clocks and the long-life grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grade_setup.py`` writes ``build/grade/`` from the installed kit:
+Liberty copies in which every transition limit is at most 60 ps, and at most
+40 ps on clock pins, and ``grade.tcl`` with the aging derate (4%) and the clock
+layers (M5 to M7). It compares every copy with the kit's file and stops if a
+limit would rise or anything but a limit has changed. The flow reads only these
+copies. Global routing gets ``set_routing_layers -clock M5-M7``, so that the
+trunks above the leaf buffers stay on M5 to M7.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` share
+``constraints/common.tcl``. All times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - func
+     - shift
+   * - clock on ``clk``
+     - ``core_clk``, 1250
+     - ``scan_clk``, 10000
+   * - uncertainty, setup and hold
+     - 35, 8
+     - 35, 8
+   * - case analysis
+     - ``scan_en`` 0, ``scan_mode`` 0
+     - ``scan_mode`` 1
+   * - ``sch_*`` in and out
+     - 810
+     - 5000
+   * - ``ing_*`` in and out
+     - 560
+     - 5000
+   * - ``egr_*`` in and out
+     - 620
+     - 5000
+   * - other inputs, other outputs
+     - 560, 620
+     - 5000
+   * - driver, load
+     - BUFx4_ASAP7_75t_L, 5
+     - BUFx4_ASAP7_75t_L, 5
+   * - maximum transition, data and clock
+     - 60, 40
+     - 60, 40
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so they stay right once the tree is built. The minimum
+delays are 0. Derates are 0.95 early and 1.05 late on cells and nets. At the
+slow corner the late cell derate becomes 1.09 for aging. The SRAMs have a
+typical view only, so their cells get 0.85 and 1.15 (1.19 at the slow corner).
+Sign-off names the corner in ``SIGNOFF_ROLE`` or ``SIGNOFF_CORNER``. The flow
+loads both corners in one session and sets ``qm_aging`` from ``grade.tcl``
+instead, so the fast corner is aged in the flow as well, which only makes hold
+repair more cautious. Every port query must match, or the SDC stops.
+
+Scan
+~~~~
+
+Synthesis maps every flop to DFFHQN, whose scan twin SDFH has the same drive.
+After the power grid, ``flow/scan.tcl`` rebuilds each flop as its twin under
+the same name and ties SE to ``scan_en``. After global placement the flops are
+cut into 16 bands from south to north, about 905 flops each, and each band is
+chained from west to east, from ``scan_in[i]`` to ``scan_out[i]``. SDFH has only
+an inverted output, so each chain inverts at every stage.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - checkpoint in ``build/irsina_qm/``
+   * - ``grade``
+     - ``scripts/grade_setup.py``
+     - ``build/grade/``
+   * - ``synth``
+     - ``flow/synth.tcl`` (Yosys)
+     - ``1_synth.v``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``4_scan.odb``
+   * - ``place-global``
+     - ``flow/global_place.tcl``
+     - ``5_global.odb``
+   * - ``repair``
+     - ``flow/repair.tcl``
+     - ``6_repair.odb``
+   * - ``place``
+     - ``flow/detail_place.tcl``
+     - ``placed.odb``
+
+Every OpenROAD stage runs with 4 threads and loads the SS and FF corners. The
+flow stops on an endpoint that ``check_setup`` finds unconstrained, on an SDC
+pattern that matches nothing, on a misplaced macro, and on a supply pin that is
+not on a supply net. ``make check-floorplan-fault`` moves ``sch_credit`` to the
+south edge of a copy of the placed database and expects the check to fail.

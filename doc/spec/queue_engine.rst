@@ -1,0 +1,470 @@
+Queue engine
+------------
+
+The queue engine (``qm_queue_engine``) keeps the state of the 512 queues. The
+state of every queue lives in two tables, and the queues in use are held in a
+fully associative cache in front of them. Two pipelines work on the cache: the
+append pipeline links new elements behind a queue's tail, and the dequeue
+pipeline walks a queue from its head and hands out one descriptor per request.
+A single miss handler moves queues between the cache and the tables, and it
+also carries out the queue configuration operations.
+
+Each cache entry has a head side and a tail side. The dequeue pipeline writes
+the head side, the append pipeline the tail side. The two meet in one place
+only, when a dequeue takes the queue's last cell (the tail hand-over below).
+
+.. list-table:: Module hierarchy
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - instance
+     - module
+     - contents
+   * - ``u_cache``
+     - ``qm_qe_cache``
+     - entries, three lookup keys, write ports, clock gates
+   * - ``u_append``
+     - ``qm_qe_append``
+     - append pipeline, link write queue, scheduler notice
+   * - ``u_dequeue``
+     - ``qm_qe_dequeue``
+     - request ring, dequeue stages 0 to 5, SEC-DED decoder ``u_decode``
+   * - ``u_miss``
+     - ``qm_qe_miss``
+     - miss handler, table init, queue configuration
+   * - ``u_tables``
+     - ``qm_qe_tables``
+     - ``u_head_table`` and ``u_tail_table``, each a ``qm_sram_256x64``
+       whose macro is ``u_macro``
+
+The types shared by these modules are in the package ``qm_qe_pkg``.
+
+Ports
+~~~~~
+
+Besides the signals of the unit interfaces (bank access and appends and
+dequeues), the engine has ``clk``, ``rst`` (active high, synchronous),
+``scan_en`` (test enable of its clock gates) and ``online``. Requests on
+``sch_deq_valid`` count only while ``online`` and ``queue_init_done`` are
+both high. ``deq_rd_addr`` is a packed ``[3:0][10:0]`` array, and
+``deq_rd_code`` a packed ``[3:0][38:0]`` array, indexed by bank.
+
+.. list-table:: Widths not given by the unit interfaces
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - signal
+     - width
+     - use
+   * - ``app_kind``, ``app_res_kind``
+     - 1
+     - 0 unicast, 1 copy
+   * - ``app_cells``, ``sch_enq_cells``
+     - 8
+     - cells of the element, a copy counting its copy cell
+   * - ``qcfg_op``
+     - 4
+     - configuration op code (4 ``limit_write``, 5 ``queue_read``,
+       6 ``queue_flush``; any other is answered with the error flag)
+   * - ``qcfg_data``, ``qcfg_resp_data``
+     - 32
+     - limit code in ``qcfg_data[5:0]``; response data as in the interface
+       document
+   * - ``miss_rd_resp_data``
+     - 32
+     - corrected link entry
+
+``sch_enq_valid``, ``sch_enq_queue`` and ``sch_enq_cells`` come straight from
+flip-flops, and so does the request on its way in: ``sch_deq_valid`` and
+``sch_deq_queue`` are sampled by the stage 0 flops and by nothing else.
+
+Tables
+~~~~~~
+
+Each table word holds two queues, queue ``q`` in word ``q[8:1]`` and in bits
+31:0 for even ``q`` or 63:32 for odd ``q``. The macros have no write mask, so
+every write of a half is a read-modify-write of the whole word. Only the miss
+handler reads or writes the tables, which keeps two write-backs to one word
+from ever overlapping.
+
+.. list-table:: Table halves
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - table
+     - bits
+     - field
+   * - head
+     - 12:0
+     - head: the next cell of the queue (while in a copy, where the walk goes
+       on after the payload)
+   * -
+     - 25:13
+     - cursor: the next payload cell while in a copy
+   * -
+     - 26
+     - in copy
+   * -
+     - 30:27
+     - fanout of the copy being walked
+   * -
+     - 31
+     - stopped
+   * - tail
+     - 12:0
+     - tail cell; 0 when the tail has been taken, which is the empty mark
+   * -
+     - 25:13
+     - occupancy in cells
+   * -
+     - 31:26
+     - limit code; the limit is code times 128 cells
+
+After ``rst`` the miss handler writes all 256 words of both tables, with every
+head half zero and every tail half set to limit code 63, occupancy 0 and tail
+0. That takes 256 cycles, after which ``queue_init_done`` rises. No lookup,
+request or configuration operation is served before.
+
+Cache entry
+~~~~~~~~~~~
+
+``ENTRIES`` sets the number of entries, 64 by default and legal from 40 to 96.
+
+.. list-table:: Entry fields
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - side
+     - field
+     - bits
+     - meaning
+   * -
+     - valid, used
+     - 1, 1
+     - entry in use; used since the last sweep of the victim choice
+   * -
+     - tag
+     - 9
+     - queue number
+   * - head
+     - taken
+     - 1
+     - the tail has been taken: no element after the current walk
+   * -
+     - in copy, head, cursor, fanout
+     - 1, 13, 13, 4
+     - walk state, as in the head table
+   * -
+     - stopped
+     - 1
+     - a double-bit error stopped the queue
+   * -
+     - dequeued count
+     - 15
+     - cells dequeued since the refill, modulo 2\ :sup:`15`
+   * - tail
+     - tail
+     - 13
+     - last cell of the queue
+   * -
+     - pending record
+     - 19
+     - bits 18:0 of the tail cell's link entry, which is not yet in the bank
+   * -
+     - room
+     - 15
+     - limit x 128 minus the occupancy at refill minus the cells appended
+       since, modulo 2\ :sup:`15`
+   * -
+     - limit
+     - 6
+     - limit code
+
+Occupancy is room and dequeued count taken together: the free room of a queue
+is ``room + dequeued count``, read as a signed 15-bit number. Each side keeps
+its own counter, so neither pipeline writes a count that the other one writes.
+A stale dequeued count only makes the room look smaller, so admission can be
+stricter than the limit for a cycle or two, never looser. Both counters wrap,
+which is harmless because the true occupancy always stays within 8,191 cells.
+
+Whether a queue is empty is never read from the counts. A queue has a next cell
+when it is in a copy or its tail is not taken.
+
+The data fields of an entry sit behind two clock gates (``qm_clock_gate``),
+one for each side, enabled by that side's write select, with ``rst`` ORed in
+and ``scan_en`` as test enable. The data fields have no reset. ``valid`` and
+``used`` are plain flops that reset to zero.
+
+Append pipeline
+~~~~~~~~~~~~~~~
+
+An element enters on ``app_*`` and takes three stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - stage
+     - work
+   * - lookup
+     - CAM compare of the registered queue number, one-hot read of the tail
+       side, the dequeued count and the taken mark
+   * - modify
+     - admission, new tail, pending record and room; the tail side is written
+       at the end of the cycle
+   * - link
+     - link write of the old tail on ``app_wr``, notice on ``sch_enq``, result
+       on ``app_res``
+
+The element is admitted when ``app_cells <= room + dequeued count``. Its
+pending record is built from the element: for a unicast element a data cell
+with end of packet and the tail length, for a copy a copy cell with the
+payload head and fanout. ``next`` is always left at zero. When the old tail is
+not taken, the old tail's complete entry, its pending record with ``next`` set
+to the element's head, goes to a two-entry link write queue that drives
+``app_wr``. When the tail is taken, the element's head is written into the
+head side instead and the taken mark is cleared, and no link entry is written,
+since the old tail cell may already be free.
+
+The lookup reads the entry before the modify stage has written it. When the
+lookup holds the same queue as the modify stage, the operands come from the
+modify stage's own result instead, so appends to one queue at one per cycle
+never stall, and a queue in the pattern q, x, q or q, x, y, q reads an entry
+that has already been written. The modify loop (room and cells, a 15-bit
+three-input sum, the sign as admission, the new room selected back into the
+operand register) is kept free of the CAM and the entry read.
+
+An element refused by admission changes nothing in the entry. The modify stage
+waits while the link write queue is full, and the lookup waits for the modify
+stage and for misses. An element that arrives while the lookup waits is kept
+in a one-entry skid register, so ``app_ready`` comes from a flip-flop and is
+low only while that register is full.
+
+Dequeue pipeline
+~~~~~~~~~~~~~~~~
+
+A request of cycle t is sampled at the end of cycle t. Stage k takes place in
+cycle t + k, and the descriptor leaves on ``deq_out_*`` in stage 5, so the
+egress unit has it on the pins in cycle t + 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 0
+     - request flops; the request also enters the ring
+   * - 1
+     - CAM lookup, one-hot walk state read, same-queue check against stages 2
+       to 5
+   * - 2
+     - registered walk state; a request three behind its predecessor takes the
+       predecessor's stage 5 state
+   * - 3
+     - pointer and bank select, ``deq_rd_valid`` and ``deq_rd_addr``, late in
+       the cycle
+   * - 4
+     - ``deq_rd_code``, SEC-DED decode and correction, tail compare, link queue
+       compare, entry read for the decision
+   * - 5
+     - decision, walk state write-back, descriptor on ``deq_out_*``
+
+Every request carries a predicted walk state, from which its pointer follows:
+the cursor while in a copy, the head otherwise. In stage 1 it comes from the
+entry. If a request on the same queue is still in flight, the state comes from
+the nearest one instead, as that request's successor state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - predecessor in stage
+     - state taken from
+   * - 2 (one cycle ahead)
+     - its raw read data in its stage 4, which reaches this request's
+       address in its stage 3
+   * - 3, 4 or 5
+     - its successor state computed in its stage 5 from corrected data, taken
+       in this request's stage 3, 2 or 1
+
+The successor of a walk state after a cell is: for a data cell, ``head`` set
+to the cell's ``next``; for a copy cell, ``in copy`` set with the payload head
+as cursor and the fanout, and ``head`` set to the copy cell's ``next``; for a
+payload cell, the cursor moves to ``next``, or the copy ends at end of packet.
+A cell that is the queue's tail leaves the queue taken. A cell whose entry is
+not in the bank yet (the tail, or an old tail whose link write is still
+queued) is read from the pending record or from the link write queue instead.
+
+So requests to one queue can follow one per cycle, and each keeps the
+seven-cycle bound.
+
+Decision
+~~~~~~~~
+
+The prediction can be wrong: the predecessor may have been the tail, an
+append may have landed in between, or correction may have changed the bits
+that the raw bypass used. Stage 5 therefore decides every request again, in
+request order, against the entry itself. The entry is read in stage 4 and
+registered, with the decision and the append of that cycle merged in, so
+stage 5 sees the entry as it is after every earlier decision and every append
+committed before it.
+
+.. list-table:: Decision, in order of priority
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - result
+   * - queue stopped
+     - kind 3 with the expected cell, no change
+   * - no next cell (not in a copy, tail taken)
+     - kind 2, no change, ``cnt_empty``
+   * - request's pointer differs from the expected cell, or it had none
+     - replay
+   * - expected cell's link write still queued
+     - replay
+   * - expected cell is the tail
+     - kind 0 from the pending record; the tail is taken
+   * - expected cell's entry comes from a link write accepted too late for
+       the read
+     - kind 0 from that entry
+   * - otherwise
+     - kind 0 from the corrected bank data; a double-bit error gives kind 3
+       and sets stopped
+
+A kind 0 decision writes the successor state back into the head side and
+counts the cell in the dequeued count. A replay flushes the request and every
+younger one from stages 1 to 5, and issue starts again at the replayed
+request, from the ring.
+
+The ring holds every request from stage 0 until it leaves stage 5, 16 slots
+deep, which the scheduler's 16 credits never exceed. It keeps descriptors in
+request order across queues, and it also buffers requests while stage 1 waits
+for a miss. A replayed request finds the entry settled, so it is decided
+correctly the second time, except when an append makes an empty queue
+non-empty in between, which costs one more replay.
+
+Only requests that follow a wrong prediction are late. In the example of a
+queue with cells a and b (b the tail), requests in cycles 0 and 1 and an
+append of c in cycle 3: the first request returns a and writes ``head = b``;
+the second request reads b by the raw bypass and returns b from the pending
+record, or, if the append linked b before its decision, from the link write.
+A third request sees c once c has been notified.
+
+Tail hand-over
+~~~~~~~~~~~~~~
+
+Taking the tail is decided at stage 5 alone, by comparing the request's
+registered pointer with the entry's tail. In a cycle in which both happen, the
+decision comes first and the append second: the decision's take goes straight
+to the modify stage, which then sees the tail taken, writes the head side with
+its element's first cell and writes no link entry. The head and taken fields
+of the head side are written by the append in that case, the rest of the head
+side by the decision. Nothing else writes the head of a queue, so a late
+write-back can never overwrite the head that an append has set.
+
+A copy cell is read once, when it is dequeued. Its ``next`` goes into the walk
+state, or the queue is marked taken if it was the tail, so the copy cell may be
+freed while the payload walk goes on, and an append during the walk only sets
+``head``.
+
+Miss handler
+~~~~~~~~~~~~
+
+The miss handler serves one job at a time, chosen round-robin among a lookup
+miss of the append pipeline, a lookup miss of stage 1 and a configuration
+request. It looks the queue up again before it starts, so a queue that the
+other pipeline has just brought in is not filled twice.
+
+For a miss, the victim is a free entry, else the first entry that is valid,
+not used since the last sweep and not in flight (in the modify stage or in
+dequeue stages 2 to 5). When no such entry exists, the used bits are cleared
+and the choice repeats. The victim is captured through the lookup and stage 1
+read ports, which hold for that cycle, and marked invalid. Then:
+
+#. both table words are read, the victim's halves merged in and written back
+   (occupancy computed from the counts, tail 0 if taken);
+#. if the tail is not taken, its pending record is written to the tail cell on
+   ``miss_wr`` with ``next`` = 0;
+#. both table words of the new queue are read;
+#. if the tail is not null, its link entry is read on ``miss_rd`` into the
+   pending record;
+#. the entry is written through the two pipeline write ports, in a cycle in
+   which the modify stage and stage 1 hold and stage 5 is empty, and becomes
+   valid with its tag.
+
+A refilled queue starts with dequeued count 0 and room limit x 128 minus its
+occupancy. Step 4 makes sure that a cached queue that is not empty always has
+a valid pending record. ``cnt_miss`` pulses once per refill.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration operation on a cached queue first evicts the queue, so every
+operation works on the tables alone, after all requests and appends in flight
+on that queue have left. ``limit_write`` writes the limit code, ``queue_read``
+answers occupancy, limit, empty and stopped, and ``queue_flush`` of a stopped
+queue writes an empty, running queue (head half zero, tail and occupancy
+zero) and answers an error for a running queue. The next lookup of the queue
+refills it.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - hazard
+     - covered by
+   * - appends to one queue back to back, or with one or two other queues
+       between
+     - modify stage bypass into its operands; entry written at the end of
+       the modify stage
+   * - requests to one queue in consecutive cycles
+     - raw-data bypass and stage 5 successor state; stage 5 decision
+   * - request after the tail, append arriving around it
+     - decision against the entry, decision before append in one cycle,
+       replay or kind 2
+   * - read of a cell whose entry is pending or still queued
+     - pending record, link write queue compare in stage 4, replay while the
+       write is queued
+   * - freed tail cell written by a late append or eviction
+     - taken mark; no link write or ``miss_wr`` for a taken tail
+   * - copy cell freed during its payload walk
+     - copy cell read once, its ``next`` kept in the walk state
+   * - victim in use
+     - victim only among idle entries, captured while both lookups hold
+   * - one queue cached twice
+     - single miss handler, lookup repeated before each job
+   * - two write-backs to one table word
+     - single miss handler, one job at a time
+   * - single-bit error in bits used by the raw bypass
+     - the follower's pointer differs at the decision, replay
+   * - double-bit error
+     - kind 3, queue stopped until ``queue_flush``
+
+Decisions
+~~~~~~~~~
+
+* Replay flushes every younger request, not only those of the same queue, so
+  descriptors stay in request order. The cost falls only on traffic that meets
+  a wrong prediction.
+* A cell whose link write still waits in the link write queue is not handed
+  out. Its release could otherwise reach the free list before the write.
+* The victim choice is not-recently-used, a one-bit approximation of least
+  recently used.
+* Configuration operations always go through an eviction, which keeps them out
+  of the pipelines at the price of a refill afterwards.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+A trial synthesis of the engine alone (Yosys, ASAP7 RVT cells, macros and
+clock gates as black boxes, no scan) gives about 35,000 cells at 64 entries.
+This is an estimate before placement and buffering. The longest path measured
+as gate levels is stage 1 of the dequeue pipeline: the ring register mux, the
+CAM compare and the 64-entry hit OR into the issue decision. The other long
+paths are the modify loop, the stage 5 decision with its take signal into the
+modify stage, and the stage 3 address from the raw read data.

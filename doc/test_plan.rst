@@ -1,0 +1,227 @@
+Irsina-QM test plan
+===================
+
+The top-level testbench ``irsina_qm_tb`` drives the block at its ports only,
+with one instance ``dut`` and no reference to anything inside it. It is written
+from the interface document, and every expectation in it can be traced to a
+section there. Three peers stand around the block, and a reference model
+checks everything they see.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``tb/qm_ref_model.sv``
+     - reference model: owner of every cell, expected cells of every queue,
+       admission, groups and staging register, limits, stopped queues,
+       expected notices and configuration responses, counters, latency
+   * - ``tb/qm_tb_writer.sv``
+     - writer: takes free cells, sends link writes and descriptors (unicast,
+       multicast, configuration, malformed) in order
+   * - ``tb/qm_tb_scheduler.sv``
+     - scheduler: 16 credits at online, request counts from ``sch_enq``
+       notices, requests per cell, per element or directed
+   * - ``tb/qm_tb_reader.sv``
+     - reader: random ready and stalls, releases after a random delay in
+       random order, with the descriptor's fanout
+   * - ``tb/irsina_qm_tb.sv``
+     - clock from ``+period_ns``, reset, port checks and the twelve runs
+
+The bench works at the falling edge of ``clk``. There it reads the outputs,
+decides its own drives for the next rising edge, and from both knows which
+transfers that edge will make. Since every output of the block comes from a
+flip-flop, this is exact and free of races, on RTL and on netlists alike.
+There is one clock domain, so there is no transfer between clocks to test.
+
+The model predicts the outcome of every descriptor when the block accepts it,
+so the runs keep admission deterministic: a queue near its limit is never
+dequeued while it is filled. Every ``sch_enq`` notice must match the next
+predicted append, in order. Every egress descriptor is matched to the oldest
+open request of its queue and checked field by field against the next cell
+the model holds for that queue. A copy cell is checked to be a cell that the
+model holds free. Configuration responses are matched in order.
+
+Checks in every run
+-------------------
+
+* Outputs are zero from the third rising edge that samples ``rst_n`` low until
+  the online outputs rise, and the three online outputs agree.
+* While online is low, no handshake output is high and no descriptor, notice
+  or credit appears.
+* Init ends within 2,064 cycles of ``rst_n`` rising (2,060 plus the reset and
+  online flops), and takes the same time after every reset.
+* A cell offered on ``ing_cell_ptr`` is free in the model and never cell 0.
+* Kind 0 descriptors: queue, cell, copy bit, end of packet, length, fanout,
+  payload head (copy cells) and corrected flag; bits 13:0 are zero.
+* Kind 2 only for a request to a queue with nothing notified, kind 3 only on
+  a queue stopped by a double error.
+* Each descriptor of kind 0, 2 or 3 taken by the reader gives exactly one
+  ``sch_credit`` pulse, two cycles after the cycle of the take; no pulse comes
+  without a take, and the scheduler never holds more than 16 credits.
+* After the traffic, the writer returns the cells it holds, every queue is
+  drained and every delivered cell released, and ``counter_read 6``
+  (``free_cells``) must read 8191 (the free-list audit). The model also checks
+  that every delivered cell was released exactly once, and each payload cell
+  once for each admitted copy.
+* A watchdog ends any run at 400,000 cycles, and every wait has its own limit.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` changes the random
+choices (default 1), ``+trace`` prints every transfer, and ``+stretch=N`` sets
+the length of the refusal stretch in the limits run (default 4,000 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``workload``
+     - One-cell packets to 32 queues, 20% multicast to 16 groups of fanout 2
+       to 12, scheduler serving each element's cells together, reader always
+       ready. Over a 3,000-cycle window it counts accepted packet
+       descriptors, copy notices and requests and prints
+       ``FIGURE ops_per_cycle`` (at least 1.25), then the cache miss count
+       (``counter_read 7``).
+     - sustained throughput, R6, R9
+   * - ``latency``
+     - Eight queues filled with unicast packets and copies, then bursts of
+       one to eight requests to one queue with nothing else running and the
+       reader ready. Prints the worst latency per burst length and
+       ``FIGURE deq_latency_cycles``, the largest (at most 7), counted from
+       the request cycle to the first cycle the descriptor is valid.
+     - R6, R16
+   * - ``unicast``
+     - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
+       requests, ready and releases; requests to queues that never held
+       anything (kind 2, credit returned, ``empty_requests`` checked). Starts
+       with case C1 on four queues.
+     - order within and across queues, C1
+   * - ``multicast``
+     - Groups of fanout 1 to 12, one without members, one of 12; payloads of 1
+       to 6 cells. Half the queues are not served for 900 cycles (slow
+       copies), then all are. Releases come in random order.
+     - reference counts, C3, zero-member group
+   * - ``limits``
+     - Limit code 0 refuses everything; queue 100 at code 1 takes exactly
+       sixteen 8-cell packets and refuses the next (``queue_read`` shows 128
+       cells); its limit then drops to 0, so it stays over its limit. A
+       fanout-12 group with every member at limit 0 and a group with some
+       members refused run for 4,000 cycles with traffic on other queues,
+       which must keep flowing. Counters ``refused_packets`` and
+       ``refused_copies`` are checked, then free cells return to 8191.
+     - R7, R15 defaults, refused copies made up
+   * - ``evict``
+     - 160 active queues (more than any cache size) with slow requests, so
+       queues are evicted holding cells, then drained and appended to. R1
+       with an eviction between the release and the next enqueue. Case C4 on
+       queues 2 and 3 (one table word) with the append and the request
+       offset by -1 to +1 cycles, on the two queues and on one. Case C5 with
+       and without a ``queue_read`` before the append, request 0 to 2 cycles
+       after it. At least 160 cache misses must be counted.
+     - R5, R1, C4, C5
+   * - ``handover``
+     - R1 on one queue six times. C1. R2: one-cell element, the next append
+       offset from -2 to +6 cycles around the tail dequeue; the same with a
+       copy cell and a three-cell payload, released at once, so that R3 is
+       covered. R4 patterns q,q / q,x,q / q,x,y,q back to back with requests
+       running.
+     - R1, R2, R3, R4, C1
+   * - ``config``
+     - ``id``, unknown ops and ``queue_flush`` of a running queue (error
+       flag), three malformed descriptors (``malformed`` = 3), ``group_read``.
+       R12: one slot staged at a time with a multicast between each
+       ``group_stage``, then ``group_commit``, alternating two groups twelve
+       times; the model expects the old group until the commit. Limit writes
+       read back, ``queue_read`` occupancy and empty flag, limit code 2
+       admitting exactly 256 cells, counters before and after
+       ``counter_clear``.
+     - R12, configuration
+   * - ``ecc``
+     - Six packets with a single-bit error written by ``link_write`` into a
+       ``next`` field, read back corrected by ``link_read``, then dequeued in
+       one burst: the corrected flag is set on that cell only and
+       ``corrected`` counts 6. A double error stops its queue: kind 3 with
+       the cell, kind 3 for every later request, ``queue_read`` shows it
+       stopped, ``queue_flush`` restarts it. Its two cells stay allocated
+       until the reset that ends the run, after which the count is 8191.
+     - R6 replay, double errors
+   * - ``holdoff``
+     - Random traffic with the reader stalling for 50 to 400 cycles at a time
+       and configuration requests mixed in, whose responses must wait for the
+       egress port.
+     - egress hold-off, credits
+   * - ``reset``
+     - Three resets of four cycles at random points of random traffic, with
+       random peer settings. While offline the peers keep a request, a
+       descriptor, a random release and a cell ready up; all must be ignored.
+       The request and the descriptor are still there in the first online
+       cycle, where they must be served (kind 2, response). Traffic follows
+       at once with no configuration.
+     - R8, R15, R11 (from the random start)
+   * - ``reserve``
+     - The writer takes every cell it is offered and holds them while a
+       fanout-12 multicast waits at the head of the ingress. Offers must stop
+       with exactly 16 free cells, the multicast must complete, and two more
+       multicasts whose copies stay queued must get at least 16 copy cells.
+       A reset then ends the writer's hold.
+     - case C2
+
+Directed cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - case
+     - situation and expected outcome
+     - run
+   * - C1
+     - Queue holds a then b (tail). Requests in cycles 0 and 1, append of c in
+       cycle 3. The requests return a and b, and a later request returns c.
+     - ``unicast``, ``handover``
+   * - C2
+     - The writer holds every cell it is offered and a multicast is at the
+       head of the ingress. The block must still make progress.
+     - ``reserve``
+   * - C3
+     - A copy's descriptor carries the payload head, the first payload cell.
+     - ``multicast`` and every run with copies
+   * - C4
+     - Append miss and dequeue miss at the same time on queues 2 and 3, which
+       share a table word, and both on the same evicted queue. Both updates
+       survive.
+     - ``evict``
+   * - C5
+     - A queue holding one cell b is evicted and refilled, then c is appended
+       and a request follows right after. The requests return b, then c,
+       never an empty queue.
+     - ``evict``
+
+Not checked
+-----------
+
+* ``sch_enq`` notices are compared with the model in order, but the number of
+  cycles from a descriptor to its notice is not bounded.
+* Latency is bounded only in the latency run. Elsewhere it is printed.
+* The copy cell's end-of-packet and length fields, and the response data of
+  ``group_stage``, ``group_commit``, ``limit_write``, ``counter_clear`` and
+  ``link_write``, are not checked, since the interface gives them no value.
+* Occupancy from ``queue_read`` is checked only with no dequeue in flight.
+* ``uncorrectable`` is only checked to be non-zero after a double error,
+  because requests already in flight may read the cell as well.
+* Scan ports are held at zero and ``scan_out`` is not checked.
+* The refusal stretch runs 4,000 cycles by default; ``+stretch=50000`` runs
+  the length used in the design review.
+* Whether a queue hit or missed the cache is seen only through the miss
+  counter.
+* ``+test=smoke`` is a short bring-up check outside the twelve runs.

@@ -1,0 +1,102 @@
+# Session set-up shared by the OpenROAD stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $::env(GRADE_DIR)/grade.tcl
+set out_dir $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set_thread_count $::env(THREADS)
+
+# slow and fast corners, both with LVT and SLVT
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $grade_libs($corner) $grade_macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc read_physical {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+proc fail {message} {
+  puts stderr "FLOW FAIL: $message"
+  exit 1
+}
+
+# The flow times setup with the aged slow corner loaded beside the fast one.
+proc read_constraints {} {
+  global flow_dir
+  set ::qm_aging $::grade_aging_late
+  read_sdc $flow_dir/../constraints/func.sdc
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc load_stage {name} {
+  read_physical_db $::out_dir/$name.odb
+  read_constraints
+}
+
+proc read_physical_db {path} {
+  read_db $path
+}
+
+proc save_stage {name} {
+  write_db $::out_dir/$name.odb
+  puts "saved $::out_dir/$name.odb"
+}
+
+# Every supply pin of every instance is on a supply net.
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr loose
+        if {$loose <= 10} {
+          puts stderr "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    fail "$loose supply pins are not on a supply net"
+  }
+}
+
+# No endpoint may go unconstrained, and the setup must be clean.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    puts $report
+    fail "check_setup reports problems"
+  }
+}
+
+proc report_stage {name} {
+  set path $::out_dir/$name.rpt
+  sta::redirect_file_begin $path
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_design_area
+  sta::redirect_file_end
+  puts "report $path"
+}

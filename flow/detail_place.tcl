@@ -1,0 +1,35 @@
+# Detailed placement, the placed database and its reports
+source [file join [file dirname [info script]] common.tcl]
+# PLACE_FROM=5_global legalizes the global placement alone, for a quick look.
+load_stage [expr {[info exists ::env(PLACE_FROM)] ? $::env(PLACE_FROM) : "6_repair"}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+check_constraints
+report_stage placed
+
+# cell count and threshold-voltage shares
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {double($slvt) / $cells}]
+puts [format "placed: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100 * $share}]]
+if {$share > $slvt_share_max} {
+  fail [format "SLVT share %.1f%% is above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+}
+
+save_stage placed

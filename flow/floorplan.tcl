@@ -1,0 +1,194 @@
+# Floorplan: die and core, macros, pins, rows and taps
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_verilog $out_dir/1_synth.v
+link_design irsina_qm
+read_constraints
+check_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# macros by master
+set link_macros {}
+set refcount_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -glob -- $master/$name {
+    fakeram7_2048x39/* {
+      lappend link_macros $inst
+    }
+    fakeram_256x64/*refcount* {
+      lappend refcount_macros $inst
+    }
+    fakeram_256x64/*head* {
+      set head_table $inst
+    }
+    fakeram_256x64/*tail* {
+      set tail_table $inst
+    }
+    fakeram_256x128/* {
+      set group_table $inst
+    }
+  }
+}
+if {[llength $link_macros] != 4 || [llength $refcount_macros] != 2 || ![info exists head_table] || ![info exists tail_table] || ![info exists group_table]} {
+  fail "expected 4 link banks, 2 refcount banks, head, tail and group tables"
+}
+
+# link banks in bank order
+set link_macros [lsort -command {apply {{a b} {
+  regexp {bank(\d+)} [$a getName] -> x
+  regexp {bank(\d+)} [$b getName] -> y
+  expr {$x - $y}
+}}} $link_macros]
+
+# Core size: standard cells with scan flops and the placement growth, plus macros, at the target utilization.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set name [$master getName]
+    if {[regexp {^DFFHQNx(\d)_} $name -> drive]} {
+      set twin [[ord::get_db] findMaster [regsub {^DFFHQNx\d} $name SDFHx$drive]]
+      set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set row_height 0.270
+set site_width 0.054
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Tables against the north edge start on a row below it, since place_macro
+# moves a macro onto the pin tracks and may push it past the core.
+proc north_row {height} {
+  global core_ly core_uy row_height
+  expr {$core_ly + floor(($core_uy - $height - $core_ly) / $row_height) * $row_height}
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Link spine flush with the south edge: L0 MY, channel A, L1 R0 | L2 MY, channel B, L3 R0.
+# Each pair's pins face its channel, and L1 and L2 abut back to back.
+lassign [macro_size [lindex $link_macros 0]] link_width link_height
+set spine_width [expr {4 * $link_width + 2 * $channel_width}]
+set west_width [expr {($core_width - $spine_width) * (1.0 - $east_share)}]
+set spine_x [expr {$core_lx + $west_width}]
+set x $spine_x
+foreach inst $link_macros orientation {MY R0 MY R0} gap [list $channel_width 0 $channel_width 0] {
+  place $inst $x $core_ly $orientation
+  set x [expr {$x + $link_width + $gap}]
+}
+set spine_ux $x
+
+# Head and tail tables in the north of the west region, against the spine,
+# with their pins facing one shared channel.
+lassign [macro_size $tail_table] table_width table_height
+set tail_x [expr {$spine_x - $table_gap - $table_width}]
+set head_x [expr {$tail_x - $table_channel - $table_width}]
+place $tail_table $tail_x [north_row $table_height] R0
+place $head_table $head_x [north_row $table_height] MY
+
+# group table in the north-west corner, pins facing east into the region
+lassign [macro_size $group_table] group_width group_height
+set group_x [expr {$core_lx + $group_inset}]
+place $group_table $group_x [north_row $group_height] MY
+
+# refcount banks in the east region, stacked at mid height, pins facing the spine
+lassign [macro_size [lindex $refcount_macros 0]] refcount_width refcount_height
+set refcount_x [expr {$spine_ux + $refcount_gap}]
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+place [lindex $refcount_macros 0] $refcount_x [expr {$middle - $refcount_height - $macro_halo}] R0
+place [lindex $refcount_macros 1] $refcount_x [expr {$middle + $macro_halo}] R0
+
+# Every macro inside the core, on the grid, and clear of the others and their halos.
+set macros [concat $link_macros $refcount_macros [list $head_table $tail_table $group_table]]
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  lassign [$inst getLocation] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    fail "macro [$inst getName] is off the grid"
+  }
+}
+foreach a $macros {
+  foreach b $macros {
+    if {$a eq $b} {
+      continue
+    }
+    set p [$a getBBox]
+    set q [$b getBBox]
+    if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+      fail "macros [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+# pins by prefix
+set edge_pins {top {} left {} right {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set edge ""
+  foreach prefix [array names pin_edge] {
+    if {[string match $prefix* $name]} {
+      set edge $pin_edge($prefix)
+    }
+  }
+  if {$edge eq ""} {
+    fail "port $name has no edge"
+  }
+  dict lappend edge_pins $edge $name
+}
+
+# The north pins sit over the open span between the group table and the head table.
+set north_lx [expr {$group_x + $group_width + 2 * $macro_halo}]
+set north_ux [expr {$head_x - 2 * $macro_halo}]
+set_io_pin_constraint -pin_names [dict get $edge_pins top] -region top:$north_lx-$north_ux
+set_io_pin_constraint -pin_names [dict get $edge_pins left] -region left:*
+set_io_pin_constraint -pin_names [dict get $edge_pins right] -region right:*
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.192 -corner_avoidance 2.16
+
+# rows cut around macros, taps
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $grade_clock_layers -]
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,59 @@
+# Global placement, then scan chains stitched by location
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_scan
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG*}
+set place_mode [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$place_mode -density $place_density -pad_left 1 -pad_right 1
+
+# Chains: flops split into equal bands from south to north, each band walked
+# west to east from its scan_in pin to its scan_out pin. The SDFH outputs are
+# inverted, so every chain inverts at each stage.
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+if {$chains == 0 || $chains > $scan_chains_max} {
+  fail "$chains scan inputs, at most $scan_chains_max chains"
+}
+set flops [lsort -integer -index 2 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set band [lsort -integer -index 1 $band]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach entry $band {
+    set flop [lindex $entry 0]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_[$flop getName]"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The scan output port moves from its tie to the last flop of the chain.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan: chain $chain has [llength $band] flops"
+}
+
+global_placement {*}$place_mode -density $place_density -pad_left 1 -pad_right 1 -incremental
+check_constraints
+report_stage 5_global
+save_stage 5_global

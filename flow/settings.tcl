@@ -1,0 +1,62 @@
+# Irsina-QM flow settings, by stage; the floorplan check reads them too
+
+# synthesis
+set clock_ps 1250
+set site asap7sc7p5t
+
+# floorplan
+set utilization 0.52
+set aspect 1.4
+set growth 1.12
+set core_margin 2.16
+set channel_width 12.0
+set east_share 0.344
+set macro_halo 1.0
+set table_channel 10.0
+set table_gap 0.0
+set group_inset 12.0
+set refcount_gap 14.0
+
+# pins
+set pin_layers {M4 M5}
+array set pin_edge {
+  sch_ top
+  clk top
+  rst_n top
+  scan_en top
+  scan_mode top
+  ing_ left
+  scan_in left
+  egr_ right
+  scan_out right
+}
+
+# routing
+set signal_layers {M2 M7}
+set supply_layers {M8 M9}
+
+# power grid
+set rail_width 0.018
+set strap_width 0.32
+set strap_pitch 5.4
+set m8_width 0.8
+set m8_pitch 8.64
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set cut_pitch 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_chains_max 16
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.62
+# The timing-driven mode rebuffers the whole netlist at each reweighting, and
+# on this netlist its first pass had not ended after 13 minutes; it stays off
+# until the repair stage is quicker.
+set place_timing_driven 0
+set slvt_share_max 0.25

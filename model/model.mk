@@ -1,0 +1,53 @@
+# Murphi models of the protocol and the queue engine pipelines (make model)
+
+MODEL_BUILD := build/model
+MODEL_CC    := gcc -std=c11 -O2 -mcx16 -pthread
+MODEL_LIMIT := 300
+
+# run name | model | constant overrides | expected: pass, or the error text with ~ for spaces
+MODEL_RUNS := \
+  messages|qm_messages||pass \
+  messages_reserve_one|qm_messages|RESERVE=1,RESETS=0,SPECULATE=false|pass \
+  messages_no_reserve|qm_messages|RESERVE=0,RESETS=0,SPECULATE=false|deadlock \
+  pipeline|qm_pipeline||pass \
+  pipeline_tail_case|qm_pipeline|SCENARIO=1|pass \
+  pipeline_tail_case_stage1|qm_pipeline|SCENARIO=1,STAGE1_TAKE=true|empty~queue~answer~to~a~notified~request \
+  pipeline_stage1|qm_pipeline|STAGE1_TAKE=true|eviction~writes~a~freed~cell \
+  pipeline_word_case|qm_pipeline|SCENARIO=2|pass \
+  pipeline_word_case_two|qm_pipeline|SCENARIO=2,TWO_HANDLERS=true|empty~queue~answer~to~a~notified~request \
+  pipeline_two_handlers|qm_pipeline|TWO_HANDLERS=true,EVICTIONS=2|refill~reads~a~freed~cell
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@failed=0; \
+	while IFS='|' read -r name source overrides expected; do \
+	  [ -n "$$name" ] || continue; \
+	  expected=$${expected//\~/ }; \
+	  edits=(-e 's/^$$//'); \
+	  for pair in $${overrides//,/ }; do \
+	    edits+=(-e "s/^  $${pair%%=*}: .*;/  $${pair%%=*}: $${pair#*=};/"); \
+	  done; \
+	  sed "$${edits[@]}" model/$$source.m > $(MODEL_BUILD)/$$name.m; \
+	  log=$(MODEL_BUILD)/$$name.log; \
+	  if ! rumur --threads 4 --deadlock-detection stuck --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m > $$log 2>&1 \
+	     || ! $(MODEL_CC) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c >> $$log 2>&1; then \
+	    echo "FAIL $$name: does not build"; failed=1; continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$name >> $$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $$log | tail -n 1 | cut -d' ' -f1); \
+	  if [ $$status -eq 124 ]; then \
+	    result="FAIL"; note="over $(MODEL_LIMIT) s"; \
+	  elif [ "$$expected" = pass ]; then \
+	    if grep -q 'No error found' $$log; then result="PASS"; note="no error"; \
+	    else result="FAIL"; note="$$(grep -A2 'error trace for' $$log | tail -n 1 | sed 's/^[[:space:]]*//')"; fi; \
+	  else \
+	    if grep -A2 'error trace for' $$log | grep -qF "$$expected"; then result="PASS"; note="fails as expected: $$expected"; \
+	    else result="FAIL"; note="expected: $$expected"; fi; \
+	  fi; \
+	  [ $$result = PASS ] || failed=1; \
+	  printf '%-4s %-28s %10s states %4s s  %s\n' $$result $$name "$${states:-?}" $$seconds "$$note"; \
+	done <<< "$$(printf '%s\n' $(foreach run,$(MODEL_RUNS),'$(run)'))"; \
+	exit $$failed

@@ -1,0 +1,58 @@
+// Queue engine types
+package qm_qe_pkg;
+
+  // walk state of a queue, also carried by each dequeue in flight
+  typedef struct packed {
+    logic        taken;
+    logic        in_copy;
+    logic [12:0] head;
+    logic [12:0] cursor;
+    logic [3:0]  fanout;
+  } qm_qe_walk_t;
+
+  // head side of a cache entry
+  typedef struct packed {
+    qm_qe_walk_t walk;
+    logic        stopped;
+    logic [14:0] deq_count;
+  } qm_qe_head_t;
+
+  // tail side of a cache entry
+  typedef struct packed {
+    logic [12:0] tail;
+    logic [18:0] pend;
+    logic [14:0] enq_room;
+    logic [5:0]  limit;
+  } qm_qe_tail_t;
+
+  // Successor of a walk state after its cell, whose link entry is word.
+  // A cell that was the queue's tail leaves the queue taken.
+  function automatic qm_qe_walk_t qm_qe_successor(qm_qe_walk_t state, logic [31:0] word, logic tail);
+    qm_qe_walk_t next;
+    next = state;
+    if (!state.in_copy && !state.taken) begin
+      next.head = word[31:19];
+      next.taken = tail;
+      if (word[18]) begin
+        next.in_copy = 1'b1;
+        next.cursor = word[17:5];
+        next.fanout = word[4:1];
+      end
+    end else if (state.in_copy) begin
+      if (word[17])
+        next.in_copy = 1'b0;
+      else
+        next.cursor = word[31:19];
+    end
+    return next;
+  endfunction
+
+  function automatic logic [12:0] qm_qe_pointer(qm_qe_walk_t state);
+    return state.in_copy ? state.cursor : state.head;
+  endfunction
+
+  function automatic logic qm_qe_has_pointer(qm_qe_walk_t state);
+    return state.in_copy | ~state.taken;
+  endfunction
+
+endpackage

@@ -1,0 +1,197 @@
+# Holds the placed design and the flow settings to the floorplan and scan targets.
+# Run: ODB=build/irsina_qm/placed.odb openroad -exit scripts/check_floorplan.tcl
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+}
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set failures {}
+proc miss {message} {
+  lappend ::failures $message
+  puts "miss: $message"
+}
+proc um {value} {
+  expr {$value / $::dbu}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# utilization and aspect
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization_now [expr {$used / ($core_width * $core_height)}]
+set aspect_now [expr {$core_width / $core_height}]
+puts [format "core %.1f x %.1f um, utilization %.1f%%, aspect %.3f" $core_width $core_height [expr {100 * $utilization_now}] $aspect_now]
+if {abs($utilization_now - $utilization) > 0.03} {
+  miss [format "utilization %.1f%% is not within 3 points of %.0f%%" [expr {100 * $utilization_now}] [expr {100 * $utilization}]]
+}
+if {abs($aspect_now - $aspect) > 0.05} {
+  miss [format "aspect %.3f is not within 0.05 of %.2f" $aspect_now $aspect]
+}
+
+# macros
+set links {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -glob -- $master/$name {
+    fakeram7_2048x39/* { lappend links $inst }
+    fakeram_256x64/*refcount* { lappend refcounts $inst }
+    fakeram_256x64/*head* { set head $inst }
+    fakeram_256x64/*tail* { set tail $inst }
+    fakeram_256x128/* { set group $inst }
+  }
+}
+if {[llength $links] != 4 || ![info exists refcounts] || [llength $refcounts] != 2 || ![info exists head] || ![info exists tail] || ![info exists group]} {
+  miss "the nine macros are not all found by master"
+} else {
+  # spine: banks 0 to 3 from west to east, flush south, MY R0 MY R0
+  set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $links]
+  set index 0
+  foreach inst $by_x orientation {MY R0 MY R0} {
+    if {![regexp "bank$index" [$inst getName]]} {
+      miss "link macro [$inst getName] is out of spine order at place $index"
+    }
+    if {[$inst getOrient] ne $orientation} {
+      miss "link macro [$inst getName] is [$inst getOrient], planned $orientation"
+    }
+    if {[[$inst getBBox] yMin] != [$core yMin]} {
+      miss "link macro [$inst getName] is not flush with the south core edge"
+    }
+    incr index
+  }
+  lassign $by_x l0 l1 l2 l3
+  if {[[$l1 getBBox] xMax] != [[$l2 getBBox] xMin]} {
+    miss "banks 1 and 2 do not abut"
+  }
+  set channel_a [um [expr {[[$l1 getBBox] xMin] - [[$l0 getBBox] xMax]}]]
+  set channel_b [um [expr {[[$l3 getBBox] xMin] - [[$l2 getBBox] xMax]}]]
+  if {$channel_a < $channel_width - 0.1 || $channel_b < $channel_width - 0.1} {
+    miss "pin channels are $channel_a and $channel_b um, planned $channel_width"
+  }
+
+  # tables north in the west region, refcount banks east of the spine
+  set spine_lx [[$l0 getBBox] xMin]
+  set spine_ux [[$l3 getBBox] xMax]
+  foreach inst [list $head $tail $group] orientation {MY R0 MY} {
+    set box [$inst getBBox]
+    if {[$box xMax] > $spine_lx || [um [expr {[$core yMax] - [$box yMax]}]] > 1.0} {
+      miss "[$inst getName] is not in the north of the west region"
+    }
+    if {[$inst getOrient] ne $orientation} {
+      miss "[$inst getName] is [$inst getOrient], planned $orientation"
+    }
+  }
+  foreach inst $refcounts {
+    if {[[$inst getBBox] xMin] < $spine_ux} {
+      miss "[$inst getName] is not in the east region"
+    }
+  }
+
+  # keep-outs: no row within the halo of a macro
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [concat $links $refcounts [list $head $tail $group]] {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox xMin] < [$box xMax] + $halo - 1 && [$rbox xMax] > [$box xMin] - $halo + 1 &&
+          [$rbox yMin] < [$box yMax] + $halo - 1 && [$rbox yMax] > [$box yMin] - $halo + 1} {
+        miss "row [$row getName] enters the halo of [$inst getName]"
+        break
+      }
+    }
+  }
+}
+
+# pins by prefix on their edges
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set edge ""
+  foreach prefix [array names pin_edge] {
+    if {[string match $prefix* $name]} {
+      set edge $pin_edge($prefix)
+    }
+  }
+  if {$edge eq ""} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      switch $edge {
+        top { set ok [expr {[$box yMax] == [$die yMax]}] }
+        left { set ok [expr {[$box xMin] == [$die xMin]}] }
+        right { set ok [expr {[$box xMax] == [$die xMax]}] }
+        default { set ok [expr {[$box yMin] == [$die yMin]}] }
+      }
+      if {!$ok} {
+        incr misplaced
+        miss "pin $name is not on the $edge edge"
+      }
+    }
+  }
+}
+
+# layers: signals up to M7, power straps on M8 and M9
+set layer_number [regsub {^M} [lindex $signal_layers 1] ""]
+if {![regexp {^M[1-9]$} [lindex $signal_layers 0]] || $layer_number > 7} {
+  miss "signal layers $signal_layers reach above M7"
+}
+if {$supply_layers ne {M8 M9}} {
+  miss "supply layers are $supply_layers, planned M8 M9"
+}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set straps {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict incr straps [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  foreach layer $supply_layers {
+    if {![dict exists $straps $layer]} {
+      miss "$supply has no straps on $layer"
+    }
+  }
+}
+
+# scan chains
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      incr chains
+      break
+    }
+  }
+}
+puts "scan chains: $chains"
+if {$chains > $scan_chains_max} {
+  miss "$chains scan chains, at most $scan_chains_max"
+}
+
+if {[llength $failures] > 0} {
+  puts "FLOORPLAN FAIL: [llength $failures] misses, first: [lindex $failures 0]"
+  exit 1
+}
+puts "FLOORPLAN PASS"

@@ -1,0 +1,1354 @@
+// Top-level testbench of irsina_qm
+module irsina_qm_tb;
+
+  import qm_ref_model_pkg::*;
+  import qm_tb_writer_pkg::*;
+  import qm_tb_scheduler_pkg::*;
+  import qm_tb_reader_pkg::*;
+
+  // ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        sch_deq_valid = 0;
+  logic [8:0]  sch_deq_queue = 0;
+  logic        sch_enq_valid;
+  logic [8:0]  sch_enq_queue;
+  logic [7:0]  sch_enq_cells;
+  logic        sch_credit;
+  logic        sch_online;
+  logic        ing_cell_valid;
+  logic [12:0] ing_cell_ptr;
+  logic        ing_cell_ready = 0;
+  logic        ing_link_valid = 0;
+  logic [12:0] ing_link_cell = 0;
+  logic [12:0] ing_link_next = 0;
+  logic [5:0]  ing_link_len = 0;
+  logic        ing_link_ready;
+  logic        ing_desc_valid = 0;
+  logic [63:0] ing_desc_data = 0;
+  logic        ing_desc_ready;
+  logic        ing_online;
+  logic        egr_desc_valid;
+  logic [63:0] egr_desc_data;
+  logic        egr_desc_ready = 0;
+  logic        egr_rel_valid = 0;
+  logic [12:0] egr_rel_ptr = 0;
+  logic [3:0]  egr_rel_fanout = 0;
+  logic        egr_rel_ready;
+  logic        egr_online;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
+
+  irsina_qm dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sch_deq_valid  (sch_deq_valid),
+    .sch_deq_queue  (sch_deq_queue),
+    .sch_enq_valid  (sch_enq_valid),
+    .sch_enq_queue  (sch_enq_queue),
+    .sch_enq_cells  (sch_enq_cells),
+    .sch_credit     (sch_credit),
+    .sch_online     (sch_online),
+    .ing_cell_valid (ing_cell_valid),
+    .ing_cell_ptr   (ing_cell_ptr),
+    .ing_cell_ready (ing_cell_ready),
+    .ing_link_valid (ing_link_valid),
+    .ing_link_cell  (ing_link_cell),
+    .ing_link_next  (ing_link_next),
+    .ing_link_len   (ing_link_len),
+    .ing_link_ready (ing_link_ready),
+    .ing_desc_valid (ing_desc_valid),
+    .ing_desc_data  (ing_desc_data),
+    .ing_desc_ready (ing_desc_ready),
+    .ing_online     (ing_online),
+    .egr_desc_valid (egr_desc_valid),
+    .egr_desc_data  (egr_desc_data),
+    .egr_desc_ready (egr_desc_ready),
+    .egr_rel_valid  (egr_rel_valid),
+    .egr_rel_ptr    (egr_rel_ptr),
+    .egr_rel_fanout (egr_rel_fanout),
+    .egr_rel_ready  (egr_rel_ready),
+    .egr_online     (egr_online),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode)
+  );
+
+  qm_tb_writer    writer = new();
+  qm_tb_scheduler scheduler = new();
+  qm_tb_reader    reader = new();
+
+  real    period_ns = 1.25;
+  string  test_name = "workload";
+  int     seed = 1;
+  int     max_cycles = 400000;
+
+  event   tick;
+
+  // port state seen by the step
+  bit     online = 0;
+  bit     online_before = 0;
+  bit     checks_armed = 0;
+  longint reset_low_cycle = -1;
+  longint reset_high_cycle = -1;
+  int     init_cycles [$];
+  bit     egress_valid_before = 0;
+  bit     egress_taken_before = 0;
+  longint egress_first = 0;
+
+  // offline pokes
+  bit     poke_offline = 0;
+  bit [8:0] poke_queue = 0;
+  longint poke_release_until = 0;
+
+  // throughput window
+  bit     counting = 0;
+  longint ops_descriptors = 0;
+  longint ops_copies = 0;
+  longint ops_requests = 0;
+  longint window_cycles = 0;
+
+  bit     trace = 0;
+  longint credit_takes [$];
+  int     credit_delay [8];
+  int     notices_seen = 0;
+
+  // clock, from +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // One clock domain: every port is on clk, so there is no transfer between
+  // clocks to test. The step runs at the falling edge, so it sees the outputs
+  // and the drives that the next rising edge will sample.
+  initial begin
+    forever begin
+      @(negedge clk);
+      step();
+      -> tick;
+    end
+  end
+
+  function automatic void check_offline_outputs(string why);
+    if (ing_cell_valid || ing_link_ready || ing_desc_ready || egr_rel_ready || egr_desc_valid || sch_enq_valid || sch_credit)
+      fail($sformatf("%s: handshake outputs not low (cell %0d link %0d desc %0d rel %0d egr %0d enq %0d credit %0d)", why,
+                     ing_cell_valid, ing_link_ready, ing_desc_ready, egr_rel_ready, egr_desc_valid, sch_enq_valid, sch_credit));
+  endfunction
+
+  function automatic void step();
+    int     fanout;
+    bit     take;
+    bit     is_copy;
+    qm_job  job;
+
+    cycle++;
+
+    // outputs mean nothing before the reset has passed its two flops
+    if (cycle < 4)
+      return;
+
+    // outputs at reset: zero from the third edge that samples rst_n low
+    if (reset_low_cycle >= 0 && cycle >= reset_low_cycle + 3 && !sch_online) begin
+      check_offline_outputs("reset and init");
+      if (ing_online || egr_online || ing_cell_ptr != 0 || egr_desc_data != 0 || sch_enq_queue != 0 || sch_enq_cells != 0)
+        fail("reset and init: outputs not at their reset value of zero");
+    end
+
+    online = sch_online;
+    if (checks_armed && (ing_online != sch_online || egr_online != sch_online))
+      fail($sformatf("online outputs differ: sch %0d ing %0d egr %0d", sch_online, ing_online, egr_online));
+
+    // online fell: every peer drops what it holds
+    if (online_before && !online) begin
+      model.clear();
+      writer.drop();
+      scheduler.drop();
+      reader.drop();
+      credit_takes.delete();
+      egress_valid_before = 0;
+    end
+
+    if (!online_before && online) begin
+      if (reset_high_cycle >= 0) begin
+        init_cycles.push_back(int'(cycle - reset_high_cycle));
+        if (cycle - reset_high_cycle > 2060 + 4)
+          fail($sformatf("init took %0d cycles after reset", cycle - reset_high_cycle));
+      end
+      checks_armed = 1;
+    end
+    online_before = online;
+
+    if (checks_armed && !online) begin
+      check_offline_outputs("online low");
+      credit_takes.delete();
+    end
+
+    // outputs of the cycle
+    if (online) begin
+      // credit return, due two cycles after the cycle of the take
+      if (sch_credit) begin
+        if (credit_takes.size() == 0) begin
+          fail("sch_credit pulse without a descriptor taken");
+        end else begin
+          credit_delay[cycle - credit_takes[0] > 7 ? 7 : cycle - credit_takes[0]]++;
+          void'(credit_takes.pop_front());
+        end
+        scheduler.credit();
+      end
+      if (credit_takes.size() != 0 && cycle - credit_takes[0] > 6) begin
+        fail($sformatf("no sch_credit pulse for the descriptor taken in cycle %0d", credit_takes[0]));
+        void'(credit_takes.pop_front());
+      end
+      if (trace && sch_enq_valid)
+        $display("%0d notice queue %0d cells %0d", cycle, sch_enq_queue, sch_enq_cells);
+
+      if (sch_enq_valid) begin
+        is_copy = model.notice(sch_enq_queue, sch_enq_cells);
+        scheduler.notice(sch_enq_queue, sch_enq_cells);
+        notices_seen++;
+        if (counting && is_copy)
+          ops_copies++;
+      end
+
+      if (ing_cell_valid)
+        model.check_offer(ing_cell_ptr);
+
+      if (egr_desc_valid) begin
+        if (!egress_valid_before || egress_taken_before)
+          egress_first = cycle;
+      end
+    end
+
+    // drive for the next rising edge
+    writer.drive(online);
+    scheduler.drive(online);
+    reader.drive(online);
+
+    ing_cell_ready = writer.cell_ready;
+    ing_link_valid = writer.link_valid;
+    ing_link_cell = writer.link_cell;
+    ing_link_next = writer.link_next;
+    ing_link_len = writer.link_len;
+    ing_desc_valid = writer.desc_valid;
+    ing_desc_data = writer.desc_data;
+    sch_deq_valid = scheduler.deq_valid;
+    sch_deq_queue = scheduler.deq_queue;
+    egr_desc_ready = reader.desc_ready;
+    egr_rel_valid = reader.rel_valid;
+    egr_rel_ptr = reader.rel_ptr;
+    egr_rel_fanout = reader.rel_fanout;
+
+    // while offline, requests, releases and descriptors must be ignored
+    if (!online && poke_offline && checks_armed) begin
+      sch_deq_valid = 1;
+      sch_deq_queue = poke_queue;
+      egr_desc_ready = 1;
+      ing_cell_ready = 1;
+      if (cycle < poke_release_until) begin
+        egr_rel_valid = 1;
+        egr_rel_ptr = 13'(urange(1, 8191));
+        egr_rel_fanout = 0;
+      end
+    end
+
+    // transfers at the next rising edge
+    if (online) begin
+      if (sch_deq_valid) begin
+        if (trace)
+          $display("%0d request queue %0d", cycle, sch_deq_queue);
+        scheduler.sent();
+        if (counting)
+          ops_requests++;
+      end
+
+      if (ing_cell_valid && ing_cell_ready)
+        writer.cell_taken(ing_cell_ptr);
+
+      if (ing_link_valid && ing_link_ready) begin
+        if (trace)
+          $display("%0d link %0d next %0d", cycle, ing_link_cell, ing_link_next);
+        writer.link_taken();
+        writer.link_valid = 0;
+      end
+
+      if (ing_desc_valid && ing_desc_ready) begin
+        if (trace)
+          $display("%0d descriptor %h", cycle, ing_desc_data);
+        job = writer.desc_taken();
+        writer.desc_valid = 0;
+        if (counting && job.kind <= JOB_MULTICAST)
+          ops_descriptors++;
+      end
+
+      if (egr_desc_valid) begin
+        take = egr_desc_ready;
+        if (take) begin
+          fanout = model.egress(egr_desc_data, egress_first);
+          if (fanout >= 0)
+            reader.taken(egr_desc_data[52:40], fanout);
+          if (egr_desc_data[63:62] != 2'd1)
+            credit_takes.push_back(cycle);
+          if (trace)
+            $display("%0d egress %h", cycle, egr_desc_data);
+        end
+        egress_valid_before = 1;
+        egress_taken_before = take;
+      end else begin
+        egress_valid_before = 0;
+      end
+
+      if (egr_rel_valid && egr_rel_ready) begin
+        if (trace)
+          $display("%0d release %0d fanout %0d", cycle, egr_rel_ptr, egr_rel_fanout);
+        reader.released();
+      end
+
+      if (counting)
+        window_cycles++;
+    end
+
+    if (cycle >= max_cycles) begin
+      $display("BENCH FAIL watchdog: %0d cycles without an end", cycle);
+      $finish;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // waits and configuration
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic reset_block(int length);
+    @(tick);
+    rst_n = 0;
+    reset_low_cycle = cycle;
+    reset_high_cycle = -1;
+    wait_cycles(length);
+    rst_n = 1;
+    reset_high_cycle = cycle + 1;
+    while (!online)
+      @(tick);
+    reset_low_cycle = -1;
+  endtask
+
+  // nothing in flight; with every_queue, also no notified cell left to request
+  function automatic bit all_idle(bit every_queue);
+    return writer.idle() && model.idle() && reader.idle() && scheduler.direct.size() == 0
+           && (!every_queue || scheduler.idle());
+  endfunction
+
+  task automatic wait_idle(string what, bit every_queue = 0, int timeout = 30000);
+    int waited;
+    waited = 0;
+    while (!all_idle(every_queue)) begin
+      @(tick);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: no progress after %0d cycles (writer %0d jobs, notices due %0d, responses due %0d, requests open %0d, scheduler active %0d credits %0d, releases %0d)",
+                       what, timeout, writer.backlog(), model.notices.size(), model.responses.size(), model.outstanding,
+                       scheduler.active.size(), scheduler.credits, reader.pending_cell.size()));
+        return;
+      end
+    end
+  endtask
+
+  // every queue served, every cell released
+  task automatic drain(string what);
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 100;
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 511;
+    reader.ready_percent = 100;
+    reader.stall_percent = 0;
+    reader.release_percent = 100;
+    writer.desc_percent = 100;
+    writer.link_percent = 100;
+    wait_idle(what, 1);
+  endtask
+
+  // configuration request and its response data
+  task automatic config_read(int op, int address, bit [31:0] data, output bit [31:0] result);
+    void'(writer.config_op(op, address, data));
+    wait_idle($sformatf("configuration op %0d", op));
+    result = model.response_log[model.response_log.size() - 1];
+  endtask
+
+  task automatic config_expect(int op, int address, bit [31:0] data, bit [31:0] expect_data, bit [31:0] expect_mask);
+    void'(writer.config_op(op, address, data, 0, 0, expect_data, expect_mask));
+  endtask
+
+  task automatic set_limit(int q, int code);
+    void'(writer.config_op(4, q, code));
+  endtask
+
+  task automatic set_group(int g, int members [$]);
+    foreach (members[s])
+      void'(writer.config_op(1, s, members[s]));
+    void'(writer.config_op(2, g, members.size()));
+  endtask
+
+  // the writer gives back the cells it holds, as one-cell packets
+  task automatic return_pool();
+    qm_job j;
+    writer.pool_target = 0;
+    writer.take_all = 0;
+    wait_cycles(3);
+    while (writer.pool.size() != 0) begin
+      j = writer.unicast(511, 1);
+      j.cells.push_back(writer.pool.pop_front());
+    end
+    drain("pool return");
+  endtask
+
+  // free-list audit: the free count returns to what the model holds free,
+  // which after a full drain is every cell but cell 0
+  task automatic audit(string what, bit full = 1);
+    bit [31:0] value;
+    int tries;
+    int want;
+    if (full)
+      return_pool();
+    want = model.free_expected();
+    if (full && want != 8191)
+      fail($sformatf("%s: the model still holds %0d cells", what, 8191 - want));
+    // refused chains are freed by the discard engine some time later
+    for (tries = 0; tries < 25; tries++) begin
+      config_read(7, 6, 0, value);
+      if (value[12:0] == want)
+        break;
+      wait_cycles(120);
+    end
+    $display("%s: free_cells %0d, expected %0d", what, value[12:0], want);
+    if (value[12:0] != want)
+      fail($sformatf("%s: free_cells %0d, expected %0d", what, value[12:0], want));
+  endtask
+
+  // counters against the model, at a quiet point
+  task automatic check_counters(string what);
+    for (int i = 0; i < 6; i++)
+      config_expect(7, i, 0, 32'(model.counter[i] > 65535 ? 65535 : model.counter[i]), 32'hFFFF);
+    wait_idle(what);
+  endtask
+
+  function automatic void shuffle(ref int values [$]);
+    int j;
+    int t;
+    for (int i = values.size() - 1; i > 0; i--) begin
+      j = urange(0, i);
+      t = values[i];
+      values[i] = values[j];
+      values[j] = t;
+    end
+  endfunction
+
+  function automatic void pick_members(ref int members [$], input int count, input int pool [$]);
+    int copy [$];
+    copy = pool;
+    shuffle(copy);
+    members.delete();
+    for (int i = 0; i < count && i < copy.size(); i++)
+      members.push_back(copy[i]);
+  endfunction
+
+  task automatic wait_notices(int timeout = 2000);
+    int waited;
+    waited = 0;
+    while ((model.notices.size() != 0 || !writer.idle()) && waited < timeout) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail("notices did not arrive");
+  endtask
+
+  // random background traffic
+  int traffic_queue_low = 0;
+  int traffic_queue_high = 31;
+  int traffic_cells_min = 1;
+  int traffic_cells_max = 1;
+  int traffic_long_percent = 0;
+  int traffic_multicast_percent = 0;
+  int traffic_groups [$];
+  int traffic_multicast_cells_max = 1;
+  int traffic_config_percent = 0;
+  int traffic_backlog = 4;
+  int traffic_queued_cap = 2000;
+  int traffic_queues [$];
+
+  task automatic traffic(int cycles);
+    int q;
+    int n;
+    repeat (cycles) begin
+      @(tick);
+      while (writer.backlog() < traffic_backlog && model.allocated < traffic_queued_cap) begin
+        if (traffic_config_percent > 0 && chance(traffic_config_percent)) begin
+          void'(writer.config_op(0, 0, 0));
+        end else if (traffic_groups.size() != 0 && chance(traffic_multicast_percent)) begin
+          void'(writer.multicast(traffic_groups[urange(0, traffic_groups.size() - 1)], urange(1, traffic_multicast_cells_max)));
+        end else begin
+          if (traffic_queues.size() != 0)
+            q = traffic_queues[urange(0, traffic_queues.size() - 1)];
+          else
+            q = urange(traffic_queue_low, traffic_queue_high);
+          n = chance(traffic_long_percent) ? urange(40, 255) : urange(traffic_cells_min, traffic_cells_max);
+          void'(writer.unicast(q, n));
+        end
+      end
+    end
+  endtask
+
+  // requests pushed now meet the edge after the next falling edge, as do
+  // descriptors pushed now
+  task automatic direct(int q, int count = 1);
+    repeat (count)
+      scheduler.direct.push_back(q);
+  endtask
+
+  task automatic wait_pool(int cells);
+    int waited;
+    waited = 0;
+    while (writer.pool.size() < cells && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("the writer got no free cells");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // runs
+
+  // short check of the ports, for bring-up
+  task automatic run_smoke();
+    bit [31:0] value;
+    config_expect(0, 0, 0, 32'h4951_4D01, 32'hFFFF_FFFF);
+    config_read(7, 6, 0, value);
+    $display("free_cells after init: %0d, model %0d", value[12:0], model.free_expected());
+    writer.pool_target = 0;
+    wait_cycles(10);
+    audit("smoke idle", 0);
+    writer.pool_target = 24;
+    wait_cycles(100);
+    audit("smoke pool", 0);
+    void'(writer.unicast(4, 1));
+    drain("smoke");
+    audit("smoke single", 0);
+    void'(writer.unicast(3, 2));
+    drain("smoke");
+    audit("smoke unicast", 0);
+    void'(writer.unicast(3, 2));
+    drain("smoke");
+    audit("smoke unicast", 0);
+    audit("smoke");
+  endtask
+
+  // sustained run: one-cell packets, 20% multicast with fanout 2 to 12,
+  // 32 active queues, the scheduler serving an element's cells together
+  task automatic run_workload();
+    int queues [$];
+    int members [$];
+    bit [31:0] misses;
+    real ops;
+    for (int i = 0; i < 32; i++)
+      queues.push_back(i * 15 + 1);
+    for (int g = 1; g <= 16; g++) begin
+      pick_members(members, 2 + (g * 7) % 11, queues);
+      set_group(g, members);
+      traffic_groups.push_back(g);
+    end
+    wait_idle("group set-up");
+    void'(writer.config_op(8, 0, 0));
+    wait_idle("counter clear");
+
+    traffic_queues = queues;
+    traffic_multicast_percent = 20;
+    traffic_multicast_cells_max = 1;
+    traffic_backlog = 6;
+    traffic_queued_cap = 700;
+    writer.pool_target = 32;
+    scheduler.mode = SERVE_ELEMENTS;
+    scheduler.request_percent = 100;
+    reader.ready_percent = 100;
+    reader.delay_min = 1;
+    reader.delay_max = 24;
+
+    traffic(600);
+    counting = 1;
+    traffic(3000);
+    counting = 0;
+    ops = real'(ops_descriptors + ops_copies + ops_requests) / real'(window_cycles);
+    $display("window %0d cycles: descriptors %0d, copies %0d, requests %0d", window_cycles, ops_descriptors, ops_copies, ops_requests);
+    $display("FIGURE ops_per_cycle %0.3f", ops);
+    if (ops < 1.25)
+      fail($sformatf("ops_per_cycle %0.3f below 1.25", ops));
+
+    traffic_queues.delete();
+    drain("workload drain");
+    config_read(7, 7, 0, misses);
+    $display("cache misses %0d", misses[15:0]);
+    audit("workload");
+  endtask
+
+  // cached queues without contention, bursts of one to eight requests to one queue
+  task automatic run_latency();
+    int queues [$];
+    int members [$];
+    int q;
+    int k;
+    int worst [9];
+    for (int i = 0; i < 8; i++)
+      queues.push_back(i * 64 + 5);
+    pick_members(members, 3, queues);
+    set_group(2, members);
+    wait_idle("group set-up");
+    scheduler.mode = SERVE_NONE;
+    reader.ready_percent = 100;
+    reader.delay_min = 1;
+    reader.delay_max = 8;
+    for (int b = 1; b <= 8; b++)
+      worst[b] = 0;
+
+    for (int round = 0; round < 3; round++) begin
+      // fill: unicast of one to four cells, and copies with one to three payload cells
+      for (int i = 0; i < 40; i++) begin
+        if (chance(25))
+          void'(writer.multicast(2, urange(1, 3)));
+        else
+          void'(writer.unicast(queues[urange(0, 7)], urange(1, 4)));
+      end
+      wait_notices(4000);
+      wait_cycles(20);
+      for (int burst = 0; burst < 40; burst++) begin
+        q = queues[urange(0, 7)];
+        k = urange(1, 8);
+        if (scheduler.count[q] < k)
+          k = scheduler.count[q];
+        if (k == 0)
+          continue;
+        model.latency_max = 0;
+        direct(q, k);
+        wait_idle("latency burst");
+        wait_cycles(4);
+        if (model.latency_max > worst[k])
+          worst[k] = model.latency_max;
+      end
+    end
+    k = 0;
+    for (int b = 1; b <= 8; b++) begin
+      $display("burst of %0d: worst latency %0d cycles", b, worst[b]);
+      if (worst[b] > k)
+        k = worst[b];
+    end
+    $display("FIGURE deq_latency_cycles %0d", k);
+    if (k > 7)
+      fail($sformatf("dequeue latency %0d cycles, above 7", k));
+    if (k == 0)
+      fail("no latency was measured");
+    drain("latency drain");
+    audit("latency");
+  endtask
+
+  // case 1: queue holds a then b; requests in cycles 0 and 1, append of c in cycle 3
+  task automatic case_tail_append(int q);
+    scheduler.mode = SERVE_NONE;
+    wait_pool(3);
+    void'(writer.unicast(q, 1));
+    void'(writer.unicast(q, 1));
+    wait_notices();
+    wait_cycles(10);
+    direct(q, 2);
+    wait_cycles(3);
+    void'(writer.unicast(q, 1));
+    wait_notices();
+    direct(q, 1);
+    wait_idle("tail and append");
+  endtask
+
+  // multi-cell packets, order within and across queues, empty-queue requests
+  task automatic run_unicast();
+    for (int i = 0; i < 4; i++)
+      case_tail_append(9 + i);
+    traffic_queue_low = 0;
+    traffic_queue_high = 23;
+    traffic_cells_min = 1;
+    traffic_cells_max = 16;
+    traffic_long_percent = 2;
+    traffic_backlog = 4;
+    traffic_queued_cap = 1500;
+    writer.pool_target = 48;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 70;
+    reader.ready_percent = 85;
+    reader.delay_min = 1;
+    reader.delay_max = 40;
+    for (int part = 0; part < 10; part++) begin
+      traffic(300);
+      // requests to queues that never held anything
+      direct(480 + part, 1 + part % 3);
+    end
+    drain("unicast drain");
+    check_counters("unicast counters");
+    audit("unicast");
+  endtask
+
+  // slow and fast copies, fanout 1 to 12, a group without members
+  task automatic run_multicast();
+    int queues [$];
+    int members [$];
+    for (int i = 0; i < 48; i++)
+      queues.push_back(i);
+    for (int g = 1; g <= 12; g++) begin
+      pick_members(members, g, queues);
+      set_group(g, members);
+      traffic_groups.push_back(g);
+    end
+    members.delete();
+    set_group(13, members);
+    traffic_groups.push_back(13);
+    pick_members(members, 12, queues);
+    set_group(200, members);
+    traffic_groups.push_back(200);
+    wait_idle("group set-up");
+
+    traffic_queue_low = 0;
+    traffic_queue_high = 47;
+    traffic_cells_min = 1;
+    traffic_cells_max = 4;
+    traffic_multicast_percent = 60;
+    traffic_multicast_cells_max = 6;
+    traffic_backlog = 3;
+    traffic_queued_cap = 1500;
+    writer.pool_target = 32;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 80;
+    reader.ready_percent = 80;
+    reader.delay_min = 0;
+    reader.delay_max = 80;
+
+    // slow copies: half of the queues wait
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 23;
+    traffic(900);
+    scheduler.queue_high = 511;
+    traffic(1200);
+    scheduler.mode = SERVE_ELEMENTS;
+    traffic(600);
+    drain("multicast drain");
+    check_counters("multicast counters");
+    audit("multicast");
+  endtask
+
+  // limits and refusals; every member of a fanout-12 group at its limit and
+  // one unicast queue over its limit for a long stretch
+  task automatic run_limits();
+    int members [$];
+    int stretch;
+    int normal_before;
+    if (!$value$plusargs("stretch=%d", stretch))
+      stretch = 4000;
+    scheduler.mode = SERVE_NONE;
+    writer.pool_target = 64;
+
+    // code 0 refuses every element
+    set_limit(122, 0);
+    void'(writer.unicast(122, 1));
+    // code 1 is 128 cells: sixteen packets of eight fit, the seventeenth does not
+    set_limit(100, 1);
+    for (int i = 0; i < 16; i++)
+      void'(writer.unicast(100, 8));
+    void'(writer.unicast(100, 1));
+    wait_idle("limit fill");
+    config_expect(5, 100, 0, {10'd0, 1'b0, 1'b0, 6'd1, 14'd128}, 32'h003F_FFFF);
+    wait_idle("queue read");
+    // now over its limit
+    set_limit(100, 0);
+    for (int i = 0; i < 12; i++) begin
+      members.push_back(110 + i);
+      set_limit(110 + i, 0);
+    end
+    set_group(7, members);
+    set_group(8, '{0, 1, 2});
+    // some copies refused, some admitted: the discard engine makes up the counts
+    set_group(9, '{110, 3, 111, 4, 112, 113, 5});
+    wait_idle("limit set-up");
+    check_counters("limit counters");
+
+    traffic_queues = '{0, 1, 2, 3, 4, 5, 6, 7, 100, 100, 100, 100};
+    traffic_groups = '{7, 7, 8, 9, 9};
+    traffic_multicast_percent = 35;
+    traffic_multicast_cells_max = 4;
+    traffic_cells_min = 1;
+    traffic_cells_max = 8;
+    traffic_backlog = 6;
+    traffic_queued_cap = 3000;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 7;
+    reader.delay_max = 30;
+    normal_before = model.egress_cells;
+    traffic(stretch);
+    $display("refused packets %0d, refused copies %0d, cells delivered in the stretch %0d",
+             model.counter[2], model.counter[3], model.egress_cells - normal_before);
+    if (model.egress_cells - normal_before < stretch / 8)
+      fail("little traffic passed while refusals ran");
+    traffic_queues.delete();
+    traffic_groups.delete();
+    drain("limit stretch");
+    check_counters("refusal counters");
+    audit("after refusals", 0);
+    set_limit(100, 63);
+    wait_idle("limit restore");
+    drain("limit drain");
+    config_expect(5, 100, 0, {10'd0, 1'b0, 1'b1, 6'd63, 14'd0}, 32'h003F_FFFF);
+    wait_idle("queue read");
+    audit("limits");
+  endtask
+
+  // touch enough other queues to push q out of the cache
+  task automatic evict_all_but(int base);
+    scheduler.mode = SERVE_CELLS;
+    scheduler.queue_low = base;
+    scheduler.queue_high = base + 99;
+    for (int i = 0; i < 100; i++)
+      void'(writer.unicast(base + i, 1));
+    wait_idle("eviction sweep");
+    while (scheduler.pick() >= 0)
+      @(tick);
+    wait_idle("eviction sweep");
+    scheduler.mode = SERVE_NONE;
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 511;
+  endtask
+
+  // more active queues than cache entries
+  task automatic run_evict();
+    bit [31:0] misses;
+    // queues evicted with cells queued, then drained and appended to (R5)
+    traffic_queue_low = 256;
+    traffic_queue_high = 415;
+    traffic_cells_min = 1;
+    traffic_cells_max = 3;
+    traffic_backlog = 4;
+    traffic_queued_cap = 2500;
+    writer.pool_target = 32;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 40;
+    reader.delay_max = 20;
+    traffic(1500);
+    drain("evict drain");
+    scheduler.request_percent = 100;
+    traffic(400);
+    drain("evict refill drain");
+
+    // R1 with an eviction between: enqueue, dequeue, release, evict, enqueue
+    scheduler.mode = SERVE_NONE;
+    for (int i = 0; i < 2; i++) begin
+      void'(writer.unicast(7, 1));
+      wait_notices();
+      direct(7, 1);
+      wait_idle("R1 dequeue");
+      evict_all_but(128);
+      void'(writer.unicast(7, 1));
+      wait_notices();
+      direct(7, 1);
+      wait_idle("R1 after eviction");
+    end
+
+    // case 4: append miss on queue 2 and dequeue miss on queue 3 (one table
+    // word) at the same time, and both on queue 2, offsets swept
+    for (int offset = -1; offset <= 1; offset++) begin
+      for (int same = 0; same < 2; same++) begin
+        void'(writer.unicast(2, 2));
+        void'(writer.unicast(3, 2));
+        wait_notices();
+        evict_all_but(128);
+        wait_pool(2);
+        if (offset < 0) begin
+          void'(writer.unicast(2, 1));
+          wait_cycles(-offset);
+          direct(same ? 2 : 3, 1);
+        end else begin
+          direct(same ? 2 : 3, 1);
+          wait_cycles(offset);
+          void'(writer.unicast(2, 1));
+        end
+        wait_notices();
+        drain("case 4 drain");
+        scheduler.mode = SERVE_NONE;
+      end
+    end
+
+    // case 5: a queue holding one cell b is evicted and refilled, then c is
+    // appended and requests follow right after
+    for (int offset = 0; offset <= 2; offset++) begin
+      for (int refill = 0; refill < 2; refill++) begin
+        void'(writer.unicast(9, 1));
+        wait_notices();
+        evict_all_but(128);
+        if (refill != 0) begin
+          void'(writer.config_op(5, 9, 0));
+          wait_idle("case 5 refill");
+        end
+        wait_pool(1);
+        void'(writer.unicast(9, 1));
+        wait_cycles(offset);
+        direct(9, 1);
+        wait_notices();
+        direct(9, 1);
+        wait_idle("case 5");
+      end
+    end
+    drain("evict final drain");
+    config_read(7, 7, 0, misses);
+    $display("cache misses %0d", misses[15:0]);
+    if (misses[15:0] < 160)
+      fail($sformatf("only %0d cache misses, so queues were not evicted", misses[15:0]));
+    audit("evict");
+  endtask
+
+  // R2 and R3: an append swept around the dequeue of a queue's tail
+  task automatic handover_sweep(bit copy, int q, int group);
+    int offset;
+    for (offset = -2; offset <= 6; offset++) begin
+      scheduler.mode = SERVE_NONE;
+      wait_pool(4);
+      if (copy)
+        void'(writer.multicast(group, 3));
+      else
+        void'(writer.unicast(q, 1));
+      wait_notices();
+      wait_cycles(8);
+      wait_pool(1);
+      if (offset < 0) begin
+        void'(writer.unicast(q, 1));
+        wait_cycles(-offset);
+        direct(q, copy ? 4 : 1);
+      end else begin
+        direct(q, copy ? 4 : 1);
+        wait_cycles(offset);
+        void'(writer.unicast(q, 1));
+      end
+      wait_notices();
+      direct(q, 1);
+      wait_idle($sformatf("hand-over copy %0d offset %0d", copy, offset));
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic run_handover();
+    int pattern [$];
+    int x;
+    int y;
+    writer.pool_target = 8;
+    scheduler.mode = SERVE_NONE;
+
+    // R1: enqueue, dequeue, release, enqueue to one queue
+    reader.delay_min = 0;
+    reader.delay_max = 2;
+    for (int i = 0; i < 6; i++) begin
+      void'(writer.unicast(30, 1));
+      wait_notices();
+      direct(30, 1);
+      wait_idle("R1");
+      void'(writer.unicast(31 + i % 2, urange(1, 3)));
+      wait_notices();
+    end
+    drain("R1 drain");
+
+    // case 1
+    case_tail_append(40);
+
+    // R2 for a data cell, then R2 and R3 for a copy cell with three payload
+    // cells, the copy cell released as soon as it is taken
+    handover_sweep(0, 41, 0);
+    set_group(3, '{42});
+    wait_idle("group");
+    reader.delay_min = 0;
+    reader.delay_max = 0;
+    handover_sweep(1, 42, 3);
+    reader.delay_max = 10;
+
+    // R4: q,q / q,x,q / q,x,y,q at full rate, with requests running
+    writer.pool_target = 64;
+    writer.desc_percent = 100;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 100;
+    for (int rounds = 0; rounds < 2; rounds++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        x = 50 + kind;
+        y = 60 + kind;
+        for (int i = 0; i < 12; i++) begin
+          case (kind)
+            0: pattern = '{45, 45};
+            1: pattern = '{46, x, 46};
+            default: pattern = '{47, x, y, 47};
+          endcase
+          foreach (pattern[k])
+            void'(writer.unicast(pattern[k], rounds == 0 ? 1 : urange(1, 2)));
+        end
+        wait_notices();
+      end
+    end
+    drain("R4 drain");
+    audit("handover");
+  endtask
+
+  // group rewrites racing multicast descriptors, limits, queue reads, counters
+  task automatic run_config();
+    int set_a [$];
+    int set_b [$];
+    int use_b;
+    bit [31:0] value;
+
+    config_expect(0, 0, 0, 32'h4951_4D01, 32'hFFFF_FFFF);
+    void'(writer.config_op(11, 0, 0));
+    void'(writer.config_op(15, 3, 0));
+    void'(writer.config_op(6, 17, 0));
+    wait_idle("id and unknown ops");
+
+    // malformed: kind 3, unicast with zero cells, multicast with 255 cells
+    void'(writer.raw({2'd3, 62'h1234}));
+    void'(writer.raw({2'd0, 9'd5, 13'd0, 13'd0, 8'd0, 6'd0, 13'd0}));
+    void'(writer.raw({2'd1, 8'd5, 1'b0, 13'd0, 13'd0, 8'd255, 6'd0, 13'd0}));
+    wait_idle("malformed");
+    check_counters("malformed count");
+
+    // group read back
+    set_a = '{40, 41, 42, 43};
+    set_b = '{44, 45, 46, 47, 48, 49, 50};
+    set_group(5, set_a);
+    for (int s = 0; s < 5; s++)
+      void'(writer.config_op(3, 5, s));
+    wait_idle("group read");
+
+    // R12: rewrites race multicast descriptors, one slot staged at a time
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 60;
+    writer.pool_target = 32;
+    use_b = 1;
+    for (int round = 0; round < 12; round++) begin
+      if (use_b) begin
+        foreach (set_b[s]) begin
+          void'(writer.config_op(1, s, set_b[s]));
+          void'(writer.multicast(5, urange(1, 2)));
+        end
+        void'(writer.config_op(2, 5, set_b.size()));
+      end else begin
+        foreach (set_a[s]) begin
+          void'(writer.config_op(1, s, set_a[s]));
+          void'(writer.multicast(5, urange(1, 2)));
+        end
+        void'(writer.config_op(2, 5, set_a.size()));
+      end
+      void'(writer.multicast(5, 1));
+      void'(writer.unicast(40 + round % 11, 2));
+      use_b = !use_b;
+      while (writer.backlog() > 6)
+        @(tick);
+    end
+    drain("rewrite drain");
+
+    // limit writes and queue reads
+    for (int q = 60; q < 64; q++) begin
+      set_limit(q, q - 58);
+      config_expect(5, q, 0, {10'd0, 1'b0, 1'b1, 6'(q - 58), 14'd0}, 32'h003F_FFFF);
+    end
+    scheduler.mode = SERVE_NONE;
+    void'(writer.unicast(61, 5));
+    void'(writer.unicast(61, 3));
+    void'(writer.multicast(5, 2));
+    wait_notices();
+    config_expect(5, 61, 0, {10'd0, 1'b0, 1'b0, 6'd3, 14'd8}, 32'h003F_FFFF);
+    config_expect(5, 40, 0, {10'd0, 1'b0, 1'b0, 6'd63, 14'd3}, 32'h003F_FFFF);
+    wait_idle("queue read");
+    // a queue at limit code 2 (256 cells) refuses what does not fit
+    void'(writer.unicast(60, 200));
+    void'(writer.unicast(60, 57));
+    void'(writer.unicast(60, 56));
+    wait_idle("limit code 2");
+    config_expect(5, 60, 0, {10'd0, 1'b0, 1'b0, 6'd2, 14'd256}, 32'h003F_FFFF);
+    wait_idle("queue read");
+    drain("limit drain");
+
+    // counters
+    check_counters("counters");
+    void'(writer.config_op(8, 0, 0));
+    wait_idle("counter clear");
+    check_counters("cleared counters");
+    config_read(7, 7, 0, value);
+    $display("cache misses %0d", value[15:0]);
+    audit("config");
+  endtask
+
+  // a data cell's link entry as the block stores it
+  function automatic bit [31:0] data_entry(bit [12:0] next, bit eop, bit [5:0] len);
+    return {next, 1'b0, eop, len, 11'd0};
+  endfunction
+
+  // single and double errors written through link_write
+  task automatic run_ecc();
+    qm_job packet;
+    qm_job flip;
+    int bit_a;
+    bit [31:0] value;
+    writer.pool_target = 32;
+    scheduler.mode = SERVE_NONE;
+    void'(writer.config_op(8, 0, 0));
+    wait_idle("clear");
+
+    // single errors in next fields, read back, then bursts over them
+    for (int i = 0; i < 6; i++) begin
+      bit_a = 19 + (i * 5) % 13;
+      wait_pool(8);
+      packet = writer.unicast(70 + i % 3, 4 + i % 3);
+      for (int c = 0; c < packet.cells_wanted; c++)
+        packet.cells.push_back(writer.pool.pop_front());
+      flip = new();
+      flip.kind = JOB_CONFIG;
+      flip.desc = {2'd2, 4'd9, packet.cells[1], 6'(bit_a + 1), 6'd0, 1'b0, data_entry(packet.cells[2], 0, packet.lengths[1])};
+      packet.before_desc = flip;
+      wait_notices();
+      void'(writer.config_op(10, packet.cells[1], 0));
+      wait_idle("link read");
+      direct(70 + i % 3, packet.cells_wanted);
+      wait_idle("corrected burst");
+    end
+    config_expect(7, 0, 0, 6, 32'hFFFF);
+    wait_idle("corrected count");
+
+    // a double error stops the queue until it is flushed
+    wait_pool(8);
+    packet = writer.unicast(80, 4);
+    for (int c = 0; c < 4; c++)
+      packet.cells.push_back(writer.pool.pop_front());
+    flip = new();
+    flip.kind = JOB_CONFIG;
+    flip.desc = {2'd2, 4'd9, packet.cells[2], 6'd21, 6'd34, 1'b0, data_entry(packet.cells[3], 0, packet.lengths[2])};
+    packet.before_desc = flip;
+    wait_notices();
+    direct(80, 4);
+    wait_idle("double error burst");
+    direct(80, 2);
+    wait_idle("stopped queue");
+    config_expect(5, 80, 0, 32'h0020_0000, 32'h0020_0000);
+    config_read(7, 1, 0, value);
+    if (value[15:0] == 0)
+      fail("uncorrectable counter still zero");
+    void'(writer.config_op(6, 80, 0));
+    config_expect(5, 80, 0, 32'h0010_0000 | (32'd63 << 14), 32'h003F_FFFF);
+    wait_idle("flush");
+    void'(writer.unicast(80, 3));
+    wait_notices();
+    direct(80, 3);
+    wait_idle("after flush");
+    writer.pool_target = 0;
+    wait_cycles(20);
+    audit("ecc before reset", 0);
+
+    // the flushed cells come back only with a reset
+    reset_block(4);
+    writer.pool_target = 16;
+    void'(writer.unicast(81, 2));
+    wait_notices();
+    direct(81, 2);
+    drain("ecc drain");
+    audit("ecc");
+  endtask
+
+  // egress hold-off: the reader stalls for long stretches
+  task automatic run_holdoff();
+    int members [$];
+    pick_members(members, 5, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11});
+    set_group(9, members);
+    wait_idle("group");
+    traffic_queue_low = 0;
+    traffic_queue_high = 11;
+    traffic_cells_min = 1;
+    traffic_cells_max = 6;
+    traffic_groups = '{9};
+    traffic_multicast_percent = 15;
+    traffic_multicast_cells_max = 3;
+    traffic_config_percent = 4;
+    traffic_backlog = 4;
+    traffic_queued_cap = 1500;
+    scheduler.mode = SERVE_CELLS;
+    scheduler.request_percent = 100;
+    reader.ready_percent = 70;
+    reader.stall_percent = 2;
+    reader.stall_min = 50;
+    reader.stall_max = 400;
+    reader.delay_max = 60;
+    traffic(4000);
+    traffic_config_percent = 0;
+    drain("holdoff drain");
+    audit("holdoff");
+  endtask
+
+  // reset alone, at its minimum length, in mid-traffic
+  task automatic run_reset();
+    int members [$];
+    pick_members(members, 4, '{0, 1, 2, 3, 4, 5, 6, 7});
+    for (int r = 0; r < 3; r++) begin
+      set_group(4, members);
+      traffic_queue_low = 0;
+      traffic_queue_high = 15;
+      traffic_cells_min = 1;
+      traffic_cells_max = 6;
+      traffic_groups = '{4};
+      traffic_multicast_percent = 20;
+      traffic_multicast_cells_max = 3;
+      traffic_backlog = 4;
+      traffic_queued_cap = 1200;
+      writer.pool_target = urange(4, 40);
+      scheduler.mode = SERVE_CELLS;
+      scheduler.request_percent = urange(30, 100);
+      reader.ready_percent = urange(40, 100);
+      reader.delay_max = urange(5, 100);
+      traffic(urange(300, 900));
+
+      // the peers keep a request, a descriptor, a release and a cell ready
+      // up while offline; the first three must be ignored until online
+      poke_offline = 1;
+      poke_queue = 9'(urange(300, 511));
+      writer.poke_offline = 1;
+      poke_release_until = cycle + (init_cycles.size() != 0 ? init_cycles[0] : 2000) - 8;
+      fork
+        reset_block(4);
+        begin
+          while (online)
+            @(tick);
+          void'(writer.config_op(0, 0, 0));
+          direct(poke_queue, 1);
+        end
+      join
+      poke_offline = 0;
+      writer.poke_offline = 0;
+      if (init_cycles.size() >= 2 && init_cycles[init_cycles.size() - 1] != init_cycles[0])
+        fail($sformatf("init took %0d cycles, and %0d after power-on", init_cycles[init_cycles.size() - 1], init_cycles[0]));
+      // traffic in the first cycles, with no configuration
+      traffic_groups.delete();
+      traffic(200);
+    end
+    drain("reset drain");
+    audit("reset");
+    $display("init cycles: %p", init_cycles);
+  endtask
+
+  // the writer holds every cell it is offered while a multicast waits
+  task automatic run_reserve();
+    int members [$];
+    bit [31:0] value;
+    int waited;
+    int issued_before;
+    for (int i = 0; i < 12; i++)
+      members.push_back(200 + i);
+    set_group(10, members);
+    wait_idle("group");
+    scheduler.mode = SERVE_NONE;
+    writer.desc_percent = 0;
+    writer.take_all = 1;
+    void'(writer.multicast(10, 2));
+    void'(writer.unicast(220, 1));
+    waited = 0;
+    while (waited < 200) begin
+      @(tick);
+      waited = ing_cell_valid ? 0 : waited + 1;
+      if (cycle > 20000)
+        break;
+    end
+    $display("writer holds %0d cells, model free %0d", writer.pool.size() + 3, model.free_expected());
+    if (model.free_expected() != 16)
+      fail($sformatf("offers stopped with %0d free cells, expected 16", model.free_expected()));
+    writer.desc_percent = 100;
+    wait_notices();
+    scheduler.mode = SERVE_CELLS;
+    wait_idle("reserve progress", 1);
+    if (model.copies_seen != 12)
+      fail($sformatf("%0d copies delivered, expected 12", model.copies_seen));
+    config_read(7, 6, 0, value);
+    $display("free_cells while held: %0d", value[12:0]);
+
+    // copies that stay queued use up the cells kept back; the block must
+    // have at least sixteen of them
+    scheduler.mode = SERVE_NONE;
+    issued_before = notices_seen;
+    void'(writer.multicast(10, 1));
+    void'(writer.multicast(10, 1));
+    wait_cycles(400);
+    $display("copies issued from the cells kept back: %0d", notices_seen - issued_before);
+    if (notices_seen - issued_before < 16)
+      fail($sformatf("only %0d copy cells while the writer held every other cell, expected 16", notices_seen - issued_before));
+    scheduler.mode = SERVE_CELLS;
+    wait_idle("reserve copies", 1);
+    reset_block(4);
+    writer.take_all = 0;
+    traffic_queue_low = 0;
+    traffic_queue_high = 7;
+    traffic_cells_max = 3;
+    traffic(200);
+    drain("reserve drain");
+    audit("reserve");
+  endtask
+
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    $display("irsina_qm_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // power-on reset, longer than the minimum
+    rst_n = 0;
+    repeat (8) @(tick);
+    reset_low_cycle = cycle - 7;
+    rst_n = 1;
+    reset_high_cycle = cycle + 1;
+    while (!online)
+      @(tick);
+    reset_low_cycle = -1;
+    $display("online after %0d cycles of init", init_cycles.size() != 0 ? init_cycles[0] : -1);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency":  run_latency();
+      "unicast":  run_unicast();
+      "multicast": run_multicast();
+      "limits":   run_limits();
+      "evict":    run_evict();
+      "handover": run_handover();
+      "config":   run_config();
+      "ecc":      run_ecc();
+      "holdoff":  run_holdoff();
+      "reset":    run_reset();
+      "reserve":  run_reserve();
+      "smoke":    run_smoke();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("cells delivered %0d, copies %0d, corrected %0d, error descriptors %0d, empty descriptors %0d, latency max %0d mean %0.2f",
+             model.egress_cells, model.copies_seen, model.corrected_seen, model.error_descriptors, model.empty_descriptors,
+             model.latency_max, model.latency_count != 0 ? real'(model.latency_sum) / model.latency_count : 0.0);
+    $display("cycles %0d", cycle);
+    $display("credit pulses by cycles after the cycle of the take: %p", credit_delay);
+    for (int d = 0; d < 8; d++)
+      if (d != 2 && credit_delay[d] != 0)
+        fail($sformatf("%0d sch_credit pulses came %0d cycles after the descriptor was taken, expected 2", credit_delay[d], d));
+    if (errors != 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
