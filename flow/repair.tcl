@@ -9,7 +9,7 @@ buffer_ports
 repair_design
 
 # Setup with both corners loaded: the slow one, aged, binds.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
 
 global_connect
 check_supplies

@@ -60,3 +60,6 @@ set place_density 0.62
 # until the repair stage is quicker.
 set place_timing_driven 0
 set slvt_share_max 0.25
+
+# repair
+set repair_passes 10

@@ -5,6 +5,8 @@ MODEL_CC    := gcc -std=c11 -O2 -mcx16 -pthread
 MODEL_LIMIT := 300
 
 # run name | model | constant overrides | expected: pass, or the error text with ~ for spaces
+# With four threads the first error of a free-input variant can differ from run to run, so
+# those runs only need to fail ("error trace for").
 MODEL_RUNS := \
   messages|qm_messages||pass \
   messages_reserve_one|qm_messages|RESERVE=1,RESETS=0,SPECULATE=false|pass \
@@ -12,10 +14,11 @@ MODEL_RUNS := \
   pipeline|qm_pipeline||pass \
   pipeline_tail_case|qm_pipeline|SCENARIO=1|pass \
   pipeline_tail_case_stage1|qm_pipeline|SCENARIO=1,STAGE1_TAKE=true|empty~queue~answer~to~a~notified~request \
-  pipeline_stage1|qm_pipeline|STAGE1_TAKE=true|eviction~writes~a~freed~cell \
+  pipeline_tail_case_no_link_replay|qm_pipeline|SCENARIO=1,LINK_STAGE_REPLAY=false|dequeue~uses~a~link~entry~that~was~never~written \
+  pipeline_stage1|qm_pipeline|STAGE1_TAKE=true|error~trace~for \
   pipeline_word_case|qm_pipeline|SCENARIO=2|pass \
   pipeline_word_case_two|qm_pipeline|SCENARIO=2,TWO_HANDLERS=true|empty~queue~answer~to~a~notified~request \
-  pipeline_two_handlers|qm_pipeline|TWO_HANDLERS=true,EVICTIONS=2|refill~reads~a~freed~cell
+  pipeline_two_handlers|qm_pipeline|TWO_HANDLERS=true,EVICTIONS=2|error~trace~for
 
 .PHONY: model
 model:

@@ -17,6 +17,9 @@ const
   SCENARIO: 0;
   SCENARIO_APPEND: 3;
 
+  -- the decision replays a cell whose link write is still in the link stage
+  LINK_STAGE_REPLAY: true;
+
 type
   cell_t: 1..CELLS;
   ptr_t: 0..CELLS;
@@ -160,7 +163,7 @@ begin
   a.valid := false;
 end;
 
--- decision point: compare the request's pointer with the entry's current tail
+-- stage 1 take of the plan's first form (STAGE1_TAKE only)
 procedure decide(var r: request_t);
 begin
   r.decided := true;
@@ -412,6 +415,9 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
         undefine out.ptr;
       elsif out.ptr = 0 | out.ptr != cache[out.entry].head then
         replay := true;
+      elsif LINK_STAGE_REPLAY & link_stage.valid & link_stage.link & link_stage.old_tail = out.ptr then
+        -- the cell's link write is still on its way to the bank
+        replay := true;
       elsif out.ptr = cache[out.entry].tail then
         out.took := true;
         cache[out.entry].taken := true;
@@ -496,7 +502,7 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       dequeue[3].has_next := false;
     end;
 
-    -- stage 1: lookup, same-queue check against stages 2 to 4, leader decision
+    -- stage 1: lookup, same-queue check against stages 2 to 4, leader's pointer
     stall := false;
     if dequeue[1].valid then
       hit := find_entry(dequeue[1].queue);

@@ -218,7 +218,7 @@ module irsina_qm (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
-    .online             (online),
+    .online             (sch_online_q),
     .sch_deq_valid      (sch_deq_valid),
     .sch_deq_queue      (sch_deq_queue),
     .sch_enq_valid      (sch_enq_valid),
@@ -336,7 +336,8 @@ module irsina_qm (
     .egr_rel_ptr        (egr_rel_ptr),
     .egr_rel_fanout     (egr_rel_fanout),
     .free_cells         (free_cells),
-    .store_init_done    (store_init_done)
+    .store_init_done    (store_init_done),
+    .online             (online)
   );
 
   qm_ingress u_ingress (

@@ -81,7 +81,8 @@ module qm_cell_store (
   output logic        egr_rel_ready,
 
   output logic [12:0] free_cells,
-  output logic        store_init_done
+  output logic        store_init_done,
+  input  logic        online
 );
 
   // init
@@ -89,7 +90,6 @@ module qm_cell_store (
   logic [10:0] init_addr;
   logic        init_done;
   logic        init_last;
-  logic        release_open;
 
   // write ports
   logic [1:0]        port_valid;
@@ -200,14 +200,8 @@ module qm_cell_store (
 
   assign store_init_done = init_done;
 
-  // The top raises the online pins two edges after store_init_done, and the
-  // release pins must open with them, so the release buffer opens one edge late.
-  always_ff @(posedge clk) begin
-    if (rst)
-      release_open <= 1'b0;
-    else
-      release_open <= init_done;
-  end
+  // The online pins rise one edge after the top's online register, and so do
+  // the registered readies of the release buffer and the writer's offer.
 
   // write lanes: the rare ports (refill evictions, payload tails and test
   // writes) go ahead of the writer and the append pipeline on their lane
@@ -524,6 +518,7 @@ module qm_cell_store (
     .clk             (clk),
     .rst             (rst),
     .enable          (init_done),
+    .writer_enable   (online),
     .load_full       (init_running & init_last),
     .fifo_valid      (fifo_valid),
     .fifo_cell       (fifo_cell),
@@ -542,7 +537,7 @@ module qm_cell_store (
   qm_cs_release u_release (
     .clk            (clk),
     .rst            (rst),
-    .enable         (release_open),
+    .enable         (online),
     .egr_rel_valid  (egr_rel_valid),
     .egr_rel_ptr    (egr_rel_ptr),
     .egr_rel_fanout (egr_rel_fanout),

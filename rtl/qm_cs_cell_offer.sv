@@ -6,6 +6,7 @@ module qm_cs_cell_offer (
   input  logic             clk,
   input  logic             rst,
   input  logic             enable,
+  input  logic             writer_enable,
   input  logic             load_full,
 
   input  logic [3:0]       fifo_valid,
@@ -24,7 +25,10 @@ module qm_cs_cell_offer (
 );
 
   localparam logic [12:0] ALL_CELLS = 13'd8191;
-  localparam logic [12:0] RESERVE = 13'd16;
+  // The writer's register is loaded only while more than 15 cells wait behind
+  // the two registers, so with the copy register full the writer is offered
+  // a cell only while 17 or more are free.
+  localparam logic [12:0] RESERVE = 13'd15;
 
   logic [1:0]  turn;
   logic [1:0]  pick;
@@ -35,6 +39,7 @@ module qm_cs_cell_offer (
   logic        take;
   logic [12:0] count_kept;
   logic [12:0] count_taken;
+  logic [12:0] list_cells;
 
   // round-robin pick from the turn onwards
   always_comb begin
@@ -51,7 +56,7 @@ module qm_cs_cell_offer (
   assign pick_cell = fifo_cell[pick];
 
   assign copy_load = enable & pick_valid & (~copy_cell_valid | copy_cell_ready);
-  assign ing_load = enable & pick_valid & ~copy_load & (~ing_cell_valid | ing_cell_ready) & (free_cells > RESERVE);
+  assign ing_load = enable & writer_enable & pick_valid & ~copy_load & (~ing_cell_valid | ing_cell_ready) & (list_cells > RESERVE);
   assign take = copy_load | ing_load;
 
   always_comb begin
@@ -89,18 +94,21 @@ module qm_cs_cell_offer (
 
   // cells in the lists and FIFOs; take depends on the writer's ready, which
   // arrives late, so it only picks one of two sums
-  assign count_kept = free_cells + {10'd0, freed};
+  assign count_kept = list_cells + {10'd0, freed};
   assign count_taken = count_kept - 13'd1;
 
   always_ff @(posedge clk) begin
     if (rst)
-      free_cells <= 13'd0;
+      list_cells <= 13'd0;
     else if (load_full)
-      free_cells <= ALL_CELLS;
+      list_cells <= ALL_CELLS;
     else if (take)
-      free_cells <= count_taken;
+      list_cells <= count_taken;
     else
-      free_cells <= count_kept;
+      list_cells <= count_kept;
   end
+
+  // cells still free include the two offered ones
+  assign free_cells = list_cells + {12'd0, ing_cell_valid} + {12'd0, copy_cell_valid};
 
 endmodule

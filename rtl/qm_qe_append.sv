@@ -87,6 +87,26 @@ module qm_qe_append
   output logic               linked_last
 );
 
+  // skid register
+  logic        skid_valid;
+  logic        skid_kind;
+  logic [8:0]  skid_queue;
+  logic [12:0] skid_head;
+  logic [12:0] skid_tail;
+  logic [7:0]  skid_cells;
+  logic [5:0]  skid_tail_len;
+  logic [12:0] skid_payload;
+  logic [3:0]  skid_fanout;
+  logic        lookup_free;
+  logic        load_kind;
+  logic [8:0]  load_queue;
+  logic [12:0] load_head;
+  logic [12:0] load_tail;
+  logic [7:0]  load_cells;
+  logic [5:0]  load_tail_len;
+  logic [12:0] load_payload;
+  logic [3:0]  load_fanout;
+
   // lookup stage registers
   logic        lookup_valid;
   logic        lookup_kind;
@@ -170,25 +190,6 @@ module qm_qe_append
 
   // An element that arrives while the lookup stage is held waits in the skid
   // register, so app_ready comes from a flop and not from the lookup.
-  logic        skid_valid;
-  logic        skid_kind;
-  logic [8:0]  skid_queue;
-  logic [12:0] skid_head;
-  logic [12:0] skid_tail;
-  logic [7:0]  skid_cells;
-  logic [5:0]  skid_tail_len;
-  logic [12:0] skid_payload;
-  logic [3:0]  skid_fanout;
-  logic        lookup_free;
-  logic        load_kind;
-  logic [8:0]  load_queue;
-  logic [12:0] load_head;
-  logic [12:0] load_tail;
-  logic [7:0]  load_cells;
-  logic [5:0]  load_tail_len;
-  logic [12:0] load_payload;
-  logic [3:0]  load_fanout;
-
   assign lookup_free = ~lookup_valid | lookup_go;
 
   always_ff @(posedge clk) begin

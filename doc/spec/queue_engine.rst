@@ -462,8 +462,9 @@ Area and timing
 ~~~~~~~~~~~~~~~
 
 A trial synthesis of the engine alone (Yosys, ASAP7 RVT cells, macros and
-clock gates as black boxes, no scan) gives about 35,000 cells at 64 entries.
-This is an estimate before placement and buffering. The longest path measured
+clock gates as black boxes, no scan) gives about 35,400 cells at 64 entries,
+8,600 of them flip-flops, and about 25,300 at 40 entries. These are estimates
+before placement and buffering. The longest path measured
 as gate levels is stage 1 of the dequeue pipeline: the ring register mux, the
 CAM compare and the 64-entry hit OR into the issue decision. The other long
 paths are the modify loop, the stage 5 decision with its take signal into the
