@@ -100,3 +100,65 @@ proc report_stage {name} {
   sta::redirect_file_end
   puts "report $path"
 }
+
+# Groups of at most $limit sinks, by halving the longer side at the median.
+proc split_by_place {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# A placed buffer tree for a net with thousands of sinks, level by level from
+# the sinks up, each buffer at the centre of what it drives. The resizer's own
+# buffering of such a net ran for over ten minutes without ending.
+proc build_buffer_tree {net_name master limit} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $limit} {
+    set next {}
+    set group_index 0
+    foreach group [split_by_place $sinks $limit] {
+      set name "${net_name}_tree_${level}_${group_index}"
+      set buffer [odb::dbInst_create $block $cell $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm Y] connect $out
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr group_index
+      incr buffers
+    }
+    set sinks $next
+    incr level
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "buffer tree: $net_name, $buffers buffers in $level levels"
+}

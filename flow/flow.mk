@@ -58,13 +58,15 @@ $(BUILD)/placed.odb: flow/detail_place.tcl $(BUILD)/6_repair.odb
 	$(call openroad_stage,detail_place,flow/detail_place.tcl,7_placed)
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/placed.odb
-	$(STAGE_ENV) ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_ODB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(CHECK_ODB)
+	$(STAGE_ENV) ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a database with one scheduler pin moved to the south edge.
-check-floorplan-fault: $(BUILD)/placed.odb
+check-floorplan-fault: $(CHECK_ODB)
 	mkdir -p $(BUILD)/faults
-	$(STAGE_ENV) ODB=$(BUILD)/placed.odb FAULT_ODB=$(BUILD)/faults/moved_pin.odb $(OPENROAD) tests/faults/move_pin.tcl
+	$(STAGE_ENV) ODB=$(CHECK_ODB) FAULT_ODB=$(BUILD)/faults/moved_pin.odb $(OPENROAD) tests/faults/move_pin.tcl
 	if $(STAGE_ENV) ODB=$(BUILD)/faults/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/faults/moved_pin.log 2>&1; then \
 	  echo "check_floorplan passed a moved pin"; exit 1; \
 	fi

@@ -53,6 +53,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain has [llength $band] flops"
 }
 
+# scan_en reaches every flop and clock gate, so it gets its own placed tree
+# ahead of the resizer, which made no headway on a net of 14,600 sinks.
+build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24
+global_connect
+
 global_placement {*}$place_mode -density $place_density -pad_left 1 -pad_right 1 -incremental
 check_constraints
 report_stage 5_global

@@ -62,4 +62,4 @@ set place_timing_driven 0
 set slvt_share_max 0.25
 
 # repair
-set repair_passes 10
+set repair_passes 3

@@ -214,7 +214,12 @@ module irsina_qm (
   logic [31:0]  cfg_wr_data;
   logic [38:0]  cfg_wr_flip;
 
-  qm_queue_engine u_queue (
+  // Forty cache entries come nearest the planned cell count (see the
+  // queue engine section of the specification) and still hold the 32
+  // active queues of the sustained load with room for misses in flight.
+  qm_queue_engine #(
+    .ENTRIES (40)
+  ) u_queue (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),

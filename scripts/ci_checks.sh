@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off function groups, the flow to placement, early
-# sign-off on the placed database and the floorplan check. Every step runs;
+# Landing checks: sign-off function groups, the flow through global
+# placement, early sign-off on that database and the floorplan check, with
+# its fault input. Every step runs;
 # the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -40,7 +41,7 @@ signoff run signoff/$top.toml -j 6 --only lock,design,bench,mutants --out build/
   >"$logs/function.log" 2>&1 &
 function_pid=$!
 
-step place make place
+step place make place-global THREADS=8
 
 if wait "$function_pid"; then
   passed=$((passed + 1))
@@ -52,8 +53,9 @@ else
 fi
 tail -n 40 "$logs/function.log"
 
-step early signoff run signoff/$top.toml --early build/$top/placed.odb
-step floorplan make check-floorplan
+step early signoff run signoff/$top.toml --early build/$top/5_global.odb
+step floorplan make check-floorplan CHECK_ODB=build/$top/5_global.odb
+step floorplan_fault make check-floorplan-fault CHECK_ODB=build/$top/5_global.odb
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
