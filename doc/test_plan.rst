@@ -49,8 +49,10 @@ model holds free. Configuration responses are matched in order.
 Checks in every run
 -------------------
 
-* Outputs are zero from the third rising edge that samples ``rst_n`` low until
-  the online outputs rise, and the three online outputs agree.
+* Outputs are zero from the third rising edge that samples ``rst_n`` low (the
+  first in test mode) until the online outputs rise, and the three online
+  outputs agree. The online outputs must be low by that edge, and they never
+  fall without a reset.
 * While online is low, no handshake output is high and no descriptor, notice
   or credit appears.
 * Init ends within 2,064 cycles of ``rst_n`` rising (2,060 plus the reset and
@@ -117,8 +119,14 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        fanout-12 group with every member at limit 0 and a group with some
        members refused run for 4,000 cycles with traffic on other queues,
        which must keep flowing. Counters ``refused_packets`` and
-       ``refused_copies`` are checked, then free cells return to 8191.
-     - R7, R15 defaults, refused copies made up
+       ``refused_copies`` are checked. Then packets and copies are refused
+       by queues that are empty: one that never held anything, one whose
+       limit of 128 cells is below the packet, and one drained just before
+       (the refusal 0 to 5 cycles after its last request). Each such queue
+       must answer kind 2, read empty with no cells, and then take and
+       return a new element; the refused cells must come back to the free
+       count. Free cells return to 8191 at the end.
+     - R7, R15 defaults, refused copies made up, refusals to empty queues
    * - ``evict``
      - 160 active queues (more than any cache size) with slow requests, so
        queues are evicted holding cells, then drained and appended to. R1
@@ -129,12 +137,14 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        after it. At least 160 cache misses must be counted.
      - R5, R1, C4, C5
    * - ``handover``
-     - R1 on one queue six times. C1. R2: one-cell element, the next append
-       offset from -2 to +6 cycles around the tail dequeue; the same with a
-       copy cell and a three-cell payload, released at once, so that R3 is
-       covered. R4 patterns q,q / q,x,q / q,x,y,q back to back with requests
-       running.
-     - R1, R2, R3, R4, C1
+     - R1 on one queue six times. C1 with the append of c in each of the
+       cycles 2 to 6, c of one and of two cells. C6 eight times, four of them
+       with an eviction before the empty-queue request. R2: one-cell
+       element, the next append offset from -2 to +6 cycles around the tail
+       dequeue; the same with a copy cell and a three-cell payload, released
+       at once, so that R3 is covered. R4 patterns q,q / q,x,q / q,x,y,q back
+       to back with requests running.
+     - R1, R2, R3, R4, C1, C6
    * - ``config``
      - ``id``, unknown ops and ``queue_flush`` of a running queue (error
        flag), three malformed descriptors (``malformed`` = 3), ``group_read``.
@@ -143,30 +153,56 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        times; the model expects the old group until the commit. Limit writes
        read back, ``queue_read`` occupancy and empty flag, limit code 2
        admitting exactly 256 cells, counters before and after
-       ``counter_clear``.
-     - R12, configuration
+       ``counter_clear``. For each queue 0 to 7, an append brings the queue
+       into the cache, ``counter_read`` is issued with the queue's number as
+       its address, and the request that follows must count no cache miss,
+       since a counter read is no queue operation.
+     - R12, configuration, counter reads without side effects
    * - ``ecc``
-     - Six packets with a single-bit error written by ``link_write`` into a
-       ``next`` field, read back corrected by ``link_read``, then dequeued in
-       one burst: the corrected flag is set on that cell only and
-       ``corrected`` counts 6. A double error stops its queue: kind 3 with
-       the cell, kind 3 for every later request, ``queue_read`` shows it
-       stopped, ``queue_flush`` restarts it. Its two cells stay allocated
-       until the reset that ends the run, after which the count is 8191.
-     - R6 replay, double errors
+     - First a sweep of the store's own decoder: on two held cells of each
+       link bank, ``link_write`` with each single flip (flip_a 1 to 39), ten
+       random double flips and one flip value above 39, each followed by
+       ``link_read``. A single flip must read back the written entry with
+       the error flag clear, a double flip must set the error flag, and
+       a value above 39 flips nothing. Half of the entries are random
+       words, so that the low data bits are set too. The cells are written
+       clean afterwards. Then six packets with a single-bit error written by
+       ``link_write`` into a ``next`` field, read back corrected by
+       ``link_read``, then dequeued in one burst: the corrected flag is set
+       on that cell only and ``corrected`` counts 6. A double error stops
+       its queue: kind 3 with the cell, kind 3 for every later request,
+       ``queue_read`` shows it stopped, ``queue_flush`` restarts it. Queues
+       0 to 7 are then stopped the same way and ``counter_read`` is issued
+       for addresses 0 to 7, whose responses are checked; every one of the
+       eight queues must still answer kind 3 and read stopped until its own
+       ``queue_flush``, and then run again. The stopped queues' cells stay
+       allocated until the reset that ends the run, after which the count is
+       8191.
+     - R6 replay, double errors, decoder of the store, counter reads
+       against stopped queues
    * - ``holdoff``
      - Random traffic with the reader stalling for 50 to 400 cycles at a time
        and configuration requests mixed in, whose responses must wait for the
        egress port.
      - egress hold-off, credits
    * - ``reset``
-     - Three resets of four cycles at random points of random traffic, with
-       random peer settings. While offline the peers keep a request, a
-       descriptor, a random release and a cell ready up; all must be ignored.
-       The request and the descriptor are still there in the first online
-       cycle, where they must be served (kind 2, response). Traffic follows
-       at once with no configuration.
-     - R8, R15, R11 (from the random start)
+     - Three resets of four cycles at random points of random traffic on 48
+       queues, so that many cache entries are in use, with random peer
+       settings. Just before each reset a ``link_read`` of a bank 2 cell is
+       taken, and rst_n falls 0, 3 or 6 cycles later. While offline the
+       peers keep a request, a descriptor, a random release and a cell
+       ready up; all must be ignored. The request and the descriptor are
+       still there in the first online cycle, where they must be served
+       (kind 2, response). Then a ``link_write`` and ``link_read`` of a held
+       cell of each bank (the first link reads after the reset) must read
+       back the entry, and traffic on the same queues follows at once with
+       no other configuration. Last, test mode: ``scan_mode`` is raised
+       twice during traffic with ``scan_en`` low, and the block must run on
+       with every check in place. With ``scan_mode`` still high, ``rst_n``
+       is pulsed low for four cycles: the outputs must be at their reset
+       values from the first edge that samples it low, and init must take
+       two cycles less than after power-on. Traffic follows.
+     - R8, R15, R11 (from the random start), test mode
    * - ``reserve``
      - The writer takes every cell it is offered and holds them while a
        fanout-12 multicast waits at the head of the ingress. Offers must stop
@@ -187,7 +223,9 @@ Directed cases
      - run
    * - C1
      - Queue holds a then b (tail). Requests in cycles 0 and 1, append of c in
-       cycle 3. The requests return a and b, and a later request returns c.
+       cycle 3 (in the handover run, each of the cycles 2 to 6, so that b's
+       link write can still be in flight when the second request reaches
+       b). The requests return a and b, and a later request returns c.
      - ``unicast``, ``handover``
    * - C2
      - The writer holds every cell it is offered and a multicast is at the
@@ -206,6 +244,17 @@ Directed cases
        and a request follows right after. The requests return b, then c,
        never an empty queue.
      - ``evict``
+   * - C6
+     - The writer writes a stale entry (next set, no end of packet, length
+       63, in half of the trials with a single-bit error) into a cell it
+       holds by ``link_write`` and then sends the cell as the tail of a
+       packet of one to three cells with another length. The tail, dequeued
+       while it is still the queue's tail, must carry end of packet and the
+       descriptor's tail length, with the corrected flag clear, since the
+       block writes the tail's entry from the descriptor. The queue, evicted
+       or not, must then answer kind 2 and read empty, and take a new
+       element.
+     - ``handover``
 
 Not checked
 -----------
@@ -219,7 +268,12 @@ Not checked
 * Occupancy from ``queue_read`` is checked only with no dequeue in flight.
 * ``uncorrectable`` is only checked to be non-zero after a double error,
   because requests already in flight may read the cell as well.
-* Scan ports are held at zero and ``scan_out`` is not checked.
+* ``scan_en`` and ``scan_in`` are held at zero, so shift is not exercised,
+  and ``scan_out`` is not checked. ``scan_mode`` is raised only in the
+  reset run.
+* Copy cells come from the free lists, so a copy cell's tail case with a
+  stale entry (C6) cannot be set up from the ports; copy tails are covered
+  only by the hand-over sweeps.
 * The refusal stretch runs 4,000 cycles by default; ``+stretch=50000`` runs
   the length used in the design review.
 * Whether a queue hit or missed the cache is seen only through the miss

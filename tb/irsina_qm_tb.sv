@@ -94,6 +94,7 @@ module irsina_qm_tb;
   bit     checks_armed = 0;
   longint reset_low_cycle = -1;
   longint reset_high_cycle = -1;
+  int     reset_edges = 3;
   int     init_cycles [$];
   bit     egress_valid_before = 0;
   bit     egress_taken_before = 0;
@@ -152,8 +153,11 @@ module irsina_qm_tb;
     if (cycle < 4)
       return;
 
-    // outputs at reset: zero from the third edge that samples rst_n low
-    if (reset_low_cycle >= 0 && cycle >= reset_low_cycle + 3 && !sch_online) begin
+    // outputs at reset: zero from the third edge that samples rst_n low, or
+    // from the first in test mode
+    if (reset_low_cycle >= 0 && reset_high_cycle < 0 && cycle >= reset_low_cycle + reset_edges && (sch_online || ing_online || egr_online))
+      fail("online outputs still high while rst_n is low");
+    if (reset_low_cycle >= 0 && cycle >= reset_low_cycle + reset_edges && !sch_online) begin
       check_offline_outputs("reset and init");
       if (ing_online || egr_online || ing_cell_ptr != 0 || egr_desc_data != 0 || sch_enq_queue != 0 || sch_enq_cells != 0)
         fail("reset and init: outputs not at their reset value of zero");
@@ -165,6 +169,8 @@ module irsina_qm_tb;
 
     // online fell: every peer drops what it holds
     if (online_before && !online) begin
+      if (reset_low_cycle < 0)
+        fail("online fell without a reset");
       model.clear();
       writer.drop();
       scheduler.drop();
@@ -655,19 +661,20 @@ module irsina_qm_tb;
     audit("latency");
   endtask
 
-  // case 1: queue holds a then b; requests in cycles 0 and 1, append of c in cycle 3
-  task automatic case_tail_append(int q);
+  // case 1: queue holds a then b; requests in cycles 0 and 1, append of c in
+  // cycle offset (3 unless told)
+  task automatic case_tail_append(int q, int offset = 3, int cells = 1);
     scheduler.mode = SERVE_NONE;
-    wait_pool(3);
+    wait_pool(2 + cells);
     void'(writer.unicast(q, 1));
     void'(writer.unicast(q, 1));
     wait_notices();
     wait_cycles(10);
     direct(q, 2);
-    wait_cycles(3);
-    void'(writer.unicast(q, 1));
+    wait_cycles(offset);
+    void'(writer.unicast(q, cells));
     wait_notices();
-    direct(q, 1);
+    direct(q, cells);
     wait_idle("tail and append");
   endtask
 
@@ -803,12 +810,63 @@ module irsina_qm_tb;
     drain("limit stretch");
     check_counters("refusal counters");
     audit("after refusals", 0);
+    refusals_to_empty_queues();
     set_limit(100, 63);
     wait_idle("limit restore");
     drain("limit drain");
     config_expect(5, 100, 0, {10'd0, 1'b0, 1'b1, 6'd63, 14'd0}, 32'h003F_FFFF);
     wait_idle("queue read");
     audit("limits");
+  endtask
+
+  // Refused packets and copies to empty queues, some of them just drained:
+  // the queues must stay empty, read empty and take elements again.
+  task automatic refusals_to_empty_queues();
+    scheduler.mode = SERVE_NONE;
+    set_limit(123, 1);
+    set_limit(125, 63);
+    set_group(11, '{122, 125});
+    set_group(12, '{125, 126, 122});
+    wait_idle("refusal set-up");
+    for (int trial = 0; trial < 6; trial++) begin
+      // queue 125 drained, its limit dropped to 0 and a packet refused right
+      // after its tail leaves
+      void'(writer.unicast(125, urange(1, 3)));
+      wait_notices();
+      set_limit(125, 0);
+      wait_idle("limit drop");
+      direct(125, scheduler.count[125]);
+      wait_cycles(trial);
+      if (trial % 2 == 0)
+        void'(writer.unicast(125, urange(1, 4)));
+      else
+        void'(writer.multicast(trial == 3 ? 12 : 11, urange(1, 3)));
+      void'(writer.unicast(122, urange(1, 4)));
+      void'(writer.unicast(123, 129 + trial * 20));
+      wait_idle("refusals");
+      direct(125, 1);
+      direct(122, 1);
+      direct(123, 1);
+      wait_idle("requests after refusals");
+      config_expect(5, 122, 0, 32'h0010_0000, 32'h0030_3FFF);
+      config_expect(5, 123, 0, 32'h0010_0000, 32'h0030_3FFF);
+      config_expect(5, 125, 0, 32'h0010_0000, 32'h0030_3FFF);
+      wait_idle("queue reads");
+      set_limit(125, 63);
+      set_limit(122, 1);
+      void'(writer.unicast(125, 2));
+      void'(writer.unicast(122, 1));
+      wait_notices();
+      direct(125, 2);
+      direct(122, 1);
+      if (scheduler.count[126] != 0)
+        direct(126, scheduler.count[126]);
+      wait_idle("after refusals");
+      set_limit(122, 0);
+      wait_idle("limit restore");
+    end
+    drain("refusal drain");
+    audit("refusals to empty queues", 0);
   endtask
 
   // touch enough other queues to push q out of the cache
@@ -962,8 +1020,15 @@ module irsina_qm_tb;
     end
     drain("R1 drain");
 
-    // case 1
-    case_tail_append(40);
+    // case 1, with the append of c in cycles 2 to 6 and c of one or two cells
+    for (int offset = 2; offset <= 6; offset++)
+      for (int cells = 1; cells <= 2; cells++)
+        case_tail_append(40, offset, cells);
+
+    // tails whose cells held a stale middle-cell entry
+    for (int i = 0; i < 8; i++)
+      stale_tail(43, 1 + i % 3, i >= 4, i % 2);
+    scheduler.mode = SERVE_NONE;
 
     // R2 for a data cell, then R2 and R3 for a copy cell with three payload
     // cells, the copy cell released as soon as it is taken
@@ -998,6 +1063,31 @@ module irsina_qm_tb;
     end
     drain("R4 drain");
     audit("handover");
+  endtask
+
+  // A counter_read is no queue operation. A queue brought into the cache by
+  // an append stays cached across counter reads whose address equals its
+  // number, so the request that follows counts no miss.
+  task automatic counter_reads_keep_cache();
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    scheduler.mode = SERVE_NONE;
+    for (int q = 0; q < 8; q++) begin
+      wait_pool(1);
+      void'(writer.unicast(q, 1));
+      wait_notices();
+      config_read(7, 7, 0, misses_before);
+      if (q < 6)
+        config_expect(7, q, 0, 32'(model.counter[q]), 32'hFFFF);
+      else
+        void'(writer.config_op(7, q, 0));
+      wait_idle("counter read");
+      direct(q, 1);
+      wait_idle("request after counter read");
+      config_read(7, 7, 0, misses_after);
+      if (misses_after[15:0] != misses_before[15:0])
+        fail($sformatf("queue %0d: %0d cache misses across a counter read of address %0d", q, misses_after[15:0] - misses_before[15:0], q));
+    end
   endtask
 
   // group rewrites racing multicast descriptors, limits, queue reads, counters
@@ -1079,6 +1169,7 @@ module irsina_qm_tb;
 
     // counters
     check_counters("counters");
+    counter_reads_keep_cache();
     void'(writer.config_op(8, 0, 0));
     wait_idle("counter clear");
     check_counters("cleared counters");
@@ -1092,6 +1183,129 @@ module irsina_qm_tb;
     return {next, 1'b0, eop, len, 11'd0};
   endfunction
 
+  // every single flip and a sample of double flips on held cells of each
+  // bank, read back through link_read; the cells are written clean after
+  task automatic flip_sweep(int singles_cells = 1);
+    int index [$];
+    bit [12:0] target;
+    bit [31:0] value;
+    int flip_a;
+    int flip_b;
+    wait_pool(4 * singles_cells + 8);
+    for (int bank = 0; bank < 4; bank++) begin
+      index = writer.pool.find_index(x) with (x[1:0] == bank);
+      if (index.size() < singles_cells) begin
+        fail($sformatf("flip sweep: the writer holds no cell of bank %0d", bank));
+        continue;
+      end
+      for (int k = 0; k < singles_cells; k++) begin
+        target = writer.pool[index[k]];
+        for (int f = 1; f <= 39; f++) begin
+          if (f % 2 != 0)
+            value = rand32();
+          else
+            value = data_entry(13'(urange(1, 8191)), f % 4 == 0, 6'(urange(0, 63)));
+          void'(writer.config_op(9, target, value, f, 0));
+          void'(writer.config_op(10, target, 0));
+        end
+        for (int d = 0; d < 10; d++) begin
+          flip_a = urange(1, 39);
+          flip_b = urange(1, 38);
+          if (flip_b >= flip_a)
+            flip_b++;
+          void'(writer.config_op(9, target, rand32(), flip_a, flip_b));
+          void'(writer.config_op(10, target, 0));
+        end
+        // values above 39 flip nothing
+        void'(writer.config_op(9, target, rand32(), urange(40, 63), 0));
+        void'(writer.config_op(10, target, 0));
+        void'(writer.config_op(9, target, data_entry(0, 1, 0), 0, 0));
+        void'(writer.config_op(10, target, 0));
+        wait_idle("flip sweep");
+      end
+    end
+  endtask
+
+  // a double error in the head cell of a two-cell packet stops queue q; one
+  // of the packet's two request counts is used here
+  task automatic stop_queue(int q);
+    qm_job packet;
+    qm_job flip;
+    wait_pool(2);
+    packet = writer.unicast(q, 2);
+    for (int c = 0; c < 2; c++)
+      packet.cells.push_back(writer.pool.pop_front());
+    flip = new();
+    flip.kind = JOB_CONFIG;
+    flip.desc = {2'd2, 4'd9, packet.cells[0], 6'(urange(1, 19)), 6'(urange(20, 39)), 1'b0,
+                 data_entry(packet.cells[1], 0, packet.lengths[0])};
+    packet.before_desc = flip;
+    wait_notices();
+    direct(q, 1);
+    wait_idle("queue stop");
+  endtask
+
+  // counter reads whose address names a stopped queue leave it stopped
+  task automatic counters_on_stopped_queues();
+    bit [31:0] value;
+    for (int q = 0; q < 8; q++)
+      stop_queue(q);
+    for (int a = 0; a < 8; a++) begin
+      if (a == 0 || (a >= 2 && a <= 5))
+        config_expect(7, a, 0, 32'(model.counter[a]), 32'hFFFF);
+      else
+        void'(writer.config_op(7, a, 0));
+    end
+    wait_idle("counter reads");
+    config_read(7, 1, 0, value);
+    if (value[15:0] < 8)
+      fail($sformatf("uncorrectable counter %0d after eight stopped queues", value[15:0]));
+    for (int q = 0; q < 8; q++)
+      direct(q, 1);
+    wait_idle("stopped requests");
+    for (int q = 0; q < 8; q++) begin
+      config_expect(5, q, 0, 32'h0020_0000, 32'h0020_0000);
+      void'(writer.config_op(6, q, 0));
+      config_expect(5, q, 0, 32'h0010_0000 | (32'd63 << 14), 32'h003F_FFFF);
+    end
+    wait_idle("flush");
+    for (int q = 0; q < 8; q++) begin
+      scheduler.forget(q);
+      void'(writer.unicast(q, urange(1, 3)));
+    end
+    drain("after flush");
+  endtask
+
+  // A held cell gets a stale entry (middle cell, length 63, no end of packet,
+  // with flip a single-bit error) and is then the tail of a packet; it is
+  // dequeued while it is still the queue's tail, with no corrected flag,
+  // then the queue is evicted and must read empty.
+  task automatic stale_tail(int q, int cells, bit evict, bit flip);
+    qm_job packet;
+    qm_job stale;
+    wait_pool(cells);
+    packet = writer.packet(JOB_UNICAST, q, cells, urange(0, 62));
+    for (int c = 0; c < cells; c++)
+      packet.cells.push_back(writer.pool.pop_front());
+    stale = new();
+    stale.kind = JOB_CONFIG;
+    stale.desc = {2'd2, 4'd9, packet.cells[cells - 1], 6'(flip ? urange(1, 39) : 0), 6'd0, 1'b0,
+                  data_entry(13'(urange(1, 8191)), 0, 63)};
+    packet.before_desc = stale;
+    wait_notices();
+    direct(q, cells);
+    wait_idle("stale tail");
+    if (evict)
+      evict_all_but(128);
+    direct(q, 1);
+    config_expect(5, q, 0, 32'h0010_0000, 32'h003F_FFFF & ~(32'h3F << 14));
+    wait_idle("stale tail empty");
+    void'(writer.unicast(q, urange(1, 3)));
+    wait_notices();
+    direct(q, scheduler.count[q]);
+    wait_idle("stale tail refill");
+  endtask
+
   // single and double errors written through link_write
   task automatic run_ecc();
     qm_job packet;
@@ -1102,6 +1316,8 @@ module irsina_qm_tb;
     scheduler.mode = SERVE_NONE;
     void'(writer.config_op(8, 0, 0));
     wait_idle("clear");
+
+    flip_sweep(2);
 
     // single errors in next fields, read back, then bursts over them
     for (int i = 0; i < 6; i++) begin
@@ -1148,6 +1364,7 @@ module irsina_qm_tb;
     wait_notices();
     direct(80, 3);
     wait_idle("after flush");
+    counters_on_stopped_queues();
     writer.pool_target = 0;
     wait_cycles(20);
     audit("ecc before reset", 0);
@@ -1191,14 +1408,70 @@ module irsina_qm_tb;
     audit("holdoff");
   endtask
 
+  // a held cell of the given bank, or -1
+  function automatic int held_cell(int bank);
+    int index [$];
+    index = writer.pool.find_first_index(x) with (x[1:0] == bank);
+    return index.size() != 0 ? int'(writer.pool[index[0]]) : -1;
+  endfunction
+
+  // A link write and read of a held cell of every bank, the first
+  // configuration reads after online. The cells are kept out of the pool
+  // meanwhile, so that no packet's link write lands on them.
+  task automatic link_check_after_online();
+    int target;
+    int index [$];
+    bit [12:0] aside [$];
+    if (writer.pool_target < 8)
+      writer.pool_target = 8;
+    wait_pool(8);
+    for (int bank = 3; bank >= 0; bank--) begin
+      index = writer.pool.find_first_index(x) with (x[1:0] == bank);
+      if (index.size() == 0) begin
+        fail($sformatf("no held cell of bank %0d after online", bank));
+        continue;
+      end
+      target = writer.pool[index[0]];
+      writer.pool.delete(index[0]);
+      aside.push_back(13'(target));
+      void'(writer.config_op(9, target, data_entry(13'(urange(1, 8191)), 0, 6'(urange(0, 63))), 0, 0));
+      void'(writer.config_op(10, target, 0));
+    end
+    wait_idle("link check after online");
+    foreach (aside[i])
+      writer.pool.push_back(aside[i]);
+  endtask
+
+  // Test mode with scan_en low: the block runs on, and rst_n acts at the
+  // first edge that samples it, with init two cycles shorter.
+  task automatic scan_mode_reset();
+    traffic(100);
+    scan_mode = 1;
+    traffic(urange(200, 400));
+    scan_mode = 0;
+    traffic(50);
+    scan_mode = 1;
+    traffic(urange(20, 60));
+    reset_edges = 1;
+    reset_block(4);
+    reset_edges = 3;
+    if (init_cycles[init_cycles.size() - 1] != init_cycles[0] - 2)
+      fail($sformatf("init took %0d cycles after a reset in test mode, expected %0d", init_cycles[init_cycles.size() - 1], init_cycles[0] - 2));
+    wait_cycles(3);
+    scan_mode = 0;
+    traffic(300);
+  endtask
+
   // reset alone, at its minimum length, in mid-traffic
   task automatic run_reset();
     int members [$];
+    int target;
+    int waited;
     pick_members(members, 4, '{0, 1, 2, 3, 4, 5, 6, 7});
     for (int r = 0; r < 3; r++) begin
       set_group(4, members);
       traffic_queue_low = 0;
-      traffic_queue_high = 15;
+      traffic_queue_high = 47;
       traffic_cells_min = 1;
       traffic_cells_max = 6;
       traffic_groups = '{4};
@@ -1212,6 +1485,23 @@ module irsina_qm_tb;
       reader.ready_percent = urange(40, 100);
       reader.delay_max = urange(5, 100);
       traffic(urange(300, 900));
+
+      // a link read of bank 2 still open when rst_n falls, 0 to 6 cycles
+      // after its descriptor is taken
+      waited = 0;
+      while (writer.backlog() != 0 && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      target = held_cell(2);
+      if (target >= 0) begin
+        void'(writer.config_op(10, target, 0));
+        while (!writer.idle() && waited < 4000) begin
+          @(tick);
+          waited++;
+        end
+        wait_cycles(r * 3);
+      end
 
       // the peers keep a request, a descriptor, a release and a cell ready
       // up while offline; the first three must be ignored until online
@@ -1232,10 +1522,12 @@ module irsina_qm_tb;
       writer.poke_offline = 0;
       if (init_cycles.size() >= 2 && init_cycles[init_cycles.size() - 1] != init_cycles[0])
         fail($sformatf("init took %0d cycles, and %0d after power-on", init_cycles[init_cycles.size() - 1], init_cycles[0]));
-      // traffic in the first cycles, with no configuration
+      // traffic in the first cycles, with no configuration but link tests
       traffic_groups.delete();
+      link_check_after_online();
       traffic(200);
     end
+    scan_mode_reset();
     drain("reset drain");
     audit("reset");
     $display("init cycles: %p", init_cycles);

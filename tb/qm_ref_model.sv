@@ -200,6 +200,9 @@ package qm_ref_model_pkg;
       end
       if (cells.size() != n || cells[0] != desc[52:40] || cells[n-1] != desc[39:27])
         fail("bench: unicast job does not match its descriptor");
+      // the block writes the tail's entry from the descriptor
+      injected[cells[n-1]] = 0;
+      entry_known[cells[n-1]] = 0;
       if (fits(q, n)) begin
         for (int i = 0; i < n; i++) begin
           e = '0;
@@ -233,6 +236,8 @@ package qm_ref_model_pkg;
       end
       if (cells.size() != n || cells[0] != desc[52:40] || cells[n-1] != desc[39:27])
         fail("bench: multicast job does not match its descriptor");
+      injected[cells[n-1]] = 0;
+      entry_known[cells[n-1]] = 0;
       fanout = members[g];
       admitted = 0;
       for (int s = 0; s < fanout; s++) begin
@@ -343,16 +348,19 @@ package qm_ref_model_pkg;
         4'd9: begin
           entry[address] = data;
           entry_known[address] = 1;
+          // flip values 40 to 63 invert nothing
           flips = 0;
-          if (flip_a != 0)
+          if (flip_a != 0 && flip_a <= 39)
             flips++;
-          if (flip_b != 0 && flip_b != flip_a)
+          if (flip_b != 0 && flip_b <= 39 && flip_b != flip_a)
             flips++;
           injected[address] = byte'(flips);
         end
         4'd10: begin
+          // a double error has no corrected entry, only the error flag
           if (entry_known[address]) begin
-            r.mask = '1;
+            r.error = injected[address] == 2;
+            r.mask = injected[address] == 2 ? 32'd0 : '1;
             r.data = entry[address];
           end
         end
