@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS, 0.63 V,
+100 C with the aging derate and 5% OCV, ideal clocks, unless a row says
+otherwise. Hold is not timed before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS, ps
+     - TNS, ns
+     - hold
+     - overflow
+     - DRC
+     - cell area, um2
+     - record
+   * - 001
+     - 64 and 40 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,840 (64), 8,160 (40)
+     - first synthesis and the entry count
+   * - 002a
+     - 64 entries
+     - global placement, no repair
+     - -8,693
+     - -30,328
+     - not timed
+     - not routed
+     - not routed
+     - 11,119 before repair
+     - first placement with repair
+   * - 002b
+     - 64 entries
+     - ``repair_design`` with the scan enable tree
+     - -2,158
+     - -2,880
+     - not timed
+     - not routed
+     - not routed
+     - 15,097
+     - first placement with repair
