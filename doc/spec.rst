@@ -84,7 +84,7 @@ Each unit's own section follows. The numbers that size the design:
    * - cells
      - 8192 in four banks of 2048
    * - queue cache entries
-     - set at first synthesis within 40 to 96 (see the queue engine)
+     - 40, the nearest to the planned cell count within 40 to 96 (first synthesis, run 001)
    * - scheduler credits
      - 16
    * - egress FIFO
