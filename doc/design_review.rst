@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: ordinary traffic, limits and errors, resets, and the area and timing
 budgets. A second reading of the plan against the requirements added the cases
-N1 to N5. Each row gives the failing case, its severity, the fix now in the
+N1 to N5, and the pipeline model added N6. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the
 testbench runs (``+test=NAME``) described in the test plan.
 
@@ -122,3 +122,8 @@ testbench runs (``+test=NAME``) described in the test plan.
      - A one-cell queue is evicted and refilled without its pending record. An append then has no complete word to queue, and a dequeue reads next = 0 from the bank.
      - The refill reads a non-null tail's entry into the pending record before the entry can be used.
      - ``evict``
+   * - N6
+     - serious
+     - The pipeline model of N1 with the decision in stage 5: c is appended in cycle 3, and the second request is decided in cycle 6 while the link word of b is still in the append pipeline's link stage, not yet in the bank's write queue. b would be handed out with an unwritten next.
+     - The stage 4 and 5 check for a pending link write covers the append's link stage as well as the write queue, and replays the request.
+     - ``handover`` (append of c in each of cycles 2 to 6); pipeline model

@@ -183,6 +183,17 @@ progress, the reader its undelivered cells. A reset of the block alone is
 therefore a reset of the slice's buffer state. A peer may start a transfer in
 the first cycle in which online is high, and the block accepts it.
 
+Test mode
+---------
+
+``scan_mode`` and ``scan_en`` are low in functional operation. With
+``scan_mode`` high and ``scan_en`` low the block runs as in functional
+operation, except that ``rst_n`` reaches the logic without the two flip-flops:
+the outputs take their reset values at the first rising edge at which
+``rst_n`` is sampled low, and the logic leaves reset at the first edge at which
+it is sampled high. With ``scan_en`` high every flip-flop shifts, and no output
+is defined.
+
 Free cells (``ing_cell_*``)
 ---------------------------
 
@@ -338,7 +349,11 @@ by the cycle before the request may find the queue empty: it then gets a kind 2
 descriptor, and the counter ``empty_requests`` counts it.
 
 An element is notified once on ``sch_enq_*`` when it is appended. The scheduler
-may request a queue for each notified request count.
+may request a queue for each notified request count. A scheduler that keeps,
+for each queue, the notified request counts minus its requests, plus one for
+each kind 2 answer, never sees a kind 2 answer while that figure is positive.
+A request made while the figure is zero may still get a cell of an element that
+has been appended but not yet notified, and that element's notice then follows.
 
 A link entry read with a double-bit error stops its queue. The request gets a
 kind 3 descriptor with that cell, and every later request to the queue gets a

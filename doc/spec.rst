@@ -148,6 +148,12 @@ reaches the bank after that edge. Writes on one port keep their order.
      - cell store
      - the code word of that read in stage 4, forwarded from the write queue where it matches
 
+The queue engine drives the dequeue reads as packed arrays, and the cell store
+takes them as four buses per bank (``deq_rd_addr0`` to ``deq_rd_addr3``,
+``deq_rd_code0`` to ``deq_rd_code3``); the top joins the two. The cell store
+also takes ``disc_cells``, the cell count of each discarded chain, which it
+needs for the hold-off figure.
+
 The dequeue read has the first claim on its bank. The store chooses the bank's
 other access from registered state at the start of the cycle and keeps it for
 a later cycle when a dequeue read of the same bank arrives. The order of the

@@ -56,6 +56,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # scan_en reaches every flop and clock gate, so it gets its own placed tree
 # ahead of the resizer, which made no headway on a net of 14,600 sinks.
 build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24
+
+# Other nets of more than 128 sinks (the reset, the one-hot cache selects)
+# get the same tree. Left to the resizer, each buffer it added on them set off
+# a delay update of nearly the whole design, and repair made no headway.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 128} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+      set clocked 1
+      break
+    }
+  }
+  if {!$clocked && [$net getName] ne "scan_en"} {
+    build_buffer_tree [$net getName] BUFx4_ASAP7_75t_L 24
+  }
+}
 global_connect
 
 global_placement {*}$place_mode -density $place_density -pad_left 1 -pad_right 1 -incremental

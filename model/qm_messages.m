@@ -124,7 +124,7 @@ var
   expect_count: array[queue_t] of expect_count_t;
   cell_fanout: array[cell_t] of fanout_t;
 
--- helpers
+-- functions
 
 function free_count(): 0..CELLS;
 var n: 0..CELLS;

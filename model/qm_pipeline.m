@@ -105,7 +105,7 @@ var
   expect: array[queue_t] of array[0..CELLS-1] of cell_t;
   expect_count: array[queue_t] of 0..CELLS;
 
--- helpers
+-- functions
 
 function find_entry(q: queue_t): entry_or_none_t;
 begin

@@ -1,7 +1,7 @@
 // Cell store: link banks, free lists and cell offer, reference counts, release,
 // discard engine and init.
-// The four write ports share two lanes, each with an encoder, and a write goes
-// straight into the write queue of bank cell[1:0]. Freed cells from the counts,
+// The four write ports share two lanes, and a write goes straight into the
+// write queue of bank cell[1:0]. Freed cells from the counts,
 // the discard engine, the release port and the free port meet at each bank's
 // free list, one a cycle. After reset the free lists are written as chains, one
 // word a cycle in every bank, while the counts are cleared.
@@ -88,16 +88,18 @@ module qm_cell_store (
   // init
   logic        init_running;
   logic [10:0] init_addr;
+  logic [10:0] init_next_addr;
+  logic        init_final;
   logic        init_done;
   logic        init_last;
 
   // write ports
-  logic [1:0]        port_valid;
   logic [1:0][12:0]  port_cell;
   logic [1:0][38:0]  port_code;
-  logic [1:0][31:0]  lane_data;
-  logic [1:0][38:0]  lane_code;
-  logic [38:0]       lane_flip;
+  logic [38:0]       aux_code;
+  logic [38:0]       ing_code;
+  logic [38:0]       miss_code;
+  logic [38:0]       app_code;
   logic [3:0]        bank_wr_ready;
   logic              write_ready;
 
@@ -184,13 +186,19 @@ module qm_cell_store (
   // init: one chain word a cycle in every bank, counts cleared meanwhile
   assign init_last = (init_addr == 11'h7ff);
 
+  // The next address and the last-word flag run alongside the address, so
+  // the chain word of the banks is encoded straight from flip-flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       init_running <= 1'b1;
       init_addr <= 11'd0;
+      init_next_addr <= 11'd1;
+      init_final <= 1'b0;
       init_done <= 1'b0;
     end else if (init_running) begin
       init_addr <= init_addr + 11'd1;
+      init_next_addr <= init_next_addr + 11'd1;
+      init_final <= (init_addr == 11'h7fe);
       if (init_last) begin
         init_running <= 1'b0;
         init_done <= 1'b1;
@@ -211,26 +219,32 @@ module qm_cell_store (
   assign ing_wr_ready = write_ready & ~aux_wr_valid;
   assign app_wr_ready = write_ready & ~miss_wr_valid;
 
-  assign lane_data[0] = aux_wr_valid ? aux_wr_data : ing_wr_data;
-  assign lane_data[1] = miss_wr_valid ? miss_wr_data : app_wr_data;
-  assign lane_flip = aux_wr_valid ? aux_wr_flip : 39'd0;
-
-  qm_secded_enc u_lane0_enc (
-    .data (lane_data[0]),
-    .code (lane_code[0])
+  // Every port has its own encoder, so the late valid of the rare port only
+  // drives the lane multiplexer after the code bits.
+  qm_secded_enc u_aux_enc (
+    .data (aux_wr_data),
+    .code (aux_code)
   );
 
-  qm_secded_enc u_lane1_enc (
-    .data (lane_data[1]),
-    .code (lane_code[1])
+  qm_secded_enc u_ing_enc (
+    .data (ing_wr_data),
+    .code (ing_code)
   );
 
-  assign port_valid[0] = write_ready & (aux_wr_valid | ing_wr_valid);
-  assign port_valid[1] = write_ready & (miss_wr_valid | app_wr_valid);
+  qm_secded_enc u_miss_enc (
+    .data (miss_wr_data),
+    .code (miss_code)
+  );
+
+  qm_secded_enc u_app_enc (
+    .data (app_wr_data),
+    .code (app_code)
+  );
+
   assign port_cell[0] = aux_wr_valid ? aux_wr_cell : ing_wr_cell;
   assign port_cell[1] = miss_wr_valid ? miss_wr_cell : app_wr_cell;
-  assign port_code[0] = lane_code[0] ^ lane_flip;
-  assign port_code[1] = lane_code[1];
+  assign port_code[0] = aux_wr_valid ? (aux_code ^ aux_wr_flip) : ing_code;
+  assign port_code[1] = miss_wr_valid ? miss_code : app_code;
 
   // refill reads, one at a time
   assign miss_rd_ready = init_done & ~miss_busy;
@@ -299,12 +313,9 @@ module qm_cell_store (
     for (int b = 0; b < 4; b++) begin
       miss_req[b] = miss_busy & ~miss_issued & (miss_cell[1:0] == 2'(b));
       aux_req[b] = aux_busy & ~aux_issued & (aux_cell[1:0] == 2'(b));
-      if (result_miss[b])
-        miss_back_data = result_data[b];
-      if (result_aux[b]) begin
-        aux_back_data = result_data[b];
-        aux_back_error = result_uncorrectable[b];
-      end
+      miss_back_data = miss_back_data | ({32{result_miss[b]}} & result_data[b]);
+      aux_back_data = aux_back_data | ({32{result_aux[b]}} & result_data[b]);
+      aux_back_error = aux_back_error | (result_aux[b] & result_uncorrectable[b]);
     end
   end
 
@@ -318,8 +329,10 @@ module qm_cell_store (
   // banks
   for (genvar b = 0; b < 4; b++) begin : g_route
     assign result_next[b] = result_data[b][31:19];
+    // the bank is decoded per port, and the rare port's valid only selects
+    assign bank_wr_valid[b][0] = write_ready & (aux_wr_valid ? (aux_wr_cell[1:0] == 2'(b)) : (ing_wr_valid & (ing_wr_cell[1:0] == 2'(b))));
+    assign bank_wr_valid[b][1] = write_ready & (miss_wr_valid ? (miss_wr_cell[1:0] == 2'(b)) : (app_wr_valid & (app_wr_cell[1:0] == 2'(b))));
     for (genvar k = 0; k < 2; k++) begin : g_lane
-      assign bank_wr_valid[b][k] = port_valid[k] & (port_cell[k][1:0] == 2'(b));
       assign bank_wr_addr[b][k] = port_cell[k][12:2];
     end
   end
@@ -359,6 +372,8 @@ module qm_cell_store (
     .scan_en              (scan_en),
     .init_write           (init_running),
     .init_addr            (init_addr),
+    .init_next_addr       (init_next_addr),
+    .init_final           (init_final),
     .wr_valid             (bank_wr_valid[0]),
     .wr_addr              (bank_wr_addr[0]),
     .wr_code              (port_code),
@@ -399,6 +414,8 @@ module qm_cell_store (
     .scan_en              (scan_en),
     .init_write           (init_running),
     .init_addr            (init_addr),
+    .init_next_addr       (init_next_addr),
+    .init_final           (init_final),
     .wr_valid             (bank_wr_valid[1]),
     .wr_addr              (bank_wr_addr[1]),
     .wr_code              (port_code),
@@ -439,6 +456,8 @@ module qm_cell_store (
     .scan_en              (scan_en),
     .init_write           (init_running),
     .init_addr            (init_addr),
+    .init_next_addr       (init_next_addr),
+    .init_final           (init_final),
     .wr_valid             (bank_wr_valid[2]),
     .wr_addr              (bank_wr_addr[2]),
     .wr_code              (port_code),
@@ -479,6 +498,8 @@ module qm_cell_store (
     .scan_en              (scan_en),
     .init_write           (init_running),
     .init_addr            (init_addr),
+    .init_next_addr       (init_next_addr),
+    .init_final           (init_final),
     .wr_valid             (bank_wr_valid[3]),
     .wr_addr              (bank_wr_addr[3]),
     .wr_code              (port_code),
@@ -630,25 +651,48 @@ module qm_cell_store (
     assign source_addr[k] = source_cell[k][12:2];
   end
 
+  // Each bank registers the freed cell it picks, so the sources' valids and
+  // the list's push logic meet only at this register.
   for (genvar b = 0; b < 4; b++) begin : g_free_merge
     logic [SOURCES-1:0] request;
     logic [SOURCES-1:0] first;
+    logic               stage_valid;
+    logic [10:0]        stage_addr;
+    logic               stage_ready;
+    logic [10:0]        pick_addr;
 
     for (genvar k = 0; k < SOURCES; k++) begin : g_request
       assign request[k] = source_valid[k] & (source_bank[k] == 2'(b));
-    end
-
-    assign first = request & (~request + 1'b1);
-    assign push_valid[b] = |request;
-    assign source_grant[b] = first & {SOURCES{push_ready[b]}};
-
-    always_comb begin
-      push_addr[b] = 11'd0;
-      for (int k = 0; k < SOURCES; k++) begin
-        if (first[k])
-          push_addr[b] = push_addr[b] | source_addr[k];
+      if (k == 0) begin : g_top
+        assign first[k] = request[k];
+      end else begin : g_lower
+        assign first[k] = request[k] & ~(|request[k-1:0]);
       end
     end
+
+    assign stage_ready = ~stage_valid | push_ready[b];
+    assign source_grant[b] = first & {SOURCES{stage_ready}};
+
+    always_comb begin
+      pick_addr = 11'd0;
+      for (int k = 0; k < SOURCES; k++)
+        pick_addr = pick_addr | ({11{first[k]}} & source_addr[k]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        stage_valid <= 1'b0;
+      else if (stage_ready)
+        stage_valid <= |request;
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_ready && (|request))
+        stage_addr <= pick_addr;
+    end
+
+    assign push_valid[b] = stage_valid;
+    assign push_addr[b] = stage_addr;
   end
 
   always_comb begin

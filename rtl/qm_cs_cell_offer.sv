@@ -37,6 +37,7 @@ module qm_cs_cell_offer (
   logic        copy_load;
   logic        ing_load;
   logic        take;
+  logic [2:0]  freed_late;
   logic [12:0] count_kept;
   logic [12:0] count_taken;
   logic [12:0] list_cells;
@@ -92,9 +93,17 @@ module qm_cs_cell_offer (
     end
   end
 
-  // cells in the lists and FIFOs; take depends on the writer's ready, which
-  // arrives late, so it only picks one of two sums
-  assign count_kept = list_cells + {10'd0, freed};
+  // Cells in the lists and FIFOs. Pushes are counted one edge late, from a
+  // register, which only holds the reserve a cycle longer. The take depends on
+  // the writer's ready, which arrives late, so it only picks one of two sums.
+  always_ff @(posedge clk) begin
+    if (rst)
+      freed_late <= 3'd0;
+    else
+      freed_late <= freed;
+  end
+
+  assign count_kept = list_cells + {10'd0, freed_late};
   assign count_taken = count_kept - 13'd1;
 
   always_ff @(posedge clk) begin

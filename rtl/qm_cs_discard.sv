@@ -44,6 +44,7 @@ module qm_cs_discard (
 
   // walkers
   logic [2:0]  state [WALKERS];
+  logic [2:0]  state_next [WALKERS];
   logic [12:0] current [WALKERS];
   logic [12:0] next_cell [WALKERS];
   logic [12:0] tail [WALKERS];
@@ -56,17 +57,29 @@ module qm_cs_discard (
   logic [2:0]         load_walker;
   logic               load;
   logic [WALKERS-1:0] granted;
+  logic [3:0][WALKERS-1:0] request_walker;
+  logic [3:0][WALKERS-1:0] request_first;
+  logic [3:0]              pick_valid;
+  logic [3:0][10:0]        pick_addr;
+  logic [3:0][2:0]         pick_tag;
+  logic [3:0][WALKERS-1:0] pick_first;
   logic [WALKERS-1:0] returned;
   logic [WALKERS-1:0] return_error;
   logic [12:0]        return_next [WALKERS];
   logic [WALKERS-1:0] advance;
   logic [12:0]        advance_next [WALKERS];
   logic [WALKERS-1:0] has_cell;
-  logic [2:0]         emit_walker;
+  logic [WALKERS-1:0] emit_first;
+  logic [3:0]         emit_add;
+  logic [3:0]         emit_fanout;
   logic               emit;
   logic [12:0]        emit_cell;
   logic [11:0]        backlog;
   logic [11:0]        backlog_next;
+  logic [11:0]        backlog_loaded;
+  logic [11:0]        backlog_loaded_less;
+  logic [11:0]        backlog_less;
+  logic               hold_next;
 
   // bank results, registered after the decoder
   logic [3:0]         back_valid;
@@ -87,20 +100,39 @@ module qm_cs_discard (
   assign disc_ready = enable & (|idle);
   assign load = disc_valid & disc_ready;
 
-  // one read request per bank, lowest walker first
+  // One read request per bank, lowest walker first, registered so that the
+  // bank sees it straight from a flip-flop. A grant clears the bank's request
+  // for the next cycle, since it was formed before the granted walker left
+  // READ; nothing else moves a walker out of READ.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      read_req[b] = 1'b0;
-      read_addr[b] = 11'd0;
-      read_tag[b] = 3'd0;
+      pick_valid[b] = 1'b0;
+      pick_addr[b] = 11'd0;
+      pick_tag[b] = 3'd0;
       for (int s = WALKERS - 1; s >= 0; s--) begin
-        if ((state[s] == READ) && (current[s][1:0] == 2'(b))) begin
-          read_req[b] = 1'b1;
-          read_addr[b] = current[s][12:2];
-          read_tag[b] = 3'(s);
+        request_walker[b][s] = (state[s] == READ) && (current[s][1:0] == 2'(b));
+        if (request_walker[b][s]) begin
+          pick_valid[b] = 1'b1;
+          pick_addr[b] = current[s][12:2];
+          pick_tag[b] = 3'(s);
         end
       end
+      for (int s = 0; s < WALKERS; s++)
+        pick_first[b][s] = request_walker[b][s] && (pick_tag[b] == 3'(s));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_req <= 4'd0;
+    else
+      read_req <= pick_valid & ~read_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= pick_addr;
+    read_tag <= pick_tag;
+    request_first <= pick_first;
   end
 
   always_ff @(posedge clk) begin
@@ -123,7 +155,7 @@ module qm_cs_discard (
       return_error[s] = 1'b0;
       return_next[s] = 13'd0;
       for (int b = 0; b < 4; b++) begin
-        if (read_grant[b] && (read_tag[b] == 3'(s)))
+        if (read_grant[b] && request_first[b][s])
           granted[s] = 1'b1;
         if (back_valid[b] && (back_tag[b] == 3'(s))) begin
           returned[s] = 1'b1;
@@ -136,16 +168,27 @@ module qm_cs_discard (
 
   // hand-on: a parked cell, or the tail
   always_comb begin
-    emit_walker = 3'd0;
-    for (int s = WALKERS - 1; s >= 0; s--) begin
+    for (int s = 0; s < WALKERS; s++)
       has_cell[s] = parked_valid[s] | (state[s] == LAST);
-      if (has_cell[s])
-        emit_walker = 3'(s);
+    for (int s = 0; s < WALKERS; s++) begin
+      emit_first[s] = has_cell[s];
+      for (int t = 0; t < s; t++)
+        emit_first[s] = emit_first[s] & ~has_cell[t];
     end
   end
 
   assign emit = (~out_valid | out_ready) & (|has_cell);
-  assign emit_cell = parked_valid[emit_walker] ? parked[emit_walker] : current[emit_walker];
+
+  always_comb begin
+    emit_cell = 13'd0;
+    emit_add = 4'd0;
+    emit_fanout = 4'd0;
+    for (int s = 0; s < WALKERS; s++) begin
+      emit_cell = emit_cell | ({13{emit_first[s]}} & (parked_valid[s] ? parked[s] : current[s]));
+      emit_add = emit_add | ({4{emit_first[s]}} & add[s]);
+      emit_fanout = emit_fanout | ({4{emit_first[s]}} & fanout[s]);
+    end
+  end
 
   // A walker moves on when its entry is back and the park is empty; with the
   // park still full it holds the pointer in NEXT for a cycle or more. A double
@@ -163,6 +206,22 @@ module qm_cs_discard (
     end
   end
 
+  // A grant only comes to a walker in READ, which nothing else moves, so the
+  // grant, late with the dequeue read, selects last.
+  always_comb begin
+    for (int s = 0; s < WALKERS; s++) begin
+      state_next[s] = state[s];
+      if (load && (load_walker == 3'(s)))
+        state_next[s] = (disc_head == disc_tail) ? LAST : READ;
+      else if (advance[s])
+        state_next[s] = (advance_next[s] == tail[s]) ? LAST : READ;
+      else if (returned[s])
+        state_next[s] = (return_error[s] || (return_next[s] == 13'd0)) ? LAST : NEXT;
+      else if (emit && emit_first[s] && !parked_valid[s])
+        state_next[s] = IDLE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < WALKERS; s++) begin
@@ -173,20 +232,10 @@ module qm_cs_discard (
       for (int s = 0; s < WALKERS; s++) begin
         if (advance[s])
           parked_valid[s] <= 1'b1;
-        else if (emit && (emit_walker == 3'(s)))
+        else if (emit && emit_first[s])
           parked_valid[s] <= 1'b0;
 
-        if (load && (load_walker == 3'(s))) begin
-          state[s] <= (disc_head == disc_tail) ? LAST : READ;
-        end else if (granted[s]) begin
-          state[s] <= WAIT;
-        end else if (advance[s]) begin
-          state[s] <= (advance_next[s] == tail[s]) ? LAST : READ;
-        end else if (returned[s]) begin
-          state[s] <= (return_error[s] || (return_next[s] == 13'd0)) ? LAST : NEXT;
-        end else if (emit && (emit_walker == 3'(s)) && !parked_valid[s]) begin
-          state[s] <= IDLE;
-        end
+        state[s] <= granted[s] ? WAIT : state_next[s];
       end
     end
   end
@@ -221,18 +270,37 @@ module qm_cs_discard (
   always_ff @(posedge clk) begin
     if (emit) begin
       out_cell <= emit_cell;
-      out_add <= add[emit_walker];
-      out_fanout <= fanout[emit_walker];
+      out_add <= emit_add;
+      out_fanout <= emit_fanout;
     end
   end
 
-  // cells waiting
+  // Cells waiting. All four outcomes and their hold flags are formed from the
+  // register and the chain's size, and the load and the hand-on only select.
+  assign backlog_loaded = backlog + {4'd0, disc_cells};
+  assign backlog_loaded_less = (disc_cells == 8'd0) ? backlog_less : backlog + {4'd0, disc_cells} - 12'd1;
+  assign backlog_less = (backlog == 12'd0) ? 12'd0 : backlog - 12'd1;
+
   always_comb begin
-    backlog_next = backlog;
-    if (load)
-      backlog_next = backlog_next + {4'd0, disc_cells};
-    if (emit && (backlog_next != 12'd0))
-      backlog_next = backlog_next - 12'd1;
+    if (load && emit)
+      backlog_next = backlog_loaded_less;
+    else if (load)
+      backlog_next = backlog_loaded;
+    else if (emit)
+      backlog_next = backlog_less;
+    else
+      backlog_next = backlog;
+  end
+
+  always_comb begin
+    if (load && emit)
+      hold_next = (backlog_loaded_less > HOLD_LIMIT);
+    else if (load)
+      hold_next = (backlog_loaded > HOLD_LIMIT);
+    else if (emit)
+      hold_next = (backlog_less > HOLD_LIMIT);
+    else
+      hold_next = (backlog > HOLD_LIMIT);
   end
 
   always_ff @(posedge clk) begin
@@ -241,7 +309,7 @@ module qm_cs_discard (
       disc_hold <= 1'b0;
     end else begin
       backlog <= backlog_next;
-      disc_hold <= (backlog_next > HOLD_LIMIT);
+      disc_hold <= hold_next;
     end
   end
 

@@ -44,6 +44,12 @@ module qm_cs_free_list #(
   logic        push_fifo;
   logic        push_list;
   logic        list_empty;
+  logic        list_take;
+  logic        count_zero;
+  logic        count_one;
+  logic        count_many;
+  logic [11:0] count_up;
+  logic [11:0] count_down;
 
   // FIFO
   logic [10:0] fifo_entry [8];
@@ -54,19 +60,24 @@ module qm_cs_free_list #(
   logic        head_in;
   logic [10:0] head_cell;
   logic [1:0]  fifo_adds;
+  logic        fifo_low;
+  logic [3:0]  fifo_count_add [3];
+  logic [3:0]  fifo_count_sub [3];
   logic        fifo_clk;
 
   // refill when the FIFO runs low; a one-cell list is taken without a read
-  assign pop_req = enable & ~pop_busy & ~list_write_valid & (count >= 12'd2) & (fifo_count <= 4'd5);
-  assign direct_take = enable & ~pop_busy & (count == 12'd1) & (fifo_count <= 4'd5);
+  assign fifo_low = (fifo_count <= 4'd5);
+  assign pop_req = enable & ~pop_busy & ~list_write_valid & count_many & fifo_low;
+  assign direct_take = enable & ~pop_busy & count_one & fifo_low;
   assign pop_addr = head;
 
   // freed cell: FIFO first, list otherwise
-  assign fifo_room = ({3'd0, pop_busy} + {3'd0, direct_take} + fifo_count) < 4'd8;
+  assign fifo_room = (pop_busy | direct_take) ? (fifo_count <= 4'd6) : (fifo_count <= 4'd7);
   assign push_ready = fifo_room | queue_ready;
   assign push_fifo = push_valid & fifo_room;
   assign push_list = push_valid & ~fifo_room & queue_ready;
-  assign list_empty = (count == 12'd0) | direct_take;
+  assign list_empty = count_zero | direct_take;
+  assign list_take = pop_done | direct_take;
 
   // list write, one cycle later; the queue had room for it when the push was taken
   always_ff @(posedge clk) begin
@@ -83,12 +94,35 @@ module qm_cs_free_list #(
     end
   end
 
+  // The count and its flags for zero, one and more cells are formed for both
+  // directions from registers, and the push and the take only select.
+  assign count_up = count + 12'd1;
+  assign count_down = count - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= CELLS;
+      count_zero <= 1'b0;
+      count_one <= 1'b0;
+      count_many <= 1'b1;
+    end else if (push_list && !list_take) begin
+      count <= count_up;
+      count_zero <= 1'b0;
+      count_one <= count_zero;
+      count_many <= ~count_zero;
+    end else if (!push_list && list_take) begin
+      count <= count_down;
+      count_zero <= count_one;
+      count_one <= (count == 12'd2);
+      count_many <= (count >= 12'd3);
+    end
+  end
+
   // list state
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= FIRST;
       tail <= 11'h7ff;
-      count <= CELLS;
       pop_busy <= 1'b0;
     end else begin
       if (pop_grant)
@@ -103,8 +137,6 @@ module qm_cs_free_list #(
 
       if (push_list)
         tail <= push_addr;
-
-      count <= count + {11'd0, push_list} - {11'd0, pop_done | direct_take};
     end
   end
 
@@ -112,6 +144,13 @@ module qm_cs_free_list #(
   assign head_in = pop_done | direct_take;
   assign head_cell = head;
   assign fifo_adds = {1'b0, head_in} + {1'b0, push_fifo};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      fifo_count_add[k] = fifo_count + 4'(k);
+      fifo_count_sub[k] = fifo_count + 4'(k) - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,7 +161,7 @@ module qm_cs_free_list #(
       fifo_write <= fifo_write + {1'b0, fifo_adds};
       if (fifo_take)
         fifo_read <= fifo_read + 3'd1;
-      fifo_count <= fifo_count + {2'd0, fifo_adds} - {3'd0, fifo_take};
+      fifo_count <= fifo_take ? fifo_count_sub[fifo_adds] : fifo_count_add[fifo_adds];
     end
   end
 

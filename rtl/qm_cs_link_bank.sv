@@ -3,8 +3,8 @@
 // queued write, refill read, configuration read, discard read), and a dequeue
 // read arriving late in the cycle takes the macro instead; the picked access then
 // simply stays pending. Writes wait in an 8-entry queue, and every read compares
-// its final address with the queue and takes the newest matching entry one cycle
-// later in place of the macro data. Internal reads are decoded a cycle after that.
+// its address with the queue and takes the newest matching entry one cycle later
+// in place of the macro data. Internal reads are decoded a cycle after that.
 module qm_cs_link_bank #(
   parameter logic [1:0] BANK = 2'd0
 ) (
@@ -14,6 +14,8 @@ module qm_cs_link_bank #(
 
   input  logic              init_write,
   input  logic [10:0]       init_addr,
+  input  logic [10:0]       init_next_addr,
+  input  logic              init_final,
 
   input  logic [1:0]        wr_valid,
   input  logic [1:0][10:0]  wr_addr,
@@ -52,6 +54,12 @@ module qm_cs_link_bank #(
 );
 
   localparam int DEPTH = 8;
+  localparam logic [223:0] COLUMNS = {
+    7'h62, 7'h61, 7'h58, 7'h54, 7'h52, 7'h51, 7'h4c, 7'h4a,
+    7'h49, 7'h46, 7'h45, 7'h43, 7'h38, 7'h34, 7'h32, 7'h31,
+    7'h2c, 7'h2a, 7'h29, 7'h26, 7'h25, 7'h23, 7'h1c, 7'h1a,
+    7'h19, 7'h16, 7'h15, 7'h13, 7'h0e, 7'h0d, 7'h0b, 7'h07
+  };
 
   // write queue
   logic [DEPTH-1:0]        queue_valid;
@@ -67,17 +75,25 @@ module qm_cs_link_bank #(
   logic [2:0]              source_valid;
   logic [10:0]             source_addr [3];
   logic [38:0]             source_code [3];
-  logic [2:0]              source_slot [3];
   logic [1:0]              enqueue_count;
+  logic [DEPTH-1:0]        slot_first;
+  logic [DEPTH-1:0]        slot_second;
+  logic [DEPTH-1:0]        slot_third;
+  logic [DEPTH-1:0]        load_lane0;
+  logic [DEPTH-1:0]        load_lane1;
+  logic [DEPTH-1:0]        load_push;
   logic [DEPTH-1:0]        entry_load;
-  logic [1:0]              entry_source [DEPTH];
+  logic [3:0]              count_plus [4];
+  logic [3:0]              count_minus [4];
+  logic [3:0]              room_plus;
+  logic [2:0]              tail_plus [4];
   logic                    queue_clk;
   logic                    queue_clk_enable;
 
   // own writes: init chain and free-list pushes
-  logic [12:0]             own_next;
   logic [12:0]             init_next;
-  logic [38:0]             own_code;
+  logic [38:0]             init_code;
+  logic [38:0]             push_code;
 
   // arbiter
   logic                    choose_pop;
@@ -87,6 +103,9 @@ module qm_cs_link_bank #(
   logic                    choose_disc;
   logic                    chosen_valid;
   logic [10:0]             chosen_addr;
+  logic [10:0]             chosen_read_addr;
+  logic [DEPTH-1:0]        chosen_match;
+  logic [DEPTH-1:0]        deq_match;
   logic                    drain;
 
   // macro pins
@@ -97,7 +116,9 @@ module qm_cs_link_bank #(
   logic [38:0]             macro_rdata;
 
   // data stage
-  logic [DEPTH-1:0]        match;
+  logic                    data_deq;
+  logic [DEPTH-1:0]        data_deq_match;
+  logic [DEPTH-1:0]        data_chosen_match;
   logic [DEPTH-1:0]        data_match;
   logic                    data_pop;
   logic                    data_miss;
@@ -115,17 +136,26 @@ module qm_cs_link_bank #(
   logic                    decode_aux;
   logic                    decode_disc;
   logic [2:0]              decode_tag;
-  logic [38:0]             decode_code;
+  logic [38:0]             check_code;
+  logic [6:0]              read_syndrome;
+  logic [31:0]             decode_data;
+  logic [6:0]              decode_syndrome;
+  logic [31:0]             decode_flip;
+  logic                    decode_check_hit;
 
   assign queue_nonempty = (queue_count != 4'd0);
 
   // own write data
-  assign init_next = (init_addr == 11'h7ff) ? 13'd0 : {init_addr + 11'd1, BANK};
-  assign own_next = init_write ? init_next : push_next;
+  assign init_next = init_final ? 13'd0 : {init_next_addr, BANK};
 
-  qm_secded_enc u_own_enc (
-    .data ({own_next, 19'd0}),
-    .code (own_code)
+  qm_secded_enc u_init_enc (
+    .data ({init_next, 19'd0}),
+    .code (init_code)
+  );
+
+  qm_secded_enc u_push_enc (
+    .data ({push_next, 19'd0}),
+    .code (push_code)
   );
 
   // enqueue positions
@@ -137,32 +167,34 @@ module qm_cs_link_bank #(
     end
     source_valid[2] = push_valid;
     source_addr[2] = push_addr;
-    source_code[2] = own_code;
+    source_code[2] = push_code;
   end
 
+  // Enqueue slots come from the registered tail, so the write valids, which
+  // arrive late, only steer a one-hot select per entry.
   always_comb begin
-    logic [2:0] offset;
-    offset = 3'd0;
-    for (int k = 0; k < 3; k++) begin
-      source_slot[k] = queue_tail + offset;
-      if (source_valid[k])
-        offset = offset + 3'd1;
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_first[i] = (queue_tail == 3'(i));
+      slot_second[i] = (queue_tail + 3'd1 == 3'(i));
+      slot_third[i] = (queue_tail + 3'd2 == 3'(i));
     end
-    enqueue_count = 2'(offset);
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_load[i] = 1'b0;
-      entry_source[i] = 2'd0;
-      for (int k = 0; k < 3; k++) begin
-        if (source_valid[k] && (source_slot[k] == 3'(i))) begin
-          entry_load[i] = 1'b1;
-          entry_source[i] = 2'(k);
-        end
-      end
+      load_lane0[i] = source_valid[0] & slot_first[i];
+      load_lane1[i] = source_valid[1] & (source_valid[0] ? slot_second[i] : slot_first[i]);
+      if (source_valid[0] & source_valid[1])
+        load_push[i] = source_valid[2] & slot_third[i];
+      else if (source_valid[0] | source_valid[1])
+        load_push[i] = source_valid[2] & slot_second[i];
+      else
+        load_push[i] = source_valid[2] & slot_first[i];
+      entry_load[i] = load_lane0[i] | load_lane1[i] | load_push[i];
     end
   end
+
+  assign enqueue_count = 2'(source_valid[0]) + 2'(source_valid[1]) + 2'(source_valid[2]);
 
   // arbiter, from registered state only
   assign choose_pop = pop_req;
@@ -172,19 +204,26 @@ module qm_cs_link_bank #(
   assign choose_disc = ~pop_req & ~queue_nonempty & ~miss_req & ~aux_req & disc_req;
   assign chosen_valid = init_write | pop_req | queue_nonempty | miss_req | aux_req | disc_req;
 
+  // The read address leaves out the queue head, since a drain never uses the
+  // forwarding compare; that keeps the head select off the compare path.
+  always_comb begin
+    if (pop_req)
+      chosen_read_addr = pop_addr;
+    else if (miss_req)
+      chosen_read_addr = miss_addr;
+    else if (aux_req)
+      chosen_read_addr = aux_addr;
+    else
+      chosen_read_addr = disc_addr;
+  end
+
   always_comb begin
     if (init_write)
       chosen_addr = init_addr;
-    else if (choose_pop)
-      chosen_addr = pop_addr;
     else if (choose_write)
       chosen_addr = queue_addr[queue_head];
-    else if (choose_miss)
-      chosen_addr = miss_addr;
-    else if (choose_aux)
-      chosen_addr = aux_addr;
     else
-      chosen_addr = disc_addr;
+      chosen_addr = chosen_read_addr;
   end
 
   // late dequeue read takes the macro
@@ -197,7 +236,7 @@ module qm_cs_link_bank #(
   assign macro_addr = deq_valid ? deq_addr : chosen_addr;
   assign macro_ce = deq_valid | chosen_valid;
   assign macro_we = ~deq_valid & (init_write | choose_write);
-  assign macro_wdata = init_write ? own_code : queue_code[queue_head];
+  assign macro_wdata = init_write ? init_code : queue_code[queue_head];
 
   qm_sram_2048x39 u_sram (
     .clk   (clk),
@@ -208,14 +247,29 @@ module qm_cs_link_bank #(
     .rdata (macro_rdata)
   );
 
-  // forwarding compare on the final address
+  // Forwarding compare, one for each address. Both match vectors are
+  // registered and the dequeue valid picks one in the data cycle, so the late
+  // dequeue address only sees its own compare.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      match[i] = queue_valid[i] & (queue_addr[i] == macro_addr);
+    for (int i = 0; i < DEPTH; i++) begin
+      chosen_match[i] = queue_valid[i] & (queue_addr[i] == chosen_read_addr);
+      deq_match[i] = queue_valid[i] & (queue_addr[i] == deq_addr);
+    end
   end
 
-  // queue control
-  assign queue_count_next = queue_count + {2'd0, enqueue_count} - {3'd0, drain};
+  // Queue control. The counts and room flags for every number of new entries
+  // are formed from registers, and the drain, which waits for the dequeue
+  // read, picks between two of them at the end.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      count_plus[k] = queue_count + 4'(k);
+      count_minus[k] = queue_count + 4'(k) - 4'd1;
+      room_plus[k] = (count_plus[k] <= 4'd4);
+      tail_plus[k] = queue_tail + 3'(k);
+    end
+  end
+
+  assign queue_count_next = drain ? count_minus[enqueue_count] : count_plus[enqueue_count];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,9 +287,9 @@ module qm_cs_link_bank #(
       end
       if (drain)
         queue_head <= queue_head + 3'd1;
-      queue_tail <= queue_tail + {1'b0, enqueue_count};
+      queue_tail <= tail_plus[enqueue_count];
       queue_count <= queue_count_next;
-      wr_ready <= (queue_count_next <= 4'd4);
+      wr_ready <= room_plus[enqueue_count];
     end
   end
 
@@ -251,9 +305,15 @@ module qm_cs_link_bank #(
 
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_load[i]) begin
-        queue_addr[i] <= source_addr[entry_source[i]];
-        queue_code[i] <= source_code[entry_source[i]];
+      if (load_lane0[i]) begin
+        queue_addr[i] <= source_addr[0];
+        queue_code[i] <= source_code[0];
+      end else if (load_lane1[i]) begin
+        queue_addr[i] <= source_addr[1];
+        queue_code[i] <= source_code[1];
+      end else if (load_push[i]) begin
+        queue_addr[i] <= source_addr[2];
+        queue_code[i] <= source_code[2];
       end
     end
   end
@@ -274,9 +334,13 @@ module qm_cs_link_bank #(
   end
 
   always_ff @(posedge clk) begin
-    data_match <= match;
+    data_deq <= deq_valid;
+    data_deq_match <= deq_match;
+    data_chosen_match <= chosen_match;
     data_tag <= disc_tag;
   end
+
+  assign data_match = data_deq ? data_deq_match : data_chosen_match;
 
   // newest match: the head has not moved since the address cycle, which was a read
   always_comb begin
@@ -318,19 +382,34 @@ module qm_cs_link_bank #(
     end
   end
 
+  // The syndrome is formed in the data cycle and registered with the word, so
+  // the decode cycle only matches it against the columns.
+  qm_secded_enc u_check (
+    .data (read_code[31:0]),
+    .code (check_code)
+  );
+
+  assign read_syndrome = check_code[38:32] ^ read_code[38:32];
+
   always_ff @(posedge clk) begin
     if (data_pop | data_miss | data_aux | data_disc) begin
-      decode_code <= read_code;
+      decode_data <= read_code[31:0];
+      decode_syndrome <= read_syndrome;
       decode_tag <= data_tag;
     end
   end
 
-  qm_secded_dec u_dec (
-    .code          (decode_code),
-    .data          (result_data),
-    .corrected     (),
-    .uncorrectable (result_uncorrectable)
-  );
+  // decode: the columns of the link code, as in its encoder
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      decode_flip[i] = (decode_syndrome == COLUMNS[7*i +: 7]);
+    decode_check_hit = 1'b0;
+    for (int j = 0; j < 7; j++)
+      decode_check_hit = decode_check_hit | (decode_syndrome == 7'(1 << j));
+  end
+
+  assign result_data = decode_data ^ decode_flip;
+  assign result_uncorrectable = (decode_syndrome != 7'h00) & ~(|decode_flip) & ~decode_check_hit;
 
   assign result_pop = decode_pop;
   assign result_miss = decode_miss;

@@ -60,9 +60,12 @@ module qm_cs_refcount (
     logic [3:0]  stage_add;
     logic [15:0] stage_select;
     logic [4:0]  stage_target;
+    logic        stage_forward;
     logic [63:0] stage_word;
     logic [15:0] nibble_done;
     logic        stage_done;
+    logic        free_push;
+    logic [12:0] free_push_cell;
     logic [63:0] stage_result;
 
     // write register
@@ -123,8 +126,14 @@ module qm_cs_refcount (
       end
     end
 
-    // the word being written back in this cycle is newer than the macro data
-    assign stage_word = (write_valid && (write_word == stage_cell[12:5])) ? write_data : macro_rdata[m];
+    // The word of the stage ahead is written back in this count cycle and is
+    // newer than the macro data. The choice is made at issue, from registers.
+    always_ff @(posedge clk) begin
+      if (issue)
+        stage_forward <= stage_valid & (stage_cell[12:5] == op_cell[12:5]);
+    end
+
+    assign stage_word = stage_forward ? write_data : macro_rdata[m];
 
     // every nibble is added in parallel, so no wide select sits after the macro
     always_comb begin
@@ -161,6 +170,21 @@ module qm_cs_refcount (
       end
     end
 
+    // A completed count frees its cell one edge later, from a register, so the
+    // macro data only reaches this flag. The write register blocks a new issue
+    // in that cycle, so the buffer's room is still counted at issue.
+    always_ff @(posedge clk) begin
+      if (rst)
+        free_push <= 1'b0;
+      else
+        free_push <= stage_valid & stage_done;
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_valid)
+        free_push_cell <= stage_cell;
+    end
+
     // freed cells wait here for their bank
     qm_cs_fifo2 #(
       .WIDTH (13)
@@ -168,9 +192,9 @@ module qm_cs_refcount (
       .clk       (clk),
       .rst       (rst),
       .enable    (1'b1),
-      .in_valid  (stage_valid & stage_done),
+      .in_valid  (free_push),
       .in_ready  (),
-      .in_data   (stage_cell),
+      .in_data   (free_push_cell),
       .out_valid (free_valid[m]),
       .out_ready (free_ready[m]),
       .out_data  (free_cell[m]),

@@ -50,6 +50,7 @@ module qm_qe_append
   output qm_qe_tail_t        row_tail,
   output logic [14:0]        row_count,
   output logic               row_stopped,
+  output qm_qe_walk_t        row_walk,
 
   // cache lookup and state
   output logic [8:0]         lookup_queue,
@@ -139,6 +140,7 @@ module qm_qe_append
   logic          lookup_hit_any;
   logic [IW-1:0] lookup_index;
   logic          lookup_go;
+  logic          operand_load;
   logic          modify_go;
   logic          same_queue;
   logic [14:0]   room_left;
@@ -164,6 +166,11 @@ module qm_qe_append
   // handshakes
   assign modify_go = modify_valid & (queue_count != 2'd2) & ~modify_hold;
   assign lookup_go = lookup_valid & lookup_hit_any & (~modify_valid | modify_go) & ~lookup_hold;
+
+  // The modify registers load whenever the stage frees, hit or not, so their
+  // wide enable does not wait for the CAM. Without a hit modify_valid stays
+  // low and the loaded operands are never used.
+  assign operand_load = lookup_valid & (~modify_valid | modify_go) & ~lookup_hold;
   assign app_ready = init_done & ~skid_valid;
   assign miss_request = lookup_valid & ~lookup_hit_any;
 
@@ -187,6 +194,7 @@ module qm_qe_append
   end
   assign row_count = row_head.deq_count;
   assign row_stopped = row_head.stopped;
+  assign row_walk = row_head.walk;
 
   // An element that arrives while the lookup stage is held waits in the skid
   // register, so app_ready comes from a flop and not from the lookup.
@@ -284,7 +292,7 @@ module qm_qe_append
   // The operands come from the entry, or from this stage's own result when
   // the same queue follows. A taken mark set while the stage waits is merged.
   always_ff @(posedge clk) begin
-    if (lookup_go) begin
+    if (operand_load) begin
       modify_kind <= lookup_kind;
       modify_queue <= lookup_queue_q;
       modify_index <= lookup_index;
@@ -313,10 +321,14 @@ module qm_qe_append
     end
   end
 
-  // cache write
-  assign cache_we = modify_go;
+  // A refused element leaves the entry as it is, so admission only enables
+  // the write and the data needs no select.
+  assign cache_we = modify_go & admit;
   assign cache_index = modify_index;
-  assign cache_tail = modify_result;
+  assign cache_tail.tail = modify_tail;
+  assign cache_tail.pend = modify_pend;
+  assign cache_tail.enq_room = operand_room - {7'd0, modify_cells};
+  assign cache_tail.limit = operand_limit;
   assign cache_head_we = modify_go & admit & taken_now;
   assign cache_head = modify_head;
   assign modify_busy = modify_valid;

@@ -1,4 +1,4 @@
-// Queue cache: fully associative entries with three lookup keys.
+// Queue cache: fully associative entries with four lookup keys.
 // Each entry holds the head side (walk state, dequeued count) and the tail
 // side (tail, pending record, room, limit) of one queue, each side behind its
 // own clock gate. The head side is written by the dequeue decision and by an
@@ -16,10 +16,12 @@ module qm_qe_cache
 
   // lookup
   input  logic [8:0]         app_key,
-  input  logic [8:0]         deq_key,
+  input  logic [8:0]         ring_key,
+  input  logic [8:0]         new_key,
   input  logic [8:0]         miss_key,
   output logic [ENTRIES-1:0] app_hit,
-  output logic [ENTRIES-1:0] deq_hit,
+  output logic [ENTRIES-1:0] ring_hit,
+  output logic [ENTRIES-1:0] new_hit,
   output logic [ENTRIES-1:0] miss_hit,
 
   // state
@@ -70,7 +72,8 @@ module qm_qe_cache
 
     // lookup
     assign app_hit[i] = valid[i] & (tag_q == app_key);
-    assign deq_hit[i] = valid[i] & (tag_q == deq_key);
+    assign ring_hit[i] = valid[i] & (tag_q == ring_key);
+    assign new_hit[i] = valid[i] & (tag_q == new_key);
     assign miss_hit[i] = valid[i] & (tag_q == miss_key);
 
     qm_clock_gate u_head_gate (

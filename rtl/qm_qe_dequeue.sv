@@ -21,14 +21,14 @@ module qm_qe_dequeue
 
   // cache lookup and state
   output logic [8:0]         lookup_queue,
-  input  logic [ENTRIES-1:0] lookup_hit,
+  output logic [8:0]         ring_key,
+  output logic [8:0]         new_key,
+  input  logic [ENTRIES-1:0] ring_hit,
+  input  logic [ENTRIES-1:0] new_hit,
   input  qm_qe_head_t        head_side [ENTRIES],
   input  qm_qe_tail_t        tail_side [ENTRIES],
   output logic               miss_request,
   input  logic               issue_hold,
-  input  logic               steal,
-  input  logic [IW-1:0]      victim_index,
-  output qm_qe_walk_t        row_walk,
   output logic               decide_busy,
   output logic [ENTRIES-1:0] issue_hit,
   output logic [ENTRIES-1:0] busy,
@@ -74,16 +74,17 @@ module qm_qe_dequeue
   // request ring, slot order is request order
   logic        s0_valid;
   logic [8:0]  s0_queue;
-  logic [8:0]  ring [16];
+  logic [15:0][8:0] ring;
   logic [4:0]  write_ptr;
   logic [4:0]  issue_ptr;
   logic [4:0]  retire_ptr;
   logic        pending_q;
+  logic        pending_key_n;
+  logic        pending_next;
   logic [8:0]  ring_head_q;
   logic [4:0]  issue_next;
   logic [4:0]  write_next;
   logic [8:0]  ring_at_retire;
-  logic [8:0]  ring_at_issue;
   logic [8:0]  ring_at_following;
 
   // stage registers
@@ -92,12 +93,14 @@ module qm_qe_dequeue
   logic [IW-1:0] s2_index;
   logic [1:0]    s2_follow;
   qm_qe_walk_t   s2_walk;
+  logic [ENTRIES-1:0] s2_select;
 
   logic          s3_valid;
   logic [8:0]    s3_queue;
   logic [IW-1:0] s3_index;
   logic [1:0]    s3_follow;
   qm_qe_walk_t   s3_walk;
+  logic [ENTRIES-1:0] s3_select;
 
   logic          s4_valid;
   logic [8:0]    s4_queue;
@@ -105,6 +108,12 @@ module qm_qe_dequeue
   qm_qe_walk_t   s4_walk;
   logic [12:0]   s4_ptr;
   logic          s4_has;
+  logic [3:0]    s4_bank;
+  logic [3:0]    s4_bank_raw;
+  qm_qe_head_t   s4_entry_head;
+  logic [12:0]   s4_entry_tail;
+  logic [18:0]   s4_entry_pend;
+  logic [14:0]   s4_count_inc;
 
   logic          s5_valid;
   logic [8:0]    s5_queue;
@@ -126,9 +135,11 @@ module qm_qe_dequeue
   logic          s1_valid;
   logic          s1_hit_any;
   logic [IW-1:0] s1_index;
+  logic [ENTRIES-1:0] lookup_hit;
+  logic [IW-1:0] ring_index;
+  logic [IW-1:0] new_index;
   logic          s1_go;
   logic [1:0]    s1_follow;
-  qm_qe_walk_t   s1_walk;
   logic          flush;
   logic          retire;
 
@@ -136,7 +147,11 @@ module qm_qe_dequeue
   logic [12:0]   s3_ptr;
   logic          s3_has;
 
+  qm_qe_head_t   s3_entry_head;
+  qm_qe_tail_t   s3_entry_tail;
+
   logic [38:0]   s4_code;
+  logic [31:0]   s4_raw;
   logic [31:0]   s4_data;
   logic          s4_corrected;
   logic          s4_uncorrectable;
@@ -146,11 +161,12 @@ module qm_qe_dequeue
   logic [31:0]   s4_link_word;
   qm_qe_walk_t   s4_successor;
 
-  qm_qe_head_t   s4_entry_head;
-  qm_qe_tail_t   s4_entry_tail;
   qm_qe_head_t   s5_entry_head;
   logic [12:0]   s5_entry_tail;
   logic [18:0]   s5_entry_pend;
+  logic [14:0]   s5_count_inc;
+  logic [14:0]   count_after;
+  logic [14:0]   count_inc_after;
 
   logic [31:0]   s5_word;
   qm_qe_walk_t   s5_successor;
@@ -178,22 +194,28 @@ module qm_qe_dequeue
   end
 
   always_ff @(posedge clk) begin
-    if (s0_valid)
-      ring[write_ptr[3:0]] <= s0_queue;
+    for (int j = 0; j < 16; j++) begin
+      if (s0_valid && write_ptr[3:0] == 4'(j))
+        ring[j] <= s0_queue;
+    end
   end
 
   // The ring slot next to issue is kept in a register, so the lookup key is
-  // one mux away from a flop.
+  // one mux away from a flop. Slots are read by a decoded select, which
+  // keeps synthesis from merging the two reads behind the issue decision.
   function automatic logic [8:0] slot(logic [4:0] ptr);
+    logic [8:0] value;
+    value = '0;
+    for (int j = 0; j < 16; j++)
+      value = value | ({9{ptr[3:0] == 4'(j)}} & ring[j]);
     if (s0_valid && ptr == write_ptr)
-      return s0_queue;
-    return ring[ptr[3:0]];
+      value = s0_queue;
+    return value;
   endfunction
 
   assign write_next = write_ptr + {4'd0, s0_valid};
   assign issue_next = flush ? retire_ptr : (s1_go ? issue_ptr + 5'd1 : issue_ptr);
   assign ring_at_retire = slot(retire_ptr);
-  assign ring_at_issue = slot(issue_ptr);
   assign ring_at_following = slot(issue_ptr + 5'd1);
 
   always_ff @(posedge clk) begin
@@ -202,73 +224,76 @@ module qm_qe_dequeue
       issue_ptr <= 5'd0;
       retire_ptr <= 5'd0;
       pending_q <= 1'b0;
+      pending_key_n <= 1'b1;
     end else begin
       write_ptr <= write_next;
       issue_ptr <= issue_next;
-      if (flush)
-        pending_q <= retire_ptr != write_next;
-      else if (s1_go)
-        pending_q <= (issue_ptr + 5'd1) != write_next;
-      else
-        pending_q <= issue_ptr != write_next;
+      pending_q <= pending_next;
+      pending_key_n <= ~pending_next;
       if (retire)
         retire_ptr <= retire_ptr + 5'd1;
     end
   end
 
+  always_comb begin
+    if (flush)
+      pending_next = retire_ptr != write_next;
+    else if (s1_go)
+      pending_next = (issue_ptr + 5'd1) != write_next;
+    else
+      pending_next = issue_ptr != write_next;
+  end
+
+  // Without issue the slot stays the one looked up now, which is the lookup
+  // key itself.
   always_ff @(posedge clk) begin
     if (flush)
       ring_head_q <= ring_at_retire;
     else if (s1_go)
       ring_head_q <= ring_at_following;
     else
-      ring_head_q <= ring_at_issue;
+      ring_head_q <= lookup_queue;
   end
 
   // stage 1: lookup and walk state
   assign s1_pending = pending_q;
   assign s1_valid = s1_pending | s0_valid;
-  assign lookup_queue = s1_pending ? ring_head_q : s0_queue;
-  assign s1_hit_any = |lookup_hit;
+  // Both candidate keys are compared, each straight from its flop, and the
+  // hits are selected afterwards. The key select has its own copy of the
+  // pending flag, kept inverted so that synthesis does not merge the two.
+  assign lookup_queue = pending_key_n ? s0_queue : ring_head_q;
+  assign ring_key = ring_head_q;
+  assign new_key = s0_queue;
+  assign lookup_hit = s1_pending ? ring_hit : new_hit;
+  assign s1_hit_any = s1_pending ? |ring_hit : |new_hit;
   assign s1_go = s1_valid & s1_hit_any & ~flush & ~issue_hold;
   assign miss_request = s1_valid & ~s1_hit_any;
   assign issue_hit = s1_valid ? lookup_hit : '0;
 
   always_comb begin
-    s1_index = '0;
+    ring_index = '0;
+    new_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (lookup_hit[i])
-        s1_index = s1_index | IW'(i);
+      if (ring_hit[i])
+        ring_index = ring_index | IW'(i);
+      if (new_hit[i])
+        new_index = new_index | IW'(i);
     end
   end
 
-  // walk state read, one-hot from the lookup, borrowed by the miss handler
-  // to evict
-  logic [ENTRIES-1:0] read_select;
+  assign s1_index = s1_pending ? ring_index : new_index;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      read_select[i] = steal ? (victim_index == IW'(i)) : lookup_hit[i];
-  end
-
-  always_comb begin
-    row_walk = '0;
-    for (int i = 0; i < ENTRIES; i++)
-      row_walk = row_walk | ({$bits(qm_qe_walk_t){read_select[i]}} & head_side[i].walk);
-  end
-
-  // nearest request ahead on the same queue
+  // Nearest request ahead on the same queue. One in stage 5 needs no
+  // forwarding, because the walk state is read in stage 2, after its decision
+  // has been written.
   always_comb begin
     s1_follow = 2'd0;
-    s1_walk = row_walk;
     if (s2_valid && s2_queue == lookup_queue)
       s1_follow = 2'd1;
     else if (s3_valid && s3_queue == lookup_queue)
       s1_follow = 2'd2;
     else if (s4_valid && s4_queue == lookup_queue)
       s1_follow = 2'd3;
-    else if (s5_valid && s5_queue == lookup_queue)
-      s1_walk = s5_successor;
   end
 
   always_ff @(posedge clk) begin
@@ -279,10 +304,17 @@ module qm_qe_dequeue
     s2_queue <= lookup_queue;
     s2_index <= s1_index;
     s2_follow <= s1_follow;
-    s2_walk <= s1_walk;
+    s2_select <= lookup_hit;
   end
 
-  // stage 2: a request three behind takes its state from stage 5 now
+  // stage 2: walk state read one-hot from the registered hit, or from
+  // stage 5 for a request three behind
+  always_comb begin
+    s2_walk = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      s2_walk = s2_walk | ({$bits(qm_qe_walk_t){s2_select[i]}} & head_side[i].walk);
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       s3_valid <= 1'b0;
@@ -290,6 +322,7 @@ module qm_qe_dequeue
       s3_valid <= s2_valid & ~flush;
     s3_queue <= s2_queue;
     s3_index <= s2_index;
+    s3_select <= s2_select;
     if (s2_follow == 2'd3) begin
       s3_follow <= 2'd0;
       s3_walk <= s5_successor;
@@ -328,8 +361,55 @@ module qm_qe_dequeue
     s4_has <= s3_has;
   end
 
+  // Each bank select has two copies, one for the decoder and one for the raw
+  // bypass, so neither drives all 39 bits of four banks. The raw copy is
+  // zero without a read, which leaves the raw word unused.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      s4_bank[b] <= s3_ptr[1:0] == 2'(b);
+      s4_bank_raw[b] <= deq_rd_valid[b];
+    end
+  end
+
+  // The entry for stage 4 is read one-hot in stage 3, with the decision and
+  // the append of that cycle merged in, so stage 4 starts from flops.
+  always_comb begin
+    s3_entry_head = '0;
+    s3_entry_tail = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      s3_entry_head = s3_entry_head | ({$bits(qm_qe_head_t){s3_select[i]}} & head_side[i]);
+      s3_entry_tail = s3_entry_tail | ({$bits(qm_qe_tail_t){s3_select[i]}} & tail_side[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_entry_head <= s3_entry_head;
+    s4_entry_tail <= s3_entry_tail.tail;
+    s4_entry_pend <= s3_entry_tail.pend;
+    s4_count_inc <= s3_entry_head.deq_count + 15'd1;
+    if (dec_we && dec_index == s3_index) begin
+      s4_entry_head <= dec_head;
+      s4_count_inc <= count_inc_after;
+    end
+    if (append_we && append_index == s3_index) begin
+      s4_entry_tail <= append_tail.tail;
+      s4_entry_pend <= append_tail.pend;
+      if (append_restart) begin
+        s4_entry_head.walk.head <= append_head;
+        s4_entry_head.walk.taken <= 1'b0;
+      end
+    end
+  end
+
   // stage 4: read data and correction
-  assign s4_code = deq_rd_code[s4_ptr[1:0]];
+  always_comb begin
+    s4_code = '0;
+    s4_raw = '0;
+    for (int b = 0; b < 4; b++) begin
+      s4_code = s4_code | ({39{s4_bank[b]}} & deq_rd_code[b]);
+      s4_raw = s4_raw | ({32{s4_bank_raw[b]}} & deq_rd_code[b][31:0]);
+    end
+  end
 
   qm_secded_dec u_decode (
     .code          (s4_code),
@@ -338,10 +418,7 @@ module qm_qe_dequeue
     .uncorrectable (s4_uncorrectable)
   );
 
-  assign s4_entry_head = head_side[s4_index];
-  assign s4_entry_tail = tail_side[s4_index];
-
-  assign s4_tail = ~s4_walk.in_copy & (s4_entry_tail.tail == s4_ptr);
+  assign s4_tail = ~s4_walk.in_copy & (s4_entry_tail == s4_ptr);
 
   // link entries written after this read was sampled, or still queued
   assign s4_link_match[0] = link_pending[0] & (link_cell[0] == s4_ptr);
@@ -361,11 +438,11 @@ module qm_qe_dequeue
   // raw successor for the request one behind
   always_comb begin
     if (s4_tail)
-      s4_word = {13'd0, s4_entry_tail.pend};
+      s4_word = {13'd0, s4_entry_pend};
     else if (|s4_link_match[2:0])
       s4_word = s4_link_word;
     else
-      s4_word = s4_code[31:0];
+      s4_word = s4_raw;
   end
 
   assign s4_successor = s4_has ? qm_qe_successor(s4_walk, s4_word, s4_tail) : s4_walk;
@@ -404,14 +481,17 @@ module qm_qe_dequeue
 
   assign s5_successor = s5_has ? qm_qe_successor(s5_walk, s5_word, s5_tail) : s5_walk;
 
-  // Stage 5 decides against its own copy of the entry, read in stage 4 with
-  // the decision and the append of that cycle merged in.
+  // Stage 5 decides against its own copy of the entry, carried from stage 4
+  // with the decision and the append of that cycle merged in.
   always_ff @(posedge clk) begin
     s5_entry_head <= s4_entry_head;
-    s5_entry_tail <= s4_entry_tail.tail;
-    s5_entry_pend <= s4_entry_tail.pend;
-    if (dec_we && dec_index == s4_index)
+    s5_entry_tail <= s4_entry_tail;
+    s5_entry_pend <= s4_entry_pend;
+    s5_count_inc <= s4_count_inc;
+    if (dec_we && dec_index == s4_index) begin
       s5_entry_head <= dec_head;
+      s5_count_inc <= count_inc_after;
+    end
     if (append_we && append_index == s4_index) begin
       s5_entry_tail <= append_tail.tail;
       s5_entry_pend <= append_tail.pend;
@@ -458,14 +538,18 @@ module qm_qe_dequeue
   assign flush = replay;
   assign retire = s5_valid & ~replay;
 
+  // The dequeued count travels with its successor, both computed from flops,
+  // so the decision only selects between them.
+  assign count_after = word_error ? entry_head.deq_count : s5_count_inc;
+  assign count_inc_after = word_error ? s5_count_inc : qm_qe_increment(s5_count_inc);
+
   always_comb begin
     dec_head = entry_head;
-    if (word_error) begin
+    dec_head.deq_count = count_after;
+    if (word_error)
       dec_head.stopped = 1'b1;
-    end else begin
+    else
       dec_head.walk = qm_qe_successor(entry_head.walk, word, took_tail);
-      dec_head.deq_count = entry_head.deq_count + 15'd1;
-    end
   end
 
   assign dec_we = good;

@@ -47,7 +47,6 @@ module qm_qe_miss
   output logic               lookup_hold,
   output logic               modify_hold,
   output logic               issue_hold,
-  output logic               steal,
   output logic               install,
   output logic               fill_we,
   output logic [IW-1:0]      fill_index,
@@ -116,6 +115,12 @@ module qm_qe_miss
   qm_qe_head_t   victim_head;
   qm_qe_tail_t   victim_tail;
 
+  logic          victim_idle;
+  qm_qe_tail_t   fill_record;
+  logic          app_request;
+  logic          deq_request;
+  logic [8:0]    app_request_queue;
+  logic [8:0]    deq_request_queue;
   logic          grant_app;
   logic          grant_deq;
   logic          grant_config;
@@ -172,6 +177,31 @@ module qm_qe_miss
   assign free_index = first_index(free_q);
   assign candidate_index = first_index(candidate_q);
 
+  // The misses are registered before arbitration, which keeps the CAMs of
+  // both pipelines out of the job registers. They are taken only while the
+  // handler is idle, so the miss of a queue that has just been filled is not
+  // seen again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      app_request <= 1'b0;
+      deq_request <= 1'b0;
+    end else begin
+      app_request <= app_miss & (state == IDLE);
+      deq_request <= deq_miss & (state == IDLE);
+    end
+    app_request_queue <= app_queue;
+    deq_request_queue <= deq_queue;
+  end
+
+  // Nothing enters the victim while the lookups hold in EVICT, so its idle
+  // state can be registered and used one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst)
+      victim_idle <= 1'b0;
+    else
+      victim_idle <= (state == EVICT) & ~busy[victim];
+  end
+
   // arbitration, rotating over append, dequeue and configuration
   always_comb begin
     grant_app = 1'b0;
@@ -180,27 +210,27 @@ module qm_qe_miss
     if (state == IDLE) begin
       case (turn)
         2'd0: begin
-          if (app_miss)
+          if (app_request)
             grant_app = 1'b1;
-          else if (deq_miss)
+          else if (deq_request)
             grant_deq = 1'b1;
           else if (qcfg_valid)
             grant_config = 1'b1;
         end
         2'd1: begin
-          if (deq_miss)
+          if (deq_request)
             grant_deq = 1'b1;
           else if (qcfg_valid)
             grant_config = 1'b1;
-          else if (app_miss)
+          else if (app_request)
             grant_app = 1'b1;
         end
         default: begin
           if (qcfg_valid)
             grant_config = 1'b1;
-          else if (app_miss)
+          else if (app_request)
             grant_app = 1'b1;
-          else if (deq_miss)
+          else if (deq_request)
             grant_deq = 1'b1;
         end
       endcase
@@ -275,7 +305,7 @@ module qm_qe_miss
 
         // wait until nothing in flight uses the victim
         EVICT: begin
-          if (!busy[victim])
+          if (victim_idle)
             state <= WB_READ;
         end
 
@@ -364,9 +394,9 @@ module qm_qe_miss
       job_op <= qcfg_op;
       job_limit <= qcfg_data[5:0];
       if (grant_app)
-        job_queue <= app_queue;
+        job_queue <= app_request_queue;
       else if (grant_deq)
-        job_queue <= deq_queue;
+        job_queue <= deq_request_queue;
       else
         job_queue <= qcfg_queue;
     end
@@ -374,7 +404,7 @@ module qm_qe_miss
       free_q <= free;
       candidate_q <= candidate;
     end
-    if (state == EVICT && !busy[victim]) begin
+    if (state == EVICT && victim_idle) begin
       victim_tag <= tag[victim];
       victim_head.walk <= row_walk;
       victim_head.stopped <= row_stopped;
@@ -389,19 +419,25 @@ module qm_qe_miss
       fill_head.walk.fanout <= job_head_half[30:27];
       fill_head.stopped <= job_head_half[31];
       fill_head.deq_count <= 15'd0;
-      fill_tail.tail <= job_tail_half[12:0];
-      fill_tail.pend <= 19'd0;
-      fill_tail.enq_room <= {2'd0, job_tail_half[31:26], 7'd0} - {2'd0, job_tail_half[25:13]};
-      fill_tail.limit <= job_tail_half[31:26];
+      fill_record.tail <= job_tail_half[12:0];
+      fill_record.pend <= 19'd0;
+      fill_record.enq_room <= {2'd0, job_tail_half[25:13]};
+      fill_record.limit <= job_tail_half[31:26];
     end
     if (state == FILL_RESP && miss_rd_resp_valid)
-      fill_tail.pend <= miss_rd_resp_data[18:0];
+      fill_record.pend <= miss_rd_resp_data[18:0];
   end
+
+  // The table word goes into flops as read, occupancy in the room field, and
+  // the room is formed after them, away from the macro's data pins.
+  assign fill_tail.tail = fill_record.tail;
+  assign fill_tail.pend = fill_record.pend;
+  assign fill_tail.enq_room = {2'd0, fill_record.limit, 7'd0} - fill_record.enq_room;
+  assign fill_tail.limit = fill_record.limit;
 
   assign cnt_miss = (state == CHECK) & ~hit_any & ~job_config & ((|free) | (|candidate));
 
   // holds and cache writes
-  assign steal = state == EVICT;
   assign lookup_hold = state == EVICT;
   assign modify_hold = state == INSTALL;
   assign issue_hold = (state == EVICT) | (state == INSTALL);
@@ -409,7 +445,7 @@ module qm_qe_miss
   assign fill_we = install;
   assign fill_index = victim;
   assign fill_tag = job_queue;
-  assign inval_we = (state == EVICT) & ~busy[victim];
+  assign inval_we = (state == EVICT) & victim_idle;
   assign inval_index = victim;
   assign used_clear = (state == CHECK) & ~hit_any & ~job_config & ~(|free) & ~(|candidate);
 
@@ -479,6 +515,6 @@ module qm_qe_miss
   assign miss_wr_cell = victim_tail.tail;
   assign miss_wr_data = {13'd0, victim_tail.pend};
   assign miss_rd_valid = state == FILL_LINK;
-  assign miss_rd_cell = fill_tail.tail;
+  assign miss_rd_cell = fill_record.tail;
 
 endmodule

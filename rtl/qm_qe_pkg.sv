@@ -47,6 +47,16 @@ package qm_qe_pkg;
     return next;
   endfunction
 
+  // Count plus one from gates. Synthesis turns an adder that a select
+  // bypasses into an adder with the select as carry in, which puts the
+  // select at the start of the carry chain, so this one stays bitwise.
+  function automatic logic [14:0] qm_qe_increment(logic [14:0] count);
+    logic [14:0] next;
+    for (int i = 0; i < 15; i++)
+      next[i] = count[i] ^ (&(count | ~((15'd1 << i) - 15'd1)));
+    return next;
+  endfunction
+
   function automatic logic [12:0] qm_qe_pointer(qm_qe_walk_t state);
     return state.in_copy ? state.cursor : state.head;
   endfunction

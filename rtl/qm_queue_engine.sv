@@ -91,7 +91,10 @@ module qm_queue_engine
   logic [8:0]         deq_key;
   logic [8:0]         miss_key;
   logic [ENTRIES-1:0] app_hit;
-  logic [ENTRIES-1:0] deq_hit;
+  logic [8:0]         ring_key;
+  logic [8:0]         new_key;
+  logic [ENTRIES-1:0] ring_hit;
+  logic [ENTRIES-1:0] new_hit;
   logic [ENTRIES-1:0] miss_hit;
 
   // cache writes
@@ -144,7 +147,6 @@ module qm_queue_engine
   logic               lookup_hold;
   logic               modify_hold;
   logic               issue_hold;
-  logic               steal;
   logic               decide_busy;
   qm_qe_tail_t        row_tail;
   logic [14:0]        row_count;
@@ -170,10 +172,12 @@ module qm_queue_engine
     .rst         (rst),
     .scan_en     (scan_en),
     .app_key     (app_key),
-    .deq_key     (deq_key),
+    .ring_key    (ring_key),
+    .new_key     (new_key),
     .miss_key    (miss_key),
     .app_hit     (app_hit),
-    .deq_hit     (deq_hit),
+    .ring_hit    (ring_hit),
+    .new_hit     (new_hit),
     .miss_hit    (miss_hit),
     .valid       (valid),
     .used        (used),
@@ -232,6 +236,7 @@ module qm_queue_engine
     .row_tail        (row_tail),
     .row_count       (row_count),
     .row_stopped     (row_stopped),
+    .row_walk        (row_walk),
     .lookup_queue    (app_key),
     .lookup_valid_out (app_lookup_valid),
     .lookup_hit      (app_hit),
@@ -270,14 +275,14 @@ module qm_queue_engine
     .sch_deq_valid     (sch_deq_valid),
     .sch_deq_queue     (sch_deq_queue),
     .lookup_queue      (deq_key),
-    .lookup_hit        (deq_hit),
+    .ring_key          (ring_key),
+    .new_key           (new_key),
+    .ring_hit          (ring_hit),
+    .new_hit           (new_hit),
     .head_side         (head_side),
     .tail_side         (tail_side),
     .miss_request      (deq_miss),
     .issue_hold        (issue_hold),
-    .steal             (steal),
-    .victim_index      (fill_index),
-    .row_walk          (row_walk),
     .decide_busy       (decide_busy),
     .append_we         (app_we),
     .append_index      (app_index),
@@ -361,7 +366,6 @@ module qm_queue_engine
     .lookup_hold        (lookup_hold),
     .modify_hold        (modify_hold),
     .issue_hold         (issue_hold),
-    .steal              (steal),
     .install            (install),
     .fill_we            (fill_we),
     .fill_index         (fill_index),

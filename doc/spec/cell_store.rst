@@ -114,12 +114,18 @@ The dequeue read arrives late in the cycle and always takes the macro. The
 macro address is a 2:1 multiplexer between ``deq_rd_addr`` and the picked
 access, and the picked access is simply granted later when a dequeue read
 takes its cycle. The late path is this multiplexer, the macro pins and the
-forwarding compare, nothing else.
+forwarding compare, nothing else. The queue count, head and valid bits take
+``deq_rd_valid`` only as the select between two values formed from
+registers, and the write ready ignores it (see the write lanes below).
 
 Writes wait in an 8-entry circular queue per bank and reach the macro in
-order. Every read compares its final address with the valid entries of the
-queue, and the match vector is registered at the end of the address cycle.
-In the data cycle the read takes the newest matching entry in place of the
+order. Every read compares its address with the valid entries of the queue.
+Two match vectors are formed, one for ``deq_rd_addr`` and one for the picked
+read (pop, refill, configuration or discard, leaving out the queue head), and
+both are registered at the end of the address cycle together with
+``deq_rd_valid``, which picks one of them in the data cycle. The dequeue
+address therefore passes only its own 11-bit compare before a flip-flop. In
+the data cycle the read takes the newest matching entry in place of the
 macro data. The address cycle is a read, so the queue head has not moved and
 the entries matched are still in place. Because a write accepted at an edge
 is in the queue from that edge on, every read whose address reaches the bank
@@ -127,7 +133,9 @@ after the edge sees it.
 
 ``deq_rd_code`` is the forwarded code word itself, so the queue engine does
 the correction. Internal reads (pop, refill, configuration, discard) are
-registered once more and decoded in a third cycle by the bank's own decoder.
+registered once more together with their syndrome, which is formed in the
+data cycle from the multiplexed word. The decode cycle then only matches the
+registered syndrome against the columns of the code and flips the data bit.
 
 .. list-table:: Internal read timing
    :header-rows: 1
@@ -138,25 +146,32 @@ registered once more and decoded in a third cycle by the bank's own decoder.
    * - address
      - arbiter grant, macro address, forwarding compare
    * - data
-     - macro data or newest queued word, registered
+     - macro data or newest queued word and its syndrome, registered
    * - decode
-     - SEC-DED decode; the pop engine, the read responses and the discard
-       engine take the result (the discard engine registers it first)
+     - column match and correction; the pop engine, the read responses and
+       the discard engine take the result (the discard engine registers it
+       first)
 
 Write lanes
 ~~~~~~~~~~~
 
-The four write ports share two lanes, and each lane has one encoder. Lane 0
-carries ``aux_wr`` or, when it is idle, ``ing_wr``. Lane 1 carries ``miss_wr``
-or ``app_wr``. The rare ports go first because evictions and configuration
+The four write ports share two lanes. Lane 0 carries ``aux_wr`` or, when it
+is idle, ``ing_wr``. Lane 1 carries ``miss_wr`` or ``app_wr``. Each port has
+its own encoder, so the valid of the rare port selects between finished code
+words, and each bank decodes the cell's bank bits per port. The rare ports go first because evictions and configuration
 writes hold up a whole pipeline, while the writer and the append pipeline
 are buffered. ``aux_wr_flip`` is applied after encoding on lane 0 only.
+The three queue slots of an edge (tail, tail + 1, tail + 2) are decoded from
+the registered tail, so the write valids only steer a one-hot load select per
+entry.
 
 Each bank takes up to three entries an edge: lane 0, lane 1 and its own
 free-list write, in that order, which is also their order in the queue. The
 four write readies are one registered flag per bank, high while the bank's
-queue holds four entries or fewer after the edge, ANDed over the banks and
-with ``store_init_done``. A queue with four entries still has room for two
+queue would hold four entries or fewer after the edge even without the drain
+of this cycle, ANDed over the banks and with ``store_init_done``. Leaving the
+drain out keeps the late dequeue valid off the ready, and only drops the
+ready one cycle early now and then. A queue with four entries still has room for two
 lane writes and two free-list writes (one registered earlier, one new), so
 no write is ever refused after it has been accepted.
 
@@ -190,7 +205,12 @@ the grant. Pops and pushes cannot corrupt the list because:
 Each bank takes one freed cell a cycle. The sources are served in this order:
 the two freed-cell buffers of the reference counts, the discard engine
 (fanout 0), releases with fanout 0 and the free port. The counts go first
-because their pipeline only starts a read while its own buffer has room.
+because their pipeline only starts a read while its own buffer has room. The
+picked cell is registered per bank before it reaches the free list, so a cell
+is pushed one edge after its source hands it over. The list count is kept
+with registered flags for zero, one and two or more cells, and both the
+count and the FIFO level are formed for every outcome from registers, so the
+push and the take only select.
 
 Cell offer
 ~~~~~~~~~~
@@ -205,8 +225,8 @@ released again. The copy port is not held to the reserve.
 
 ``free_cells`` counts the cells in the lists and the FIFOs. Cells waiting in
 the two offer registers are no longer counted. The count is loaded with 8191
-at the end of init and then follows every push (up to four an edge) and every
-cell moved to an offer register. The writer's ready arrives late, so it only
+at the end of init and then follows every push (up to four an edge, counted
+one edge late from a register) and every cell moved to an offer register. The writer's ready arrives late, so it only
 selects between the two sums, with and without the cell taken.
 
 Reference counts
@@ -224,7 +244,11 @@ Each macro has a waiting operation, a count stage and the write register. The
 write register goes to the macro in the cycle after it is loaded, ahead of any
 read, so a read is only issued while the register is empty. A read issued in
 the cycle in which the register is loaded finds the word there in its count
-stage and takes it instead of the macro data. Two updates of one word in a
+stage and takes it instead of the macro data. This choice is registered at
+issue, so the count stage sees a single select after the macro. A count that
+completes sets a flag that pushes the cell into its buffer one edge later,
+and the write register, which is full in that cycle, keeps a new read from
+being issued, so the room is still counted correctly at issue. Two updates of one word in a
 row are therefore both counted. A macro does one update every two cycles at
 best (read, write).
 
@@ -250,6 +274,12 @@ free lists (fanout 0) or to the counts with the chain's add. Since a cell is
 handed on only after its entry has been read, a freed cell is never read by
 the walk again.
 
+The read request of each bank (the lowest walker in READ) is registered, and
+a grant clears it for the next cycle because it was formed before the
+granted walker left READ. The grant reaches the walker through a one-hot
+AND-OR and is the last select of its state. The walker that hands on a cell
+is also selected one-hot.
+
 A double-bit error or a null ``next`` ends the walk at the current cell. The
 rest of such a chain stays allocated until the next reset.
 
@@ -259,7 +289,9 @@ sustained load the bound is near 0.85 cells a cycle. Chains of one cell need
 no read at all and go at one cell a cycle.
 
 The backlog counter adds ``disc_cells`` for each chain taken and subtracts one
-for every cell handed on, stopping at zero. ``disc_hold`` is a flip-flop that
+for every cell handed on, stopping at zero. The four possible next values and
+their hold flags are formed from the register and ``disc_cells``, and the
+take and the hand-on only select. ``disc_hold`` is a flip-flop that
 is high while the backlog after the edge is above 512. Chains not yet taken
 are not counted, but they wait on ``disc_ready``.
 
@@ -274,7 +306,8 @@ into every bank, from address 0 to 2047: word ``a`` of bank ``b`` holds
 ``next`` = cell ``{a + 1, b}``, and word 2047 holds ``next`` = 0. Bank 0's
 list starts at address 1, since cell 0 is never allocated, so the lists hold
 2047, 2048, 2048 and 2048 cells. The first 256 of these cycles also clear both
-count macros. ``store_init_done`` rises at the 2048th edge at which ``rst`` is
+count macros. The chain word is encoded from a next-address register and a last-word flag
+that run alongside the init address. ``store_init_done`` rises at the 2048th edge at which ``rst`` is
 sampled low, and ``free_cells`` reads 8191 from then on until the first cell is
 offered. Init takes the same time after every reset, whatever the state at the
 reset.
@@ -300,8 +333,9 @@ Hazards
    * - hazard
      - how it is covered
    * - read of a word whose write is still queued
-     - compare of the final macro address with every valid queue entry,
-       newest match taken in the data cycle
+     - compare of the dequeue address and of the picked read address with
+       every valid queue entry, the one of the access that took the macro
+       chosen and the newest match taken in the data cycle
    * - two queued writes of one word
      - the match is resolved by age from the queue head, which does not move
        during a read

@@ -156,8 +156,10 @@ Liberty copies in which every transition limit is at most 60 ps, and at most
 40 ps on clock pins, and ``grade.tcl`` with the aging derate (4%) and the clock
 layers (M5 to M7). It compares every copy with the kit's file and stops if a
 limit would rise or anything but a limit has changed. The flow reads only these
-copies. Global routing gets ``set_routing_layers -clock M5-M7``, so that the
-trunks above the leaf buffers stay on M5 to M7.
+copies. The routing layers are session settings that the database does not
+keep, so every stage that routes must apply ``set_routing_layers -signal M2-M7
+-clock M5-M7`` from ``grade_clock_layers``, so that the trunks above the leaf
+buffers stay on M5 to M7.
 
 Constraints
 ~~~~~~~~~~~

@@ -256,11 +256,11 @@ Results
      - result
    * - ``messages``
      - 1,193,694
-     - 32 s
+     - 33 s
      - no error
    * - ``messages_reserve_one``
      - 4,505,239
-     - 112 s
+     - 127 s
      - no error (one cell kept back, no reset, no speculative request)
    * - ``messages_no_reserve``
      - about 10,000
@@ -268,7 +268,7 @@ Results
      - deadlock, as expected
    * - ``pipeline``
      - 426,201
-     - 37 s
+     - 36 s
      - no error
    * - ``pipeline_tail_case``
      - 33
@@ -283,7 +283,7 @@ Results
      - 0 s
      - link entry used before it was written, as expected
    * - ``pipeline_stage1``
-     - about 1,300
+     - under 2,000
      - 0 s
      - fails, as expected (eviction writes a freed cell)
    * - ``pipeline_word_case``
@@ -295,7 +295,7 @@ Results
      - 0 s
      - empty-queue answer to a notified request, as expected
    * - ``pipeline_two_handlers``
-     - 50,000 to 70,000
+     - under 100,000
      - 1 s
      - fails, as expected (a refill reads a freed cell, or an empty-queue
        answer to a notified request)

@@ -22,7 +22,7 @@ only, when a dequeue takes the queue's last cell (the tail hand-over below).
      - contents
    * - ``u_cache``
      - ``qm_qe_cache``
-     - entries, three lookup keys, write ports, clock gates
+     - entries, four lookup keys, write ports, clock gates
    * - ``u_append``
      - ``qm_qe_append``
      - append pipeline, link write queue, scheduler notice
@@ -234,7 +234,8 @@ that has already been written. The modify loop (room and cells, a 15-bit
 three-input sum, the sign as admission, the new room selected back into the
 operand register) is kept free of the CAM and the entry read.
 
-An element refused by admission changes nothing in the entry. The modify stage
+An element refused by admission changes nothing in the entry: admission
+enables the tail side write and never selects its data. The modify stage
 waits while the link write queue is full, and the lookup waits for the modify
 stage and for misses. An element that arrives while the lookup waits is kept
 in a one-entry skid register, so ``app_ready`` comes from a flip-flop and is
@@ -256,22 +257,21 @@ egress unit has it on the pins in cycle t + 7.
    * - 0
      - request flops; the request also enters the ring
    * - 1
-     - CAM lookup, one-hot walk state read, same-queue check against stages 2
-       to 5
+     - CAM lookup, issue, same-queue check against stages 2 to 4
    * - 2
-     - registered walk state; a request three behind its predecessor takes the
-       predecessor's stage 5 state
+     - one-hot walk state read from the registered hit; a request three
+       behind its predecessor takes the predecessor's stage 5 state
    * - 3
      - pointer and bank select, ``deq_rd_valid`` and ``deq_rd_addr``, late in
-       the cycle
+       the cycle; one-hot entry read for stages 4 and 5
    * - 4
      - ``deq_rd_code``, SEC-DED decode and correction, tail compare, link queue
-       compare, entry read for the decision
+       compare
    * - 5
      - decision, walk state write-back, descriptor on ``deq_out_*``
 
 Every request carries a predicted walk state, from which its pointer follows:
-the cursor while in a copy, the head otherwise. In stage 1 it comes from the
+the cursor while in a copy, the head otherwise. In stage 2 it comes from the
 entry. If a request on the same queue is still in flight, the state comes from
 the nearest one instead, as that request's successor state:
 
@@ -284,9 +284,12 @@ the nearest one instead, as that request's successor state:
    * - 2 (one cycle ahead)
      - its raw read data in its stage 4, which reaches this request's
        address in its stage 3
-   * - 3, 4 or 5
+   * - 3 or 4
      - its successor state computed in its stage 5 from corrected data, taken
-       in this request's stage 3, 2 or 1
+       in this request's stage 3 or 2
+   * - 5
+     - the entry, read in this request's stage 2 after that decision has been
+       written
 
 The successor of a walk state after a cell is: for a data cell, ``head`` set
 to the cell's ``next``; for a copy cell, ``in copy`` set with the payload head
@@ -305,8 +308,9 @@ Decision
 The prediction can be wrong: the predecessor may have been the tail, an
 append may have landed in between, or correction may have changed the bits
 that the raw bypass used. Stage 5 therefore decides every request again, in
-request order, against the entry itself. The entry is read in stage 4 and
-registered, with the decision and the append of that cycle merged in, so
+request order, against the entry itself. The entry is read in stage 3 and
+carried in registers through stages 4 and 5, with the decision and the append
+of each cycle merged in, so
 stage 5 sees the entry as it is after every earlier decision and every append
 committed before it.
 
@@ -374,14 +378,17 @@ Miss handler
 
 The miss handler serves one job at a time, chosen round-robin among a lookup
 miss of the append pipeline, a lookup miss of stage 1 and a configuration
-request. It looks the queue up again before it starts, so a queue that the
+request. The two misses are registered first and sampled only while the
+handler is idle, so a job starts one cycle after its miss. It looks the queue up again before it starts, so a queue that the
 other pipeline has just brought in is not filled twice.
 
 For a miss, the victim is a free entry, else the first entry that is valid,
 not used since the last sweep and not in flight (in the modify stage or in
 dequeue stages 2 to 5). When no such entry exists, the used bits are cleared
-and the choice repeats. The victim is captured through the lookup and stage 1
-read ports, which hold for that cycle, and marked invalid. Then:
+and the choice repeats. The victim waits in EVICT, with both lookups held,
+until it is idle. That check is registered, so EVICT lasts two cycles at
+least. The victim is then captured through the append pipeline's operand read
+port and marked invalid. Then:
 
 #. both table words are read, the victim's halves merged in and written back
    (occupancy computed from the counts, tail 0 if taken);
@@ -464,8 +471,50 @@ Area and timing
 A trial synthesis of the engine alone (Yosys, ASAP7 RVT cells, macros and
 clock gates as black boxes, no scan) gives about 35,400 cells at 64 entries,
 8,600 of them flip-flops, and about 25,300 at 40 entries. These are estimates
-before placement and buffering. The longest path measured
-as gate levels is stage 1 of the dequeue pipeline: the ring register mux, the
-CAM compare and the 64-entry hit OR into the issue decision. The other long
-paths are the modify loop, the stage 5 decision with its take signal into the
-modify stage, and the stage 3 address from the raw read data.
+before placement and buffering.
+
+Every register-to-register path of the engine is meant to stay within about
+12 gate levels of ASAP7 logic (about 700 ps at SS, aged, with fanout and
+wire). The structures below exist for that budget.
+
+.. list-table:: Timing structures
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - structure
+   * - stage 1 lookup and issue
+     - The cache compares both candidate keys (``ring_head_q`` and the
+       stage 0 request) straight from their flops, and the pending flag
+       selects the hit vectors, hit flags and encoded indices afterwards. The
+       key select has its own inverted copy of the pending flag. The ring is
+       read by decoded slot selects, and without issue ``ring_head_q`` takes
+       the lookup key, so the issue decision is a single select in front of
+       the ring registers.
+   * - stage 1 walk state
+     - The hit vector is registered as a one-hot select, and the walk state
+       is read in stage 2. Stage 1 only compares queue numbers.
+   * - stage 3 address from the raw bypass
+     - Stage 4 starts from flops: the tail cell, pending record and head side
+       are read one-hot in stage 3 (with that cycle's decision and append
+       merged in), and the bank of the stage 4 read is a registered one-hot
+       select with two copies, one for the decoder and one for the raw word.
+       No 4:1 mux of whole code words, and no entry index of high fanout,
+       lies on the way from ``deq_rd_code`` to ``deq_rd_addr``.
+   * - stage 5 decision into the entry copies
+     - The dequeued count and its successor are both carried from stage 3,
+       so a decision only selects between them. The increment is written
+       bitwise, because synthesis would otherwise fold the select into the
+       adder's carry in.
+   * - append lookup
+     - The modify registers load whenever the modify stage frees, hit or
+       not, so their wide enable does not wait for the CAM.
+   * - append admission
+     - Admission enables the tail side write instead of selecting its data,
+       so the sign of the sum drives clock gate enables and the bypass into
+       the operand registers only.
+   * - miss handler
+     - Misses are registered before arbitration, and the victim's idle check
+       is registered before the capture. A refill registers the tail half as
+       read from the table (occupancy and limit) and forms the room from
+       those flops.
