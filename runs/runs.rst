@@ -48,3 +48,13 @@ otherwise. Hold is not timed before the clock tree.
      - not routed
      - 15,097
      - first placement with repair
+   * - 003
+     - 40 entries, restructured RTL
+     - synthesis and unplaced timing; repair stalls
+     - -635 (engine), -563 (store), unplaced
+     -
+     - not timed
+     - not routed
+     - not routed
+     - 8,580
+     - shorter logic paths, and a repair stage that stalls

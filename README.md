@@ -9,34 +9,36 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![placed layout](runs/placed.png)
+![placed layout, run 002](runs/002_placed.png)
 
-The block is **not signed off**. The RTL, testbench and flow through
-placement are in place; timing at 800 MHz is far from met, and the clock
-tree, routing and the whole sign-off run are still to come. The tables below
-say exactly what stands and which run made each figure.
+The block is **not signed off**. The RTL, the testbench and the flow
+through global placement are in place and pass CI. Timing at 800 MHz is far
+from met, the repair stage of placement stalls on the current netlist, and
+the clock tree, routing and the whole sign-off run are still to come. The
+table says what stands and which run made each figure.
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` unless a row says otherwise.
+Bench and mutant figures are from commit f1de784 (`signoff run --only
+lock,design,bench,mutants`); the others name their run record in `runs/`.
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.692 | met | bench run `test=workload`, RTL |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench run `test=latency`, RTL |
-| bench runs on the RTL | all pass | 12 of 12 | met | `signoff run --only bench` |
-| mutants caught, all modules | 26 of 30 | 25 of 30 | open | `signoff run --only mutants` |
-| mutants caught, control logic | 14 of 20 | 18 of 20 | met | `signoff run --only mutants` |
-| cache entries | 32 to 96, nearest 50,000 cells | 40 | set | first synthesis (runs/001) |
-| synthesized cells | about 50,000 placed | SYNTH_CELLS | over | runs/001 |
-| setup slack at SS, aged, placed | at least -62 ps (5% of the period) for placement | PLACED_WNS | open | runs/002 |
-| utilization | 52% | PLACED_UTIL | | runs/002 |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.682 | met | bench `test=workload` |
+| dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench `test=latency` |
+| bench runs on the RTL | all pass | 12 of 12 | met | sign-off `bench` |
+| mutants caught, all modules | 26 of 30 | 27 of 30 | met | sign-off `mutants` |
+| mutants caught, control logic | 14 of 20 | 18 of 20 | met | sign-off `mutants` |
+| cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
+| cells | about 50,000 placed | 61,988 synthesized | over | runs/003 |
+| setup slack at SS, aged | not negative (-62 ps at placement) | -2,158 ps placed (run 002, 64 entries); restructured RTL not placed | open | runs/002, runs/003 |
+| utilization | 52% | 50.5% at global placement (core 275.2 x 196.6 um) | met | floorplan check in CI |
 | aspect ratio | 1.4 | 1.400 | met | floorplan check |
 | scan chains | at most 16 | 16 | met | floorplan check |
-| SLVT share | at most 25% | PLACED_SLVT | | detailed placement |
+| SLVT share | at most 25% | 0% (no timing repair yet) | | placement |
 | clock nets on M5 to M7 | at least 95% of length | not built | open | needs the clock tree |
+| hold at FF, unaged | no violation | not timed | open | needs the clock tree |
 | IR drop per rail | at most 2.5% | not run | open | needs routing |
-| hold at FF, unaged | no violation | not run | open | needs the clock tree |
 | DRC, LVS | clean | not run | open | needs routing |
 
 ## Running it
@@ -51,7 +53,8 @@ model` also needs the Debian package `rumur`.
 | `bash .ci/run` | the test command: everything below that CI runs |
 | `make bench` | the twelve testbench runs through the sign-off command |
 | `make function` | bench and mutants |
-| `make place` | synthesis, floorplan, power grid, scan, placement, repair, into `build/irsina_qm/placed.odb` |
+| `make place-global` | synthesis, floorplan, power grid, scan and global placement, into `build/irsina_qm/5_global.odb` (what CI runs) |
+| `make place` | the same, then repair and detailed placement into `build/irsina_qm/placed.odb`; the repair stage stalls today (runs/003) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make model` | the Murphi models of the protocol and the pipelines (outside CI) |
@@ -66,13 +69,19 @@ full-size RTL, the testbench with its reference model and twelve runs, the
 Murphi models, the constraints of both modes and the long-life grade script,
 and the flow through placement.
 
-Open, each with its figure in `signoff/pending` or `tb/pending`:
+Open, each with its figure or reason in `signoff/pending`:
 
-- Setup timing at 800 MHz after placement (see `runs/`).
-- One mutant short of the all-module bar.
-- Clock tree, routing, GDS, and every layout, timing and deck check of the
-  sign-off command.
-- The power grid check (`check_power_grid`) fails at the M4 to M5 vias; the
-  flow writes its report and goes on.
+- Setup timing at 800 MHz (runs/002, runs/003).
+- The repair stage of placement stalls on the current netlist (runs/003), so
+  `make place` does not finish; CI stops at global placement.
+- The power grid check (`check_power_grid`) reports the rails north of the
+  link spine unconnected at the M4 to M5 step; the flow writes its report
+  and goes on.
+- Clock tree, routing, GDS and hand-off views, and every layout, timing and
+  deck check of the sign-off command.
+- The project's own scan shift simulation, four-state reset simulation and
+  clock layer share script are not written yet. The four-state run needs a
+  simulator that reads the queue engine (Icarus stops on it).
+- RTL freeze is not declared.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
