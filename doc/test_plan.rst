@@ -125,8 +125,18 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        (the refusal 0 to 5 cycles after its last request). Each such queue
        must answer kind 2, read empty with no cells, and then take and
        return a new element; the refused cells must come back to the free
-       count. Free cells return to 8191 at the end.
-     - R7, R15 defaults, refused copies made up, refusals to empty queues
+       count. Free cells return to 8191 at the end. Last comes a burst of
+       frees: the writer takes 960 cells and builds refused chains of 30 to
+       60 cells over all four banks, multicasts to a group with three
+       refused and three admitted members, and accepted packets, many of
+       them made only of bank 2 cells. Their descriptors are held until
+       every link write is in and then sent back to back, so that several
+       discard walks, refused copies, releases and count completions free
+       cells together while eight preloaded queues are dequeued. The free
+       count must return to 8191, and the writer then takes every cell it is
+       offered until 16 are left, none of them allocated.
+     - R7, R15 defaults, refused copies made up, refusals to empty queues,
+       concurrent discard walks, free-list merging
    * - ``evict``
      - 160 active queues (more than any cache size) with slow requests, so
        queues are evicted holding cells, then drained and appended to. R1
@@ -169,17 +179,25 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        clean afterwards. Then six packets with a single-bit error written by
        ``link_write`` into a ``next`` field, read back corrected by
        ``link_read``, then dequeued in one burst: the corrected flag is set
-       on that cell only and ``corrected`` counts 6. A double error stops
+       on that cell only and ``corrected`` counts 6. Then each of the seven
+       check bits (flip_a 33 to 39) is flipped in turn in the head cell's
+       entry of a two-cell packet, with the entry that cell must have. The
+       dequeue must correct it and set the corrected flag, ``corrected``
+       must count 13 and ``uncorrectable`` 0, and the queue must read
+       running and empty after each packet. A double error stops
        its queue: kind 3 with the cell, kind 3 for every later request,
        ``queue_read`` shows it stopped, ``queue_flush`` restarts it. Queues
        0 to 7 are then stopped the same way and ``counter_read`` is issued
        for addresses 0 to 7, whose responses are checked; every one of the
        eight queues must still answer kind 3 and read stopped until its own
        ``queue_flush``, and then run again. The stopped queues' cells stay
-       allocated until the reset that ends the run, after which the count is
-       8191.
-     - R6 replay, double errors, decoder of the store, counter reads
-       against stopped queues
+       allocated until the reset that ends the run. Right after that reset
+       every bank FIFO is full, and the writer takes 24 cells slowly: the
+       banks of consecutive cells (ptr[1:0]) must follow each other in turn.
+       The count is 8191 at the end.
+     - R6 replay, double errors, decoder of the store, check-bit
+       correction on dequeue, counter reads against stopped queues,
+       round-robin offers
    * - ``holdoff``
      - Random traffic with the reader stalling for 50 to 400 cycles at a time
        and configuration requests mixed in, whose responses must wait for the

@@ -61,7 +61,9 @@ with the main thread in ``GraphDelayCalc::findDelays`` under
 ``RepairDesign::repairNet``. It stalls the same way at 40 and at 64 entries,
 with one corner loaded or two, with and without the incremental placement
 after the scan enable tree, and with placed trees on every net of more than
-128 sinks. ``check_setup -loops`` finds no loop. The first netlist, from the
-same flow, repaired in 22 minutes (run 002). The cause is not found yet, so
+128 sinks. ``check_setup -loops`` finds no loop. The first netlist repaired in 22 minutes (run 002). It came from RTL
+that was never committed; the RTL of commit 1ca79d6 at 64 entries stalls as
+well, and that of d1924e8 does not synthesize, so the change that brought the
+stall has not been isolated. The cause is not found yet, so
 no placed timing exists for the restructured RTL. The flow in CI stops at
 global placement, which this does not affect.

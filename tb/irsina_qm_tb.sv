@@ -113,6 +113,8 @@ module irsina_qm_tb;
   longint window_cycles = 0;
 
   bit     trace = 0;
+  bit     offer_logging = 0;
+  bit [12:0] offer_log [$];
   longint credit_takes [$];
   int     credit_delay [8];
   int     notices_seen = 0;
@@ -272,8 +274,11 @@ module irsina_qm_tb;
           ops_requests++;
       end
 
-      if (ing_cell_valid && ing_cell_ready)
+      if (ing_cell_valid && ing_cell_ready) begin
         writer.cell_taken(ing_cell_ptr);
+        if (offer_logging)
+          offer_log.push_back(ing_cell_ptr);
+      end
 
       if (ing_link_valid && ing_link_ready) begin
         if (trace)
@@ -817,6 +822,98 @@ module irsina_qm_tb;
     config_expect(5, 100, 0, {10'd0, 1'b0, 1'b1, 6'd63, 14'd0}, 32'h003F_FFFF);
     wait_idle("queue read");
     audit("limits");
+    discard_storm();
+  endtask
+
+  // A job built from the given cells, taken from the front of the list
+  function automatic qm_job job_from(int kind, int target, int cells, ref bit [12:0] list [$]);
+    qm_job j;
+    j = writer.packet(kind, target, cells);
+    repeat (cells)
+      j.cells.push_back(list.pop_front());
+    return j;
+  endfunction
+
+  // Many frees at once: refused chains over all four banks, refused copies,
+  // releases and count completions, with many of the cells in bank 2. The
+  // descriptors are held back until every link write is in, so that several
+  // discard walks run together while dequeues keep the banks busy. Every
+  // cell must then come back exactly once and be offered again.
+  task automatic discard_storm();
+    bit [12:0] mixed [$];
+    bit [12:0] bank2 [$];
+    bit [12:0] held;
+    int waited;
+    scheduler.mode = SERVE_NONE;
+    for (int q = 130; q < 134; q++)
+      set_limit(q, 0);
+    set_group(13, '{130, 20, 131, 21, 132, 22});
+    for (int q = 20; q < 28; q++)
+      repeat (4)
+        void'(writer.unicast(q, 8));
+    wait_idle("storm preload");
+
+    writer.pool_target = 960;
+    wait_pool(960);
+    writer.pool_target = 0;
+    while (writer.pool.size() != 0) begin
+      held = writer.pool.pop_front();
+      if (held[1:0] == 2 && bank2.size() < 200)
+        bank2.push_back(held);
+      else
+        mixed.push_back(held);
+    end
+
+    if (bank2.size() < 184 || mixed.size() < 432) begin
+      fail($sformatf("discard storm: %0d cells of bank 2 and %0d others held", bank2.size(), mixed.size()));
+      return;
+    end
+    writer.desc_percent = 0;
+    for (int k = 0; k < 4; k++) begin
+      void'(job_from(JOB_UNICAST, 130 + k, 60, mixed));
+      void'(job_from(JOB_UNICAST, 130 + (k + 1) % 4, 30, bank2));
+      void'(job_from(JOB_MULTICAST, 13, 6, bank2));
+      for (int i = 0; i < 6; i++)
+        void'(job_from(JOB_UNICAST, 20 + (k + i) % 8, 1, bank2));
+      void'(job_from(JOB_UNICAST, 131 + k % 3, 40, mixed));
+      void'(job_from(JOB_MULTICAST, 13, 8, mixed));
+      void'(job_from(JOB_UNICAST, 20 + k, 4, bank2));
+    end
+    waited = 0;
+    while ((writer.jobs.size() != 0 || writer.linking != null) && waited < 5000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("discard storm: link writes did not finish");
+
+    scheduler.mode = SERVE_CELLS;
+    scheduler.queue_low = 20;
+    scheduler.queue_high = 27;
+    reader.ready_percent = 100;
+    reader.release_percent = 100;
+    reader.delay_max = 4;
+    wait_cycles(20);
+    writer.desc_percent = 100;
+    while (mixed.size() != 0)
+      writer.pool.push_back(mixed.pop_front());
+    while (bank2.size() != 0)
+      writer.pool.push_back(bank2.pop_front());
+    drain("discard storm");
+    check_counters("discard storm counters");
+    audit("discard storm");
+
+    // every cell is offered again, none of them twice
+    writer.take_all = 1;
+    waited = 0;
+    while (model.free_expected() > 16 && waited < 12000) begin
+      @(tick);
+      waited++;
+    end
+    if (model.free_expected() != 16)
+      fail($sformatf("discard storm: offers stopped with %0d free cells", model.free_expected()));
+    writer.take_all = 0;
+    audit("discard storm reuse");
   endtask
 
   // Refused packets and copies to empty queues, some of them just drained:
@@ -1306,6 +1403,52 @@ module irsina_qm_tb;
     wait_idle("stale tail refill");
   endtask
 
+  // A single flipped check bit in the head cell's entry of a two-cell packet
+  // is corrected on the dequeue and flagged, for each of the seven check bits.
+  // The queue must keep running.
+  task automatic check_bit_sweep(int q);
+    qm_job packet;
+    qm_job flip;
+    for (int f = 33; f <= 39; f++) begin
+      wait_pool(2);
+      packet = writer.unicast(q, 2);
+      for (int c = 0; c < 2; c++)
+        packet.cells.push_back(writer.pool.pop_front());
+      flip = new();
+      flip.kind = JOB_CONFIG;
+      flip.desc = {2'd2, 4'd9, packet.cells[0], 6'(f), 6'd0, 1'b0, data_entry(packet.cells[1], 0, packet.lengths[0])};
+      packet.before_desc = flip;
+      wait_notices();
+      direct(q, 2);
+      wait_idle("check bit flip");
+      config_expect(5, q, 0, 32'h0010_0000, 32'h0030_0000);
+      wait_idle("check bit queue state");
+    end
+  endtask
+
+  // Right after init every bank FIFO is full, so offers taken slowly must
+  // come from the banks in turn.
+  task automatic offer_order();
+    int waited;
+    writer.take_percent = 20;
+    offer_log.delete();
+    offer_logging = 1;
+    writer.pool_target = 24;
+    waited = 0;
+    while (offer_log.size() < 24 && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    offer_logging = 0;
+    writer.take_percent = 100;
+    if (offer_log.size() < 24)
+      fail($sformatf("offer order: %0d cells taken", offer_log.size()));
+    for (int i = 1; i < offer_log.size(); i++)
+      if (offer_log[i][1:0] != 2'(offer_log[i - 1][1:0] + 1))
+        fail($sformatf("offer order: cell %0d of bank %0d offered after cell %0d of bank %0d",
+                       offer_log[i], offer_log[i][1:0], offer_log[i - 1], offer_log[i - 1][1:0]));
+  endtask
+
   // single and double errors written through link_write
   task automatic run_ecc();
     qm_job packet;
@@ -1338,6 +1481,10 @@ module irsina_qm_tb;
     end
     config_expect(7, 0, 0, 6, 32'hFFFF);
     wait_idle("corrected count");
+    check_bit_sweep(90);
+    config_expect(7, 0, 0, 13, 32'hFFFF);
+    config_expect(7, 1, 0, 0, 32'hFFFF);
+    wait_idle("check bit counts");
 
     // a double error stops the queue until it is flushed
     wait_pool(8);
@@ -1371,6 +1518,7 @@ module irsina_qm_tb;
 
     // the flushed cells come back only with a reset
     reset_block(4);
+    offer_order();
     writer.pool_target = 16;
     void'(writer.unicast(81, 2));
     wait_notices();
