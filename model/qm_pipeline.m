@@ -163,7 +163,7 @@ begin
   a.valid := false;
 end;
 
--- stage 1 take of the plan's first form (STAGE1_TAKE only)
+-- stage 1 take of the design's first form (STAGE1_TAKE only)
 procedure decide(var r: request_t);
 begin
   r.decided := true;
@@ -495,7 +495,7 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       else
         dequeue[3].ptr := 0;
       end;
-      -- the plan's first form: the take was settled in stage 1
+      -- the design's first form: the take was settled in stage 1
       dequeue[3].decided := true;
       dequeue[3].took := false;
       dequeue[3].empty := dequeue[3].ptr = 0;

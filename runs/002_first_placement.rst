@@ -86,7 +86,7 @@ What followed
   macro pins.
 * The dequeue stages 3 and 4 belong in the pin channels of the spine, as the
   plan's floorplan says; they need a placement region there.
-* 41,771 buffers are far above the plan's 6,000. Much of it is the wire
+* 41,771 buffers are far above the estimate of 6,000. Much of it is the wire
   estimate, which is taken for M2 and M3 although long nets will route on M4
   to M7; it needs a layer-weighted estimate before the count can be judged.
 

@@ -36,7 +36,7 @@ utilization counts cells, taps and macros over the core.
    * - die, with a 2.16 um margin (eight rows) all round
      - 289.7 x 208.2 um
 
-The plan's estimate was 8,700 um2 of cells and a 267 x 191 um core. The first
+The first estimate was 8,700 um2 of cells and a 267 x 191 um core. The first
 synthesis has 14,471 flops instead of about 12,000, so the core came out 6%
 larger in each direction. The clock tree and hold buffers are not in the 12%,
 so utilization is expected to rise a few points after placement.

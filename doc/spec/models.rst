@@ -174,7 +174,7 @@ can be appended again at the earliest moment.
    * - constant
      - effect
    * - ``STAGE1_TAKE``
-     - the plan's first form: a request takes the tail in stage 1, a follower
+     - the design's first form: a request takes the tail in stage 1, a follower
        with no pointer yet is taken not to be the tail, and stage 5 writes the
        raw ``next`` back as the head
    * - ``TWO_HANDLERS``
