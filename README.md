@@ -19,7 +19,7 @@ table says what stands and which run made each figure.
 
 ## Targets and results
 
-Bench and mutant figures are from commit f1de784 (`signoff run --only
+Bench and mutant figures are from commit 9d81b08 (`signoff run --only
 lock,design,bench,mutants`); the others name their run record in `runs/`.
 
 | target | specification | measured | state | source |
@@ -27,8 +27,8 @@ lock,design,bench,mutants`); the others name their run record in `runs/`.
 | sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.682 | met | bench `test=workload` |
 | dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench `test=latency` |
 | bench runs on the RTL | all pass | 12 of 12 | met | sign-off `bench` |
-| mutants caught, all modules | 26 of 30 | 27 of 30 at f1de784; 28 of 30 with the last bench | met | sign-off `mutants` |
-| mutants caught, control logic | 14 of 20 | 18 of 20 at f1de784; 19 of 20 with the last bench | met | sign-off `mutants` |
+| mutants caught, all modules | 26 of 30 | 28 of 30 | met | sign-off `mutants` |
+| mutants caught, control logic | 14 of 20 | 19 of 20 | met | sign-off `mutants` |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
 | cells | about 50,000 placed | 61,988 synthesized | over | runs/003 |
 | setup slack at SS, aged | not negative (-62 ps at placement) | -2,158 ps placed (run 002, 64 entries); restructured RTL not placed | open | runs/002, runs/003 |
