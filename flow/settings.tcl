@@ -79,9 +79,13 @@ set cts_buffer_distance 60
 set hold_margin 10
 set hold_buffer_percent 25
 
-# Global route: capacity held back by layer. With 0.5 to 0.25 from M2 up,
-# five iterations on run 005's tree database left twice the overflow.
-set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global route: capacity held back by layer. The overflow of run 005 was
+# horizontal, on M6 and M4, over and beside the SRAMs, whose obstructions
+# on M1 to M4 leave M6 as the only horizontal layer across them. Pin access
+# needs the margin on M2 and M3 alone. Five iterations on run 005's tree
+# database: 3,831 units of overflow with 0.25 on every layer, 176 with these
+# (run 006).
+set route_adjustment {M2 0.25 M3 0.20 M4 0.10 M5 0.05 M6 0.0 M7 0.05}
 
 # detailed route and fill
 set route_iterations 64

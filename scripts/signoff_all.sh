@@ -21,7 +21,9 @@ run() {
   fi
 }
 
-run signoff signoff run signoff/irsina_qm.toml -j "$cores"
+# --record writes the run's main figures to runs/signoff.csv, which is committed
+# with the run record.
+run signoff signoff run signoff/irsina_qm.toml -j "$cores" --record
 grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "$build/logs/signoff_signoff.log" | tail -1 | tee -a "$summary"
 run scan_shift_simulation make scan-sim SCAN_DB=$build/final.odb
 run four_state_reset make reset-sim RESET_NETLIST=$build/final.v
