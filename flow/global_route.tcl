@@ -29,8 +29,30 @@ foreach net [clock_tree_nets] {
 }
 puts "global route: $trunk_count clock nets above the leaves, $leaf_count leaf nets"
 
+# Sum of the overflow in a congestion report of the router; a report that
+# was not written means none was left
+proc congestion_overflow {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set total 0
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> units]} {
+      incr total $units
+    }
+  }
+  close $stream
+  return $total
+}
+
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/7_congestion.rpt -verbose
+# The route is allowed to end with overflow so that a first pass reaches
+# detailed routing and sign-off; what is left is summed from the router's
+# report and printed, and the run record must list it.
+file delete -force $out_dir/7_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/7_congestion.rpt -verbose
+puts "global route: [congestion_overflow $out_dir/7_congestion.rpt] units of overflow left"
 
 estimate_parasitics -global_routing
 report_stage 8_groute_before
@@ -49,7 +71,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 0 -repair_tns $late_repair_tns -max_passes 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
+file delete -force $out_dir/8_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/8_congestion.rpt
+puts "global route after repair: [congestion_overflow $out_dir/8_congestion.rpt] units of overflow left"
 
 estimate_parasitics -global_routing
 check_placement -verbose
