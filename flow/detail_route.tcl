@@ -1,5 +1,7 @@
 # Detailed route, antenna repair and fill
 source [file join [file dirname [info script]] common.tcl]
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
 load_stage 8_groute
 set_propagated_clock [all_clocks]
 

@@ -1,5 +1,7 @@
 # Final database, DEF, netlist and parasitics of the routed block
 source [file join [file dirname [info script]] common.tcl]
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
 load_stage 9_route
 set_propagated_clock [all_clocks]
 

@@ -1,5 +1,7 @@
 # Global route: clock nets above the leaf buffers on M5 to M7, then repair on routed parasitics
 source [file join [file dirname [info script]] common.tcl]
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
 load_stage 7_cts
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
@@ -69,7 +71,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -setup -setup_margin 0 -repair_tns $late_repair_tns -max_passes 1
+# Pin swaps are left out: the incremental route lost the swapped pins'
+# segments and stopped (GRT-0703, run 006).
+repair_timing -setup -setup_margin 0 -repair_tns $late_repair_tns -max_passes 1 -skip_pin_swap
 detailed_placement
 file delete -force $out_dir/8_congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/8_congestion.rpt
