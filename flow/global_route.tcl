@@ -71,9 +71,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-# Pin swaps are left out: the incremental route lost the swapped pins'
-# segments and stopped (GRT-0703, run 006).
-repair_timing -setup -setup_margin 0 -repair_tns $late_repair_tns -max_passes 1 -skip_pin_swap
+# Pin swaps and buffer removal are left out: each time the incremental
+# route lost the changed net's segments and stopped (GRT-0703, run 006).
+repair_timing -setup -setup_margin 0 -repair_tns $late_repair_tns -max_passes 1 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 file delete -force $out_dir/8_congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/8_congestion.rpt
