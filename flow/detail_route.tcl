@@ -15,13 +15,13 @@ if {![grt::have_routes]} {
   global_route -congestion_iterations 100 -congestion_report_file $out_dir/9_congestion.rpt
 }
 
-detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Diodes where the router left antenna faults, then route again
 set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/9_antenna.rpt] > 0 && $antenna_rounds < 3} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   incr antenna_rounds
 }
 

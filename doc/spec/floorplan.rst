@@ -219,11 +219,21 @@ between 450 and 600 ps of latency, with a tail to 650 ps and the SRAMs up to
 735 ps (measured on the placed netlist of run 004). This skew is the
 largest source of hold misses and is still open.
 
-For routing, the nets above the leaf buffers are typed as clock nets, which
-the global router keeps on M5 to M7 (``set_routing_layers -clock``), and the
-leaf nets are typed as signals, so that their thousands of flop pins are
-reached from M2 to M7. ``scripts/clock_layer_share.py`` measures the share of
-routed wire on M5 to M7 over the nets above the leaves.
+For routing, ``set_routing_layers -clock M5-M7`` gives the clock layers to
+the clock nets that reach no register clock pin: the trunk, the branches
+and the nets to the clock gates. The global router decides this itself from
+the timing graph (it types every net of the clock network as a clock net
+again before routing, whatever the database says), and routes the leaf
+nets, with their thousands of flop pins, on M2 to M7 like signals.
+``scripts/clock_layer_share.py`` measures the share of routed wire on M5 to
+M7 over the nets that drive a tree buffer, inverter or clock gate.
+
+Global route holds back capacity by layer (``route_adjustment`` in
+``flow/settings.tcl``): 25% on M2, 20% on M3, 10% on M4 and 5% or none
+above. The SRAMs obstruct M1 to M4, so over them M6 is the only horizontal
+layer, and with 25% held back on every layer the horizontal overflow on
+M6 and M4 beside the tables and the link banks would not clear (runs 005
+and 006).
 
 Constraints
 ~~~~~~~~~~~
