@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 load_stage 8_groute
+
+# The router stops after this many passes even if violations are left,
+# which the sign-off routing check then counts. On run 006's preview it was
+# still at 4,517 violations after seven passes of about five minutes each.
+set droute_end_iter 16
 set_propagated_clock [all_clocks]
 
 lassign $signal_layers signal_bottom signal_top
@@ -15,13 +20,13 @@ if {![grt::have_routes]} {
   global_route -congestion_iterations 100 -congestion_report_file $out_dir/9_congestion.rpt
 }
 
-detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 
 # Diodes where the router left antenna faults, then route again
 set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/9_antenna.rpt] > 0 && $antenna_rounds < 3} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $out_dir/9_route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
   incr antenna_rounds
 }
 
