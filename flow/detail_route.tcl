@@ -4,10 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 8_groute
 
-# The router stops after this many passes even if violations are left,
-# which the sign-off routing check then counts. On run 006's preview it was
-# still at 4,517 violations after seven passes of about five minutes each.
-set droute_end_iter 16
+# The router stops after this many passes, and the sign-off routing check
+# counts what is left. On run 006's preview the count fell slowly (4,517
+# after seven passes of about five minutes each), so a first pass stops at
+# ten.
+set droute_end_iter 10
 set_propagated_clock [all_clocks]
 
 lassign $signal_layers signal_bottom signal_top
