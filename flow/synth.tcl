@@ -31,6 +31,12 @@ foreach define $defines {
 read_slang {*}$slang_args {*}$files
 hierarchy -check -top $top
 
+# Register arrays become one row of flops per element under the RTL's
+# names. Left to synth, the memory pass packs four discard walkers into one
+# row and folds FIFO read pointers into unnamed flops, and sign-off's RTL
+# comparison then pairs flops with the wrong elements (run 006).
+memory -nowiden
+
 synth -top $top -flatten -run :fine
 opt -full
 synth -top $top -run fine:check -noabc
