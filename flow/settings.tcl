@@ -88,8 +88,8 @@ set hold_buffer_percent 25
 set route_adjustment {M2 0.25 M3 0.20 M4 0.10 M5 0.05 M6 0.0 M7 0.05}
 
 # detailed route and fill
-set route_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# one filler set per threshold voltage, since each carries its own implant
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # After the tree, setup repair takes the worst paths in one pass, since a
 # full pass over thousands of failing endpoints took most of an hour.

@@ -78,3 +78,13 @@ otherwise. Hold is not timed before the clock tree.
      - not routed
      - 32,698 with macros
      - first pass through the clock tree and global route
+   * - 006
+     - 40 entries, restructured RTL
+     - detailed route (11 passes); stopped in fill
+     - -793 (global route)
+     - -380
+     - +10 ps after repair (flow, both corners)
+     - 0 after 46 iterations
+     - 5,946 (router, after 11 passes)
+     - not measured
+     - global route without overflow, and detailed routing

@@ -1,8 +1,9 @@
-Run 006: global route without overflow, routing, GDS and the whole sign-off
-==========================================================================
+Run 006: global route without overflow, and detailed routing
+=============================================================
 
 The run is ``make signoff THREADS=8`` from a clean clone of commit 86ace18
-with an empty HOME. It stopped twice in the global route stage (below); each
+with an empty HOME. It stopped three times in the global route stage
+(below) and once in the fill step of detailed route, where it ended; each
 time the stage script was mended, the clone was brought to the mending
 commit with ``git pull``, and ``make signoff`` was started again in the same
 folder, so that make went on from the saved clock tree database. Between
@@ -84,3 +85,88 @@ Stops in the global route stage
 The stage also ends with ``-allow_congestion`` now and prints the overflow
 that is left, summed from the router's report (1a36b07), so that a route
 that ends congested is seen in the record rather than stopping the build.
+
+The global route stage now repairs on placement estimates first and routes
+the whole block once (50e056f). In the main run the repair inserted 1,011
+buffers for slew, 506 hold buffers (hold at the end +10 ps, both corners
+loaded) and took the setup repair's worst endpoint from -861 to -650 ps on
+placement estimates. The route then needed 46 extra iterations (28 min 18 s
+at 8 threads) and ended with no overflow, 1,254,772 um of wire. Timing on
+the route's parasitics: WNS -793 ps, TNS -380 ns at SS aged.
+
+Detailed route
+--------------
+
+Detailed route ran its eleven passes (the stage stops at pass ten,
+e79ad1b) in about 65 minutes at 8 threads, with a peak of 20 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - violations
+     - 58,676
+     - 25,305
+     - 25,787
+     - 12,734
+     - 10,533
+     - 9,417
+     - 8,654
+     - 8,179
+     - 7,524
+     - 6,740
+     - 5,946
+
+Of the 5,946 left, 2,795 are end-of-line keep-out, 1,505 shorts, 632
+end-of-line spacing, 523 metal spacing and 413 cut spacing; by layer,
+1,728 on M3, 1,640 on M2, 1,434 on M4 and 523 on M5. check_antennas
+found no violation (ASAP7 has no antenna rules). The stage then stopped in
+fill: ``[ERROR DPL-0050] No fillers found for SLVTN``. The fill list had only
+the LVT fillers, and the SLVT cells' rows need the SLVT ones; the list now
+holds both (committed after this run). The routed database was not saved,
+since the stage saves after fill.
+
+Not reached in this run: the final database, parasitics, GDS, hand-off
+views, the whole sign-off run and the project's checks on a routed block
+(clock layer share, scan shift and reset simulations on the final
+netlist). The next run must start again from detailed route, with the
+fill list fixed, and about 65 minutes of routing.
+
+Sign-off checks run on the global route database
+------------------------------------------------
+
+A partial sign-off run (``--only gatesim,equiv,rtl,structure,crossings -j
+6``) on the preview's global route database, copied as the final database,
+gave: structure, equiv, crossings and gatesim passed (each failed only on
+its now empty pending row); rtl was open with 2 of 104 outputs (ing_online,
+sch_online), 2,935 of 12,081 register next states and 170 of 651 macro
+inputs differing from the RTL. The cause was synthesis: synth's memory pass
+had packed the discard engine's eight walkers four to a row and folded nine
+FIFO read pointers into unnamed flops, so the comparison paired flops with
+the wrong elements. With ``memory -nowiden`` ahead of synth (9ee38c7), rtl,
+equiv, gatesim and crossings pass on the scan database of that netlist
+(rtl 604 s at -j 4, 5 of 37,464 points resting on random cycles); the
+netlist has 63,054 cells against 61,988. The layout of this run still has
+the old netlist.
+
+Next
+----
+
+- Build again from a clean checkout with the new synthesis and the fixed
+  fill list, and run ``make signoff`` whole: about 30 minutes to the tree,
+  60 to the route, 65 for detailed route.
+- Routing: about 6,000 violations after eleven passes; find where they
+  sit (the report is in ``build/irsina_qm/9_route_drc.rpt``) before the
+  next route.
+- Setup: -793 ps at global route.

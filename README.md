@@ -13,12 +13,12 @@ long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
 The block is **not signed off**. The RTL, the testbench, the flow scripts
 from synthesis to GDS and the project's own checks are in place, and CI
-passes. The layout has reached the clock tree and global route, where the
-queue cache region still overflows, so there is no routed database, GDS or
-whole sign-off run yet. Timing at 800 MHz is far from met (-745 ps after
-placement), the clock tree spreads about 150 ps with a longer tail, and the
-cell count is well over the planned 50,000. The table says what stands and
-which run made each figure.
+passes. Global route now ends without overflow, and detailed routing has
+run (run 006: 5,946 router violations after eleven passes), but that run
+stopped in the fill step, so there is still no routed database, GDS or
+whole sign-off run. Timing at 800 MHz is far from met (-793 ps at global
+route), and the cell count is well over the planned 50,000. The table says
+what stands and which run made each figure.
 
 ## Targets and results
 
@@ -44,7 +44,9 @@ name their run record in `runs/`.
 | four-state reset | no control output unknown | none unknown | met | `make reset-sim` |
 | clock nets on M5 to M7 | at least 95% of length | not measured, no routed clock wires yet | open | `make clock-share` |
 | hold at FF, unaged | no violation | -134 ps after the flow's hold repair | open | runs/005 |
-| global route | no overflow | 3,831 units after five iterations | open | runs/005 |
+| global route | no overflow | none after 46 iterations | met | runs/006 |
+| detailed route | no violation | 5,946 after 11 passes, stopped in fill | open | runs/006 |
+| netlist against RTL | sign-off `rtl` | differs on the run 006 netlist; passes on the scan database of 9ee38c7 | open | runs/006 |
 | IR drop per rail | at most 2.5% | not run, not routed | open | sign-off `ir` |
 | DRC, LVS | clean | not run, no GDS of a routed block | open | sign-off `drc`, `lvs` |
 
@@ -99,11 +101,13 @@ Open, each with its figure or reason in `signoff/pending`:
 
 - Setup timing at 800 MHz: -745 ps after placement (runs/004), -852 ps after
   the clock tree (runs/005).
-- Routing: global route does not clear its overflow in the queue cache
-  region, the north strip and the table channel (runs/005). Detailed
-  routing, the GDS of a routed block, the hand-off views and the whole
-  sign-off run are therefore not recorded yet, and neither is the clock
-  layer share, which needs routed clock wires.
+- Routing: detailed route leaves 5,946 violations after eleven passes, and
+  run 006 stopped in fill (the SLVT fillers were missing from the list,
+  fixed since). The GDS of a routed block, the hand-off views, the whole
+  sign-off run and the clock layer share, which needs routed clock wires,
+  are therefore not recorded yet.
+- The run 006 layout was built before the synthesis fix of 9ee38c7, so its
+  netlist fails sign-off's RTL comparison; the next build carries the fix.
 - The clock tree spreads about 150 ps over most flops, with a tail to
   650 ps and the SRAMs to 735 ps; hold repair leaves misses.
 - Cells (85,429 placed against about 50,000) and utilization (59% after
@@ -112,5 +116,7 @@ Open, each with its figure or reason in `signoff/pending`:
 The design is flat, so flat timing across a hierarchy has nothing to compare.
 Figures in this file come from the runs named in the table: run 004 at
 commit 281a79d, run 005 at commits 281a79d to 08f53ed (the settings of the
-last one partly undone in 832d612), and a last build at placement density
-0.55.
+last one partly undone in 832d612), a last build at placement density
+0.55, and run 006 from a clean checkout of 86ace18 brought to e79ad1b
+(runs/006). Later commits change the synthesis (9ee38c7), the fill list and
+the documents; CI passed on 9ee38c7.
