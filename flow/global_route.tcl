@@ -69,7 +69,10 @@ puts "global route: [congestion_overflow $out_dir/8_congestion.rpt] units of ove
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-repair_design
+# Repair to the limit on the router's parasitics left 5,630 pins over 60 ps
+# at SS after extraction, 4,528 of them under 70 ps (run 011): repair here
+# works to the limit less the margin.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 file delete -force $out_dir/8_congestion_design.rpt $out_dir/8_congestion_timing.rpt
 global_route -start_incremental
 detailed_placement
@@ -82,6 +85,9 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+# Setup and hold repair resize and add cells after the slew repair above.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion_timing.rpt

@@ -7,6 +7,14 @@ load_stage 5_global
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
 
+# Synthesis shares one tie cell between all constant inputs. Run 011's single
+# TIELO sat at the east edge and drove three write data pins of the group
+# table 250 um away through one buffer: 327 ps of slew at SS, the worst pin of
+# the block. Each constant load gets its own tie cell beside it.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 [get_lib_pins $tie_pin]
+}
+
 # Strong drivers on long nets. repair_design spaces the slew repeaters of a
 # net by the drive resistance of the net's own driver, so a long net from a
 # weak gate got a BUFx2 every 5 um, about 4 ps a micron (run 009). A strong

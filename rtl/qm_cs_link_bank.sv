@@ -118,17 +118,17 @@ module qm_cs_link_bank #(
   logic [38:0]             macro_rdata;
 
   // data stage
-  logic                    data_deq;
   logic [DEPTH-1:0]        data_deq_match;
   logic [DEPTH-1:0]        data_chosen_match;
-  logic [DEPTH-1:0]        data_match;
   logic                    data_pop;
   logic                    data_miss;
   logic                    data_aux;
   logic                    data_disc;
   logic [2:0]              data_tag;
   logic [2:0]              age [DEPTH];
-  logic [DEPTH-1:0]        newest;
+  logic [DEPTH-1:0]        newest_deq;
+  logic [DEPTH-1:0]        newest_chosen;
+  logic [38:0]             forward_deq_code;
   logic [38:0]             forward_code;
   logic [38:0]             read_code;
 
@@ -338,13 +338,10 @@ module qm_cs_link_bank #(
   end
 
   always_ff @(posedge clk) begin
-    data_deq <= deq_valid;
     data_deq_match <= deq_match;
     data_chosen_match <= chosen_match;
     data_tag <= disc_tag;
   end
-
-  assign data_match = data_deq ? data_deq_match : data_chosen_match;
 
   // newest match: the head has not moved since the address cycle, which was a read
   always_comb begin
@@ -352,24 +349,36 @@ module qm_cs_link_bank #(
       age[i] = 3'(i) - queue_head;
   end
 
+  // Each read has its own forwarding network, so the dequeue word needs no
+  // select on which read the macro served: the dequeue loop runs from the
+  // registered dequeue match through its own newest-entry pick to deq_code.
+  // A dequeue claim grants no other read, so the internal reads' word is only
+  // used in a cycle without a dequeue read, and the dequeue word only in a
+  // cycle with one.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      newest[i] = data_match[i];
+      newest_deq[i] = data_deq_match[i];
+      newest_chosen[i] = data_chosen_match[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (age[j] > age[i])
-          newest[i] = newest[i] & ~data_match[j];
+        if (age[j] > age[i]) begin
+          newest_deq[i] = newest_deq[i] & ~data_deq_match[j];
+          newest_chosen[i] = newest_chosen[i] & ~data_chosen_match[j];
+        end
       end
     end
   end
 
   always_comb begin
+    forward_deq_code = '0;
     forward_code = '0;
-    for (int i = 0; i < DEPTH; i++)
-      forward_code = forward_code | ({39{newest[i]}} & queue_code[i]);
+    for (int i = 0; i < DEPTH; i++) begin
+      forward_deq_code = forward_deq_code | ({39{newest_deq[i]}} & queue_code[i]);
+      forward_code = forward_code | ({39{newest_chosen[i]}} & queue_code[i]);
+    end
   end
 
-  assign read_code = (|data_match) ? forward_code : macro_rdata;
-  assign deq_code = read_code;
+  assign read_code = (|data_chosen_match) ? forward_code : macro_rdata;
+  assign deq_code = (|data_deq_match) ? forward_deq_code : macro_rdata;
 
   // decode stage
   always_ff @(posedge clk) begin

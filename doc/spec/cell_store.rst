@@ -124,11 +124,19 @@ Writes wait in an 8-entry circular queue per bank and reach the macro in
 order. Every read compares its address with the valid entries of the queue.
 Two match vectors are formed, one for ``deq_rd_addr`` and one for the picked
 read (pop, refill, configuration or discard, leaving out the queue head), and
-both are registered at the end of the address cycle together with
-``deq_rd_valid``, which picks one of them in the data cycle. The dequeue
-address therefore passes only its own 11-bit compare before a flip-flop. In
-the data cycle the read takes the newest matching entry in place of the
-macro data. The address cycle is a read, so the queue head has not moved and
+both are registered at the end of the address cycle. The dequeue address
+therefore passes only its own 11-bit compare before a flip-flop. In the data
+cycle each vector has its own newest-entry pick and its own forwarding
+multiplexer: ``deq_rd_code`` is the newest entry of the dequeue match or the
+macro data, and the internal reads' word is the newest entry of the other
+match or the macro data. No select on which read took the macro lies between
+the registered match and ``deq_rd_code``, which is the start of the dequeue
+loop (section Dequeue pipeline of the queue engine). A dequeue claim grants no
+internal read, so the internal word is used only in cycles without a dequeue
+read, and the dequeue word only in cycles with one. With one shared network
+behind a select, the select's flop and its fanout tree took 156 ps of the
+worst path at SS, up to the first gate of the pick (global route of run 011's
+placement with the tree stage of commit 96a51a2, in the run 011 record). The address cycle is a read, so the queue head has not moved and
 the entries matched are still in place. Because a write accepted at an edge
 is in the queue from that edge on, every read whose address reaches the bank
 after the edge sees it.
@@ -341,8 +349,8 @@ Hazards
      - how it is covered
    * - read of a word whose write is still queued
      - compare of the dequeue address and of the picked read address with
-       every valid queue entry, the one of the access that took the macro
-       chosen and the newest match taken in the data cycle
+       every valid queue entry, and the newest match of each read taken
+       in the data cycle by its own forwarding multiplexer
    * - two queued writes of one word
      - the match is resolved by age from the queue head, which does not move
        during a read
