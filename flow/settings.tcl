@@ -7,9 +7,10 @@ set site asap7sc7p5t
 # floorplan
 set utilization 0.52
 set aspect 1.4
-# Repair grows the standard-cell area by about 45% over synthesis with scan
-# flops, and a core sized for 12% placed at 57.7% (run 009).
-set growth 1.45
+# Repair grows the standard-cell area by about 44% over synthesis with scan
+# flops: run 011 placed 14,055 um2 of standard cells from 9,749 um2, and a
+# core sized for 12% placed at 57.7% (run 009).
+set growth 1.44
 set core_margin 2.16
 set die_area_max 64000.0
 # At 12 um the banks' write queues and forwarding spilled to the far sides of
