@@ -85,6 +85,9 @@ module qm_cs_link_bank #(
   logic [DEPTH-1:0]        load_lane1;
   logic [DEPTH-1:0]        load_push;
   logic [DEPTH-1:0]        entry_load;
+  logic [DEPTH-1:0]        queue_latest;
+  logic [DEPTH-1:0]        superseded;
+  logic [2:0]              source_latest;
   logic [3:0]              count_plus [4];
   logic [3:0]              count_minus [4];
   logic [3:0]              room_plus;
@@ -125,9 +128,6 @@ module qm_cs_link_bank #(
   logic                    data_aux;
   logic                    data_disc;
   logic [2:0]              data_tag;
-  logic [2:0]              age [DEPTH];
-  logic [DEPTH-1:0]        newest_deq;
-  logic [DEPTH-1:0]        newest_chosen;
   logic [38:0]             forward_deq_code;
   logic [38:0]             forward_code;
   logic [38:0]             read_code;
@@ -198,6 +198,40 @@ module qm_cs_link_bank #(
 
   assign enqueue_count = 2'(source_valid[0]) + 2'(source_valid[1]) + 2'(source_valid[2]);
 
+  // Latest write of each word. Only the newest queued write of a word is
+  // marked, so a read matches at most one entry and the data cycle needs no
+  // pick by age. A write entering the queue clears the mark of every older
+  // entry of its word, and of an older source of the same cycle (lane 0,
+  // lane 1 and the push, in that order).
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      superseded[i] = 1'b0;
+      for (int k = 0; k < 3; k++)
+        superseded[i] = superseded[i] | (source_valid[k] & (source_addr[k] == queue_addr[i]));
+    end
+    source_latest[0] = ~(source_valid[1] & (source_addr[1] == source_addr[0]))
+                     & ~(source_valid[2] & (source_addr[2] == source_addr[0]));
+    source_latest[1] = ~(source_valid[2] & (source_addr[2] == source_addr[1]));
+    source_latest[2] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_latest <= '0;
+    else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (load_lane0[i])
+          queue_latest[i] <= source_latest[0];
+        else if (load_lane1[i])
+          queue_latest[i] <= source_latest[1];
+        else if (load_push[i])
+          queue_latest[i] <= source_latest[2];
+        else if (superseded[i])
+          queue_latest[i] <= 1'b0;
+      end
+    end
+  end
+
   // arbiter, from registered state only
   assign choose_pop = pop_req;
   assign choose_write = ~pop_req & queue_nonempty;
@@ -251,13 +285,13 @@ module qm_cs_link_bank #(
     .rdata (macro_rdata)
   );
 
-  // Forwarding compare, one for each address. Both match vectors are
-  // registered and the dequeue valid picks one in the data cycle, so the late
-  // dequeue address only sees its own compare.
+  // Forwarding compare, one for each address, against the latest write of
+  // each word. Both match vectors are registered, so the late dequeue address
+  // only sees its own compare.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      chosen_match[i] = queue_valid[i] & (queue_addr[i] == chosen_read_addr);
-      deq_match[i] = queue_valid[i] & (queue_addr[i] == deq_addr);
+      chosen_match[i] = queue_valid[i] & queue_latest[i] & (queue_addr[i] == chosen_read_addr);
+      deq_match[i] = queue_valid[i] & queue_latest[i] & (queue_addr[i] == deq_addr);
     end
   end
 
@@ -343,37 +377,17 @@ module qm_cs_link_bank #(
     data_tag <= disc_tag;
   end
 
-  // newest match: the head has not moved since the address cycle, which was a read
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      age[i] = 3'(i) - queue_head;
-  end
-
-  // Each read has its own forwarding network, so the dequeue word needs no
-  // select on which read the macro served: the dequeue loop runs from the
-  // registered dequeue match through its own newest-entry pick to deq_code.
-  // A dequeue claim grants no other read, so the internal reads' word is only
-  // used in a cycle without a dequeue read, and the dequeue word only in a
-  // cycle with one.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      newest_deq[i] = data_deq_match[i];
-      newest_chosen[i] = data_chosen_match[i];
-      for (int j = 0; j < DEPTH; j++) begin
-        if (age[j] > age[i]) begin
-          newest_deq[i] = newest_deq[i] & ~data_deq_match[j];
-          newest_chosen[i] = newest_chosen[i] & ~data_chosen_match[j];
-        end
-      end
-    end
-  end
-
+  // Each read has its own forwarding multiplexer, so the dequeue word needs
+  // no select on which read the macro served. A dequeue claim grants no other
+  // read, so the internal reads' word is only used in a cycle without a
+  // dequeue read, and the dequeue word only in a cycle with one. The address
+  // cycle was a read, so the matched entries are still in place.
   always_comb begin
     forward_deq_code = '0;
     forward_code = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      forward_deq_code = forward_deq_code | ({39{newest_deq[i]}} & queue_code[i]);
-      forward_code = forward_code | ({39{newest_chosen[i]}} & queue_code[i]);
+      forward_deq_code = forward_deq_code | ({39{data_deq_match[i]}} & queue_code[i]);
+      forward_code = forward_code | ({39{data_chosen_match[i]}} & queue_code[i]);
     end
   end
 

@@ -36,34 +36,56 @@ step() {
   tail -n 25 "$logs/$name.log"
 }
 
+# Steps that run side by side write their exit status and are counted after
+# the wait, in a fixed order.
+quiet_step() {
+  local name=$1
+  shift
+  "$@" >"$logs/$name.log" 2>&1
+  echo $? >"$logs/$name.rc"
+}
+
+count() {
+  local name=$1
+  echo "=== $name"
+  if [ "$(cat "$logs/$name.rc" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED (last lines of $logs/$name.log)"
+  fi
+  tail -n 25 "$logs/$name.log"
+}
+
+rm -f "$logs"/*.rc
+
 # function checks and the flow run side by side
-signoff run signoff/$top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/function \
-  >"$logs/function.log" 2>&1 &
-function_pid=$!
+quiet_step function signoff run signoff/$top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/function &
+
+# The reset simulations need only the synthesized netlist, so they run
+# beside placement.
+build=build/$top
+step synth make synth THREADS=12
+( quiet_step reset_sim make reset-sim RESET_NETLIST=$build/1_synth.v
+  quiet_step reset_sim_fault make reset-sim-fault RESET_NETLIST=$build/1_synth.v ) &
 
 # The floorplan check holds the placed design to 52% utilization, and the
 # core is sized for the growth of repair, so the flow runs through detailed
 # placement.
 step place make place THREADS=12
 
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "--- function passed"
-else
-  failed=$((failed + 1))
-  failures+=("function")
-  echo "--- function FAILED"
-fi
-tail -n 30 "$logs/function.log"
+quiet_step early signoff run signoff/$top.toml --early $build/placed.odb &
+( quiet_step floorplan make check-floorplan CHECK_ODB=$build/placed.odb
+  quiet_step floorplan_fault make check-floorplan-fault CHECK_ODB=$build/placed.odb ) &
+( quiet_step scan_sim make scan-sim SCAN_DB=$build/placed.odb
+  quiet_step scan_sim_fault make scan-sim-fault SCAN_DB=$build/placed.odb ) &
+wait
 
-build=build/$top
-step early signoff run signoff/$top.toml --early $build/placed.odb
-step floorplan make check-floorplan CHECK_ODB=$build/placed.odb
-step floorplan_fault make check-floorplan-fault CHECK_ODB=$build/placed.odb
-step reset_sim make reset-sim RESET_NETLIST=$build/1_synth.v
-step reset_sim_fault make reset-sim-fault RESET_NETLIST=$build/1_synth.v
-step scan_sim make scan-sim SCAN_DB=$build/placed.odb
-step scan_sim_fault make scan-sim-fault SCAN_DB=$build/placed.odb
+for name in function reset_sim reset_sim_fault early floorplan floorplan_fault scan_sim scan_sim_fault; do
+  count "$name"
+done
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -126,17 +126,27 @@ Two match vectors are formed, one for ``deq_rd_addr`` and one for the picked
 read (pop, refill, configuration or discard, leaving out the queue head), and
 both are registered at the end of the address cycle. The dequeue address
 therefore passes only its own 11-bit compare before a flip-flop. In the data
-cycle each vector has its own newest-entry pick and its own forwarding
-multiplexer: ``deq_rd_code`` is the newest entry of the dequeue match or the
-macro data, and the internal reads' word is the newest entry of the other
-match or the macro data. No select on which read took the macro lies between
-the registered match and ``deq_rd_code``, which is the start of the dequeue
-loop (section Dequeue pipeline of the queue engine). A dequeue claim grants no
-internal read, so the internal word is used only in cycles without a dequeue
-read, and the dequeue word only in cycles with one. With one shared network
-behind a select, the select's flop and its fanout tree took 156 ps of the
-worst path at SS, up to the first gate of the pick (global route of run 011's
-placement with the tree stage of commit 96a51a2, in the run 011 record). The address cycle is a read, so the queue head has not moved and
+cycle each vector has its own forwarding multiplexer: ``deq_rd_code`` is the
+matching entry of the dequeue read or the macro data, and the internal reads'
+word is the matching entry of the other read or the macro data.
+
+Only the newest queued write of each word can match. Every entry has a latest
+mark, set when the entry is loaded and cleared when a newer write of the same
+word enters the queue (of the writes entering in one cycle, lane 0 is the
+oldest and the push the newest). A read therefore matches at most one entry,
+and the data cycle picks nothing by age.
+
+The data cycle of a dequeue read is the start of the dequeue loop (section
+Dequeue pipeline of the queue engine), so nothing but the registered match
+and one AND-OR level lie between the flops and ``deq_rd_code``. A dequeue
+claim grants no internal read, so the internal word is used only in cycles
+without a dequeue read, and the dequeue word only in cycles with one. Two
+earlier forms of this stage cost the loop its timing. With one network
+behind a select on which read took the macro, the select's flop and its
+fanout tree took 156 ps of the worst path at SS (global route of run 011's
+placement with the tree stage of commit 96a51a2). With a pick by age from
+the queue head in each network, the worst path after the clock tree of run
+012 started at the queue head and missed by 89 ps. The address cycle is a read, so the queue head has not moved and
 the entries matched are still in place. Because a write accepted at an edge
 is in the queue from that edge on, every read whose address reaches the bank
 after the edge sees it.
@@ -349,11 +359,10 @@ Hazards
      - how it is covered
    * - read of a word whose write is still queued
      - compare of the dequeue address and of the picked read address with
-       every valid queue entry, and the newest match of each read taken
-       in the data cycle by its own forwarding multiplexer
+       every valid queue entry with the latest mark, and the match of each
+       read taken in the data cycle by its own forwarding multiplexer
    * - two queued writes of one word
-     - the match is resolved by age from the queue head, which does not move
-       during a read
+     - only the newest carries the latest mark, so a read matches one entry
    * - dequeue read and internal access in one cycle
      - the dequeue read wins the macro, the internal access keeps its request
        and is granted later; no state changes without a grant

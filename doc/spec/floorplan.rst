@@ -12,12 +12,14 @@ Size
 ~~~~
 
 The core is sized from the synthesized netlist. We take the standard-cell area
-with every flop counted as its scan twin, add 45% for the buffers and resizing
+with every flop counted as its scan twin, add 44% for the buffers and resizing
 of placement and repair, add the macros, and divide by the 52% target. The
 utilization counts cells, taps and macros over the core, and the aspect
 ratio is that of the core. The 52% is held on the placed database by the
 floorplan check. The die must stay within the specification's 64,000 um2,
-and the floorplan stage stops when it does not.
+and the floorplan stage stops when it does not. With the synthesis of run 012
+it stands 28 um2 under that limit, so any growth of the RTL needs the outline
+looked at again.
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +27,26 @@ and the floorplan stage stops when it does not.
    * - item
      - value
    * - cells after synthesis
-     - 63,097, of which 12,184 flops
+     - 64,649, of which 12,224 flops and 118 clock gates
    * - standard cells, flops as SDFH
-     - 9,736 um2
-   * - with 45% placement growth
-     - 14,117 um2
+     - 9,925 um2
+   * - with 44% placement growth
+     - 14,292 um2
    * - macros (LEF outlines)
      - 17,761 um2
    * - core at 52%
-     - 61,304 um2
+     - 61,638 um2
    * - core, width x height
-     - 293.3 x 209.5 um (aspect 1.400)
+     - 294.1 x 210.1 um (aspect 1.400)
    * - die, with a 2.16 um margin (eight rows) all round
-     - 297.6 x 213.8 um, 63,649 um2
+     - 298.4 x 214.4 um, 63,972 um2
 
 The first estimate was 8,700 um2 of cells and a 267 x 191 um core. Until run
 009 the core was sized for 12% of growth, and the placed design read 57% to
 58%. Repair puts a strong buffer at the driver of every long net and then
-buffers for slew, and together they grow the cell area by about 45%, so the
-core is sized for that and placement lands at 52.0% (run 009). The clock tree
+buffers for slew, and together they grow the cell area by about 44% (run
+011: 14,055 um2 placed from 9,749 um2), so the core is sized for that and
+placement lands at 52% (runs 009 to 012). The clock tree
 and the hold buffers come on top and raise the utilization to 53.7% (run 009c).
 
 The plan expected about 50,000 placed cells with the cache entry count at its
