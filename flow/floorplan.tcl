@@ -70,9 +70,21 @@ set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
-if {$die_width * $die_height > $die_area_max} {
-  fail [format "die %.1f x %.1f um is %.0f um2, above %.0f" $die_width $die_height [expr {$die_width * $die_height}] $die_area_max]
+
+# The die limit binds before the utilization target: a core that would pass
+# it shrinks, row by row, to the largest of the same aspect within it, as long
+# as the planned utilization stays within utilization_over of the target.
+while {$die_width * $die_height > $die_area_max} {
+  set core_height [expr {$core_height - $row_height}]
+  set core_width [expr {floor($core_height * $aspect / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+}
+set planned [expr {($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %.1f x %.1f um, die %.0f um2, planned utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$die_width * $die_height}] [expr {100 * $planned}]]
+if {$planned > $utilization + $utilization_over} {
+  fail [format "die limit %.0f um2 leaves %.1f%% planned utilization, above %.0f%% + %.0f" $die_area_max [expr {100 * $planned}] [expr {100 * $utilization}] [expr {100 * $utilization_over}]]
 }
 
 initialize_floorplan -site $site \

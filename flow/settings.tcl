@@ -13,6 +13,8 @@ set aspect 1.4
 set growth 1.44
 set core_margin 2.16
 set die_area_max 64000.0
+# planned utilization allowed over the target where the die limit binds
+set utilization_over 0.01
 # At 12 um the banks' write queues and forwarding spilled to the far sides of
 # their macros, and the dequeue loop crossed the spine five times (run 009).
 set channel_width 24.0

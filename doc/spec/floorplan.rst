@@ -16,10 +16,12 @@ with every flop counted as its scan twin, add 44% for the buffers and resizing
 of placement and repair, add the macros, and divide by the 52% target. The
 utilization counts cells, taps and macros over the core, and the aspect
 ratio is that of the core. The 52% is held on the placed database by the
-floorplan check. The die must stay within the specification's 64,000 um2,
-and the floorplan stage stops when it does not. With the synthesis of run 012
-it stands 28 um2 under that limit, so any growth of the RTL needs the outline
-looked at again.
+floorplan check. The die must stay within the specification's 64,000 um2.
+Where the core at 52% would pass that limit, the stage shrinks it row by row
+at the same aspect until the die fits, and stops if the planned utilization
+would then be more than one point over the target. The synthesis of run 013
+is such a case: the core at 52% would give a 64,307 um2 die, and the core
+that fits plans for 52.2%.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +29,17 @@ looked at again.
    * - item
      - value
    * - cells after synthesis
-     - 64,649, of which 12,224 flops and 118 clock gates
+     - 64,971, of which 12,256 flops and 118 clock gates
    * - standard cells, flops as SDFH
-     - 9,925 um2
+     - 10,045 um2
    * - with 44% placement growth
-     - 14,292 um2
+     - 14,465 um2
    * - macros (LEF outlines)
      - 17,761 um2
    * - core at 52%
-     - 61,638 um2
-   * - core, width x height
-     - 294.1 x 210.1 um (aspect 1.400)
+     - 62,132 um2, which the die limit does not allow
+   * - core within the die limit
+     - 294.1 x 210.1 um (aspect 1.400), 61,790 um2, planned 52.2%
    * - die, with a 2.16 um margin (eight rows) all round
      - 298.4 x 214.4 um, 63,972 um2
 
