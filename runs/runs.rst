@@ -188,3 +188,13 @@ otherwise. Hold is not timed before the clock tree.
      - 162 router violations, 658 markers in six rules, 14 shorts, all east of the head table
      - 32,985 um2 with the macros, 91,246 cells, 53.7%
      - runs/011; the tree stage's scan restitch broke equivalence (fixed in 96a51a2)
+   * - 012
+     - own forwarding network for the dequeue read, tie cell per constant load, slew margin on the router's parasitics
+     - ``make signoff`` (clean clone of 43b4dd7, 8 threads), stopped at global route
+     - +2.6 (placed), -89 (after the tree), -75 (global route, before its repair)
+     - 0 (placed), -2.2 (after the tree), -4.3 (global route)
+     - met with the 10 ps margin after the tree (3,000 hold buffers)
+     - none
+     - not routed
+     - 84,593 placed cells, 52%
+     - runs/012
