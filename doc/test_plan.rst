@@ -243,8 +243,9 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        bank 0 and bank 2 cells then frees cells in those two banks only.
        When the count reads 64, the writer takes 24 cells slowly, and the
        offers must alternate between banks 0 and 2, since the turn skips
-       the empty banks. A reset then ends the writer's hold.
-     - case C2, round-robin offers with empty banks
+       the empty banks. With the writer still holding nearly every cell,
+       case C8 then runs 80 times. A reset ends the writer's hold.
+     - case C2, round-robin offers with empty banks, C8
 
 Directed cases
 --------------
@@ -298,6 +299,19 @@ Directed cases
        kind 2, and ``queue_read`` must then give queue 24 limit code 63 and
        17 cells, and queue 25 limit code 5 and empty.
      - ``evict``
+   * - C8
+     - Bank 0's FIFO is full and its list is empty, and requests to the
+       empty queue 300 in consecutive cycles keep every bank from draining
+       its writes. A ``link_write`` of a held cell c, whose next is the
+       complement of a second held cell d, and refusals of c and then d as
+       one-cell packets leave two writes of c's word queued: the
+       ``link_write`` and the list entry that links c to d. Zero to three
+       ``link_write`` of other bank 0 cells go ahead of the first and
+       between the two. The writer then takes three cells of bank 0, so the
+       pop of c starts as soon as the requests stop. It must take the newer
+       write: no held cell may be offered, and every free cell of bank 0
+       must be offered again.
+     - ``reserve``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
 Cache entry of the queue engine specification). With the term dropped by hand
@@ -312,6 +326,20 @@ thirteen trials (odd offsets 1 to 9) end with the wrong code, which is why the
 request is swept. A copy of the RTL that prints each refill made while the
 modify stage is valid shows the multicast run reaching that cycle six times
 as well, with nothing to see because every queue there has limit code 63.
+
+Case C8 is there for the latest mark on the internal reads' forwarding
+(hazards "read of a word whose write is still queued" and "two queued writes
+of one word" in section Hazards of the cell store specification). A
+free-list pop is the only internal read that can find a queued write,
+because refill, configuration and discard reads come after the oldest queued
+write in the arbiter's order, so a bank grants them only with an empty write
+queue. Each trial adds an odd number of bank 0 writes, so the 80 trials put
+the older write in each of the eight queue slots for each of the ten ways of
+placing the other writes. A copy of the RTL that prints every internal read
+whose word has a write in its bank's write queue printed nothing in the
+twelve runs without C8. With C8 it prints 80 pops of bank 0 in the
+``reserve`` run, each finding two queued writes of its word, at 80 different
+pairs of slot and queue head.
 
 Scan shift simulation
 ---------------------
@@ -373,9 +401,9 @@ fault run (``tests/faults/unreset_flop.tcl``) keeps the flop behind
 Mutant survivors
 ----------------
 
-Three mutants have survived in earlier draws. The first two are caught since
-the bench gained the discard hold and the two-bank offers. The third still
-survives, in every draw so far.
+Four mutants have survived in earlier draws. Three are caught since the
+bench gained the discard hold, the two-bank offers and case C8. The fourth
+still survives, in every draw so far.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +422,14 @@ survives, in every draw so far.
      - the pick tests the wrong bank after the turn, which shows only while
        a bank FIFO is empty
      - ``reserve``, two-bank offers
-   * - 92, ``qm_cs_link_bank.sv:327``, reset value of ``data_aux`` inverted
+   * - 2 at commit b31cc78, ``qm_cs_link_bank.sv:363``, bit 2 of ``age[i]``
+       stuck at 1 in ``age[j] > age[i]`` (``newest_chosen``, bank 0, entry 7
+       against entry 1)
+     - with writes of the read word in entries 7 and 1, none in entry 0 and
+       the queue head at entry 4 to 7, entry 7 stays in the pick, and the
+       read gets the OR of the two code words
+     - ``reserve``, C8 (the compare is gone since commit a022b3a)
+   * - 92, ``qm_cs_link_bank.sv:361``, reset value of ``data_aux`` inverted
        (bank 2)
      - one configuration read result without a grant, right after reset
      - none
@@ -408,6 +443,34 @@ only 0 cycles in a row with 584 refused cells waiting``. Mutant 20 fails
 only the ``reserve`` run, with 23 errors of the form ``offer order: cell 18
 of bank 2 offered after cell 14 of bank 2``. The sign-off mutant check gives
 the same runs (9 caught by ``test=limits``, 20 by ``test=reserve``).
+
+Mutant 2 survived the draw at commit b31cc78, where each read took the
+newest of its matching entries by age from the queue head. No run then made
+an internal read find a queued write, so the internal reads' pick was never
+used. Yosys shared the compare with the dequeue pick, and no dequeue read
+found two queued writes of one word either. On b31cc78 with C8 added, the
+mutant applied by hand in the same way (bank 0, entry 7 against entry 1)
+fails only the ``reserve`` run, first with ``cell 8188 offered while
+allocated (state 1)`` at cycle 13750 and then with ``2 free cells of bank 0
+are not offered``. The pop took the OR of the two words, whose next is all
+ones, so bank 0's list went on at the held cell 8188 and d was never offered
+again. Seeds 2 to 9 fail the same way, and the sign-off mutant check gave
+mutant 2 as caught by ``test=reserve``, with the same first error. A copy of
+that RTL in which any single bit of either input of each of bank 0's 56 age
+compares can be held at 0 or 1 from a plusarg (672 faults) failed the
+``reserve`` run on each of the 176 faults that change the pick for some queue
+head and set of matching entries, and passed on the other 496.
+
+Commit a022b3a replaced the pick by age with the latest mark, so the compare
+is gone, and the draw on the current RTL leaves only mutant 92. The latest
+mark had the same gap. The twelve runs without C8 pass on each of these
+faults, applied by hand to bank 0 of a copy of the current RTL: the internal
+reads' compare ignoring the mark (of every entry, or of one of the eight), a
+push that leaves the mark of an older write of its word, and an entry whose
+mark no newer write clears (one of the eight). The ``reserve`` run with C8
+fails on all 18. A lane 0 write that leaves the mark of an older write passes
+every run, C8 included. An internal read cannot see it, because the newest
+write of a free cell's word is always its list entry, which is a push.
 
 Mutant 92 passes all twelve runs. It makes the configuration-read flag of
 bank 2's data stage reset high, so the bank hands one configuration read

@@ -1847,6 +1847,189 @@ module irsina_qm_tb;
     offer_order(2, 24);
   endtask
 
+  // free cells of one bank in the model, less the one on the writer's port
+  function automatic void bank_free_cells(int bank, ref bit [12:0] cells [$]);
+    cells.delete();
+    for (int c = bank; c < 8192; c += 4)
+      if (c != 0 && model.state[c] == FREE && !(ing_cell_valid && ing_cell_ptr == 13'(c)))
+        cells.push_back(13'(c));
+  endfunction
+
+  function automatic int bank_free(int bank);
+    bit [12:0] cells [$];
+    bank_free_cells(bank, cells);
+    return cells.size();
+  endfunction
+
+  // a held cell of one bank, out of the writer's pool
+  function automatic bit [12:0] take_held(int bank);
+    int index [$];
+    bit [12:0] picked;
+    index = writer.pool.find_first_index(x) with (x[1:0] == 2'(bank));
+    if (index.size() == 0) begin
+      fail($sformatf("queued-word pops: the writer holds no cell of bank %0d", bank));
+      return 13'd0;
+    end
+    picked = writer.pool[index[0]];
+    writer.pool.delete(index[0]);
+    return picked;
+  endfunction
+
+  // one-cell packets to a queue at limit 0 free their cells without a link read
+  function automatic void refuse_cell(bit [12:0] ptr);
+    qm_job j;
+    j = writer.unicast(221, 1);
+    j.cells.push_back(ptr);
+  endfunction
+
+  // The writer takes offers until bank 0 has no free cell left in its FIFO
+  // or list, which is when eight cells in a row have come from other banks.
+  // The copy-cell register, which the bench cannot see, may hold one free
+  // cell of bank 0. It is the same cell every time, since no copy is made
+  // meanwhile, so any other free cell of bank 0 that is never offered again
+  // has been lost from the list. Cells of bank 2 are freed first, so that the
+  // offers do not stop at the reserve.
+  int copy_register_cell = -2;
+
+  task automatic empty_bank0();
+    bit [12:0] left [$];
+    int waited;
+    int quiet;
+    bit [12:0] last;
+    bit done;
+    repeat (bank_free(0) + 32 - bank_free(2))
+      refuse_cell(take_held(2));
+    wait_idle("queued-word pops, bank 2");
+    waited = 0;
+    quiet = 0;
+    last = 0;
+    done = 0;
+    writer.take_all = 1;
+    while (waited < 3000 && !done) begin
+      @(tick);
+      waited++;
+      if (ing_cell_valid && ing_cell_ptr != last) begin
+        last = ing_cell_ptr;
+        quiet = (ing_cell_ptr[1:0] == 0) ? 0 : quiet + 1;
+      end
+      if (quiet >= 8) begin
+        bank_free_cells(0, left);
+        if (copy_register_cell == -2 && left.size() <= 1)
+          copy_register_cell = left.size() != 0 ? int'(left[0]) : -1;
+        if (left.size() == 0)
+          done = copy_register_cell == -1;
+        else if (left.size() == 1)
+          done = copy_register_cell == int'(left[0]);
+      end
+    end
+    writer.take_all = 0;
+    if (!done)
+      fail($sformatf("queued-word pops: %0d free cells of bank 0 are not offered (first %0d)", left.size(),
+                     left.size() != 0 ? int'(left[0]) : -1));
+    wait_cycles(2);
+  endtask
+
+  // Same-queue requests in consecutive cycles claim every link bank, so
+  // bank 0 drains no write while a burst of them runs. With bank 0's FIFO
+  // full and its list empty, a link_write of a held cell, a refusal of that
+  // cell and a refusal of a second one leave two writes of the first cell's
+  // word queued: the link_write, and the list entry that links the cell to
+  // the second one. Three offers from bank 0 then start a pop of the first
+  // cell once the burst ends, and the pop must take the list entry. The
+  // link_write's next is the complement of the second cell, so that neither
+  // the older word nor a mix of the two gives the list's next, and a wrong
+  // head shows in the offers that follow. Other writes of bank 0 go ahead of
+  // and between the two (ahead + 1 + between at most 4, which the queue takes
+  // without refusing a push). Each trial adds an odd number of bank 0
+  // writes, so over eight trials the first write lands in every slot of the
+  // queue.
+  task automatic pop_behind_queued_write(int ahead, int between, ref bit [12:0] spare [$]);
+    bit [12:0] target;
+    bit [12:0] successor;
+    bit [12:0] last;
+    int loads;
+    int waited;
+
+    // bank 0: FIFO full, list empty
+    empty_bank0();
+    for (int k = 0; k < 8; k++)
+      refuse_cell(take_held(0));
+    if ((ahead + between) % 2 == 0)
+      void'(writer.config_op(9, spare[3], data_entry(0, 1, 0)));
+    wait_idle("queued-word pops, refill");
+    wait_cycles(20);
+
+    // writes queued behind a dequeue burst
+    target = take_held(0);
+    successor = take_held(0);
+    // the claims start with the burst's second request
+    direct(300, 400);
+    wait_cycles(12);
+    for (int k = 0; k < ahead; k++)
+      void'(writer.config_op(9, spare[k], rand32()));
+    void'(writer.config_op(9, target, {~successor, 1'b0, 18'(rand32())}));
+    for (int k = 0; k < between; k++)
+      void'(writer.config_op(9, spare[ahead + k], rand32()));
+    refuse_cell(target);
+    refuse_cell(successor);
+    waited = 0;
+    while (!writer.idle() && waited < 300) begin
+      @(tick);
+      waited++;
+    end
+    wait_cycles(30);
+
+    // three offers from bank 0, then the pop
+    waited = 0;
+    loads = 0;
+    last = ing_cell_valid ? ing_cell_ptr : 13'd0;
+    writer.take_all = 1;
+    while (loads < 3 && waited < 100) begin
+      @(tick);
+      waited++;
+      if (ing_cell_valid && ing_cell_ptr != last) begin
+        last = ing_cell_ptr;
+        if (ing_cell_ptr[1:0] == 0)
+          loads++;
+      end
+    end
+    writer.take_all = 0;
+    if (waited >= 100 || scheduler.direct.size() == 0)
+      fail($sformatf("queued-word pops: the burst ran out before the pop (%0d cycles, %0d loads)", waited, loads));
+    wait_cycles(4);
+    scheduler.direct.delete();
+    wait_idle("queued-word pops");
+  endtask
+
+  // Sweep of the pops behind queued writes, with the writer holding nearly
+  // every cell, so that bank 0's list can be emptied by taking offers.
+  task automatic pops_behind_queued_writes();
+    bit [12:0] spare [$];
+    copy_register_cell = -2;
+
+    // the queued copies go first, since the model counts their cells free
+    scheduler.mode = SERVE_CELLS;
+    wait_idle("queued-word pops, copies", 1);
+    scheduler.mode = SERVE_NONE;
+    writer.pool_target = 0;
+    writer.take_all = 0;
+    writer.take_percent = 100;
+    direct(300, 1);
+    wait_idle("queued-word pops, empty queue");
+    for (int k = 0; k < 4; k++)
+      spare.push_back(take_held(0));
+    // a failed trial would leave every later one to wait out its limits
+    for (int ahead = 0; ahead <= 3; ahead++)
+      for (int between = 0; ahead + between <= 3; between++)
+        repeat (8)
+          if (errors == 0)
+            pop_behind_queued_write(ahead, between, spare);
+    if (errors == 0)
+      empty_bank0();
+    while (spare.size() != 0)
+      writer.pool.push_back(spare.pop_front());
+  endtask
+
   // the writer holds every cell it is offered while a multicast waits
   task automatic run_reserve();
     int members [$];
@@ -1896,6 +2079,7 @@ module irsina_qm_tb;
     scheduler.mode = SERVE_CELLS;
     wait_idle("reserve copies", 1);
     offers_from_two_banks();
+    pops_behind_queued_writes();
     reset_block(4);
     writer.take_all = 0;
     traffic_queue_low = 0;
