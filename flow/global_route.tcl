@@ -10,9 +10,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
 
 # Repair on placement estimates
 # Most slew and hold misses are seen on estimates too, and are cheaper to
-# mend before the route than after it.
+# mend before the route than after it. The margin is taken here, since on
+# the router's parasitics each repaired net is routed again: with the margin
+# there, run 013's repair had not ended after 40 minutes.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"
@@ -69,10 +71,7 @@ puts "global route: [congestion_overflow $out_dir/8_congestion.rpt] units of ove
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-# Repair to the limit on the router's parasitics left 5,630 pins over 60 ps
-# at SS after extraction, 4,528 of them under 70 ps (run 011): repair here
-# works to the limit less the margin.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design
 file delete -force $out_dir/8_congestion_design.rpt $out_dir/8_congestion_timing.rpt
 global_route -start_incremental
 detailed_placement
@@ -85,9 +84,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-# Setup and hold repair resize and add cells after the slew repair above.
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion_timing.rpt
