@@ -128,7 +128,7 @@ set late_repair_tns 5
 # 3 threads with this move limit.
 set route_repair_tns 5
 set route_repair_iterations 400
-# Slew and capacitance repair on the router's parasitics holds back this
+# The slew and capacitance repair ahead of the global route holds back this
 # share of each limit (percent) for the difference to extraction, which put
 # most of run 011's data slew misses within 17% of the limit.
 set route_slew_margin 20
