@@ -12,7 +12,7 @@ TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(LOGS))/times.txt
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route final gds views route-more check-floorplan check-floorplan-fault flow-clean
+.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route vt-swap final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault flow-clean
 
 grade: $(GRADE_DIR)/grade.tcl
 synth: $(BUILD)/1_synth.v
@@ -25,6 +25,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_route.odb
+vt-swap: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -71,7 +72,13 @@ $(BUILD)/8_groute.odb: flow/global_route.tcl $(BUILD)/7_cts.odb
 $(BUILD)/9_route.odb: flow/detail_route.tcl $(BUILD)/8_groute.odb
 	$(call openroad_stage,detail_route,flow/detail_route.tcl,9_route)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_route.odb
+$(BUILD)/9_route.spef: flow/eco_extract.tcl $(BUILD)/9_route.odb
+	$(call openroad_stage,eco_extract,flow/eco_extract.tcl,9_eco_extract)
+
+$(BUILD)/9_eco.odb: flow/eco_vt.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef
+	$(call openroad_stage,eco_vt,flow/eco_vt.tcl,9_eco)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_eco.odb
 	$(call openroad_stage,finish,flow/finish.tcl,10_final)
 
 # GDS: the routed DEF streamed with the kit's cell layouts; the SRAMs have
@@ -160,6 +167,25 @@ check-floorplan-fault: $(CHECK_ODB)
 	  echo "check_floorplan passed scan inputs that reach no chain"; exit 1; \
 	fi
 	grep "miss: 0 scan chains" $(BUILD)/faults/cut_scan_in.log
+
+# The swap stage must stop on an SLVT twin one site wider than its LVT
+# master, and on a database whose SLVT share already stands at the limit.
+VT_FAULTS := $(BUILD)/faults/vt
+
+vt-swap-fault: $(BUILD)/9_route.odb $(BUILD)/9_route.spef
+	mkdir -p $(VT_FAULTS)/wide_twin $(VT_FAULTS)/slvt_full
+	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/wide_twin/9_route.odb $(OPENROAD) tests/faults/wide_twin.tcl
+	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/wide_twin/9_route.spef
+	if $(STAGE_ENV) OUT_DIR=$(VT_FAULTS)/wide_twin $(OPENROAD) flow/eco_vt.tcl > $(VT_FAULTS)/wide_twin.log 2>&1; then \
+	  echo "the swap stage passed a twin of another footprint"; exit 1; \
+	fi
+	grep "FLOW FAIL: .* differs from .* in footprint, pins or blockages" $(VT_FAULTS)/wide_twin.log
+	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/slvt_full/9_route.odb $(OPENROAD) tests/faults/slvt_full.tcl
+	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/slvt_full/9_route.spef
+	if $(STAGE_ENV) OUT_DIR=$(VT_FAULTS)/slvt_full $(OPENROAD) flow/eco_vt.tcl > $(VT_FAULTS)/slvt_full.log 2>&1; then \
+	  echo "the swap stage passed an SLVT share over the limit"; exit 1; \
+	fi
+	grep "FLOW FAIL: a swap of .* would take the SLVT share past" $(VT_FAULTS)/slvt_full.log
 
 flow-clean:
 	rm -rf $(BUILD)

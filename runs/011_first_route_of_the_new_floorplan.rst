@@ -276,6 +276,94 @@ nets it changed over a SPEF read later in the same session. A later try
 should keep to sizing, threshold swaps and hold buffers, or clear all wires
 and route again from the guides.
 
+Threshold-voltage swaps on the routed database
+----------------------------------------------
+
+The stage that now sits between detailed route and the final database
+(``make vt-swap``) was run on run 011's routed database at three threads,
+with this commit's scripts and constraints (the constraints equal run
+011's). Parasitics are extracted in a session of their own (53 s). A
+second session reads them for SS and FF and swaps LVT cells to their SLVT
+twins: first on the worst path into each failing setup endpoint at SS,
+kept where the slack at the cell's output rises by more than the slack at
+its drivers falls, then the drivers of data nets with pins over the 60 ps
+limit at SS, kept where pins of the net come under it. A swapped cell on
+any path under the 10 ps hold margin at FF or SS, with ``scan_mode`` at 0
+and at 1, goes back to LVT. Clock tree cells, ties, taps and fill stay as
+they are. The second session took 722 s and 850 s in two runs on a shared
+machine, with the same result.
+
+::
+
+    vt swap: 89 LVT masters in use have a matching SLVT twin
+    vt swap: 666 for setup, 983 for slew, 14 of these undone for hold, 1635 kept, in 9.9 minutes
+
+Every LVT master in the kit has an SLVT twin with the same size, site, pin
+shapes and blockages in the LEF, and the same GDS but for the implant
+layer, which covers exactly the cell outline in both sets. The stage
+compares each twin in use with its LVT master and stops if they differ.
+Extracted again, the swapped database gives the same SPEF as the routed one
+apart from cell names, and its DEF differs only in the 1,635 swapped
+masters. Of the swaps, 431 are flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 011
+     - after the swaps
+   * - setup at SS, sign-off
+     - -172.9 ps, 440 endpoints, -15.55 ns
+     - -151.1 ps, 103 endpoints, -7.52 ns
+   * - setup at SS, flow (``scan_en`` free)
+     - -172.9 ps, 592 endpoints, -17.44 ns
+     - -151.1 ps, 138 endpoints, -8.24 ns
+   * - data pins over 60 ps at SS, sign-off
+     - 5,630
+     - 3,002
+   * - data pins over 60 ps at TT and FF, sign-off
+     - 2,091 and 2,057
+     - 1,891 and 1,952
+   * - clock path pins over 40 ps at SS, flow
+     - 979
+     - 979
+   * - hold at SS, TT, FF, sign-off, both modes
+     - +11.3, +13.2, +7.6 ps
+     - +11.3, +13.2, +7.6 ps
+   * - hold endpoints under 10 ps at FF, flow
+     - 36
+     - 36, none worse
+   * - SLVT share
+     - 3.7% (3,418 of 91,246)
+     - 5.5% (5,053)
+
+The sign-off lines are from ``signoff run`` with only the slack and
+electrical groups on the final database of the swapped one. The worst
+paths left are SLVT from end to end, so the dequeue loop needs the RTL
+change. Of the 2,997 data pins left over the limit in the flow's count,
+1,703 are on nets whose driver is already SLVT and 1,194 on nets of 282
+LVT drivers whose twin brought no pin under the limit, since the wire
+sets the transition there. The worst, the group table's ``wd_in[125]`` to
+``wd_in[127]`` at 327 ps, hang on one such net.
+
+Three things in the timer were met on the way. A path end is only valid
+until the next path search, and using one after it crashed the session
+(signal 11). The running worst slack and TNS by corner went stale after
+``replace_cell`` (FF setup read -664 ps where a path search gave +214 ps),
+so the stage reads every figure from path searches. The database escapes
+brackets in cell names and the timer does not, so cells are looked up by
+their database names.
+
+An SLVT cell leaks about six times its LVT twin at SS in the kit's
+tables. ``report_power`` at SS with default activity gives 3.53 mW of
+leakage against 3.19 mW before (standard cells 2.37 mW against 2.03 mW)
+and 153 mW in all against 152 mW. DRC, LVS, antenna and the sign-off
+power run were not run on the swapped database.
+
+``make vt-swap-fault`` shows the stage stopping on an SLVT twin one site
+wider than its master and on a database whose SLVT share already stands at
+the 25% limit.
+
 CI dry run
 ----------
 

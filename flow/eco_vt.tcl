@@ -1,0 +1,416 @@
+# Threshold-voltage ECO on the routed database: LVT cells become their SLVT twins
+source [file join [file dirname [info script]] common.tcl]
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+load_stage 9_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Every shape of a master but its threshold-voltage implant, in a fixed order
+proc master_shapes {master} {
+  set shapes [list size [$master getWidth] [$master getHeight] [[$master getSite] getName] \
+    [$master getType] [$master getSymmetryX] [$master getSymmetryY] [$master getSymmetryR90]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list pin [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "IMPLANT"} {
+      continue
+    }
+    set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+    lappend obstructions [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [list obstructions [lsort $obstructions]]
+  return [lsort -index 0 $shapes]
+}
+
+# SLVT twins, each checked against its LVT master before any swap
+set twins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L $name] || [dict exists $twins $name]} {
+    continue
+  }
+  set twin_name [regsub {_L$} $name _SL]
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [llength [get_lib_cells -quiet */$twin_name]] == 0} {
+    dict set twins $name ""
+    continue
+  }
+  if {[master_shapes $master] ne [master_shapes $twin]} {
+    fail "$twin_name differs from $name in footprint, pins or blockages"
+  }
+  dict set twins $name $twin_name
+}
+puts "vt swap: [llength [lsearch -all -not [dict values $twins] {}]] LVT masters in use have a matching SLVT twin"
+
+# Cells that may swap: logic and flops, not the clock tree, ties, taps or fill
+set clock_nets [dict create]
+foreach net [clock_tree_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set swappable [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $twins $name] || [dict get $twins $name] eq "" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+      set on_clock 1
+    }
+  }
+  if {!$on_clock} {
+    dict set swappable [$inst getName] [dict get $twins $name]
+  }
+}
+puts "vt swap: [dict size $swappable] cells may swap"
+
+# SLVT share of the standard cells, ties included and taps and fill left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_max [expr {int(floor($slvt_share_max * $cells))}]
+
+# Parasitics of the routed database, one extraction read for each corner
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/9_route.spef
+}
+
+set setup_swaps {}
+set slew_swaps {}
+set swap_reason [dict create]
+
+proc swap {name} {
+  global slvt slvt_max slvt_share_max cells swappable
+  if {$slvt + 1 > $slvt_max} {
+    fail [format "a swap of %s would take the SLVT share past %.0f%% (%d of %d cells)" \
+      $name [expr {100 * $slvt_share_max}] [expr {$slvt + 1}] $cells]
+  }
+  if {![replace_cell [get_cells $name] [dict get $swappable $name]]} {
+    fail "$name could not swap to [dict get $swappable $name]"
+  }
+  incr slvt
+}
+
+proc unswap {name} {
+  global slvt
+  if {![replace_cell [get_cells $name] [regsub {_SL$} [get_property [get_cells $name] ref_name] _L]]} {
+    fail "$name could not swap back to LVT"
+  }
+  incr slvt -1
+}
+
+# Cells are named as in the database, where brackets in a name are escaped,
+# and the timer finds them by that name too.
+proc path_cells {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port]} {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {$slack > 1e6 ? 1e6 : $slack}]
+}
+
+# Worst setup slack at the cell's outputs, and at the pins that drive its inputs
+proc local_slacks {name} {
+  set outputs 1e6
+  set drivers {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set outputs [expr {min($outputs, [pin_slack $pin])}]
+    } elseif {[get_property $pin direction] eq "input"} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [pin_slack $driver]
+      }
+    }
+  }
+  return [list $outputs $drivers]
+}
+
+# Pins over their slew limit at SS, as {pin limit slew}. Data pins have the
+# grade's data limit, pins on clock paths the lower clock limit.
+set data_slew [dict get $grade_slew_ps data]
+
+proc slew_violators {{net ""}} {
+  sta::redirect_string_begin
+  if {$net eq ""} {
+    report_check_types -max_slew -violators -scenes SS
+  } else {
+    report_check_types -max_slew -violators -scenes SS -net $net
+  }
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  return $found
+}
+
+proc failing_setup_ends {} {
+  find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack
+}
+
+proc held_paths {scene} {
+  find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::hold_margin -sort_by_slack
+}
+
+# Setup at SS, slew at SS and hold at FF and SS, from full path searches.
+# The timer's running worst slack and TNS by corner went stale after
+# replace_cell on this build, so neither is used here.
+proc figures {} {
+  set ends [failing_setup_ends]
+  set wns 0.0
+  set tns 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set wns [expr {min($wns, $slack)}]
+    set tns [expr {$tns + $slack}]
+  }
+  set data_over 0
+  set clock_over 0
+  foreach violator [slew_violators] {
+    if {[lindex $violator 1] < $::data_slew} {
+      incr clock_over
+    } else {
+      incr data_over
+    }
+  }
+  set result [list setup_wns $wns setup_tns [expr {$tns / 1000.0}] setup_failing [llength $ends] \
+    data_slew_over $data_over clock_slew_over $clock_over]
+  foreach scene {FF SS} {
+    set worst [find_timing_paths -path_delay min -scenes $scene]
+    lappend result hold_$scene [get_property $worst slack] hold_under_$scene [llength [held_paths $scene]]
+  }
+  return $result
+}
+
+set start_time [clock seconds]
+set before [figures]
+set slvt_before $slvt
+
+# Setup: LVT cells on failing paths at SS, worst endpoint first. A swap stays
+# where it raises the slack at the cell's output by more than it lowers the
+# slack at the pins driving its inputs, which the twin loads a little more.
+# Path ends are only valid until the next search, so the endpoints are kept
+# by name.
+set endpoints [lmap end [failing_setup_ends] {get_full_name [get_property $end endpoint]}]
+set tried [dict create]
+set count 0
+foreach endpoint $endpoints {
+  if {[incr count] % 100 == 0} {
+    puts "vt swap: $count of [llength $endpoints] endpoints, [llength $setup_swaps] swaps kept"
+  }
+  set endpoint_pin [get_pins -quiet $endpoint]
+  if {$endpoint_pin eq ""} {
+    set endpoint_pin [get_ports $endpoint]
+  }
+  while {1} {
+    set path [find_timing_paths -to $endpoint_pin -path_delay max -scenes SS]
+    if {$path eq "" || [get_property $path slack] >= 0} {
+      break
+    }
+    set fresh {}
+    foreach name [path_cells $path] {
+      if {[dict exists $swappable $name] && ![dict exists $tried $name]} {
+        lappend fresh $name
+      }
+    }
+    if {[llength $fresh] == 0} {
+      break
+    }
+    foreach name $fresh {
+      dict set tried $name 1
+      lassign [local_slacks $name] output_before drivers_before
+      swap $name
+      lassign [local_slacks $name] output_after drivers_after
+      set gain [expr {$output_after - $output_before}]
+      foreach old $drivers_before new $drivers_after {
+        set gain [expr {$gain + min(0.0, $new - $old)}]
+      }
+      if {$output_after > $output_before && $gain > 0} {
+        lappend setup_swaps $name
+        dict set swap_reason $name setup
+      } else {
+        unswap $name
+      }
+    }
+  }
+}
+puts "vt swap: setup done, [llength $setup_swaps] kept of [dict size $tried] tried"
+
+# Slew: drivers of data nets with load pins over the limit at SS, worst pin
+# first. A swap stays where the twin brings pins of its net under the limit
+# and adds no violation on the nets that drive it.
+set drivers {}
+foreach violator [lsort -real -decreasing -index 2 [slew_violators]] {
+  lassign $violator pin_name limit
+  if {$limit < $data_slew} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq "" || [dict exists $clock_nets [[sta::sta_to_db_net $net] getName]]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[$driver is_top_level_port]} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [$driver instance]] getName]
+    if {[dict exists $swappable $name] && [string match *_L [get_property [$driver instance] ref_name]] \
+        && $name ni $drivers} {
+      lappend drivers $name
+    }
+  }
+}
+foreach name $drivers {
+  set output_nets {}
+  set input_nets {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend output_nets $net
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend input_nets $net
+    }
+  }
+  set output_before 0
+  set input_before 0
+  foreach net $output_nets {
+    incr output_before [llength [slew_violators $net]]
+  }
+  foreach net $input_nets {
+    incr input_before [llength [slew_violators $net]]
+  }
+  swap $name
+  set output_after 0
+  set input_after 0
+  foreach net $output_nets {
+    incr output_after [llength [slew_violators $net]]
+  }
+  foreach net $input_nets {
+    incr input_after [llength [slew_violators $net]]
+  }
+  if {$output_after < $output_before && $input_after <= $input_before} {
+    lappend slew_swaps $name
+    dict set swap_reason $name slew
+  } else {
+    unswap $name
+  }
+}
+puts "vt swap: slew done, [llength $slew_swaps] kept of [llength $drivers] tried"
+
+# Hold: a swapped cell on any path under the hold margin at FF or SS goes
+# back to LVT, in functional and then in test mode, until none is left.
+set hold_undone {}
+foreach scan_mode {0 1} {
+  set_case_analysis $scan_mode [get_ports scan_mode]
+  set undone 1
+  while {$undone > 0} {
+    set undone 0
+    set names {}
+    foreach scene {FF SS} {
+      foreach path [held_paths $scene] {
+        lappend names {*}[path_cells $path]
+      }
+    }
+    foreach name [lsort -unique $names] {
+      if {[dict exists $swap_reason $name] && $name ni $hold_undone} {
+        unswap $name
+        lappend hold_undone $name
+        incr undone
+      }
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_mode]
+foreach name $hold_undone {
+  dict unset swap_reason $name
+}
+puts "vt swap: hold done, [llength $hold_undone] swaps undone"
+
+set after [figures]
+set minutes [expr {([clock seconds] - $start_time) / 60.0}]
+
+# Summary
+set kept_setup 0
+set kept_slew 0
+dict for {name reason} $swap_reason {
+  if {$reason eq "setup"} {
+    incr kept_setup
+  } else {
+    incr kept_slew
+  }
+}
+set share_before [expr {100.0 * $slvt_before / $cells}]
+set share_after [expr {100.0 * $slvt / $cells}]
+puts [format "vt swap: %d for setup, %d for slew, %d of these undone for hold, %d kept, in %.1f minutes" \
+  [llength $setup_swaps] [llength $slew_swaps] [llength $hold_undone] [dict size $swap_reason] $minutes]
+puts [format "vt swap: kept %d for setup and %d for slew" $kept_setup $kept_slew]
+puts [format "%-34s %12s %12s" "" before after]
+foreach {key label format} {
+  setup_wns "setup WNS at SS (ps)" %.1f
+  setup_tns "setup TNS at SS (ns)" %.2f
+  setup_failing "failing setup endpoints at SS" %d
+  data_slew_over "data pins over slew limit at SS" %d
+  clock_slew_over "clock-path pins over limit at SS" %d
+  hold_FF "worst hold at FF (ps)" %.1f
+  hold_SS "worst hold at SS (ps)" %.1f
+  hold_under_FF "hold endpoints under margin, FF" %d
+  hold_under_SS "hold endpoints under margin, SS" %d
+} {
+  puts [format "%-34s %12s %12s" $label [format $format [dict get $before $key]] [format $format [dict get $after $key]]]
+}
+puts [format "%-34s %11.1f%% %11.1f%%" "SLVT share" $share_before $share_after]
+
+if {$slvt > $slvt_max} {
+  fail [format "SLVT share %.1f%% is above %.0f%%" $share_after [expr {100 * $slvt_share_max}]]
+}
+foreach scene {FF SS} {
+  if {[dict get $after hold_$scene] < min($hold_margin, [dict get $before hold_$scene])} {
+    fail "hold at $scene fell to [dict get $after hold_$scene] ps"
+  }
+}
+
+report_stage 9_eco
+save_stage 9_eco

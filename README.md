@@ -82,6 +82,7 @@ the Debian package `rumur`.
 | `make place-global` | synthesis, floorplan, power grid, scan and global placement, into `build/irsina_qm/5_global.odb` |
 | `make place` | then repair and detailed placement, into `placed.odb` |
 | `make cts`, `groute`, `route`, `final` | clock tree, global route with repair on the router's parasitics, detailed route with fill, final database with parasitics |
+| `make vt-swap` | LVT cells on failing setup paths and slow data nets swapped to their SLVT twins on the routed database, into `9_eco.odb`, which `final` reads |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/` |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
@@ -134,9 +135,12 @@ Open, each with its figure in `signoff/pending`:
   The current tree stage (root twins, repeaters taken out of the taps'
   trees) reads 32 clock pins over 40 ps and a spread of 47.2 ps at SS on
   estimates, against 376 and 52.0 ps before; it has not been routed.
-- No ECO stage on the routed database in `make signoff` yet. A first try
-  on run 011's routed database made setup, slew and the route worse
-  (runs/011), and it is not in the flow.
+- The routed database gets threshold-voltage swaps only (`make vt-swap`),
+  which move no cell and no wire. On run 011's routed database sign-off read
+  setup -151.1 ps with 103 failing endpoints (from -172.9 ps and 440) and
+  3,002 data pins over the slew limit (from 5,630), with hold unchanged
+  (runs/011). A stage that also resized, buffered and routed again made
+  setup, slew and the route worse and stays out of the flow.
 - CI time: 28 minutes 38 seconds alone on the machine (887182c), against
   the aim of about 20. Repair and detailed placement now take twenty setup
   passes each, 267 s and 273 s at twelve threads.
