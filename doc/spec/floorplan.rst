@@ -65,8 +65,8 @@ synthesis with the same steps and cells that keeps each unit as a module
 (``make unit-cells``, ``scripts/unit_cells.tcl``, which writes
 ``build/irsina_qm/unit_cells.txt``). Clock gates, SEC-DED coders, small FIFOs
 and SRAM wrappers are counted in the unit that holds them, and the SRAM macros
-are left out. The figures are for the RTL of commit 95c1bc2, whose flat
-netlist is the same as that of run 009c.
+are left out. The figures are for the RTL of commit b115f71, whose flat
+netlist is that of run 013.
 
 .. list-table:: Synthesized cells by unit, 40 cache entries
    :header-rows: 1
@@ -78,19 +78,19 @@ netlist is the same as that of run 009c.
      - area, um2
    * - queue cache
      - ``u_queue.u_cache``
-     - 16,536
+     - 16,441
      - 4,480
-     - 2,311.0
+     - 2,305.5
    * - append
      - ``u_queue.u_append``
-     - 4,284
-     - 462
-     - 582.2
+     - 4,547
+     - 502
+     - 611.0
    * - dequeue
      - ``u_queue.u_dequeue``
-     - 6,279
+     - 6,230
      - 734
-     - 868.2
+     - 866.2
    * - miss
      - ``u_queue.u_miss``
      - 2,700
@@ -108,24 +108,24 @@ netlist is the same as that of run 009c.
      - 29.1
    * - link bank 0
      - ``u_store.u_bank0``
-     - 4,180
-     - 489
-     - 514.4
+     - 4,590
+     - 496
+     - 578.8
    * - link bank 1
      - ``u_store.u_bank1``
-     - 4,156
-     - 489
-     - 513.4
+     - 4,646
+     - 496
+     - 579.1
    * - link bank 2
      - ``u_store.u_bank2``
-     - 4,129
-     - 489
-     - 506.3
+     - 4,634
+     - 496
+     - 581.0
    * - link bank 3
      - ``u_store.u_bank3``
-     - 4,139
-     - 489
-     - 507.1
+     - 4,545
+     - 496
+     - 574.5
    * - free lists, four together
      - ``u_store.g_free_list[0:3].u_free_list``
      - 3,277
@@ -138,9 +138,9 @@ netlist is the same as that of run 009c.
      - 344.2
    * - discard
      - ``u_store.u_discard``
-     - 4,290
+     - 4,286
      - 711
-     - 552.3
+     - 554.9
    * - release
      - ``u_store.u_release``
      - 181
@@ -188,24 +188,24 @@ netlist is the same as that of run 009c.
      - 0.9
    * - sum of the units
      -
-     - 68,751
-     - 12,458
-     - 9,173.9
+     - 70,677
+     - 12,526
+     - 9,469.9
    * - flat synthesis of the flow
      -
-     - 63,097
-     - 12,184
-     - 8,847.5
+     - 64,971
+     - 12,256
+     - 9,151.8
 
 The queue cache is a quarter of the cells, about 410 cells and 112 flops for
-each entry. The four link banks come next with 16,604 cells, and the queue
-engine as a whole has 30,133, against about 25,300 in the trial synthesis of
-the queue engine section (Area and timing). The sum of the units is 5,654 cells
-(9%) and 326 um2 (3.7%) above the flat netlist, because a unit synthesized
+each entry. The four link banks come next with 18,415 cells, and the queue
+engine as a whole has 30,252, against about 25,300 in the trial synthesis of
+the queue engine section (Area and timing). The sum of the units is 5,706 cells
+(9%) and 318 um2 (3.5%) above the flat netlist, because a unit synthesized
 alone keeps logic whose inputs are constant or whose outputs are unused in the
-design. Most of the 274 extra flops are in egress, where the flat netlist keeps
-932 of 1,170. The per-unit synthesis also buffers 5,805 port bits (423 um2,
-4,400 of them in the cache) that the flat netlist joins with a wire. These are
+design, 270 flops among them. The per-unit synthesis
+also buffers 5,602 port bits (408 um2, 4,400 of them in the cache) that the
+flat netlist joins with a wire. These are
 left out of the table. We read the rows as shares of the flat figure.
 
 Cells added by the flow
