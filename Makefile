@@ -114,14 +114,14 @@ clock-report-fault: $(CLOCK_DB)
 MODEL_CHECK := $(BUILD)/model_check
 
 model-check: views
-	THREADS=$(THREADS) tclsh scripts/model_check.tcl $(MODEL_CHECK) $(VIEW_CORNERS)
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tclsh scripts/model_check.tcl $(MODEL_CHECK) $(VIEW_CORNERS)
 
 # The check must fail on a model whose clock-to-output arcs at sch_credit are
 # 5% slower. It reuses the block's figures of the last model-check.
 model-check-fault: views
 	mkdir -p $(BUILD)/faults
 	tclsh tests/faults/scale_model_arc.tcl $(VIEWS)/irsina_qm_SS.lib sch_credit 1.05 $(BUILD)/faults/irsina_qm_SS.lib
-	if THREADS=$(THREADS) tclsh scripts/model_check.tcl -reuse -lib SS=$(BUILD)/faults/irsina_qm_SS.lib $(MODEL_CHECK) SS > $(BUILD)/faults/model_check.log 2>&1; then \
+	if FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tclsh scripts/model_check.tcl -reuse -lib SS=$(BUILD)/faults/irsina_qm_SS.lib $(MODEL_CHECK) SS > $(BUILD)/faults/model_check.log 2>&1; then \
 	  echo "model_check passed a model with altered arcs"; exit 1; \
 	fi
 	grep "miss: sch_credit clock_to_output" $(BUILD)/faults/model_check.log

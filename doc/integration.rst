@@ -9,12 +9,10 @@ in the centre of the die. The ports and what they carry are given in the
 interface document. This note covers what the chip needs to place, clock,
 power and test the block.
 
-Figures carry the run that measured them. Run 008 built the first frozen RTL
-with the old floorplan, and run 010 the current RTL and floorplan through
-global route. The release figures will be filled in from the release run
-where they are marked |release-run|.
-
-.. |release-run| replace:: *[release run]*
+Figures carry the run that measured them. Run 013 is the latest whole
+``make signoff`` of the current RTL, floorplan and clock tree (runs/013).
+The block is not signed off, and the release run has not been made, so the
+figures here are run 013's until it is.
 
 Hand-off views
 --------------
@@ -62,47 +60,51 @@ with the flat block at each corner, port by port.
 Outline and pins
 ----------------
 
-The block is a rectangle 1.4 times wider east-west than north-south. The
-floorplan section of the specification plans the die at 297.6 x 213.8 um for
-the release, within its 64,000 um2. Run 008, on the older floorplan, was
-282.15 x 202.77 um. The release outline is |release-run|.
+The block is a rectangle 1.4 times wider east-west than north-south, 298.4 x
+214.4 um (63,972 um2, run 013), within the specification's 64,000 um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 12 34
+   :widths: 40 26 10 24
 
    * - ports
-     - edge and span (plan)
+     - edge and place (run 013)
      - layer
-     - pins (run 008)
+     - pins
    * - ``clk``
-     - north, middle of the edge
+     - north, x = 149.2 um
      - M5
      - 1
    * - ``sch_*``, ``rst_n``, ``scan_en``, ``scan_mode``
-     - north, x = 89.7 to 129.7 um
+     - north, x = 124.1 to 130.2 um
      - M5
      - 33
-   * - ``ing_*``, ``scan_in[15:0]``
-     - west, y = 0 to 126.4 um
+   * - ``ing_*``
+     - west, y = 96.1 to 118.1 um
      - M4
-     - 132
+     - 116
+   * - ``scan_in[15:0]``
+     - west, y = 124.1 to 127.0 um
+     - M4
+     - 16
    * - ``egr_*``, ``scan_out[15:0]``
-     - east, whole edge
+     - east, y = 97.4 to 116.8 um
      - M4
      - 102
    * - ``VDD``, ``VSS``
      - whole area
      - M9
-     - 52 straps each (run 008)
+     - 54 and 55 straps
 
-The spans are those of the floorplan section of the specification. Run 008
-placed its pins by the older plan, and the pin places of the release
-abstract are |release-run|. The block routes signals and clock on M2 to M7, and its power
-grid uses M8 and M9. The chip must not route over the block on M1 to M8,
-because the block's M8 straps run across the whole core. A mirrored
-placement (MY) swaps the ingress and egress edges, so it is only usable where
-the writer and the reader of that slice swap sides as well.
+The floorplan section of the specification gives the regions in which the
+pins may be placed (the north pins within 40 um centred on the spine's west
+edge, the west and east pins anywhere on their edge), and the pin placer
+puts them where the logic behind them sits. The block routes signals and
+clock on M2 to M7, and its power grid uses M8 and M9. The chip must not
+route over the block on M1 to M8, because the block's M8 straps run across
+the whole core. A mirrored placement (MY) swaps the ingress and egress
+edges, so it is only usable where the writer and the reader of that slice
+swap sides as well.
 
 Clock
 -----
