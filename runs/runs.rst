@@ -198,3 +198,13 @@ otherwise. Hold is not timed before the clock tree.
      - not routed
      - 84,593 placed cells, 52%
      - runs/012
+   * - 013
+     - latest mark in the link banks' forwarding, die limit binding, slew margin ahead of the route, threshold-voltage swaps on the routed database
+     - whole ``make signoff`` (clean clone of b115f71 to placement and the tree, b1de878 from global route, 73bdfc6 from the swap stage; 8 threads)
+     - +2.3 (placed), -12.5 (after the tree), -14.2 (global route), -21.0 (sign-off, after the swaps)
+     - 0 (placed), -0.11 (after the tree), -0.14 (global route), -0.095 (sign-off)
+     - +9.3 ps at FF, +16.2 ps at SS at sign-off
+     - none
+     - 324 router violations, 643 markers in three rules, 45 shorts, all at the queue cache
+     - 33,388 um2 with the macros, 93,995 cells, 54.0%
+     - runs/013; equivalence, gate simulation, power and IR drop pass
