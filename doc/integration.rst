@@ -112,28 +112,36 @@ Clock
 There is one clock, ``clk``, in the middle of the north edge. It is
 ``core_clk`` at 1250 ps in functional operation and ``scan_clk`` at 10 ns in
 scan shift. The block's trunk runs south on M7 to the middle of the core and
-spreads east and west on M6, with branches on M5 and M7. The plan expects
-250 to 300 ps of insertion delay at SS and holds the skew at the flops to
-60 ps. Run 008 was built with the tree builder's stock settings and the
-clock pin at the north-west corner, so its figures below are not those of
-the plan.
+spreads east and west on M6, with branches on M5 and M7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 46 18 18 18
 
-   * - figure
-     - run 008
-     - release
-   * - insertion delay, ``clk`` pin to the registers (mean)
-     - 500 ps
-     - |release-run|
-   * - skew at the registers
-     - 243 ps
-     - |release-run|
-   * - clock wire above the leaf buffers on M5 to M7
-     - 90.0% (target 95%)
-     - |release-run|
+   * - figure (run 013, extracted)
+     - SS
+     - TT
+     - FF
+   * - insertion delay, ``clk`` pin to the flops (mean)
+     - 434.0 ps
+     - 320.1 ps
+     - 254.3 ps
+   * - spread of the flops' arrivals (target 62.5 ps)
+     - 67.0 ps
+     - 56.0 ps
+     - 50.0 ps
+   * - port registers, from the flop mean
+     - -28.3 to +21.0 ps
+     - -19.8 to +17.1 ps
+     - -15.6 to +15.1 ps
+   * - SRAM clock pins (mean)
+     - 426.9 ps
+     - 315.0 ps
+     - 250.4 ps
+
+Of the clock wire above the leaf buffers, 89.4% lies on M5 to M7 (target
+95%). The figures come from ``make clock-report`` on the final database
+with its SPEF.
 
 The chip's tree must deliver ``clk`` to the pin early by the block's
 insertion delay, so that the block's registers are clocked with the flops of
@@ -211,14 +219,14 @@ read the answers through its packet reader.
 Scan
 ----
 
-Every flop is a scan flop (SDFH) on one of 16 chains, about 905 flops each,
+Every flop is a scan flop (SDFH) on one of 16 chains, 766 flops each (run 013),
 from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
 SDFH has only an inverted output, so each chain inverts at every stage. Test
 mode is ``scan_mode`` high. Shift is ``scan_en`` high, clocked on ``clk`` at
 100 MHz (the ``shift`` mode). With ``scan_mode`` high the internal reset
 follows ``rst_n`` directly. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low. The clock gates take ``scan_en`` as their test
-enable. The shift simulation of run 008 passed on all 16 chains.
+enable. The shift simulation of run 013 passed on all 16 chains.
 
 Power
 -----
@@ -228,19 +236,8 @@ straps 0.32 um wide at a 5.4 um pitch across the whole block. M8 straps
 beneath them tie the two halves of the grid that the link-bank spine
 divides.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - figure
-     - run 008
-     - release
-   * - power, workload run at the typical corner
-     - 39.5 mW
-     - |release-run|
-   * - static IR drop, VDD and VSS (limit 2.5%)
-     - 0.85%, 0.64%
-     - |release-run|
+Run 013 read 41.08 mW on the workload run at the typical corner and a
+static drop of 0.62% on VDD and 0.41% on VSS (limit 2.5%).
 
 The drop analysis takes each 2048x39 link bank at 3 mW at least and each
 smaller SRAM at 1 mW at least. The SRAM Liberty charges every macro about
