@@ -119,7 +119,8 @@ runs the function checks, the flow through detailed placement, early
 sign-off, the floorplan check and the reset and scan simulations with their
 faults; the steps after placement run side by side. Dry runs on clean
 clones with an empty HOME: b1de878 on four cores beside run 013, 10 passed,
-0 failed, 23 minutes 46 seconds; 0b85cd3 alone on the machine, CI_RESULT.
+0 failed, 23 minutes 46 seconds; 0b85cd3, whose CI inputs are those of this
+commit, alone on the machine, 10 passed, 0 failed, 18 minutes 20 seconds.
 
 Open, each with its figure in `signoff/pending`:
 
