@@ -252,7 +252,11 @@ read of stage 3 reached every link bank's grants late in the cycle (run 009,
 below), so the dequeue bank claim was added to ``rtl/`` as a change of the
 RTL with review row E1, and the freeze was declared again once it and the
 cache gate enables of review row E2 had passed the bench and the mutants.
-The RTL is frozen again at commit 51f408a, and its files are unchanged since. A later change of function comes as an ECO
+After runs 011 and 012 missed setup on the dequeue loop, the link banks'
+forwarding was changed with review row E10 (a separate network for each
+read, then the latest mark in place of the pick by age), which passed the
+bench, coverage and the mutants. The RTL is frozen again at commit a022b3a,
+and its files are unchanged since. A later change of function comes as an ECO
 (``eco/``), as a patch applied to a copy of ``rtl/`` with its own sign-off
 configuration.
 

@@ -129,7 +129,7 @@ Open, each with its figure in `signoff/pending`:
   the successor and the stage 3 pointer to a bank's dequeue compare, and its
   cells are SLVT already.
 - Routing, DRC and LVS, all in the square at the queue cache east of the
-  head table (x 40 to 100, y 160 to 200 um). Repair buffers take its cells
+  head table (x 40 to 100, y 160 to 200 um). Repair, tree and hold buffers take its cells
   from 77% of the area placed to 86% routed. Two placement trials (runs/012)
   did not cure it within the cell ceiling.
 - Clock slew (57.7 ps at TT) and flop spread (67.0 ps at SS) below the cache
