@@ -5,10 +5,9 @@ set ::clock_tree_built 1
 load_stage 8_groute
 
 # The router stops after this many passes, and the sign-off routing check
-# counts what is left. On run 006's preview the count fell slowly (4,517
-# after seven passes of about five minutes each), so a first pass stops at
-# ten.
-set droute_end_iter 10
+# counts what is left. Run 013 stopped at ten with the count still falling
+# (881, 828, 485, 324 in passes seven to ten, two to three minutes each).
+set droute_end_iter 30
 set_propagated_clock [all_clocks]
 
 lassign $signal_layers signal_bottom signal_top

@@ -15,6 +15,22 @@ set place_mode -routability_driven
 # large nets left unbuffered, the placer saw -48 ns and weighted no real path.
 set block [ord::get_db_block]
 set scan_net [[$block findBTerm scan_en] getNet]
+
+# Density screen over the queue cache
+# Repair grew the cells placed in the cache square east of the head table by
+# 63% (run 013: 41% of its area after global placement, 67% after repair and
+# 75% at global route, 86% routed), against 44% for the whole block, and all
+# of the router's leftovers lay there. A partial blockage keeps the placer's
+# density there lower, and is removed before the repair.
+set dbu [$block getDefUnits]
+set head_table [$block findInst u_queue.u_tables.u_head_table.u_macro]
+set bank0 [$block findInst u_store.u_bank0.u_sram.u_macro]
+set core [$block getCoreArea]
+set screen [list [expr {double([[$head_table getBBox] xMax]) / $dbu + $pin_face_clearance}] $cache_screen_south \
+  [expr {double([[$bank0 getBBox] xMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+set screen_blockage [create_blockage -region $screen -max_density $cache_screen_density]
+puts "placement: density screen of $cache_screen_density% over $screen"
+
 if {$place_timing_driven} {
   set_dont_use SDFH*
   set_case_analysis 0 [get_ports scan_en]
@@ -111,6 +127,7 @@ foreach net [clock_tree_nets] {
 global_connect
 
 global_placement {*}$place_mode -density $place_density -pad_left 1 -pad_right 1 -incremental
+odb::dbBlockage_destroy $screen_blockage
 check_constraints
 report_stage 5_global
 save_stage 5_global

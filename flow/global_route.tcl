@@ -78,7 +78,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/8_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -max_iterations $route_repair_iterations
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns -max_iterations $route_repair_iterations
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"

@@ -79,6 +79,11 @@ set place_density 0.55
 # channels it placed at -73 ps against -258 ps (run 009).
 set place_timing_driven 1
 set place_timing_overflows {79 64 49 29}
+# Placement density cap (percent) over the queue cache, north of this y (um).
+# Without it the placer filled 41% of the square that routed at 86%; a 75%
+# cap gave 31% there in a trial placement on run 013's scan database.
+set cache_screen_density 75
+set cache_screen_south 150.0
 set slvt_share_max 0.25
 
 # repair
@@ -128,6 +133,10 @@ set late_repair_tns 5
 # 3 threads with this move limit.
 set route_repair_tns 5
 set route_repair_iterations 400
+# Setup at SS read 18 ps worse on the flow's extraction after detailed route
+# than on the router's parasitics (run 013: -14.2 ps to -32.0 ps), so the
+# repair on the router's parasitics works to this margin (ps).
+set route_setup_margin 20
 # The slew and capacitance repair ahead of the global route holds back this
 # share of each limit (percent) for the difference to extraction, which put
 # most of run 011's data slew misses within 17% of the limit.
