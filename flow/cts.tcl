@@ -742,7 +742,16 @@ foreach entry $heads {
     $port connect $net
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $net
-    lassign [$new_last getLocation] x y
+    # The buffer goes at the pin, as each functional output's does, so the
+    # long wire from the flop lies ahead of it. Placed at the flop, it left
+    # up to 112 um of wire on the port's net (run 013), whose resistance a
+    # timing model's output arc cannot hold: the model's scan outputs came
+    # out up to 14.3 ps early.
+    set pin_box [$port getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend moved_ports [$port getName]
