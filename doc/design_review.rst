@@ -177,7 +177,7 @@ testbench runs (``+test=NAME``) described in the test plan.
      - timing
      - With the fixes of E7 to E9, the global route of run 011's placement still failed setup by 125 ps on the dequeue loop, from a bank's ``data_deq`` flop through the select between the two registered match vectors, the pick of the newest matching entry by age, the forwarding multiplexer, the raw bypass, the stage 3 pointer, and every bank's dequeue compare. The select's flop and its fanout tree took 156 ps before the first gate of the pick. With the select removed (commit b31cc78), run 012's tree stage still missed by 89 ps, now from the queue head through the pick by age.
      - Each read has its own forwarding multiplexer, and only the newest queued write of a word carries a latest mark, set on entry and cleared by a newer write of the word, so a read matches at most one entry and the data cycle picks nothing. ``deq_rd_code`` is one AND-OR level from the registered dequeue match. One request per cycle to a queue and the seven-cycle bound stay as they were.
-     - every bench run (case C8 of the test plan for the internal reads), coverage and the mutants; run 013: +2.3 ps placed, -12.5 ps after the tree, -21.0 ps at sign-off after the threshold-voltage swaps, with the worst path now through the stage 4 link write queue compare
+     - every bench run (cases C8 and C9 of the test plan for the internal and the dequeue reads), coverage and the mutants; run 013: +2.3 ps placed, -12.5 ps after the tree, -21.0 ps at sign-off after the threshold-voltage swaps, with the worst path now through the stage 4 link write queue compare
    * - E11
      - electrical
      - Run 011's worst slew pin, 327 ps at SS on three write data pins of the group table, came from the block's single tie cell at the east edge, 250 um away behind one buffer.

@@ -191,7 +191,8 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        entry of a two-cell packet, with the entry that cell must have. The
        dequeue must correct it and set the corrected flag, ``corrected``
        must count 13 and ``uncorrectable`` 0, and the queue must read
-       running and empty after each packet. A double error stops
+       running and empty after each packet. Case C9 follows, nine times.
+       A double error stops
        its queue: kind 3 with the cell, kind 3 for every later request,
        ``queue_read`` shows it stopped, ``queue_flush`` restarts it. Queues
        0 to 7 are then stopped the same way and ``counter_read`` is issued
@@ -208,7 +209,7 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        The count is 8191 at the end.
      - R6 replay, double errors, decoder of the store, check-bit
        correction on dequeue, counter reads against stopped queues,
-       discard walks ended by a broken entry, round-robin offers
+       discard walks ended by a broken entry, round-robin offers, C9
    * - ``holdoff``
      - Random traffic with the reader stalling for 50 to 400 cycles at a time
        and configuration requests mixed in, whose responses must wait for the
@@ -312,6 +313,19 @@ Directed cases
        write: no held cell may be offered, and every free cell of bank 0
        must be offered again.
      - ``reserve``
+   * - C9
+     - One request to each of the empty queues 300 and 92 brings them into
+       the cache. Requests to queue 300 in consecutive cycles then keep
+       every bank from draining its writes. The
+       writer sends the link write of a held cell c of bank 0 (next d, a
+       held cell of bank 1, length 63), then a ``link_write`` of the same
+       entry with one of the length bits inverted (flip_a 12 to 17), and the
+       descriptor of the packet c, d to queue 92. A ``link_write`` of a spare
+       bank 0 cell goes with them. Once the packet is notified, two requests
+       to queue 92 are put into the stream, so the dequeue read of c finds
+       both writes of its word queued, the newer one on lane 0. It must take
+       the ``link_write``: cell c with length 63 and the corrected flag set.
+     - ``ecc``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
 Cache entry of the queue engine specification). With the term dropped by hand
@@ -340,6 +354,22 @@ whose word has a write in its bank's write queue printed nothing in the
 twelve runs without C8. With C8 it prints 80 pops of bank 0 in the
 ``reserve`` run, each finding two queued writes of its word, at 80 different
 pairs of slot and queue head.
+
+Case C9 is there for the latest mark on the dequeue read's forwarding when
+the newer of two queued writes of a word comes on lane 0. Such traffic is
+legal at the ports. The ``ecc`` run sends the same link write, ``link_write``
+and descriptor for a held cell in every trial of its corrected bursts, and a
+descriptor leaves the ingress only after every link write before it, so the
+link write is always the older of the two. Requests may name an empty queue
+in consecutive cycles. The bit inverted by the ``link_write`` is a one in the
+link write's word, so the OR of the two code words that a read matching both
+entries would take is that clean word, and the corrected flag shows it. A
+copy of the RTL that prints every dequeue read whose word has two writes in
+its bank's write queue printed nothing in the twelve runs without C9. With
+C9 it prints nine reads of bank 0 in the ``ecc`` run, each finding two
+lane 0 writes of which only the newer is marked, with the older in slots 3,
+6, 2, 5, 1, 4, 0, 3 and 7. Seeds 1 to 10 give the same slots. C9 adds about
+500 cycles to the ``ecc`` run (11,873 to 12,389 on seed 1).
 
 Scan shift simulation
 ---------------------
@@ -468,9 +498,19 @@ faults, applied by hand to bank 0 of a copy of the current RTL: the internal
 reads' compare ignoring the mark (of every entry, or of one of the eight), a
 push that leaves the mark of an older write of its word, and an entry whose
 mark no newer write clears (one of the eight). The ``reserve`` run with C8
-fails on all 18. A lane 0 write that leaves the mark of an older write passes
-every run, C8 included. An internal read cannot see it, because the newest
-write of a free cell's word is always its list entry, which is a push.
+fails on all 18. A lane 0 write that leaves the mark of an older write of its
+word passes every run without C9, C8 included. An internal read cannot see
+it, because the newest write of a free cell's word is always its list entry,
+which is a push, so only a dequeue read can. With the lane 0 term dropped
+by hand from the compare that clears older marks, in every bank of a copy
+of the current RTL, the ``ecc`` run with C9 fails on seeds 1 to 9, each time
+with nine errors, the first on seed 1 being ``queue 92 cell 56 corrected
+flag 0, expected 1``. The other eleven runs pass on that copy, and all twelve
+pass on it without C9. The same fault in bank 0 alone, for every entry or
+for any one of the eight (chosen by a plusarg in the copy), fails the
+``ecc`` run too, at the trial whose older write sits in that entry. The
+unchanged RTL passes all twelve runs with C9, and the ``ecc`` run on seeds 1
+to 9.
 
 Mutant 92 passes all twelve runs. It makes the configuration-read flag of
 bank 2's data stage reset high, so the bank hands one configuration read

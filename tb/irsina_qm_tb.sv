@@ -1509,6 +1509,50 @@ module irsina_qm_tb;
     end
   endtask
 
+  // Requests to the empty queue 300 in consecutive cycles claim every link
+  // bank, so no bank drains a write while they run. The head cell's link
+  // write and a link_write of the same entry with one length bit inverted then
+  // wait together in bank 0's queue, the newer one on lane 0, when the packet
+  // is dequeued from queue q in the middle of the requests. The dequeue must
+  // take the link_write and correct it. The OR of the two code words is the
+  // link write's own word, which is clean, since the inverted bit is a one
+  // there. Each trial adds three writes to bank 0 (the spare cell's and the
+  // head cell's two), and every second one a list entry when the head cell
+  // comes back, so over nine trials the older write lands in every slot of
+  // the queue.
+  task automatic dequeue_behind_queued_writes(int q, bit [12:0] spare);
+    qm_job packet;
+    qm_job rewrite;
+    int waited;
+
+    // writes queued behind the requests
+    direct(300, 200);
+    wait_cycles(12);
+    void'(writer.config_op(9, spare, data_entry(0, 1, 0)));
+    packet = writer.unicast(q, 2);
+    packet.cells.push_back(take_held(0));
+    packet.cells.push_back(take_held(1));
+    rewrite = new();
+    rewrite.kind = JOB_CONFIG;
+    rewrite.desc = {2'd2, 4'd9, packet.cells[0], 6'(urange(12, 17)), 6'd0, 1'b0,
+                    data_entry(packet.cells[1], 0, packet.lengths[0])};
+    packet.before_desc = rewrite;
+
+    // both cells requested next, once notified
+    waited = 0;
+    while (scheduler.count[q] < 2 && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    scheduler.direct.push_front(q);
+    scheduler.direct.push_front(q);
+    wait_cycles(8);
+    if (waited >= 100 || scheduler.direct.size() < 100)
+      fail($sformatf("queued-word dequeue: the requests ran out before the dequeue (%0d cycles)", waited));
+    scheduler.direct.delete();
+    wait_idle("queued-word dequeue");
+  endtask
+
   // Offers taken slowly keep the bank FIFOs that hold cells full, so they
   // must come from those banks in turn. With every bank holding cells the
   // bank steps by one; with cells only in banks 0 and 2 it steps by two.
@@ -1565,6 +1609,7 @@ module irsina_qm_tb;
     qm_job flip;
     int bit_a;
     bit [31:0] value;
+    bit [12:0] spare;
     writer.pool_target = 32;
     scheduler.mode = SERVE_NONE;
     void'(writer.config_op(8, 0, 0));
@@ -1595,6 +1640,17 @@ module irsina_qm_tb;
     config_expect(7, 0, 0, 13, 32'hFFFF);
     config_expect(7, 1, 0, 0, 32'hFFFF);
     wait_idle("check bit counts");
+
+    // Case C9. Both queues are brought into the cache first, because a miss
+    // holds the requests for some cycles and the banks would drain.
+    direct(300, 1);
+    direct(92, 1);
+    wait_idle("queued-word dequeue, empty queues");
+    wait_pool(16);
+    spare = take_held(0);
+    for (int trial = 0; trial < 9; trial++)
+      dequeue_behind_queued_writes(92, spare);
+    writer.pool.push_back(spare);
 
     // a double error stops the queue until it is flushed
     wait_pool(8);
@@ -1867,7 +1923,7 @@ module irsina_qm_tb;
     bit [12:0] picked;
     index = writer.pool.find_first_index(x) with (x[1:0] == 2'(bank));
     if (index.size() == 0) begin
-      fail($sformatf("queued-word pops: the writer holds no cell of bank %0d", bank));
+      fail($sformatf("the writer holds no cell of bank %0d", bank));
       return 13'd0;
     end
     picked = writer.pool[index[0]];

@@ -140,9 +140,6 @@ Open, each with its figure in `signoff/pending`:
 - Data slew, 1,475 pins over 60 ps at SS after the swaps.
 - The timing model misses the scan outputs' clock-to-output by up to
   14.3 ps; its functional ports are within 4.35 ps.
-- A fault in the latest mark that leaves an older write marked when lane 0
-  writes the same word passes every bench run; only a dequeue read could see
-  it (test plan, Mutant survivors).
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 
