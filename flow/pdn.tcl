@@ -32,7 +32,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [e
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -spacing [expr {$m9_pitch / 2 - $m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch]
+# Seven cuts a stack under the 0.8 um M8 straps left 0.738 um tall M6
+# landings, over the deck's 0.64 um (M6.W.2, 623 markers in run 014).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch] -max_rows $stack_cuts_max
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch $cut_pitch]
 
 # SRAMs: M5 straps over each macro pick up its M4 straps and meet the core's M8.
@@ -48,7 +50,7 @@ define_pdn_grid -macro -cells [lsort -unique $srams] -name sram -voltage_domains
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch]
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch [list $cut_pitch $cut_pitch] -max_rows $stack_cuts_max
 
 pdngen
 

@@ -61,6 +61,7 @@ set m9_pitch 5.4
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set cut_pitch 0.114
+set stack_cuts_max 5
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

@@ -388,7 +388,21 @@ holds 4,480 flops (1,656 um2 as SDFH, run 009c), and with its logic it needs
 about 7,500 um2 at the placement density of 0.55, which is the size of this
 region (7,630 um2). The append pipeline, the table faces' flops and the
 scheduler port flops therefore spill into the strip north of the spine
-(5,500 um2), beside the dequeue front end, which is where they are wanted. The group table stands in the south of the west region, 20 um from
+(5,500 um2), beside the dequeue front end, which is where they are wanted.
+
+The repair grows the cache's cells more than the rest. In run 013 the cells
+in the square x 40 to 100 um, y 160 to 200 um took 41% of its area after
+global placement, 67% after the repair (gain, wire and slew buffers on the
+cache's wide selects and compares) and 75% at global route, against 44% growth
+for the whole block, and every router violation of the run lay there. Global
+placement therefore sees a partial blockage of 75% maximum density over the
+cache region, from the head table's pin face to bank 0 and north of y 150 um
+(``cache_screen_density`` in ``flow/settings.tcl``), which is removed before
+the repair. In a trial placement of run 013's scan database it put 31% of the
+square's area in cells instead of 41%. In run 014 the densest 20 um bin of the whole
+block was 68% placed and 79% at global route, against 77% and 86% in run 013.
+
+The group table stands in the south of the west region, 20 um from
 the west edge, so that ingress logic and the ingress pins' wires pass west of
 it, and its pins face east onto the replication logic.
 
@@ -455,7 +469,9 @@ Power grid
    * - M2 to M5
      - via stacks at every rail under an M5 strap of its net
    * - M5 to M8, M8 to M9
-     - via stacks at every crossing of straps of one net
+     - via stacks at every crossing of straps of one net, M5 to M8 with at
+       most five cuts, so that the M6 landing is 0.51 um tall against the
+       rule's 0.64 um (M6.W.2)
 
 The rails climb only to M5, and stacks through M6 and M7 take the M5 straps up
 to M8, which meets M9 at every crossing. No rail stack goes past M5, so an M8
@@ -762,8 +778,11 @@ the same name and ties SE to ``scan_en``. After global placement the flops are
 cut into 16 bands from south to north, about 762 flops each, and each band is
 chained from west to east, from ``scan_in[i]`` to ``scan_out[i]``. Once the
 clock tree is built, each chain is stitched again leaf by leaf (section Clock
-tree), so that neighbours on a chain share a clock leaf. SDFH has only an
-inverted output, so each chain inverts at every stage.
+tree), so that neighbours on a chain share a clock leaf. Where that moves a
+chain's last flop, the scan output gets a buffer of its own, placed at the
+port's pin like every functional output's, so that the wire from the flop
+lies ahead of it. SDFH has only an inverted output, so each chain inverts at
+every stage.
 
 Flow
 ~~~~
