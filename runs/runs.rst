@@ -208,3 +208,13 @@ otherwise. Hold is not timed before the clock tree.
      - 324 router violations, 643 markers in three rules, 45 shorts, all at the queue cache
      - 33,388 um2 with the macros, 93,995 cells, 54.0%
      - runs/013; equivalence, gate simulation, power and IR drop pass
+   * - 014
+     - density screen over the queue cache in global placement, 30 router passes, setup margin on the router's parasitics, scan output buffers at their pins
+     - whole ``make signoff`` (clean clone of 5c9a299, 8 threads, 2 h 12 min)
+     - +1.5 (placed), -14.3 (after the tree), -12.3 (global route, func), -18.7 (sign-off, after the swaps)
+     - 0 (placed), -0.03 (after the tree), -0.15 (global route, func), -0.084 (sign-off)
+     - +9.3 ps at FF, +20.4 ps at SS at sign-off
+     - none
+     - 0 router violations (six passes), 623 markers of M6.W.2 from the power grid's via stacks, LVS passes
+     - 33,559 um2 with the macros, 95,141 cells, 54.3%
+     - runs/014; timing model passes; clock slew, flop spread, data slew and the clock layer share open
