@@ -183,6 +183,16 @@ testbench runs (``+test=NAME``) described in the test plan.
      - Run 011's worst slew pin, 327 ps at SS on three write data pins of the group table, came from the block's single tie cell at the east edge, 250 um away behind one buffer.
      - Placement repair gives every constant load its own tie cell beside it (``repair_tie_fanout``) before the long-net drivers.
      - run 012 (three tie cells placed); run 013's worst data slew pin is 123 ps, not on a tie net
+   * - E12
+     - routing
+     - Runs 011 and 013 left 162 and 324 router violations and 14 and 45 shorts, all at the queue cache east of the head table. In run 013 the cells there took 41% of the area after global placement and 75% at global route, since the repair's buffers on the cache's selects and compares land in the cache, and 86% of the densest bin on the routed database.
+     - Global placement sees a partial blockage of 75% maximum density over the cache region, removed before the repair, and the router may take 30 passes.
+     - run 014: densest bins 68% placed and 79% at global route (run 013: 77% and 86%), no router violation after six passes, LVS passes
+   * - E13
+     - timing model
+     - The clock tree stage gave a moved scan output its buffer at the chain's new last flop, up to 112 um from the pin. A Liberty output arc is one delay against the total load, so the wire's resistance between driver and pin was missing from the models, and run 013's model check found the moved scan outputs up to 14.3 ps early.
+     - The buffer is placed at the port's pin, so the wire lies ahead of it.
+     - run 014: the model check passes, every port within 4.41 ps at SS
 
 Floorplan and clock plan
 ------------------------
