@@ -193,6 +193,11 @@ testbench runs (``+test=NAME``) described in the test plan.
      - The clock tree stage gave a moved scan output its buffer at the chain's new last flop, up to 112 um from the pin. A Liberty output arc is one delay against the total load, so the wire's resistance between driver and pin was missing from the models, and run 013's model check found the moved scan outputs up to 14.3 ps early.
      - The buffer is placed at the port's pin, so the wire lies ahead of it.
      - run 014: the model check passes, every port within 4.41 ps at SS
+   * - E14
+     - DRC
+     - Runs 013 and 014 left 622 and 623 markers of M6.W.2 (M6 shapes over 0.64 um tall) at the crossings of the M5 and M8 straps over the whole die. pdngen stacked seven cuts from M5 to M8 under the 0.8 um M8 straps, and the stack's M6 landing was 0.738 um tall.
+     - The M5 to M8 stacks take at most five cuts, for a 0.51 um landing.
+     - run 015: DRC passes; the clock wire on M4 fell from 1,073 to 659 um in the same run
 
 Floorplan and clock plan
 ------------------------

@@ -1,17 +1,17 @@
 Irsina-QM hand-off note
 =======================
 
-Irsina-QM is handed over as one flat hard block, ``irsina_qm``, with the
-views that ``make views`` writes into ``build/irsina_qm/views/`` from the
-final database of ``make signoff``: the routed database, the GDS, the
-abstract LEF, the sign-off netlist, SPEF and SDC for each corner, a Liberty
-model for each corner and the long-life grade set-up script. The integration
-notes say how the chip uses them.
+Irsina-QM is handed over as one flat hard block, ``irsina_qm``, release 1.0,
+commit 8524711. ``make views`` writes its views into
+``build/irsina_qm/views/`` from the final database of ``make signoff``: the
+routed database, the GDS, the abstract LEF, the sign-off netlist, SPEF and
+SDC for each corner, a Liberty model for each corner and the long-life grade
+set-up script. The integration notes say how the chip uses them.
 
-The block is **not signed off**, and release 1.0 has not been built. The
-figures below are those of run 013, the latest whole ``make signoff``
-(runs/013 gives the commit of each stage). A release run from a clean
-checkout will replace them once the open items below are closed.
+The figures below are those of run 015, the release run: ``make signoff``
+from a clean clone with an empty HOME, views and sign-off included
+(runs/015). The block is **not signed off**. What is missing is listed at
+the end.
 
 Results
 -------
@@ -22,28 +22,28 @@ Results
 
    * - figure
      - target
-     - run 013
+     - run 015
    * - setup slack, func, SS 0.63 V 100 C, aged
      - not negative
-     - -21.0 ps (10 endpoints)
+     - -19.9 ps (4 endpoints)
    * - setup slack, func, TT
      - not negative
-     - +161.6 ps
+     - +183.4 ps
    * - setup slack, func, FF, unaged
      - not negative
-     - +219.9 ps
+     - +232.3 ps
    * - hold slack, SS
      - not negative
-     - +16.2 ps
+     - +18.9 ps
    * - hold slack, TT
      - not negative
-     - +15.1 ps
+     - +15.5 ps
    * - hold slack, FF
      - not negative
-     - +9.3 ps
+     - +9.4 ps
    * - clock wire above the leaf buffers on M5 to M7
      - at least 95%
-     - 89.4%
+     - 91.0%
    * - dequeue latency, cached queue, no contention (bench ``test=latency``)
      - at most 7 cycles
      - 7 cycles
@@ -52,16 +52,16 @@ Results
      - 1.684
    * - utilization of the final database, tree and hold buffers included
      - 52% placed
-     - 54.0% (52% placed)
+     - 54.3% (52% placed)
    * - standard cells in the final database
      - about 50,000
-     - 93,995
+     - 95,114
    * - power, workload at TT
      - 
-     - 41.08 mW
+     - 41.13 mW
    * - static IR drop, VDD and VSS
      - at most 2.5%
-     - 0.62%, 0.41%
+     - 0.63%, 0.47%
 
 Slacks are sign-off's, on its own extraction, with the aging derate at SS
 and 5% OCV at every corner. The shift mode has the same hold figures. The
@@ -81,8 +81,7 @@ SDC is written in a session of its own, with one corner loaded and without
 the SDC's drivers, so the fast model carries fast delays and no driver is
 counted into the arcs.
 
-On the views of run 013's final database the check fails on the 16 scan
-outputs and passes on every other port:
+On the views of run 015 the check passes at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -92,25 +91,25 @@ outputs and passes on every other port:
      - SS
      - FF
    * - input setup
-     - 1.92 ps (``ing_link_valid``)
-     - 0.35 ps (``ing_desc_valid``)
+     - 1.85 ps (``egr_rel_valid``)
+     - 0.34 ps (``egr_desc_ready``)
    * - input hold
-     - 1.93 ps (``ing_desc_data[55]``)
-     - 0.69 ps (``scan_in[13]``)
-   * - late clock-to-output, functional ports
-     - 4.24 ps (``ing_cell_ptr[8]``)
-     - 1.88 ps (``ing_cell_ptr[8]``)
-   * - early clock-to-output, functional ports
-     - 4.35 ps (``egr_desc_data[60]``)
-     - 1.83 ps (``egr_desc_data[60]``)
+     - 2.06 ps (``sch_deq_queue[7]``)
+     - 0.89 ps (``ing_desc_data[30]``)
+   * - late clock-to-output
+     - 4.32 ps (``sch_credit``)
+     - 2.03 ps (``ing_desc_ready``)
+   * - early clock-to-output
+     - 4.20 ps (``egr_desc_data[37]``)
+     - 1.84 ps (``egr_desc_data[56]``)
    * - clock-to-output, ``scan_out``
-     - 14.28 ps (``scan_out[0]``)
-     - 13.19 ps (``scan_out[0]``)
+     - 4.28 ps (``scan_out[6]``)
+     - 1.95 ps (``scan_out[3]``)
 
-The models give every output a clock-to-output below the flat figure. For
-the functional ports that is under 4.4 ps. For the scan outputs, which got
-buffers of their own at the clock tree stage after run 011, it is up to
-14.3 ps, and the cause has not been traced.
+The models give every output a clock-to-output a few picoseconds below the
+flat figure. Each scan output's buffer stands at its pin, like every
+functional output's, so no port carries wire behind its driver that a
+Liberty arc could not hold (review row E13).
 
 OpenSTA's model writer leaves out the SDC's derates and gives each output
 only its late clock-to-output, which lay up to 150 ps above the early figure
@@ -122,17 +121,20 @@ model, and the check fails on it as it must.
 Not signed off
 --------------
 
-- Setup at SS, -21.0 ps on 10 endpoints of the dequeue loop (through the
-  stage 4 compare with the link write queue).
-- Detailed routing, DRC and LVS: 324 router violations, 643 markers in three
-  rules (M6.W.2 622, M4.S.2 20, V4.S.1-2-3 1) and 45 shorts, all at the
-  queue cache east of the head table, where cells fill up to 86% of the
-  area.
-- Clock slew (57.7 ps at TT against 40 ps, 127 register clock pins), flop
-  spread (67.0 ps at SS against 62.5 ps) and data slew (1,475 pins over
-  60 ps at SS).
-- The clock layer share (89.4% against 95%).
-- The timing model's scan outputs (above).
+Sign-off's verdict was SIGNOFF OPEN, with every open item in
+``signoff/pending``.
+
+- Setup at SS, -19.9 ps on 4 endpoints (TNS -0.025 ns), on the dequeue loop
+  from bank 2's SRAM read data through a chain of eight repeaters across the
+  spine to bank 0's dequeue compare. The SRAM's delay rests on its
+  typical-only view.
+- Clock slew, 54.4 ps at TT against 40 ps on 111 register clock pins, and
+  the flop spread, 72.4 ps at SS against 62.5 ps, both below the cache
+  entries' clock gates.
+- Data slew, 1,546 pins over 60 ps at SS (worst 90.9 ps).
+- The clock layer share, 91.0% against 95%.
+- DRC ran on the windows that sign-off draws (132 of 660), and LVS traced
+  metal to the cells' pins without a device deck, which the kit lacks.
 - IR drop was fed over every M9 pin shape. Real bump places will raise it.
 - The SRAM figures rest on the kit's abstract, typical-only fakeram models
   and are estimates.

@@ -9,10 +9,10 @@ in the centre of the die. The ports and what they carry are given in the
 interface document. This note covers what the chip needs to place, clock,
 power and test the block.
 
-Figures carry the run that measured them. Run 013 is the latest whole
-``make signoff`` of the current RTL, floorplan and clock tree (runs/013).
-The block is not signed off, and the release run has not been made, so the
-figures here are run 013's until it is.
+This note is for release 1.0, commit 8524711. Figures carry the run that
+measured them, run 015, which is the release run: ``make signoff`` from a
+clean clone with an empty HOME, views and sign-off included (runs/015). The
+block is not signed off. The hand-off note lists what is missing.
 
 Hand-off views
 --------------
@@ -61,14 +61,14 @@ Outline and pins
 ----------------
 
 The block is a rectangle 1.4 times wider east-west than north-south, 298.4 x
-214.4 um (63,972 um2, run 013), within the specification's 64,000 um2.
+214.4 um (63,972 um2, run 015), within the specification's 64,000 um2.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 26 10 24
 
    * - ports
-     - edge and place (run 013)
+     - edge and place (run 015)
      - layer
      - pins
    * - ``clk``
@@ -118,28 +118,28 @@ spreads east and west on M6, with branches on M5 and M7.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - figure (run 013, extracted)
+   * - figure (run 015, extracted)
      - SS
      - TT
      - FF
    * - insertion delay, ``clk`` pin to the flops (mean)
-     - 434.0 ps
-     - 320.1 ps
-     - 254.3 ps
+     - 436.7 ps
+     - 321.2 ps
+     - 254.6 ps
    * - spread of the flops' arrivals (target 62.5 ps)
-     - 67.0 ps
-     - 56.0 ps
-     - 50.0 ps
+     - 72.4 ps
+     - 54.7 ps
+     - 44.6 ps
    * - port registers, from the flop mean
-     - -28.3 to +21.0 ps
-     - -19.8 to +17.1 ps
-     - -15.6 to +15.1 ps
+     - -28.0 to +26.4 ps
+     - -19.7 to +18.2 ps
+     - -14.2 to +13.7 ps
    * - SRAM clock pins (mean)
-     - 426.9 ps
-     - 315.0 ps
-     - 250.4 ps
+     - 436.2 ps
+     - 321.3 ps
+     - 254.8 ps
 
-Of the clock wire above the leaf buffers, 89.4% lies on M5 to M7 (target
+Of the clock wire above the leaf buffers, 91.0% lies on M5 to M7 (target
 95%). The figures come from ``make clock-report`` on the final database
 with its SPEF.
 
@@ -219,14 +219,14 @@ read the answers through its packet reader.
 Scan
 ----
 
-Every flop is a scan flop (SDFH) on one of 16 chains, 766 flops each (run 013),
+Every flop is a scan flop (SDFH) on one of 16 chains, 766 flops each (run 015),
 from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
 SDFH has only an inverted output, so each chain inverts at every stage. Test
 mode is ``scan_mode`` high. Shift is ``scan_en`` high, clocked on ``clk`` at
 100 MHz (the ``shift`` mode). With ``scan_mode`` high the internal reset
 follows ``rst_n`` directly. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low. The clock gates take ``scan_en`` as their test
-enable. The shift simulation of run 013 passed on all 16 chains.
+enable. The shift simulation of run 015 passed on all 16 chains.
 
 Power
 -----
@@ -236,8 +236,8 @@ straps 0.32 um wide at a 5.4 um pitch across the whole block. M8 straps
 beneath them tie the two halves of the grid that the link-bank spine
 divides.
 
-Run 013 read 41.08 mW on the workload run at the typical corner and a
-static drop of 0.62% on VDD and 0.41% on VSS (limit 2.5%).
+Run 015 read 41.13 mW on the workload run at the typical corner and a
+static drop of 0.63% on VDD and 0.47% on VSS (limit 2.5%).
 
 The drop analysis takes each 2048x39 link bank at 3 mW at least and each
 smaller SRAM at 1 mW at least. The SRAM Liberty charges every macro about

@@ -218,3 +218,13 @@ otherwise. Hold is not timed before the clock tree.
      - 0 router violations (six passes), 623 markers of M6.W.2 from the power grid's via stacks, LVS passes
      - 33,559 um2 with the macros, 95,141 cells, 54.3%
      - runs/014; timing model passes; clock slew, flop spread, data slew and the clock layer share open
+   * - 015
+     - release 1.0: five-cut M5 to M8 via stacks in the power grid
+     - whole ``make signoff`` (clean clone of 50dcf76, brought to 8524711 before sign-off; 8 threads, 2 h 11 min)
+     - +1.5 (placed), -14.3 (after the tree), -18.8 (global route, func), -19.9 (sign-off, after the swaps)
+     - 0 (placed), -0.03 (after the tree), -0.09 (global route, func), -0.025 (sign-off)
+     - +9.4 ps at FF, +18.9 ps at SS at sign-off
+     - none
+     - routing, DRC and LVS pass
+     - 33,556 um2 with the macros, 95,114 cells, 54.3%
+     - runs/015; SIGNOFF OPEN (slack, clocks, electrical); clock layer share 91.0% and flop spread 72.4 ps fail

@@ -9,67 +9,64 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 013: macros blue, cells green, clock trunk red](runs/013_final_layout.png)
+![final database of run 015: macros blue, cells green, clock trunk red](runs/015_final_layout.png)
 
-The picture is the final database of run 013, the latest whole sign-off
-run: macros blue, standard cells green by density and the clock nets above
-the leaf buffers red.
+The picture is the final database of release 1.0: macros blue, standard
+cells green by density and the clock nets above the leaf buffers red.
 
-The block is **not signed off**, and release 1.0 has not been built. Run 013
-(`make signoff`, runs/013) is the first build of the current RTL in which
-equivalence, gate simulation, power and IR drop pass on the routed netlist
-and setup is nearly met. The link banks' forwarding now carries a latest
-mark on the newest queued write of each word (review row E10), which took
-the dequeue loop from -173 ps (run 011) to -21.0 ps at SS on extracted
-parasitics, after threshold-voltage swaps on the routed database. What is
-left is local: 324 router violations, 643 DRC markers and 45 LVS shorts,
-all in one square at the queue cache east of the head table where cells
-fill up to 86% of the area, and the clock and data slew, flop spread and
-clock layer share figures below. Its verdict was SIGNOFF FAIL, of which
-gate simulation, equivalence, RTL, power and IR drop failed only because
-their pending rows had nothing left under them. Those rows are removed, and
-every other miss stands in `signoff/pending`.
+This is **release 1.0**, commit 8524711, built and checked by run 015, a
+whole `make signoff` from a clean clone with an empty HOME (runs/015). Its
+stages were built from commit 50dcf76, whose flow, RTL and constraints are
+those of the release commit, and its sign-off ran at 8524711 (runs/015 says
+how). The block is **not signed off**. Its verdict was
+`SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open: slack, clocks, electrical`.
+Routing, DRC, LVS, equivalence, gate simulation, power and IR drop pass;
+setup misses by 19.9 ps at SS on 4 endpoints, and clock and data slew miss
+their limits. Of the project's checks, the scan shift and reset simulations,
+the floorplan targets and the timing model check pass, and the clock layer
+share and the flop spread fail. Each miss stands in `signoff/pending` with
+its figure and cause. Run 014 (runs/014) brought the routing to zero
+violations with a density screen over the queue cache, and run 015 cleared
+the last DRC rule, the power grid's M6 via landings.
 
 The RTL was frozen again at commit a022b3a, with the latest mark of review
-row E10 in `rtl/` (its reason is run 012's tree stage, runs/012).
+row E10 in `rtl/`, and is unchanged since.
 
 ## Targets and results
 
-Figures name their run in `runs/`. Run 013 built the stages up to the
-clock tree from a clean clone of b115f71, went on from global route at
-b1de878 and from the swap stage at 73bdfc6 (runs/013 says what changed
-between them), and its model check was run again at 74f1522. The figures
-of this table are run 013's unless the row says otherwise.
+Every figure of this table is run 015's, on the release commit, unless the
+row names another run.
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.684 | met | bench `test=workload`, run 013 |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench `test=latency`, run 013 |
-| bench runs on the RTL | all pass | 15 of 15 items | met | run 013 |
-| mutants and coverage | sign-off `mutants`, `coverage` | pass; one control survivor no port can see (test plan) | met | run 013 |
-| netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 013 |
-| structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 013 |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.684 | met | bench `test=workload`, run 015 |
+| dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench `test=latency`, run 015 |
+| bench runs on the RTL | all pass | 15 of 15 items | met | run 015 |
+| mutants and coverage | sign-off `mutants`, `coverage` | pass; one control survivor no port can see (test plan) | met | run 015 |
+| netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
+| structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 015 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
-| cells | about 50,000 placed; ceiling 100,000 | 85,219 placed, 93,995 final | under the ceiling, over the plan | run 013, specification section Size |
-| setup slack at SS, aged | not negative at sign-off | -21.0 ps, 10 of 25,269 endpoints, TNS -0.095 ns (TT +161.6, FF +219.9) | open | run 013 |
-| hold | not negative, every corner | +16.2 ps SS, +15.1 ps TT, +9.3 ps FF, both modes | met | run 013 |
-| port register skew | at most 62.5 ps | 28.3 ps at SS | met | run 013 |
-| clock slew | 40 ps | 57.7 ps at TT, 127 register clock pins over | open | run 013 |
-| flop spread (project check) | 62.5 ps | 67.0 ps at SS, 56.0 TT, 50.0 FF | open | `make clock-report`, run 013 |
-| data slew | 60 ps | 1,475 pins over at SS, worst 123 ps | open | run 013 |
-| capacitance | Liberty limits | none over | met | run 013 |
-| power | workload at TT | 41.08 mW | measured | run 013 |
-| IR drop per rail | at most 2.5% | 0.62% VDD, 0.41% VSS | met | run 013 |
-| utilization | 52% placed | 52% placed, 54.0% final | met | run 013 |
-| die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,972 um2 | met | run 013 |
-| aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 013 |
-| scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 013 |
-| SLVT share | at most 25% | 3.8% final | met | run 013 |
-| four-state reset | no control output unknown | none unknown on the final netlist | met | run 013 |
-| clock nets on M5 to M7 | at least 95% of length | 89.4% | open | run 013 |
-| global route | no overflow | none | met | run 013 |
-| detailed route, DRC, LVS | no error beyond a stock block's | 324 router violations, 643 markers in three rules, 45 shorts | open | run 013 |
-| timing model against the block | project check, 5 ps | functional ports within 4.35 ps; scan_out up to 14.3 ps early | open | run 013 |
+| cells | about 50,000 placed; ceiling 100,000 | 85,482 placed, 95,114 final | under the ceiling, over the plan | run 015, specification section Size |
+| setup slack at SS, aged | not negative at sign-off | -19.9 ps, 4 of 25,269 endpoints, TNS -0.025 ns (TT +183.4, FF +232.3) | open | run 015 |
+| hold | not negative, every corner | +18.9 ps SS, +15.5 ps TT, +9.4 ps FF, both modes | met | run 015 |
+| port register skew | at most 62.5 ps | passes at SS | met | run 015 |
+| clock slew | 40 ps | 54.4 ps at TT, 111 register clock pins over | open | run 015 |
+| flop spread (project check) | 62.5 ps | 72.4 ps at SS, 54.7 TT, 44.6 FF | open | `make clock-report`, run 015 |
+| data slew | 60 ps | 1,546 pins over at SS, worst 90.9 ps | open | run 015 |
+| capacitance | Liberty limits | none over | met | run 015 |
+| power | workload at TT | 41.13 mW | measured | run 015 |
+| IR drop per rail | at most 2.5% | 0.63% VDD, 0.47% VSS | met | run 015 |
+| utilization | 52% placed | 52% placed, 54.3% final | met | run 015 |
+| die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,972 um2 | met | run 015 |
+| aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 015 |
+| scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 015 |
+| SLVT share | at most 25% | 4.1% final | met | run 015 |
+| four-state reset | no control output unknown | none unknown on the final netlist | met | run 015 |
+| clock nets on M5 to M7 | at least 95% of length | 91.0% | open | run 015 |
+| global route | no overflow | none | met | run 015 |
+| detailed route | no violation | 0 violations after nine passes | met | run 015 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on the 132 of 660 windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 015 |
+| timing model against the block | project check, 5 ps | within 4.32 ps at SS and 2.03 ps at FF, scan outputs included | met | run 015 |
 
 ## Running it
 
@@ -110,39 +107,38 @@ a link to a cache folder if you like. A change of `flow/settings.tcl` or
 
 Closed: the specification (`doc/spec.rst` and its sections), the interface
 document, the review table, the full-size RTL, the testbench with its
-reference model and twelve runs, the Murphi models, the constraints of both
-modes and the long-life grade script, the flow scripts from synthesis to GDS
-with the threshold-voltage swap stage and the hand-off views, the
-integration notes (`doc/integration.rst`) and the hand-off note
-(`doc/handoff.rst`), which quote run 013 until a release run replaces it. CI
-runs the function checks, the flow through detailed placement, early
+reference model, twelve runs and cases C1 to C9, the Murphi models, the
+constraints of both modes and the long-life grade script, the flow scripts
+from synthesis to GDS with the density screen over the queue cache, the
+threshold-voltage swap stage and the hand-off views, the timing model check,
+the integration notes (`doc/integration.rst`) and the hand-off note
+(`doc/handoff.rst`), both from run 015. Routing, DRC and LVS pass since
+run 015, and the timing model check since run 014.
+
+CI runs the function checks, the flow through detailed placement, early
 sign-off, the floorplan check and the reset and scan simulations with their
-faults; the steps after placement run side by side. Dry runs on clean
-clones with an empty HOME: b1de878 on four cores beside run 013, 10 passed,
-0 failed, 23 minutes 46 seconds; 0b85cd3, whose CI inputs are those of this
-commit, alone on the machine, 10 passed, 0 failed, 18 minutes 20 seconds.
+faults; the steps after placement run side by side. A dry run on a clean
+clone of 8524711, whose CI inputs are those of this commit, with an empty
+HOME on four cores beside run 015: 10 passed, 0 failed, 20 minutes 44
+seconds.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup, 21 ps at SS on 10 endpoints. The worst path now runs from the
-  dequeue's stage 4 pointer through the compare with the link write queue,
-  the successor and the stage 3 pointer to a bank's dequeue compare, and its
-  cells are SLVT already.
-- Routing, DRC and LVS, all in the square at the queue cache east of the
-  head table (x 40 to 100, y 160 to 200 um). Repair, tree and hold buffers take its cells
-  from 77% of the area placed to 86% routed. Two placement trials (runs/012)
-  did not cure it within the cell ceiling.
-- Clock slew (57.7 ps at TT) and flop spread (67.0 ps at SS) below the cache
-  entries' clock gates, and the clock layer share (89.4%), where pin access
-  and the short nets between delay pads put wire on M2 to M4, and the
-  incremental routes of the global route stage reroute tree nets low
-  (runs/013).
-- Data slew, 1,475 pins over 60 ps at SS after the swaps.
-- The timing model misses the scan outputs' clock-to-output by up to
-  14.3 ps; its functional ports are within 4.35 ps.
+- Setup, 19.9 ps at SS on 4 endpoints. The worst path runs from bank 2's
+  SRAM read data through the link write queue compare and a chain of eight
+  slew repeaters across the spine (132 ps) to bank 0's dequeue compare. Its
+  cells are SLVT already; fewer, stronger repeaters on that net are the next
+  step.
+- Clock slew (54.4 ps at TT, 111 pins) and flop spread (72.4 ps at SS),
+  below the cache entries' clock gates. The tree stage estimates their leaf
+  nets on M5, and the router takes them on M2 and M3 (runs/014).
+- Data slew, 1,546 pins over 60 ps at SS after the swaps.
+- The clock layer share (91.0%): the delay pads' short nets and the
+  detailed router put wire on M2 to M4 where the global route's guides are
+  on M5 and M6 (runs/014, runs/015).
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
-Figures in this file come from run 013 (runs/013) unless a row names
+Figures in this file come from run 015 (runs/015) unless a row names
 another run.
