@@ -194,10 +194,10 @@ the moved outputs up to 14.3 ps early. With the buffer at the pin (commit
 Setup
 -----
 
-The worst path runs from bank 2's registered dequeue match through the
-link write queue compare, the successor and a chain of eight repeaters
-(wire238505 to wire230541, BUFx3 and BUFx6f, 16 ps each) from one side of
-the spine to the other, into bank 0's dequeue compare::
+The worst path runs from bank 2's registered dequeue match through a chain
+of eight repeaters (wire238505 to wire230541, BUFx3 and BUFx6f, 152 ps in
+all) from one side of the spine to the other, into bank 0's dequeue
+compare::
 
   u_store.u_bank2.data_deq_match[3]$_DFF_P_/QN     530.01
   gain223324/Y (BUFx24_ASAP7_75t_SL)               708.96

@@ -160,9 +160,10 @@ dequeue compare::
   wire230541/Y (BUFx6f_ASAP7_75t_SL)               894.1
   u_store.u_bank0.data_deq_match[1]$_DFF_P_/D      slack -19.9
 
-The eight repeaters take 132 ps for a wire from one side of the spine to
-the other. They are the slew repair's, with 1.2 to 1.6 fF each, and fewer,
-stronger ones on that net are the next step; no run has tried it.
+The eight repeaters take 152 ps for a wire from one side of the spine to
+the other. They are the repair's long-wire repeaters (``wire*``), seven of
+them driving 0.8 to 1.6 fF. Fewer, stronger repeaters on that net are the
+next step; no run has tried it.
 
 Clocks
 ------

@@ -125,8 +125,8 @@ seconds.
 Open, each with its figure in `signoff/pending`:
 
 - Setup, 19.9 ps at SS on 4 endpoints. The worst path runs from bank 2's
-  SRAM read data through the link write queue compare and a chain of eight
-  slew repeaters across the spine (132 ps) to bank 0's dequeue compare. Its
+  SRAM read data through a chain of eight slew repeaters across the spine
+  (152 ps) to bank 0's dequeue compare. Its
   cells are SLVT already; fewer, stronger repeaters on that net are the next
   step.
 - Clock slew (54.4 ps at TT, 111 pins) and flop spread (72.4 ps at SS),
