@@ -216,8 +216,9 @@ Clocks and clock layer share
 The clock slew misses are on the cache entries' gated trees. The worst
 pin's leaf net is a BUFx24 driving 12 flops over 42 x 19 um, and the global
 route guides leaf nets like signals, on M2 and M3 (69.5 um of M2 guides on
-that net). The tree stage's slew passes estimate every clock net on M5, so
-they see these nets well under their 36 ps target. The screen spread the
+that net). The tree stage's slew passes work on placement estimates with
+the clock wire on M5, where they see few pins over their 36 ps target. The
+screen spread the
 cache's flops wider than in run 013, and the slew and flop spread are a
 little worse.
 

@@ -172,9 +172,12 @@ With the shorter stacks, the clock wire below M5 above the leaf buffers
 fell from 1,801 um (M4 1,073 um) to 1,320 um (M4
 659 um): delay pads 366 um, cache gate trees 442 um, taps 158 um, ribs
 80 um and the rest 274 um. The clock slew misses are still on the cache
-entries' gated trees (54.4 ps at TT on a leaf of ``g_entry[12]``), where the
-tree stage estimates the leaf nets on M5 and the router takes them on M2 and
-M3 (runs/014).
+entries' gated trees (54.4 ps at TT on a leaf of ``g_entry[12]``). On run
+015's tree database, placement estimates see 12 register clock pins over
+40 ps at SS (47.0 ps worst) with the clock wire on M5, and 15 (47.1 ps)
+with it on M3, against 852 pins and 59.2 ps on the extracted final
+database. The layer of the estimate therefore does not explain the gap,
+and its cause has not been traced.
 
 Views
 -----

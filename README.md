@@ -130,8 +130,9 @@ Open, each with its figure in `signoff/pending`:
   cells are SLVT already; fewer, stronger repeaters on that net are the next
   step.
 - Clock slew (54.4 ps at TT, 111 pins) and flop spread (72.4 ps at SS),
-  below the cache entries' clock gates. The tree stage estimates their leaf
-  nets on M5, and the router takes them on M2 and M3 (runs/014).
+  below the cache entries' clock gates. Placement estimates see few of these
+  misses, and the cause of the gap to extraction has not been traced
+  (runs/015).
 - Data slew, 1,546 pins over 60 ps at SS after the swaps.
 - The clock layer share (91.0%): the delay pads' short nets and the
   detailed router put wire on M2 to M4 where the global route's guides are
