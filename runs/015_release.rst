@@ -173,10 +173,11 @@ fell from 1,801 um (M4 1,073 um) to 1,320 um (M4
 659 um): delay pads 366 um, cache gate trees 442 um, taps 158 um, ribs
 80 um and the rest 274 um. The clock slew misses are still on the cache
 entries' gated trees (54.4 ps at TT on a leaf of ``g_entry[12]``). On run
-015's tree database, placement estimates see 12 register clock pins over
-40 ps at SS (47.0 ps worst) with the clock wire on M5, and 15 (47.1 ps)
-with it on M3, against 852 pins and 59.2 ps on the extracted final
-database. The layer of the estimate therefore does not explain the gap,
+015's tree database, placement estimates see 12 clock pins named CLK (the
+flops' and clock gates') over 40 ps at SS, 47.0 ps the worst, with the
+clock wire on M5, and 15 (47.1 ps) with it on M3. On the extracted final
+database the clock tree report counts 852 clock pins of every kind over
+40 ps at SS, 59.2 ps the worst. The layer of the estimate therefore does not explain the gap,
 and its cause has not been traced.
 
 Views
