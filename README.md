@@ -117,10 +117,10 @@ run 015, and the timing model check since run 014.
 
 CI runs the function checks, the flow through detailed placement, early
 sign-off, the floorplan check and the reset and scan simulations with their
-faults; the steps after placement run side by side. A dry run on a clean
-clone of 8524711, whose CI inputs are those of this commit, with an empty
-HOME on four cores beside run 015: 10 passed, 0 failed, 20 minutes 44
-seconds.
+faults; the steps after placement run side by side. Dry runs on clean
+clones with an empty HOME: 8524711 on four cores beside run 015, 10 passed,
+0 failed, 20 minutes 44 seconds; c3e943a, whose CI inputs are those of this
+commit, on six cores, 10 passed, 0 failed, 21 minutes 26 seconds.
 
 Open, each with its figure in `signoff/pending`:
 
