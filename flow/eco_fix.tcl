@@ -1,5 +1,6 @@
-# ECO on the routed database: clock leaf splits, setup and hold repair on
-# the extracted parasitics, then the block routed again
+# ECO on the routed database: splits of the clock and data nets that the
+# extraction reads over their slew targets, setup and hold repair on the
+# extracted parasitics, then a route of the nets that the ECO changed
 #
 # Estimates before the route read low against extraction on this block: on
 # run 015, the 1,546 data pins over the slew limit at SS averaged 52.3 ps on
@@ -7,6 +8,16 @@
 # leaf clock nets, routed on M2 and M3, reached 59.2 ps where placement
 # estimates saw at most 47.0. This stage repairs on the extraction itself.
 source [file join [file dirname [info script]] common.tcl]
+
+# Data nets whose worst sink reads over eco_data_slew_select ps at SS are
+# split; the number of drivers is chosen so that the wire part of the slew
+# (sink slew less the driver's own) would fall to eco_data_slew_target ps if
+# it went with the square of the wire length. Both are this stage's own.
+set eco_data_slew_select 54.0
+set eco_data_slew_target 48.0
+# An upper clock net whose loads the leaf splits raise by half or more, to
+# at least this many, is split in turn.
+set eco_parent_split_loads 5
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 load_stage 9_route
@@ -79,9 +90,19 @@ proc eco_figures {label} {
     $label [slack_ps [sta::worst_slack_cmd max]] [slack_ps [sta::worst_slack_cmd min]] $data $clock $clock_worst]
 }
 
+proc net_signature {net} {
+  lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
 set start_time [clock seconds]
 eco_figures before
 set before [cell_states]
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [net_signature $net]
+  }
+}
 
 lassign $signal_layers signal_bottom signal_top
 lassign $grade_clock_layers clock_bottom clock_top
@@ -91,12 +112,14 @@ foreach {layer adjustment} $route_adjustment {
 }
 remove_fillers
 
-# Leaf clock nets over the target at SS: a twin of the driver on the same
-# input takes one half of the sinks, split at the median of the longer side,
-# and each of the two stands at the centre of its half. Both keep the
-# driver's level, so the split adds no stage; the sinks' wire halves.
+# A net is split by twins of its driver on the same input: the sinks fall
+# into groups by place (halved along the longer side, see split_by_place),
+# the driver keeps the first group and a twin drives each other one, and
+# every driver stands at the centre of its group. The split adds no stage
+# and shortens the wire that each driver sees. A net with one sink gets a
+# repeater of the driver's cell half-way instead.
 set ::eco_splits 0
-proc split_leaf {net} {
+proc split_net {net parts prefix} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set sinks {}
@@ -106,25 +129,54 @@ proc split_leaf {net} {
       lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
     }
   }
-  lassign [split_by_place $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
-  incr ::eco_splits
-  set name eco_clock_split_$::eco_splits
-  set twin [odb::dbInst_create $block [$driver getMaster] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  [$twin findITerm Y] connect $out
-  foreach sink $moved {
-    set iterm [lindex $sink 0]
+  if {[llength $sinks] == 1} {
+    set box [[$net getFirstOutput] getBBox]
+    set from [list [$box xCenter] [$box yCenter]]
+    lassign [lindex $sinks 0] iterm x y
+    incr ::eco_splits
+    set name ${prefix}_$::eco_splits
+    set repeater [odb::dbInst_create $block [$driver getMaster] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType [$net getSigType]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
     $iterm disconnect
     $iterm connect $out
+    set width [[$repeater getMaster] getWidth]
+    $repeater setLocation [expr {round(([lindex $from 0] + $x) / 2.0 - $width / 2)}] [expr {round(([lindex $from 1] + $y) / 2.0)}]
+    $repeater setPlacementStatus PLACED
+    return 1
   }
-  foreach {inst half} [list $twin $moved $driver $kept] {
-    lassign [centre $half] x y
+  set limit [expr {([llength $sinks] + $parts - 1) / $parts}]
+  set groups [split_by_place $sinks $limit]
+  set input [[$driver findITerm A] getNet]
+  set drivers [list $driver [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    incr ::eco_splits
+    set name ${prefix}_$::eco_splits
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType [$net getSigType]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $out
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lappend drivers $twin $group
+  }
+  foreach {inst group} $drivers {
+    lassign [centre $group] x y
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
   }
+  return [expr {[llength $groups] - 1}]
+}
+
+proc split_leaf {net} {
+  split_net $net 2 eco_clock_split
 }
 
 proc centre {points} {
@@ -133,6 +185,11 @@ proc centre {points} {
   list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
 }
 
+# Nets to split, chosen on the extraction before any edit
+set clock_nets [dict create]
+foreach net [clock_tree_nets] {
+  dict set clock_nets [$net getName] 1
+}
 set split_nets {}
 foreach net [clock_tree_nets] {
   if {![clock_net_is_leaf $net] || [$net getFirstOutput] eq "NULL"} {
@@ -146,10 +203,96 @@ foreach net [clock_tree_nets] {
     lappend split_nets $net
   }
 }
+
+# Data nets: every pin over the selection limit at SS, by net
+set_max_transition $eco_data_slew_select [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes SS
+set report [sta::redirect_string_end]
+set_max_transition [dict get $grade_slew_ps data] [current_design]
+set data_worst [dict create]
+set unparsed 0
+foreach line [split $report "\n"] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+    incr unparsed
+    continue
+  }
+  if {$limit < [dict get $grade_slew_ps clock] + 1} {
+    continue
+  }
+  set found [get_pins -quiet $pin]
+  if {[llength $found] != 1} {
+    incr unparsed
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $found]
+  set name [[$iterm getNet] getName]
+  if {![dict exists $data_worst $name] || [dict get $data_worst $name] < $slew} {
+    dict set data_worst $name $slew
+  }
+}
+if {$unparsed > 0} {
+  fail "eco: $unparsed slew report lines not parsed"
+}
+set data_splits {}
+set data_skipped [dict create]
+dict for {name slew} $data_worst {
+  set net [$block findNet $name]
+  set output [$net getFirstOutput]
+  if {[dict exists $clock_nets $name]} {
+    dict incr data_skipped clock
+    continue
+  }
+  if {$output eq "NULL" || [llength [$net getBTerms]] > 0} {
+    dict incr data_skipped port
+    continue
+  }
+  set driver [$output getInst]
+  if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+    dict incr data_skipped [regsub {_ASAP7.*} [[$driver getMaster] getName] ""]
+    continue
+  }
+  set own [get_property [get_pins [$output getName]] slew_max]
+  set wire [expr {$slew - $own}]
+  set room [expr {max($eco_data_slew_target - $own, 5.0)}]
+  set parts [expr {min(4, max(2, int(ceil(sqrt(max($wire, 0.0) / $room)))))}]
+  lappend data_splits $net $parts
+}
+puts "eco: [dict size $data_worst] data nets with a sink over $eco_data_slew_select ps at SS, [expr {[llength $data_splits] / 2}] to split; not split: $data_skipped"
+
+# Leaf clock nets, then the upper clock nets whose loads those splits raise
+set parent_loads [dict create]
+foreach net $split_nets {
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  dict set parent_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
+}
 foreach net $split_nets {
   split_leaf $net
 }
 puts "eco: $::eco_splits leaf clock nets over $eco_clock_slew_target ps at SS split"
+set count $::eco_splits
+set parents 0
+dict for {name loads} $parent_loads {
+  set net [$block findNet $name]
+  set after [expr {[llength [$net getITerms]] - 1}]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    continue
+  }
+  if {$after >= $eco_parent_split_loads && $after >= 1.5 * $loads} {
+    split_net $net 2 eco_clock_parent
+    incr parents
+  }
+}
+puts "eco: $parents upper clock nets split, [dict size $parent_loads] above the split leaves"
+set count $::eco_splits
+foreach {net parts} $data_splits {
+  split_net $net $parts eco_data_split
+}
+puts "eco: [expr {[llength $data_splits] / 2}] data nets split, [expr {$::eco_splits - $count}] drivers added"
 
 # Setup at the aged slow corner, then hold. A slew repair here
 # (repair_design with 20% of the limit held back) was dropped after run 016's
@@ -166,22 +309,15 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2}
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
-# Legalization moves only the cells that the ECO added or resized: the rest
-# are locked around it and get their status back after.
+# Legalization moves only the cells that the ECO added, resized or moved:
+# the rest are locked around it and get their status back after.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && ![string match eco_clock_split_* $name]} {
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  }
-}
-foreach net $split_nets {
-  set driver [[$net getFirstOutput] getInst]
-  if {[$driver getPlacementStatus] eq "LOCKED"} {
-    $driver setPlacementStatus PLACED
   }
 }
 detailed_placement
@@ -206,23 +342,51 @@ dict for {name state} $before {
 }
 puts "eco: $changed cells added, resized or moved, $removed removed"
 
-# The block is routed again from nothing: every signal wire goes, then a
-# whole global route and the detailed route. On run 015's database, a route
-# that kept the wires of the nets that the ECO left alone took as long in
-# its first pass as a route from nothing (the router's first pass reroutes
-# every net of each region), and stopped in its third pass with DRT-1231 on
-# the scan enable pin of a cache flop that the ECO had not touched. The
-# resizer's incremental global route was still in its maze passes after 17
-# minutes on the 10,148 nets of the changed cells, where a whole global
-# route takes about one.
-set cleared 0
+# Only the nets that the ECO changed are routed again: a net goes if it is
+# new, if its pins changed, or if one of its cells was added, resized or
+# moved; every other net keeps its wire, which the extraction that this
+# stage repaired on has read. A whole global route gives the changed nets
+# their guides (about a minute), and the detailed router, which sees the
+# kept wires as routed, reroutes only the nets without wire in its first
+# passes. Where it stops with DRT-1231 (a pin without access point) on a
+# net that kept its wire, that net's wire goes too and the route runs again,
+# up to eco_route_attempts times; after that the block is routed from
+# nothing, as run 016 did. Run 016 routed every net again and lost its
+# repairs: setup before the threshold swaps went from -30.5 ps (the
+# extraction that it repaired on) to -52.8 ps, and the data slew misses
+# from 2,283 to 2,935.
+set eco_route_attempts 3
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]} {
+    dict set dirty $name 1
+  }
+}
+set cleared 0
+dict for {name -} $dirty {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: wires of $cleared nets cleared"
+puts "eco: [dict size $dirty] nets changed, wires of $cleared of them cleared"
 
 proc congestion_overflow {path} {
   if {![file exists $path]} {
@@ -239,18 +403,76 @@ proc congestion_overflow {path} {
   return $total
 }
 
-file delete -force $out_dir/9_fix_congestion.rpt
-pin_access
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/9_fix_congestion.rpt -verbose
-puts "eco: [congestion_overflow $out_dir/9_fix_congestion.rpt] units of global route overflow left"
+proc eco_global_route {} {
+  global out_dir
+  file delete -force $out_dir/9_fix_congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/9_fix_congestion.rpt -verbose
+  puts "eco: [congestion_overflow $out_dir/9_fix_congestion.rpt] units of global route overflow left"
+}
 
-set droute_end_iter 30
-detailed_route -output_drc $out_dir/9_fix_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+# The detailed route; returns the pins that DRT-1231 names, or an empty
+# list when the route ended. Any other stop fails the stage.
+proc eco_detailed_route {} {
+  global out_dir
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/9_fix_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+  if {[llength $pins] == 0} {
+    fail "eco: detailed route stopped: $message"
+  }
+  return $pins
+}
+
+pin_access
+eco_global_route
+set attempt 1
+while {[llength [set stuck [eco_detailed_route]]] > 0} {
+  puts "eco: detailed route attempt $attempt stopped with DRT-1231 on [join $stuck {, }]"
+  if {$attempt >= $eco_route_attempts} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: wires of all $cleared nets cleared, the block routed from nothing"
+    eco_global_route
+    if {[llength [eco_detailed_route]] > 0} {
+      fail "eco: the route from nothing stopped with DRT-1231"
+    }
+    break
+  }
+  foreach pin $stuck {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set found [get_pins -quiet $pin]
+      if {[llength $found] == 1} {
+        set iterm [sta::sta_to_db_pin $found]
+      }
+    }
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      fail "eco: DRT-1231 pin $pin not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wire of [$net getName] cleared for $pin"
+  }
+  incr attempt
+}
 
 set antenna_rounds 0
 while {[check_antennas -report_file $out_dir/9_fix_antenna.rpt] > 0 && $antenna_rounds < 3} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $out_dir/9_fix_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+  if {[llength [eco_detailed_route]] > 0} {
+    fail "eco: the route after antenna repair stopped with DRT-1231"
+  }
   incr antenna_rounds
 }
 
