@@ -345,16 +345,23 @@ puts "eco: $changed cells added, resized or moved, $removed removed"
 # Only the nets that the ECO changed are routed again: a net goes if it is
 # new, if its pins changed, or if one of its cells was added, resized or
 # moved; every other net keeps its wire, which the extraction that this
-# stage repaired on has read. A whole global route gives the changed nets
-# their guides (about a minute), and the detailed router, which sees the
-# kept wires as routed, reroutes only the nets without wire in its first
-# passes. Where it stops with DRT-1231 (a pin without access point) on a
-# net that kept its wire, that net's wire goes too and the route runs again,
-# up to eco_route_attempts times; after that the block is routed from
-# nothing, as run 016 did. Run 016 routed every net again and lost its
-# repairs: setup before the threshold swaps went from -30.5 ps (the
-# extraction that it repaired on) to -52.8 ps, and the data slew misses
-# from 2,283 to 2,935.
+# stage repaired on has read. The global router then routes the nets
+# without wire and keeps the other nets' guides, and the detailed router,
+# which sees the kept wires as routed, reroutes only the nets without wire
+# in its first passes. In later passes it rips up kept nets next to
+# violations, and there it stopped with DRT-1231 (a pin without access
+# point) on scan enable pins of cache flops whose nets had kept their wires:
+# on run 015's database (g_entry[18].head_q[16]/SE), and in the first trial
+# of this stage on run 016's database on that pin and, with its net
+# cleared, on g_entry[0].head_q[15]/SE. So the scan enable nets (the nets of
+# every SE pin) are routed again too. Where the route still stops with
+# DRT-1231, the named net's wire goes and the route runs again, up to
+# eco_route_attempts times; after that every wire goes and the detailed
+# router routes the whole block on the guides, which are the first global
+# route's for every net that the ECO left alone. Run 016 routed every net
+# again from a new global route and lost its repairs: setup before the
+# threshold swaps went from -30.5 ps (the extraction that it repaired on)
+# to -52.8 ps, and the data slew misses from 2,283 to 2,935.
 set eco_route_attempts 3
 set dirty [dict create]
 foreach inst [$block getInsts] {
@@ -369,6 +376,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set scan_enable_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -376,6 +384,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]} {
     dict set dirty $name 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [$iterm isInputSignal]} {
+      if {![dict exists $dirty $name]} {
+        incr scan_enable_nets
+      }
+      dict set dirty $name 1
+      break
+    }
   }
 }
 set cleared 0
@@ -386,7 +403,7 @@ dict for {name -} $dirty {
     incr cleared
   }
 }
-puts "eco: [dict size $dirty] nets changed, wires of $cleared of them cleared"
+puts "eco: [dict size $dirty] nets to route again ($scan_enable_nets scan enable nets among them that the ECO did not change), wires of $cleared of them cleared"
 
 proc congestion_overflow {path} {
   if {![file exists $path]} {
@@ -440,10 +457,9 @@ while {[llength [set stuck [eco_detailed_route]]] > 0} {
         incr cleared
       }
     }
-    puts "eco: wires of all $cleared nets cleared, the block routed from nothing"
-    eco_global_route
+    puts "eco: wires of all $cleared nets cleared, the detailed route runs on the kept guides"
     if {[llength [eco_detailed_route]] > 0} {
-      fail "eco: the route from nothing stopped with DRT-1231"
+      fail "eco: the detailed route of every net stopped with DRT-1231"
     }
     break
   }
