@@ -115,11 +115,12 @@ remove_fillers
 # A net is split by twins of its driver on the same input: the sinks fall
 # into groups by place (halved along the longer side, see split_by_place),
 # the driver keeps the first group and a twin drives each other one, and
-# every driver stands at the centre of its group. The split adds no stage
+# every driver stands at the centre of its group, or, with in_place, where
+# the driver stood. The split adds no stage
 # and shortens the wire that each driver sees. A net with one sink gets a
 # repeater of the driver's cell half-way instead.
 set ::eco_splits 0
-proc split_net {net parts prefix} {
+proc split_net {net parts prefix {in_place 0}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set sinks {}
@@ -166,10 +167,15 @@ proc split_net {net parts prefix} {
     }
     lappend drivers $twin $group
   }
+  lassign [$driver getLocation] home_x home_y
   foreach {inst group} $drivers {
-    lassign [centre $group] x y
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+    if {$in_place} {
+      $inst setLocation $home_x $home_y
+    } else {
+      lassign [centre $group] x y
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+    }
     $inst setPlacementStatus PLACED
   }
   return [expr {[llength $groups] - 1}]
@@ -263,7 +269,12 @@ dict for {name slew} $data_worst {
 }
 puts "eco: [dict size $data_worst] data nets with a sink over $eco_data_slew_select ps at SS, [expr {[llength $data_splits] / 2}] to split; not split: $data_skipped"
 
-# Leaf clock nets, then the upper clock nets whose loads those splits raise
+# Leaf clock nets, then the upper clock nets whose loads those splits raise.
+# Where the upper net's driver hangs on a clock gate's output, its twin stays
+# beside it: in the first trial of these splits on run 016's database, each
+# twin stood at its group's centre, and 81 ICGx1 outputs drove their two
+# buffers over up to 60 um with up to 359 ps of slew at SS, which spread the
+# late clock arrivals at SS over 222.6 ps and took hold at SS to -103.6 ps.
 set parent_loads [dict create]
 foreach net $split_nets {
   set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
@@ -283,7 +294,9 @@ dict for {name loads} $parent_loads {
     continue
   }
   if {$after >= $eco_parent_split_loads && $after >= 1.5 * $loads} {
-    split_net $net 2 eco_clock_parent
+    set feed [[[[$output getInst] findITerm A] getNet] getFirstOutput]
+    set gated [expr {$feed ne "NULL" && [string match ICG* [[[$feed getInst] getMaster] getName]]}]
+    split_net $net 2 eco_clock_parent $gated
     incr parents
   }
 }
