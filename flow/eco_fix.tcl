@@ -116,9 +116,8 @@ remove_fillers
 # into groups by place (halved along the longer side, see split_by_place),
 # the driver keeps the first group and a twin drives each other one, and
 # every driver stands at the centre of its group, or, with in_place, where
-# the driver stood. The split adds no stage
-# and shortens the wire that each driver sees. A net with one sink gets a
-# repeater of the driver's cell half-way instead.
+# the driver stood. The split adds no stage and shortens the wire that each
+# driver sees.
 set ::eco_splits 0
 proc split_net {net parts prefix {in_place 0}} {
   set block [ord::get_db_block]
@@ -129,24 +128,6 @@ proc split_net {net parts prefix {in_place 0}} {
       set box [$iterm getBBox]
       lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
     }
-  }
-  if {[llength $sinks] == 1} {
-    set box [[$net getFirstOutput] getBBox]
-    set from [list [$box xCenter] [$box yCenter]]
-    lassign [lindex $sinks 0] iterm x y
-    incr ::eco_splits
-    set name ${prefix}_$::eco_splits
-    set repeater [odb::dbInst_create $block [$driver getMaster] $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType [$net getSigType]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $out
-    $iterm disconnect
-    $iterm connect $out
-    set width [[$repeater getMaster] getWidth]
-    $repeater setLocation [expr {round(([lindex $from 0] + $x) / 2.0 - $width / 2)}] [expr {round(([lindex $from 1] + $y) / 2.0)}]
-    $repeater setPlacementStatus PLACED
-    return 1
   }
   set limit [expr {([llength $sinks] + $parts - 1) / $parts}]
   set groups [split_by_place $sinks $limit]
@@ -254,6 +235,14 @@ dict for {name slew} $data_worst {
   }
   if {$output eq "NULL" || [llength [$net getBTerms]] > 0} {
     dict incr data_skipped port
+    continue
+  }
+  # A net with one sink cannot be split. A repeater of the driver's cell
+  # half-way, tried on the 20 such nets of run 016's database, added 42 ps
+  # to the worst setup path (a BUFx24 on bank 2's dequeue compare), which
+  # the setup repair could not see, since the new nets had no parasitics.
+  if {[llength [$net getITerms]] - 1 < 2} {
+    dict incr data_skipped "one sink"
     continue
   }
   set driver [$output getInst]

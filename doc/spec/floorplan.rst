@@ -731,37 +731,70 @@ leaf nets below the queue cache's clock gates, also routed on M2 and M3,
 reached 59.2 ps at SS, where placement estimates of the tree database saw at
 most 47.0 ps. Neither the tree stage nor the repair at global route can see
 these misses, so the routed database is repaired on its own extraction
-(``flow/eco_fix.tcl``, ``make eco-fix``, into ``9_fix.odb``). The stage
-closes the clock slew at the registers; the data slew misses stay open
-(run 016):
+(``flow/eco_fix.tcl``, ``make eco-fix``, into ``9_fix.odb``):
 
 #. The database is extracted (``9_route.spef``) and read at SS and FF.
-#. Every leaf clock net whose worst sink slew at SS is above 34 ps
-   (``eco_clock_slew_target``) gets a twin of its driver on the same input,
-   which takes one half of the sinks, split at the median of the longer
-   side; each of the two buffers moves to the centre of its half. The split
-   adds no stage, and halves the wire that each driver sees.
+#. Nets are split by twins of their driver on the same input: the sinks
+   fall into groups by place, halved along the longer side, the driver
+   keeps one group and a twin drives each other one, and every driver moves
+   to the centre of its group (a twin on a clock gate's output stays beside
+   its driver, below). A split adds no stage and shortens the wire
+   that each driver sees. Three kinds of net are split, all chosen on the
+   extraction before any edit:
+
+   * every leaf clock net whose worst sink slew at SS is above 34 ps
+     (``eco_clock_slew_target``), in two;
+   * every clock net above those leaves whose loads the leaf splits raise
+     by half or more, to five or more, in two. Run 016 split only the
+     leaves, and the upper nets of the cache's gated trees, each of which
+     then reached seven or eight leaf buffers over about 60 um, gave 774
+     clock pins over 40 ps at SS in the final database, worst 80.4 ps (83.7
+     ps at that pin in the ECO's own extraction). The flow's timer checks
+     these pins against the data limit, not the clock limit, so they
+     counted as data slew misses too;
+   * every data net with a sink over 54 ps at SS whose driver is a buffer or
+     an inverter, in two to four: as many as would bring the wire's part of
+     the slew (the sink's slew less the driver's own) to 48 ps if it went
+     with the square of the wire length. Nets with one sink, nets driven
+     by flops or logic and nets on ports are not split. A repeater of the
+     driver's cell half-way on the one-sink nets was tried and dropped: on
+     the worst setup path it added 42 ps that the setup repair could not
+     see. On run 016's routed database, 1,394
+     nets had a sink over 54 ps, and 1,304 of them were split with 1,307
+     added buffers; 61 were driven by scan flops.
 #. ``repair_timing`` for setup with a 10 ps margin (``eco_setup_margin``),
    with the moves that make no net (threshold swaps, sizing up, pin
    swaps), then for hold with the flow's 10 ps margin and at most 2% of the
-   cells as hold buffers. A net that the resizer makes here has no
-   parasitics until the next extraction. A slew repair in this step
+   cells as hold buffers. A net that the resizer or a split makes here has
+   no parasitics until the next extraction. A slew repair in this step
    (``repair_design`` with 20% of the limit held back) was tried in run
    016's first pass and dropped: it put BUFx2 repeaters on long wires, and
    after the route the extraction found 10,725 data pins over the limit
-   (1,546 before).
+   (1,546 before). The splits above differ in that they take their count
+   and place from the extracted wire and keep the driver's cell.
 #. Only the cells that the ECO added, resized or moved are legalized: the
-   rest are locked around ``detailed_placement``. Then every signal wire
-   goes, and the block is routed again as in the route stages: a whole
-   global route and up to 30 passes of the detailed router. Two lighter
-   routes were tried on run 015's database and dropped. The resizer's
-   incremental global route was still in its maze passes after 17 minutes
-   on the 10,148 nets of the changed cells, where a whole global route takes
-   about one. A detailed route that kept the wires of the nets that the ECO
-   left alone took as long in its first pass as a route from nothing, since
-   that pass reroutes every net of each region, and stopped in its third
-   pass with DRT-1231 on the scan enable pin of a cache flop that the ECO
-   had not touched.
+   rest are locked around ``detailed_placement``.
+#. Only the nets that the ECO changed are routed again: new nets, nets
+   whose pins changed and the nets of every cell that was added, resized
+   or moved lose their wires, together with the scan enable nets (below);
+   every other net keeps its wire, as the extraction that the stage repaired
+   on read it. The global router routes only the nets without wire and
+   keeps the others' guides, and the detailed router reroutes only the
+   nets without wire in its first three passes. Run 016 instead routed
+   the whole block again from a new global route, and lost what the stage
+   had repaired: setup before the threshold swaps fell from -30.5 ps to
+   -52.8 ps and the data slew misses rose from 2,283 to 2,935.
+
+   In its later passes the detailed router rips up kept nets next to
+   violations, and there it stopped with DRT-1231 (a pin without access
+   point) on the scan enable pins of cache flops whose nets had kept their
+   wires: once on run 015's database, and twice in the first trial of
+   this stage on run 016's, each time on an SE pin. So the scan enable nets
+   are routed again with the changed nets. Where the route still stops on
+   DRT-1231, the named net's wire goes and the route runs again, up to
+   three times; after that every wire goes and the detailed router routes
+   the whole block on the guides, which are the first global route's for
+   every net that the ECO left alone.
 #. Antenna repair, fill and supply connections as after the first route.
 
 The threshold-voltage stage (``flow/eco_vt.tcl``) then reads the new
@@ -781,12 +814,6 @@ routed database, 86 such swaps took the late spread at SS from 79.1 ps to
 56.9 ps, with the worst hold unchanged (trial outside the flow, on that
 database). In run 016, 183 swaps took it from 83.2 to 57.1 ps, and the clock
 tree report's flop spread at SS was 53.6 ps.
-
-The splits double the loads of the nets above the split leaves. In run 016
-the upper nets of the cache's gated trees, each of which now reaches eight
-leaf buffers, were neither sized nor split after the leaves, and 774 clock
-pins read over 40 ps at SS (worst 80.4 ps, at a leaf buffer's input); this
-stays open.
 
 Constraints
 ~~~~~~~~~~~

@@ -93,7 +93,7 @@ the Debian package `rumur`.
 | `make place-global` | synthesis, floorplan, power grid, scan and global placement, into `build/irsina_qm/5_global.odb` |
 | `make place` | then repair and detailed placement, into `placed.odb` |
 | `make cts`, `groute`, `route`, `final` | clock tree, global route with repair on the router's parasitics, detailed route with fill, final database with parasitics |
-| `make eco-fix` | ECO on the routed database's extraction: leaf clock nets over 34 ps at SS split, slew, capacitance, setup and hold repaired, the block routed again, into `9_fix.odb` |
+| `make eco-fix` | ECO on the routed database's extraction: leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and data nets with a sink over 54 ps split by twin drivers; setup repaired by moves that make no net, hold repaired; only the changed nets and the scan enable nets routed again, into `9_fix.odb` |
 | `make vt-swap` | on `9_fix.odb`'s extraction, the clock cells of the latest gated trees, then LVT cells on failing setup paths and slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which `final` reads |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/` |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
