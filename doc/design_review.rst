@@ -213,6 +213,21 @@ testbench runs (``+test=NAME``) described in the test plan.
      - Run 015's flops spread over 72.4 ps at SS against 62.5 ps; the latest are the gated cache trees, which the tree stage balanced on estimates that read their leaves low.
      - The threshold-voltage stage swaps the clock cells on the path to the latest flop, from its leaf buffer up through its clock gate and the gate's delay pads, to SLVT, a path at a time, until the late arrivals at SS span at most 58 ps; the swaps stand only if hold does not fall below the margin.
      - run 016: late arrival spread at SS 83.2 to 57.1 ps with 183 cells; the clock tree report's flop spread at SS 53.6 ps (run 015: 72.4 ps), 41.7 ps at TT, 38.1 ps at FF
+   * - E18
+     - slack
+     - Run 016's ECO stage routed the whole block again from a new global route, so the wires that its setup repair had been timed on were gone: setup before the threshold swaps went from -30.5 ps (the extraction repaired on) to -52.8 ps, and the data slew misses at SS from 2,283 to 2,935.
+     - The stage routes again only the nets that it changed, and the scan enable nets, on whose pins the detailed router otherwise stopped with DRT-1231 (twice in trial A of run 017); the other nets keep their wires and guides. A retry clears a net named by DRT-1231, and after three stops the whole block is routed on the kept guides.
+     - run 017: the route ended with 0 violations in five passes (36.1 minutes for the stage), setup before the swaps -29.4 ps (run 016: -52.8); routing, DRC and LVS pass at sign-off (trial C and run 017)
+   * - E19
+     - electrical
+     - Run 016's routed database has 2,283 data pins over 60 ps at SS on 543 nets; 537 drivers are buffers, whose own output slew is about 30 ps, and the median net has 9 sinks over 51.8 um. The wire sets the slew.
+     - The ECO stage splits every data net with a sink over 54 ps at SS whose driver is a buffer or an inverter by twins of the driver on the same input, two to four by the wire's part of the slew, each driver at the centre of its group; nets with one sink are not split, since a repeater there added 42 ps to the worst setup path (trial C).
+     - run 017: 1,266 nets split with 1,269 buffers; data pins over 60 ps at SS in the flow's extraction 1,451 before the swaps and 1,166 after (run 016: 2,935 and 2,077 at sign-off). At sign-off 1,166 pins at SS (run 016: 2,077), 250 of them at twin inputs whose drivers' input nets the twins lengthen (worst 228.7 ps); the buffers take the final utilization to 55.2%, over the floorplan check's 3 points (open)
+   * - E20
+     - clocks
+     - After run 016's leaf splits the upper nets of the cache's gated trees reached seven or eight leaf buffers over about 60 um; one read 83.7 ps at SS against 37.7 ps before, and the timer checks these pins against the data limit, so they were data slew misses too.
+     - The ECO stage splits each clock net above the split leaves whose loads rose by half or more, to five or more, in two; a twin on a clock gate's output stays beside its driver (trial B put it at the far group's centre, and 81 ICGx1 outputs read up to 359 ps at SS).
+     - run 017: 107 upper nets split; the clock tree report still fails: 789 clock pins over 40 ps at SS, worst 90.6 ps at a leaf twin's input (run 016: 774, worst 80.4 ps). Not analysed pin by pin; by reasoning, the halves of a net split beside its clock gate still reach leaves as far away as before (open)
 
 Floorplan and clock plan
 ------------------------

@@ -238,7 +238,7 @@ dict for {name slew} $data_worst {
     continue
   }
   # A net with one sink cannot be split. A repeater of the driver's cell
-  # half-way, tried on the 20 such nets of run 016's database, added 42 ps
+  # half-way, tried on such nets of run 016's database, added 42 ps
   # to the worst setup path (a BUFx24 on bank 2's dequeue compare), which
   # the setup repair could not see, since the new nets had no parasitics.
   if {[llength [$net getITerms]] - 1 < 2} {

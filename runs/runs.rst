@@ -238,3 +238,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 33,478 um2 with the macros, 96,058 cells, 54.6%
      - runs/016; clocks pass (row to be removed), slack and electrical open; flop spread 53.6 ps passes, clock tree report fails on 774 clock pins over 40 ps, clock layer share 91.0%
+   * - 017
+     - ECO splits of data nets and of the upper clock nets on the extraction, route of the changed nets only (trials A to C before it)
+     - ``make signoff`` of 8e2d2fe on run 016's outputs up to the detailed route (same inputs; 8 threads)
+     - -30.5 (routed, before the ECO), -29.4 (after the ECO's route), -27.3 (sign-off, after the swaps)
+     - -0.144 (sign-off)
+     - -4.5 ps at FF on 1 endpoint, +1.8 ps at SS at sign-off
+     - none
+     - routing, DRC and LVS pass
+     - 33,836 um2 with the macros, 97,369 cells, 55.2%
+     - runs/017; slack and electrical open (1,166 slew pins at SS); floorplan targets fail on utilization, clock tree report (789 pins over 40 ps at SS) and clock layer share (90.2%) fail

@@ -759,9 +759,13 @@ these misses, so the routed database is repaired on its own extraction
      by flops or logic and nets on ports are not split. A repeater of the
      driver's cell half-way on the one-sink nets was tried and dropped: on
      the worst setup path it added 42 ps that the setup repair could not
-     see. On run 016's routed database, 1,394
-     nets had a sink over 54 ps, and 1,304 of them were split with 1,307
-     added buffers; 61 were driven by scan flops.
+     see. In run 017, on run 016's routed
+     database, 1,394 nets had a sink over 54 ps, and 1,266 of them were
+     split with 1,269 added buffers; 61 had one sink and 61 were driven by
+     scan flops. The data slew misses at SS at sign-off fell from 2,077 to
+     1,166, but a twin at its group's centre lengthens its driver's input
+     net, and 250 of the 1,166 are twin inputs; the added buffers took the
+     final utilization to 55.2% (runs/017).
 #. ``repair_timing`` for setup with a 10 ps margin (``eco_setup_margin``),
    with the moves that make no net (threshold swaps, sizing up, pin
    swaps), then for hold with the flow's 10 ps margin and at most 2% of the

@@ -9,41 +9,37 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 016: macros blue, cells green, clock trunk red](runs/016_final_layout.png)
+![final database of run 017: macros blue, cells green, clock trunk red](runs/017_final_layout.png)
 
-The picture is run 016's final database: macros blue, standard cells green
+The picture is run 017's final database: macros blue, standard cells green
 by density and the clock nets above the leaf buffers red.
 
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
 slack, clocks, electrical`. Main has since added a repair stage on the routed
-database's extraction and clock swaps in the threshold-voltage stage, and
-the figures below are those of **run 016** (runs/016), a `make signoff`
-from a clean clone, stopped after the first pass of the new stage and
-started again from that stage at commit ce24e9f, where its sign-off ran
-(runs/016 says how). The block is **not signed
-off**. Run 016's verdict was
-`SIGNOFF FAIL irsina_qm (not signed off): 25 passed; failed: clocks; open: slack, electrical`,
-where the clocks group failed only because its pending row had nothing
-left under it: clock slew at TT is 29.5 ps with no register clock pin over
-40 ps, and the port register windows pass. That row is removed from
-`signoff/pending`, and `signoff run --only clocks` at commit 13af648 on run
-016's databases then passed the group, 10 of 10 items; the whole sign-off
-has not run again since. Routing, DRC, LVS,
-equivalence, gate simulation, power and IR drop pass; setup misses by 27.9
-ps at SS on 8 endpoints and data slew misses its limit. Of the project's
-checks, the scan shift and reset simulations, the floorplan targets and
-the timing model check pass, the flop spread now passes (53.6 ps at SS),
-and the clock tree report (774 clock pins over 40 ps at SS, worst at a leaf
-buffer's input) and the clock layer share (91.0%) fail. Each miss stands in
-`signoff/pending` with its figure and cause.
+database's extraction, and the figures below are those of **run 017**
+(runs/017): `make signoff` at commit 8e2d2fe, started from run 016's outputs
+up to the detailed route, whose inputs have not changed since run 016's
+clean build (runs/017 says how). The block is **not signed off**. Run 017's
+verdict was
+`SIGNOFF OPEN irsina_qm (not signed off): 26 passed; open: slack, electrical`.
+Routing, DRC, LVS, the clock group (clock slew at the registers, port
+windows), equivalence, gate simulation, power and IR drop pass; setup misses
+by 27.3 ps at SS on 9 endpoints, hold by 4.5 ps at FF on 1 endpoint, and
+1,166 pins miss the data slew limit at SS (run 016: 2,077). Of the project's
+checks, the scan shift and reset simulations and the flop spread (59.3 ps at
+SS) pass; the floorplan targets fail on the final utilization (55.2%, more
+than 3 points over 52%, from the ECO's added buffers), and the clock tree
+report (789 clock pins over 40 ps at SS) and the clock layer share (90.2%)
+fail; the timing model check passes (within 4.35 ps). Each miss stands in `signoff/pending` with its
+figure and cause.
 
 The RTL was frozen again at commit a022b3a, with the latest mark of review
 row E10 in `rtl/`, and is unchanged since.
 
 ## Targets and results
 
-Every figure of this table is run 016's (sign-off at ce24e9f), unless the
+Every figure of this table is run 017's (sign-off at 8e2d2fe), unless the
 row names another run.
 
 | target | specification | measured | state | source |
@@ -55,27 +51,27 @@ row names another run.
 | netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 015 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
-| cells | about 50,000 placed; ceiling 100,000 | 85,482 placed, 96,058 final | under the ceiling, over the plan | run 016, specification section Size |
-| setup slack at SS, aged | not negative at sign-off | -27.9 ps, 8 of 25,269 endpoints, TNS -0.056 ns (TT +189.1, FF +241.8) | open | run 016 |
-| hold | not negative, every corner | +11.4 ps SS, +11.5 ps TT, +3.5 ps FF, both modes | met | run 016 |
-| port register skew | at most 62.5 ps | 27.7 ps at SS, every corner passes | met | run 016 |
-| clock slew | 40 ps | 29.5 ps at TT, no register clock pin over; in the project's report 774 clock pins over at SS, worst 80.4 ps at a leaf buffer's input | met at sign-off; project report open | run 016 |
-| flop spread (project check) | 62.5 ps | 53.6 ps at SS, 41.7 TT, 38.1 FF | met | `make clock-report`, run 016 |
-| data slew | 60 ps | 2,077 pins over at SS, worst 115.6 ps (scan enable tree) | open | run 016 |
-| capacitance | Liberty limits | none over | met | run 016 |
-| power | workload at TT | 41.71 mW | measured | run 016 |
-| IR drop per rail | at most 2.5% | 0.48% VDD, 0.47% VSS | met | run 016 |
-| utilization | 52% placed | 52% placed, 54.6% final | met | run 016 |
+| cells | about 50,000 placed; ceiling 100,000 | 85,482 placed, 97,369 final | under the ceiling, over the plan | run 017, specification section Size |
+| setup slack at SS, aged | not negative at sign-off | -27.3 ps, 9 of 25,269 endpoints, TNS -0.144 ns (TT +187.3, FF +235.6) | open | run 017 |
+| hold | not negative, every corner | +1.8 ps SS, +2.6 ps TT, -4.5 ps FF on 1 endpoint, both modes | open | run 017 |
+| port register skew | at most 62.5 ps | 24.9 ps at SS, every corner passes | met | run 017 |
+| clock slew | 40 ps | 34.8 ps at TT, no register clock pin over; in the project's report 789 clock pins over at SS, worst 90.6 ps at a leaf twin's input | met at sign-off; project report open | run 017 |
+| flop spread (project check) | 62.5 ps | 59.3 ps at SS, 48.7 TT, 44.4 FF | met | `make clock-report`, run 017 |
+| data slew | 60 ps | 1,166 pins over at SS (run 016: 2,077), 700 TT, 634 FF; worst 228.7 ps at a data twin's input | open | run 017 |
+| capacitance | Liberty limits | none over | met | run 017 |
+| power | workload at TT | 42.06 mW | measured | run 017 |
+| IR drop per rail | at most 2.5% | 0.57% VDD, 0.47% VSS | met | run 017 |
+| utilization | 52% placed; the floorplan check allows 3 points on the final database | 52% placed, 55.2% final | placed met; final check fails | run 017 |
 | die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,972 um2 | met | run 015 |
 | aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 015 |
 | scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 015 |
-| SLVT share | at most 25% | 4.3% final | met | run 016 |
+| SLVT share | at most 25% | 4.2% final | met | run 017 |
 | four-state reset | no control output unknown | none unknown on the final netlist | met | run 015 |
-| clock nets on M5 to M7 | at least 95% of length | 91.0% | open | run 016 |
+| clock nets on M5 to M7 | at least 95% of length | 90.2% of 23,697 um | open | run 017 |
 | global route | no overflow | none | met | run 015 |
-| detailed route | no violation | 0 violations, in the ECO's new route too | met | run 016 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on the 132 of 660 windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 016 |
-| timing model against the block | project check, 5 ps | within 4.45 ps at SS and 1.84 ps at FF, scan outputs included | met | run 016 |
+| detailed route | no violation | 0 violations, in the ECO's route of the changed nets too | met | run 017 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on the windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 017 |
+| timing model against the block | project check, 5 ps | within 4.35 ps at SS and 1.90 ps at FF, scan outputs included | met | run 017 |
 
 ## Running it
 
@@ -126,39 +122,35 @@ check, the integration notes (`doc/integration.rst`) and the hand-off note
 (`doc/handoff.rst`), both written for release 1.0 from run 015. Routing,
 DRC and LVS pass since run 015, the timing model check since run 014, and
 sign-off's clock group (clock slew at the registers, port windows) and the
-flop spread since run 016.
+flop spread since run 016. The floorplan targets, which passed up to run
+016, fail in run 017 on the final utilization.
 
 CI runs the function checks, the flow through detailed placement, early
 sign-off, the floorplan check and the reset and scan simulations with their
-faults; the steps after placement run side by side. Dry runs on clean
-clones with an empty HOME: 78627c1 on seven cores beside run 016, 10
-passed, 0 failed, 21 minutes 20 seconds; ce24e9f, whose CI inputs are those
-of this commit, on seven cores beside run 016, 10 passed, 0 failed, 20
-minutes 30 seconds.
+faults; the steps after placement run side by side. A dry run of 8e2d2fe,
+whose CI inputs are those of this commit, on a clean clone with an empty
+HOME on seven cores beside run 017 passed 10, failed 0, in 23 minutes 30
+seconds.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup, 27.9 ps at SS on 8 endpoints, worst from bank 2's
-  `data_deq_match` to bank 0's dequeue compare (run 015: 19.9 ps on 4). The
-  repair stage routes the whole block again, and its setup repair worked on
-  the old route's extraction; before the swaps setup fell from -30.5 to
-  -52.8 ps with the new route (runs/016). The path has not been read
-  stage by stage.
-- Data slew, 2,077 pins over 60 ps at SS (run 015: 1,546), worst on the
-  scan enable tree. The nets read low on the router's parasitics (extracted
-  wire capacitance 1.19 times the estimate on run 015's misses), and a slew
-  repair on the extraction made things worse (run 016's first ECO pass:
-  10,725 pins over), since its new nets had no parasitics in the session.
-- Clock slew above the leaves of the cache's gated trees: 774 clock pins
-  over 40 ps at SS in the project's clock tree report, worst 80.4 ps at a
-  leaf buffer's input. The ECO's leaf splits gave each gated tree's upper net
-  twice the loads, and those nets were not sized or split after.
-- The clock layer share (91.0% of 21,551 um): the gated trees' upper nets,
-  the delay pads' short nets, and the detailed router's wire on M2 to M4
-  where the global route's guides are on M5 and M6 (runs/014 to 016).
+- Setup, 27.3 ps at SS on 9 endpoints, worst from bank 2's SRAM read data
+  to bank 3's dequeue compare, about 1.15 ns of logic and repeaters across
+  the banks, which the ECO's in-place moves cannot shorten. The path has
+  not been read against the floorplan.
+- Hold at FF, 4.5 ps on one endpoint below a cache clock gate: the ECO's
+  hold repair times the new clock nets without parasitics.
+- Data slew, 1,166 pins over 60 ps at SS (run 016: 2,077). 250 of them are
+  the inputs of the ECO's data twins, whose drivers' input nets the twins
+  lengthen (worst 228.7 ps).
+- The final utilization, 55.2%, is more than the floorplan check's 3 points
+  over 52%; the ECO's split buffers added it (run 016: 54.6%).
+- Clock slew above the leaves in the project's clock tree report: 789
+  clock pins over 40 ps at SS, worst 90.6 ps at a leaf twin's input.
+- The clock layer share (90.2% of 23,697 um).
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
-Figures in this file come from run 016 (runs/016) unless a row names
+Figures in this file come from run 017 (runs/017) unless a row names
 another run.
