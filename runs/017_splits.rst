@@ -39,7 +39,9 @@ the commit named, with run 016's outputs up to the detailed route
 dated after the sources, so that ``make signoff THREADS=8`` (empty HOME,
 eight cores pinned) started at the ECO's extraction. The stages before it
 have the same inputs as in run 016, whose own run of them was a clean
-build; nothing before the ECO stage changed since.
+build; nothing before the ECO stage changed since. Run 017's ``make
+signoff`` ended with exit status 2 after 6,146 s, since the floorplan
+targets, the clock tree report and the clock layer share fail.
 
 Four trials of the stage ran; each change came from a reading of the trial
 before it.
@@ -59,15 +61,16 @@ before it.
        ``u_queue.u_cache.g_entry[18].head_q[16]/SE``, a scan enable pin
        whose net had kept its wire (the same pin as on run 015's database).
        With that net cleared, the second attempt stopped at its third pass
-       on ``g_entry[0].head_q[15]/SE``. Stopped there.
+       on ``g_entry[0].head_q[15]/SE``. Stopped in the third attempt.
    * - B
      - 2cacf6f
      - The scan enable nets (1,030 that the ECO had not changed) are routed
        again too. The route ended with 0 violations after seven passes; the
-       stage took 35.0 minutes (run 016: 46.4). After the extraction: late
+       stage took 35.0 minutes (run 016: 44.6). After the extraction: late
        clock arrival spread at SS 222.6 ps, hold -103.6 ps at SS and -51.3
        ps at FF. 81 ICGx1 outputs drove a twin at the far group's centre,
-       with up to 359 ps of slew at SS. Stopped in sign-off.
+       with up to 359 ps of slew at SS. Stopped in sign-off, to free memory for
+       trial C's route.
    * - C
      - 1147c6b
      - A twin on a clock gate's output stays beside its driver. Route 0
