@@ -225,8 +225,25 @@ What it gained and what it cost
   read data to bank 3's data_deq_match), 1.15 ns of logic and repeaters
   that the ECO's in-place moves cannot shorten.
 
+Twin inputs over the limit
+--------------------------
+
+A reading of run 017's final database and extraction at SS (a session
+outside the flow) lists 221 nets whose loads include a data twin's input
+over 60 ps. Their drivers are BUFx24 (96), BUFx12f (30), BUFx12 (23),
+BUFx10 (13), and weak logic or small buffers for the rest (INVx1 9, BUFx2
+9, scan flops 10, NAND2x1 4 and others); the median net has 8 loads over
+79.9 um. The worst are ``long_driver_net_*`` nets: before the ECO an INVx1
+or OAI21x1 drove a single BUFx24 beside it, which repair had put at the
+start of a long net. The split moved that buffer's twin 45 to 68 um away,
+and the weak gate now drives the wire to it, at up to 226 ps at its own
+output and 228.7 ps at the twin. A twin whose driver's input comes from a
+small cell has to stay beside the driver, as the clock twins on clock gates
+do.
+
 Next steps that follow from these figures: twins of half the driver's
-drive, so that a split adds no area and no input load; a twin placed
+drive, so that a split adds no area and no input load; a twin beside its
+driver where the driver's input comes from a small cell, and otherwise
 between its driver and its group rather than at the group's centre; the
 ECO's hold repair run again on the routed database's own extraction, as a
 stage after the route of the changed nets; and, for the cross-bank compare,
