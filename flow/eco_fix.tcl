@@ -119,7 +119,8 @@ remove_fillers
 # the driver stood. The split adds no stage and shortens the wire that each
 # driver sees.
 set ::eco_splits 0
-proc split_net {net parts prefix {in_place 0}} {
+set ::eco_moves [dict create]
+proc split_net {net parts prefix {in_place 0} {half 0}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set sinks {}
@@ -133,10 +134,14 @@ proc split_net {net parts prefix {in_place 0}} {
   set groups [split_by_place $sinks $limit]
   set input [[$driver findITerm A] getNet]
   set drivers [list $driver [lindex $groups 0]]
+  set master [$driver getMaster]
+  if {$half} {
+    set master [half_drive_master $master]
+  }
   foreach group [lrange $groups 1 end] {
     incr ::eco_splits
     set name ${prefix}_$::eco_splits
-    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType [$net getSigType]
     [$twin findITerm A] connect $input
@@ -149,17 +154,63 @@ proc split_net {net parts prefix {in_place 0}} {
     lappend drivers $twin $group
   }
   lassign [$driver getLocation] home_x home_y
+  set moves {}
   foreach {inst group} $drivers {
     if {$in_place} {
       $inst setLocation $home_x $home_y
     } else {
       lassign [centre $group] x y
       set width [[$inst getMaster] getWidth]
-      $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+      set x [expr {round($x - $width / 2)}]
+      set y [expr {round($y)}]
+      $inst setLocation $x $y
+      lappend moves [list $inst $home_x $home_y $x $y]
     }
     $inst setPlacementStatus PLACED
   }
+  if {$half && $input ne "NULL"} {
+    dict lappend ::eco_moves [$input getName] {*}$moves
+  }
   return [expr {[llength $groups] - 1}]
+}
+
+# The twin of a data net's driver has half its drive: the smallest buffer or
+# inverter of the same family and threshold voltage with at least half the
+# drive number, the plain cell before the 'f' one (BUFx24 gives BUFx12, whose
+# input load is half of BUFx12f's). Each twin drives a part of the sinks, and
+# a full-size twin added its area to the final utilization (run 017: 55.2%,
+# against 52% within 3 points) and its input load to the net that drives it.
+set ::half_drive [dict create]
+proc half_drive_master {master} {
+  set name [$master getName]
+  if {[dict exists $::half_drive $name]} {
+    return [dict get $::half_drive $name]
+  }
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $name -> family drive - vt]} {
+    return $master
+  }
+  set want [expr {($drive + 1) / 2}]
+  set best ""
+  set best_key ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp "^${family}x(\\d+)(f?)_ASAP7_75t_${vt}\$" [$candidate getName] -> size fast]} {
+        continue
+      }
+      if {$size < $want || [llength [get_lib_cells -quiet */[$candidate getName]]] == 0} {
+        continue
+      }
+      set key [list $size [expr {$fast eq "f"}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] \
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $candidate
+        set best_key $key
+      }
+    }
+  }
+  set best [expr {$best eq "" ? $master : $best}]
+  dict set ::half_drive $name $best
+  return $best
 }
 
 proc split_leaf {net} {
@@ -258,6 +309,45 @@ dict for {name slew} $data_worst {
 }
 puts "eco: [dict size $data_worst] data nets with a sink over $eco_data_slew_select ps at SS, [expr {[llength $data_splits] / 2}] to split; not split: $data_skipped"
 
+# The worst sink slew at SS of each net that drives a data net to split, and
+# of each clock gate's output net, on the extraction and on the placement
+# estimate before any edit. The estimate reads low on this block (on run
+# 016's routed database, 25.6 ps against 37.4 ps extracted on one such net),
+# so an estimate after the edits is scaled by the net's own ratio, kept
+# between 1 and 2.
+set watched [dict create]
+foreach {net parts} $data_splits {
+  set input [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  if {$input ne "NULL"} {
+    dict set watched [$input getName] 1
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+      lappend gates $inst
+      dict set watched [$gclk getName] 1
+    }
+  }
+}
+set slew_extracted [dict create]
+dict for {name -} $watched {
+  dict set slew_extracted $name [worst_sink_slew [$block findNet $name]]
+}
+estimate_parasitics -placement
+set slew_ratio [dict create]
+dict for {name -} $watched {
+  set estimated [worst_sink_slew [$block findNet $name]]
+  set ratio [expr {$estimated > 0.0 ? [dict get $slew_extracted $name] / $estimated : 1.0}]
+  dict set slew_ratio $name [expr {min(2.0, max(1.0, $ratio))}]
+}
+proc predicted_slew {net} {
+  set ratio [expr {[dict exists $::slew_ratio [$net getName]] ? [dict get $::slew_ratio [$net getName]] : 1.0}]
+  return [expr {[worst_sink_slew $net] * $ratio}]
+}
+
 # Leaf clock nets, then the upper clock nets whose loads those splits raise.
 # Where the upper net's driver hangs on a clock gate's output, its twin stays
 # beside it: in the first trial of these splits on run 016's database, each
@@ -292,9 +382,129 @@ dict for {name loads} $parent_loads {
 puts "eco: $parents upper clock nets split, [dict size $parent_loads] above the split leaves"
 set count $::eco_splits
 foreach {net parts} $data_splits {
-  split_net $net $parts eco_data_split
+  split_net $net $parts eco_data_split 0 1
 }
 puts "eco: [expr {[llength $data_splits] / 2}] data nets split, [expr {$::eco_splits - $count}] drivers added"
+
+# A twin on its driver's input, and the driver itself, moved to the centres
+# of their groups, lengthen the net that drives them. In run 017, 813 of the
+# 1,166 data pins over the slew limit at SS were on 218 such nets (the worst,
+# net218676, went from 37.4 ps to 129.9 ps: a BUFx24 that drove three buffers
+# beside it drove their twins too, up to 60 um away). So the split drivers of
+# each driving net whose estimated slew, scaled, is over
+# eco_data_slew_target (or over its extracted slew before the ECO where that
+# was higher) go back towards where their driver stood: to half of the way
+# to their group, then a quarter, then beside the driver.
+set fraction [dict create]
+dict for {name moves} $::eco_moves {
+  dict set fraction $name 1.0
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set pulled 0
+  dict for {name moves} $::eco_moves {
+    set net [$block findNet $name]
+    set limit $eco_data_slew_target
+    if {[dict exists $slew_extracted $name]} {
+      set limit [expr {max($limit, [dict get $slew_extracted $name])}]
+    }
+    if {[predicted_slew $net] <= $limit} {
+      continue
+    }
+    set f [expr {$round < 3 ? [dict get $fraction $name] / 2.0 : 0.0}]
+    dict set fraction $name $f
+    foreach move $moves {
+      lassign $move inst home_x home_y x y
+      $inst setLocation [expr {round($home_x + $f * ($x - $home_x))}] [expr {round($home_y + $f * ($y - $home_y))}]
+    }
+    incr pulled
+  }
+  puts "eco: pull-back round $round: $pulled of [dict size $::eco_moves] driving nets over their limit, their split drivers pulled back"
+  if {$pulled == 0} {
+    break
+  }
+}
+set placed [dict create]
+dict for {name f} $fraction {
+  dict incr placed [format %.2f $f]
+}
+puts "eco: driving nets by the fraction of the way to their groups that their split drivers stand at: $placed"
+
+# Clock gates whose output net reads over eco_clock_slew_target at SS on the
+# scaled estimate step up through the sizes that the tree stage uses. In
+# run 017, 54 ICGx1 outputs each drove their buffer and its twin beside it
+# at up to 76 ps (the gate drive, not the wire: 9 um of net).
+estimate_parasitics -placement
+set gate_steps {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gates_sized 0
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set step [lsearch $gate_steps [[$inst getMaster] getName]]
+  if {$step < 0 || [predicted_slew $net] <= $eco_clock_slew_target} {
+    continue
+  }
+  while {$step < [llength $gate_steps] - 1 && [predicted_slew $net] > $eco_clock_slew_target} {
+    incr step
+    if {![replace_cell [get_cells [$inst getName]] [lindex $gate_steps $step]]} {
+      fail "eco: [$inst getName] could not become [lindex $gate_steps $step]"
+    }
+  }
+  incr gates_sized
+}
+puts "eco: $gates_sized clock gates sized up for their output slew"
+
+# The setup and hold repairs below time the nets that the ECO changed on the
+# placement estimate and every other net on the extraction: the estimate is
+# written as SPEF, and flow/spef_merge.py puts its sections of the changed
+# nets in place of the extracted ones. Run 017's repairs read the
+# extraction alone, where the new nets had no parasitics: its hold repair
+# saw the new clock nets without wire, and hold at FF ended at -4.5 ps.
+set estimated {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {[dict exists $before [$inst getName]] && [lrange [dict get $before [$inst getName]] 1 end] ne [lrange $state 1 end]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend estimated $name
+  }
+}
+set listing [open $out_dir/9_fix_estimated_nets.txt w]
+puts $listing [join $estimated "\n"]
+close $listing
+file delete -force {*}[glob -nocomplain $out_dir/9_fix_est*.spef]
+estimate_parasitics -placement -spef_file $out_dir/9_fix_est.spef
+set est_files [lsort [glob -nocomplain $out_dir/9_fix_est*.spef]]
+if {[llength $est_files] == 0} {
+  fail "eco: estimate_parasitics wrote no SPEF file"
+}
+foreach corner $flow_corners {
+  set est_file [lindex $est_files 0]
+  foreach candidate $est_files {
+    if {[string match *_${corner}.spef $candidate]} {
+      set est_file $candidate
+    }
+  }
+  if {[catch {exec python3 $flow_dir/spef_merge.py $out_dir/9_route.spef $est_file \
+      $out_dir/9_fix_estimated_nets.txt $out_dir/9_fix_merged.spef} message]} {
+    fail "eco: $message"
+  }
+  puts "eco: $corner: $message"
+  read_spef -corner $corner $out_dir/9_fix_merged.spef
+}
+file delete -force $out_dir/9_fix_merged.spef {*}$est_files
+eco_figures "after the splits (changed nets on the estimate)"
 
 # Setup at the aged slow corner, then hold. A slew repair here
 # (repair_design with 20% of the limit held back) was dropped after run 016's

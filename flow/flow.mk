@@ -77,7 +77,7 @@ $(BUILD)/9_route.spef: export EXTRACT_STAGE = 9_route
 $(BUILD)/9_route.spef: flow/eco_extract.tcl $(BUILD)/9_route.odb
 	$(call openroad_stage,eco_extract,flow/eco_extract.tcl,9_route_extract)
 
-$(BUILD)/9_fix.odb: flow/eco_fix.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef
+$(BUILD)/9_fix.odb: flow/eco_fix.tcl flow/spef_merge.py $(BUILD)/9_route.odb $(BUILD)/9_route.spef
 	$(call openroad_stage,eco_fix,flow/eco_fix.tcl,9_fix)
 
 $(BUILD)/9_fix.spef: export EXTRACT_STAGE = 9_fix
