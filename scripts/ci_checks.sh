@@ -64,6 +64,9 @@ rm -f "$logs"/*.rc
 # function checks and the flow run side by side
 quiet_step function signoff run signoff/$top.toml -j 3 --only lock,design,bench,mutants,coverage --out build/signoff/function &
 
+# the merge of estimated parasitics, with its fault input
+step spef_merge_fault make spef-merge-fault
+
 # The reset simulations need only the synthesized netlist, so they run
 # beside placement.
 build=build/$top
