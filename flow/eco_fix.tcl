@@ -477,7 +477,7 @@ foreach net [$block getNets] {
     }
   }
   if {$changed} {
-    lappend estimated $name
+    lappend estimated "$name [expr {[$net getWire] ne "NULL" ? "old" : "new"}]"
   }
 }
 set listing [open $out_dir/9_fix_estimated_nets.txt w]

@@ -204,18 +204,22 @@ route-more: $(BUILD)/9_route.odb
 	$(call openroad_stage,route_more,flow/route_more.tcl,9_route_more)
 
 # The merge of estimated parasitics into the extraction (flow/spef_merge.py)
-# on two small SPEF files: the changed net's section is the estimate's in the
-# extraction's units, the new net is added, and a listed net that the
-# estimate lacks stops the script.
+# on two small SPEF files: the changed net's section (named with an escaped
+# dot in the extraction) is the estimate's in the extraction's units, the new
+# net is added, and a listed net that the estimate lacks, or an old one that
+# the extraction lacks, stops the script.
 SPEF_CASE := tests/faults/spef_merge
 spef-merge-fault:
 	mkdir -p $(BUILD)/faults/spef_merge
 	python3 flow/spef_merge.py $(SPEF_CASE)/extracted.spef $(SPEF_CASE)/estimated.spef $(SPEF_CASE)/nets.txt $(BUILD)/faults/spef_merge/merged.spef
 	grep -qx '\*D_NET \*1 0.001' $(BUILD)/faults/spef_merge/merged.spef
 	! grep -q '^\*D_NET \*2 ' $(BUILD)/faults/spef_merge/merged.spef
-	grep -qx '\*D_NET n2 0.003' $(BUILD)/faults/spef_merge/merged.spef
+	grep -qx '\*D_NET u1.n2 0.003' $(BUILD)/faults/spef_merge/merged.spef
 	grep -qx '2 u2:Y u4:A 70' $(BUILD)/faults/spef_merge/merged.spef
 	grep -qx '\*D_NET n3 0.0015' $(BUILD)/faults/spef_merge/merged.spef
 	if python3 flow/spef_merge.py $(SPEF_CASE)/extracted.spef $(SPEF_CASE)/estimated.spef $(SPEF_CASE)/nets_missing.txt $(BUILD)/faults/spef_merge/missing.spef > $(BUILD)/faults/spef_merge/missing.log 2>&1; then \
 	  echo "spef_merge.py passed a listed net that the estimate lacks"; exit 1; fi
 	grep "listed nets not in" $(BUILD)/faults/spef_merge/missing.log
+	if python3 flow/spef_merge.py $(SPEF_CASE)/extracted.spef $(SPEF_CASE)/estimated.spef $(SPEF_CASE)/nets_unmapped.txt $(BUILD)/faults/spef_merge/unmapped.spef > $(BUILD)/faults/spef_merge/unmapped.log 2>&1; then \
+	  echo "spef_merge.py passed an old net that the extraction lacks"; exit 1; fi
+	grep "listed old nets not in the name map" $(BUILD)/faults/spef_merge/unmapped.log

@@ -4,12 +4,16 @@
 usage: spef_merge.py EXTRACTED.spef ESTIMATED.spef NETS.txt OUT.spef
 
 OUT.spef is EXTRACTED.spef with the *D_NET sections of the nets named in
-NETS.txt (one name per line, as the database names them) replaced by their
-sections from ESTIMATED.spef (written by estimate_parasitics -spef_file),
-with the estimate's capacitance and resistance converted to the extraction's
-units. A listed net missing from the estimate, or found in the extraction's
-name map without a section, stops the script: a net whose parasitics were
-to be replaced can't keep its old ones by a name mismatch.
+NETS.txt replaced by their sections from ESTIMATED.spef (written by
+estimate_parasitics -spef_file), with the estimate's capacitance and
+resistance converted to the extraction's units. Each line of NETS.txt is a
+net name as the database gives it, then 'old' for a net that had wire when
+it was extracted or 'new'. Names match with their escapes removed, since the
+extraction escapes the hierarchy dots (u_queue\\.app_head_cell\\[3\\]) where
+the database and the estimate don't (u_queue.app_head_cell\\[3\\]). A listed
+net missing from the estimate, an old net missing from the extraction, or a
+name in the extraction's map without a section stops the script: a net whose
+parasitics were to be replaced can't keep its old ones by a name mismatch.
 """
 import sys
 
@@ -30,6 +34,10 @@ def units(path):
     return found
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def scaled(value, factor):
     return f"{float(value) * factor:.6g}"
 
@@ -43,7 +51,7 @@ def estimated_sections(path, wanted, c_factor, r_factor):
         for line in stream:
             if line.startswith("*D_NET"):
                 fields = line.split()
-                name = fields[1]
+                name = plain(fields[1])
                 if name in wanted:
                     current = [f"*D_NET {name} {scaled(fields[2], c_factor)}\n"]
                     sections[name] = current
@@ -80,7 +88,17 @@ def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
     extracted, estimated, listing, out = sys.argv[1:5]
-    wanted = set(line.strip() for line in open(listing) if line.strip())
+    wanted = set()
+    old_nets = set()
+    for line in open(listing):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2 or fields[1] not in ("old", "new"):
+            sys.exit(f"spef_merge: line not read in {listing}: {line.strip()}")
+        wanted.add(plain(fields[0]))
+        if fields[1] == "old":
+            old_nets.add(plain(fields[0]))
     ext_units = units(extracted)
     est_units = units(estimated)
     c_factor = est_units["*C_UNIT"] / ext_units["*C_UNIT"]
@@ -104,14 +122,14 @@ def main():
             if state == "map":
                 fields = line.split()
                 if len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
-                    if fields[1] in wanted:
-                        mapped[fields[0]] = fields[1]
+                    if plain(fields[1]) in wanted:
+                        mapped[fields[0]] = plain(fields[1])
                     fout.write(line)
                     continue
                 state = "body"
             if line.startswith("*D_NET"):
                 key = line.split()[1]
-                skip = key in mapped or key in wanted
+                skip = key in mapped or plain(key) in wanted
                 if skip:
                     dropped += 1
             if not skip:
@@ -122,6 +140,9 @@ def main():
         for name in sorted(sections):
             fout.writelines(sections[name])
             fout.write("\n")
+    unmapped = sorted(old_nets - set(mapped.values()))
+    if unmapped:
+        sys.exit(f"spef_merge: {len(unmapped)} listed old nets not in the name map of {extracted}, first {unmapped[0]}")
     if dropped != len(mapped):
         sys.exit(f"spef_merge: {len(mapped)} listed nets in the name map of {extracted}, {dropped} sections dropped")
     print(f"spef_merge: {len(sections)} nets from the estimate, {dropped} of them replace extracted sections, "
