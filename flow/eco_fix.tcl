@@ -512,9 +512,14 @@ eco_figures "after the splits (changed nets on the estimate)"
 # repeaters on long wires whose new nets had no parasitics in this session,
 # and the extraction after the route then found 10,725 data pins over the
 # slew limit (1,546 before) and setup at -122 ps. For the same reason the
-# setup repair only resizes, swaps threshold voltage and swaps pins, which
-# make no new net.
-repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $route_repair_iterations
+# setup repair makes no new net: it removes buffers, resizes, swaps
+# threshold voltage and swaps pins. Buffer removal is there for chains of
+# repeaters that placement left side by side: run 017's worst setup path
+# (bank 2's SRAM read to bank 3's dequeue compare) went through three
+# buffers within 1 um of each other at (197, 37) um and five within 1.5 um
+# at (150, 38) um, some 120 ps of delay where two buffers would carry the
+# wire.
+repair_timing -setup -sequence unbuffer,vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $route_repair_iterations
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
   puts "hold repair stopped: $message"
