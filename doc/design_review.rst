@@ -228,6 +228,26 @@ testbench runs (``+test=NAME``) described in the test plan.
      - After run 016's leaf splits the upper nets of the cache's gated trees reached seven or eight leaf buffers over about 60 um; one read 83.7 ps at SS against 37.7 ps before, and the timer checks these pins against the data limit, so they were data slew misses too.
      - The ECO stage splits each clock net above the split leaves whose loads rose by half or more, to five or more, in two; a twin on a clock gate's output stays beside its driver (trial B put it at the far group's centre, and 81 ICGx1 outputs read up to 359 ps at SS).
      - run 017: 107 upper nets split; the clock tree report still fails: 789 clock pins over 40 ps at SS, worst 90.6 ps at a leaf twin's input (run 016: 774, worst 80.4 ps). Not analysed pin by pin; by reasoning, the halves of a net split beside its clock gate still reach leaves as far away as before (open)
+   * - E21
+     - electrical
+     - In run 017's final database 813 of the 1,166 data pins over 60 ps at SS lie on the 218 nets that drive split drivers: the ECO moved each split driver and its twins to their groups' centres, so the driving net reached them up to 96 um away (``net218676``: 37.4 ps before the ECO, 129.9 ps after). The twins had their driver's cell, and their area took the final utilization to 55.2%.
+     - Data twins have half their driver's drive. After the splits, each driving net's worst sink slew on the placement estimate, scaled by its own ratio of extraction to estimate before the ECO, must stay at or under 48 ps (or its extracted slew before, where higher); otherwise its split drivers go back to half of the way from their driver, then a quarter, then beside it.
+     - run 018: 547 of 1,062 driving nets kept their drivers at the centres, 252 went back beside the driver; 268 data slew pins at SS at sign-off (run 017: 1,166), 44 of 269 at twin inputs in the ECO's extraction; final utilization 54.9%, the floorplan targets pass
+   * - E22
+     - slack
+     - Run 017's setup and hold repairs in the ECO read the extraction alone, where the nets that the ECO made had no parasitics: hold at FF ended at -4.5 ps at sign-off. Reading the placement estimate and then the extraction again leaves the changed nets with stale sections, and a SPEF file read without a net drops its estimate (trials outside the flow).
+     - The stage writes the estimate as SPEF and ``flow/spef_merge.py`` puts the changed nets' sections in place of their extracted ones, matching names with their escapes removed; a listed net that the estimate lacks, or an old one that the extraction lacks, stops the stage (``make spef-merge-fault``).
+     - run 018: hold passes at every corner in both modes (+3.9 ps at FF, +21.2 ps at SS) with 227 hold buffers (run 017: 411)
+   * - E23
+     - slack
+     - Run 017's worst setup path (bank 2's SRAM read to bank 3's dequeue compare, -27.3 ps) lost about 40 ps in a split (an INVx4 driving a twin 96 um away through 25.4 fF) and went through three repeaters within 1 um of each other and five within 1.5 um.
+     - The pull-back of E21, and buffer removal in the ECO's setup repair.
+     - run 018: the dequeue compare paths pass; setup -1.2 ps at SS on 1 endpoint, an input port's path to a clock gate's enable (run 017: -27.3 ps on 9). The repair ended at +10.3 ps on the session's parasitics and the extraction after the route read -7.8 ps before the threshold swaps, so the repair now works to twice the margin (run 019)
+   * - E24
+     - clocks
+     - In run 017, 54 ICGx1 outputs drove their buffer and its twin beside them, 9 um of net, at up to 76 ps at SS.
+     - The ECO sizes a clock gate up through the tree stage's sizes while its output net reads over 34 ps at SS on the scaled estimate.
+     - run 018: 90 gates sized up; clock tree report 688 clock pins over 40 ps at SS (run 017: 789), now led by the upper nets of the gated trees, each driving four leaf buffers over about 70 um (open)
 
 Floorplan and clock plan
 ------------------------

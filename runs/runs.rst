@@ -248,3 +248,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 33,836 um2 with the macros, 97,369 cells, 55.2%
      - runs/017; slack and electrical open (1,166 slew pins at SS); floorplan targets fail on utilization, clock tree report (789 pins over 40 ps at SS) and clock layer share (90.2%) fail
+   * - 018
+     - ECO: data twins at half drive, split drivers pulled back by the slew of the net that drives them, clock gates sized for their output slew, repairs on the extraction with the changed nets' estimate merged in, buffer removal in the setup repair
+     - ``make signoff`` of e8307b7 on run 016's outputs up to the detailed route (same inputs; 8 threads; the final stage run twice after a full disk)
+     - -30.5 (routed, before the ECO), -7.8 (after the ECO's route), -1.2 (sign-off, after the swaps)
+     - -0.001 (sign-off)
+     - +3.9 ps at FF, +21.2 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass
+     - 33,676 um2 with the macros, 97,174 cells, 54.9%
+     - runs/018; slack (1 endpoint, -1.2 ps) and electrical (268 slew pins at SS) open; floorplan targets pass; clock tree report (688 pins over 40 ps at SS) and clock layer share (90.4%) fail

@@ -762,20 +762,74 @@ these misses, so the routed database is repaired on its own extraction
      see. In run 017, on run 016's routed
      database, 1,394 nets had a sink over 54 ps, and 1,266 of them were
      split with 1,269 added buffers; 61 had one sink and 61 were driven by
-     scan flops. The data slew misses at SS at sign-off fell from 2,077 to
-     1,166, but a twin at its group's centre lengthens its driver's input
-     net, and 250 of the 1,166 are twin inputs; the added buffers took the
-     final utilization to 55.2% (runs/017).
-#. ``repair_timing`` for setup with a 10 ps margin (``eco_setup_margin``),
-   with the moves that make no net (threshold swaps, sizing up, pin
-   swaps), then for hold with the flow's 10 ps margin and at most 2% of the
-   cells as hold buffers. A net that the resizer or a split makes here has
-   no parasitics until the next extraction. A slew repair in this step
-   (``repair_design`` with 20% of the limit held back) was tried in run
-   016's first pass and dropped: it put BUFx2 repeaters on long wires, and
-   after the route the extraction found 10,725 data pins over the limit
-   (1,546 before). The splits above differ in that they take their count
-   and place from the extracted wire and keep the driver's cell.
+     scan flops.
+
+   A data twin has half its driver's drive: the smallest buffer or inverter
+   of the same family and threshold voltage with at least half the drive
+   number, the plain cell before the ``f`` one (a BUFx24's twin is a
+   BUFx12, whose input load is half a BUFx12f's). In run 017 the twins had
+   their driver's cell, and their area took the final utilization to 55.2%.
+
+#. Split drivers go back towards where their driver stood while the net
+   that drives them reads too slow. In run 017 every data driver and twin
+   stood at its group's centre, and 813 of the 1,166 data slew misses at SS
+   at sign-off were on the 218 nets that drive split drivers: a buffer that
+   had driven its loads beside it now drove twins up to 96 um away (on the
+   worst setup path, an INVx4 drove a twin 96 um off through 25 fF, and the
+   twin's delay rose to 70 ps). So the worst sink slew at SS of every
+   driving net is read on the extraction and on the placement estimate
+   before any edit; after the splits the estimate, scaled by that net's own
+   ratio of the two (kept between 1 and 2, since the estimate reads low),
+   must stay at or under 48 ps (``eco_data_slew_target``), or under the
+   net's extracted slew where that was higher. Where it does not, the
+   net's split drivers move to half of the way from where their driver
+   stood to their group's centre, then a quarter, then beside the driver,
+   with the estimate read again between rounds. In run 018, of 1,062
+   driving nets, 547 kept their drivers at the centres, 202 at half the
+   way, 61 at a quarter and 252 beside the driver.
+#. Clock gates whose output net reads over 34 ps at SS on the scaled
+   estimate step up through the sizes that the tree stage uses (ICGx1 to
+   ICGx5). In run 017, 54 ICGx1 outputs drove their buffer and its twin,
+   9 um of net, at up to 76 ps. Run 018 sized up 90 gates.
+#. A half-drive twin whose net reads over 48 ps at SS on the estimate,
+   scaled by the ratio of the net that it was split from, steps up through
+   its family's sizes, at most to its driver's cell. In run 018, 42 data
+   slew misses at SS after the ECO's route were on twin nets, with the
+   twin's own output slew up to 56 ps (a BUFx5 beside its driver). A trial
+   of the stage up to this step on run 016's routed database sized 283 of
+   the 1,269 twins.
+#. The setup and hold repairs time the nets that the ECO changed on the
+   placement estimate and every other net on the extraction: the estimate
+   is written as SPEF (``estimate_parasitics -spef_file``), and
+   ``flow/spef_merge.py`` puts its sections of the changed nets in place of
+   their extracted ones, in the extraction's units, and adds the new nets.
+   The timer replaces all parasitics when it reads a SPEF file, so the two
+   can't be read one after the other. Names match with their escapes
+   removed (the extraction escapes hierarchy dots, the database does not);
+   a listed net that the estimate lacks, or an old one that the extraction
+   lacks, stops the stage (``make spef-merge-fault``). In run 017 the
+   repairs read the extraction alone, the new nets had no parasitics, and
+   hold at FF ended at -4.5 ps at sign-off.
+#. ``repair_timing`` for setup with twice the 10 ps of
+   ``eco_setup_margin``, with moves that make no new net (buffer removal, threshold swaps, sizing
+   up, pin swaps), then for hold with the flow's 10 ps margin and at most
+   2% of the cells as hold buffers. Buffer removal is there for chains of
+   repeaters that placement left side by side: run 017's worst setup path
+   went through three buffers within 1 um of each other and five within
+   1.5 um, some 120 ps of delay. In run 018, with the 10 ps margin, the
+   setup repair removed 11 buffers, resized 44 cells and swapped pins on
+   24, to +10.3 ps on the session's parasitics, and the extraction after
+   the route read -7.8 ps before the threshold swaps, since the estimate
+   of the changed nets reads low; hence twice the margin. The hold repair
+   added 227 buffers, and hold passed at every corner at sign-off. A slew
+   repair in this step (``repair_design`` with 20% of the limit held back)
+   was tried in run 016's first pass and dropped: it put BUFx2 repeaters on
+   long wires, and after the route the extraction found 10,725 data pins
+   over the limit (1,546 before); on run 016's routed database with the
+   whole extraction read, it put 2,741 buffers into 2,600 nets and took
+   setup from -30.5 to -91.4 ps on the session's parasitics (a trial outside
+   the flow). The splits above differ in that they take their count and
+   place from the extracted wire and add no stage.
 #. Only the cells that the ECO added, resized or moved are legalized: the
    rest are locked around ``detailed_placement``.
 #. Only the nets that the ECO changed are routed again: new nets, nets
