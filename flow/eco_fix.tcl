@@ -569,12 +569,13 @@ eco_figures "after the splits (changed nets on the estimate)"
 # at (150, 38) um, some 120 ps of delay where two buffers would carry the
 # wire.
 #
-# The repair times the changed nets on the placement estimate, which reads
-# low: in run 018 it ended at +10.3 ps against the 10 ps margin
-# (eco_setup_margin), and the extraction after the route read -7.8 ps before
-# the threshold swaps. So it works to twice that margin.
-set setup_margin [expr {2 * $eco_setup_margin}]
-repair_timing -setup -sequence unbuffer,vt_swap,sizeup,swap -setup_margin $setup_margin -repair_tns 100 -max_iterations $route_repair_iterations
+# The repair works to eco_setup_margin (10 ps). In run 018 it ended at
+# +10.3 ps on the session's parasitics and the extraction after the route
+# read -7.8 ps before the threshold swaps. Twice the margin was tried in
+# run 019's first start: with 151 endpoints under 20 ps the repair removed
+# one buffer instead of eleven and stopped at -32.0 ps on the worst one
+# (bank 0's dequeue compare), so the margin stays at 10 ps.
+repair_timing -setup -sequence unbuffer,vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $route_repair_iterations
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
   puts "hold repair stopped: $message"
