@@ -242,7 +242,7 @@ testbench runs (``+test=NAME``) described in the test plan.
      - slack
      - Run 017's worst setup path (bank 2's SRAM read to bank 3's dequeue compare, -27.3 ps) lost about 40 ps in a split (an INVx4 driving a twin 96 um away through 25.4 fF) and went through three repeaters within 1 um of each other and five within 1.5 um.
      - The pull-back of E21, and buffer removal in the ECO's setup repair.
-     - run 018: the dequeue compare paths pass; setup -1.2 ps at SS on 1 endpoint, an input port's path to a clock gate's enable (run 017: -27.3 ps on 9). The repair ended at +10.3 ps on the session's parasitics and the extraction after the route read -7.8 ps before the threshold swaps, so the repair now works to twice the margin (run 019)
+     - run 018: the dequeue compare paths pass; setup -1.2 ps at SS on 1 endpoint, an input port's path to a clock gate's enable (run 017: -27.3 ps on 9). The repair ended at +10.3 ps on the session's parasitics and the extraction after the route read -7.8 ps before the threshold swaps; twice the margin, tried in run 019's first start, left the repair at -32.0 ps, and was taken back
    * - E24
      - clocks
      - In run 017, 54 ICGx1 outputs drove their buffer and its twin beside them, 9 um of net, at up to 76 ps at SS.

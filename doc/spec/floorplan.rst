@@ -810,18 +810,21 @@ these misses, so the routed database is repaired on its own extraction
    lacks, stops the stage (``make spef-merge-fault``). In run 017 the
    repairs read the extraction alone, the new nets had no parasitics, and
    hold at FF ended at -4.5 ps at sign-off.
-#. ``repair_timing`` for setup with twice the 10 ps of
-   ``eco_setup_margin``, with moves that make no new net (buffer removal, threshold swaps, sizing
+#. ``repair_timing`` for setup with a 10 ps margin (``eco_setup_margin``),
+   with moves that make no new net (buffer removal, threshold swaps, sizing
    up, pin swaps), then for hold with the flow's 10 ps margin and at most
    2% of the cells as hold buffers. Buffer removal is there for chains of
    repeaters that placement left side by side: run 017's worst setup path
    went through three buffers within 1 um of each other and five within
-   1.5 um, some 120 ps of delay. In run 018, with the 10 ps margin, the
-   setup repair removed 11 buffers, resized 44 cells and swapped pins on
-   24, to +10.3 ps on the session's parasitics, and the extraction after
-   the route read -7.8 ps before the threshold swaps, since the estimate
-   of the changed nets reads low; hence twice the margin. The hold repair
-   added 227 buffers, and hold passed at every corner at sign-off. A slew
+   1.5 um, some 120 ps of delay. In run 018 the setup repair removed 11
+   buffers, resized 44 cells and swapped pins on 24, to +10.3 ps on the
+   session's parasitics, and the extraction after the route read -7.8 ps
+   before the threshold swaps, since the estimate of the changed nets
+   reads low. Twice the margin was tried in run 019's first start: with
+   151 endpoints under 20 ps the repair removed one buffer and stopped at
+   -32.0 ps on the worst endpoint, so the margin stays at 10 ps. The hold
+   repair added 227 buffers in run 018, and hold passed at every corner at
+   sign-off. A slew
    repair in this step (``repair_design`` with 20% of the limit held back)
    was tried in run 016's first pass and dropped: it put BUFx2 repeaters on
    long wires, and after the route the extraction found 10,725 data pins

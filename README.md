@@ -21,9 +21,9 @@ database's extraction, and the figures below are those of **run 018**
 (runs/018): `make signoff` at commit e8307b7, started from run 016's outputs
 up to the detailed route, whose inputs have not changed since run 016's
 clean build (runs/017 and runs/018 say how). Commit 882f338 changed the
-ECO stage after run 018 (half-drive twins sized up where their nets read
-slow, and twice the setup margin); no sign-off of that stage is recorded
-yet. The block is **not signed off**. Run 018's verdict was
+ECO stage after run 018: half-drive twins step up where their nets read
+slow (twice the setup margin, tried in the same commit, was taken back in
+19fef0c). No sign-off of that stage is recorded yet. The block is **not signed off**. Run 018's verdict was
 `SIGNOFF OPEN irsina_qm (not signed off): 26 passed; open: slack, electrical`.
 Routing, DRC, LVS, the clock group (clock slew at the registers, port
 windows), hold at every corner, equivalence, gate simulation, power and IR
