@@ -232,7 +232,7 @@ testbench runs (``+test=NAME``) described in the test plan.
      - electrical
      - In run 017's final database 813 of the 1,166 data pins over 60 ps at SS lie on the 218 nets that drive split drivers: the ECO moved each split driver and its twins to their groups' centres, so the driving net reached them up to 96 um away (``net218676``: 37.4 ps before the ECO, 129.9 ps after). The twins had their driver's cell, and their area took the final utilization to 55.2%.
      - Data twins have half their driver's drive. After the splits, each driving net's worst sink slew on the placement estimate, scaled by its own ratio of extraction to estimate before the ECO, must stay at or under 48 ps (or its extracted slew before, where higher); otherwise its split drivers go back to half of the way from their driver, then a quarter, then beside it.
-     - run 018: 547 of 1,062 driving nets kept their drivers at the centres, 252 went back beside the driver; 268 data slew pins at SS at sign-off (run 017: 1,166), 44 of 269 at twin inputs in the ECO's extraction; final utilization 54.9%, the floorplan targets pass
+     - run 018: 547 of 1,062 driving nets kept their drivers at the centres, 252 went back beside the driver; 268 data slew pins at SS at sign-off (run 017: 1,166), 44 of 269 at twin inputs in the ECO's extraction; final utilization 54.9%, the floorplan targets pass. Sizing up the twins whose nets read slow (run 019) took 12 more pins off but was taken back, since the threshold stage then undid its clock swaps and the clock group failed
    * - E22
      - slack
      - Run 017's setup and hold repairs in the ECO read the extraction alone, where the nets that the ECO made had no parasitics: hold at FF ended at -4.5 ps at sign-off. Reading the placement estimate and then the extraction again leaves the changed nets with stale sections, and a SPEF file read without a net drops its estimate (trials outside the flow).

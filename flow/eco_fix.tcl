@@ -120,8 +120,6 @@ remove_fillers
 # driver sees.
 set ::eco_splits 0
 set ::eco_moves [dict create]
-set ::twin_origin [dict create]
-set ::data_twins {}
 proc split_net {net parts prefix {in_place 0} {half 0}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -154,10 +152,6 @@ proc split_net {net parts prefix {in_place 0} {half 0}} {
       $iterm connect $out
     }
     lappend drivers $twin $group
-    if {$half} {
-      dict set ::twin_origin [$out getName] [$net getName]
-      lappend ::data_twins $twin
-    }
   }
   lassign [$driver getLocation] home_x home_y
   set moves {}
@@ -315,9 +309,9 @@ dict for {name slew} $data_worst {
 }
 puts "eco: [dict size $data_worst] data nets with a sink over $eco_data_slew_select ps at SS, [expr {[llength $data_splits] / 2}] to split; not split: $data_skipped"
 
-# The worst sink slew at SS of each data net to split, of each net that
-# drives one, and of each clock gate's output net, on the extraction and on
-# the placement estimate before any edit. The estimate reads low on this block (on run
+# The worst sink slew at SS of each net that drives a data net to split, and
+# of each clock gate's output net, on the extraction and on the placement
+# estimate before any edit. The estimate reads low on this block (on run
 # 016's routed database, 25.6 ps against 37.4 ps extracted on one such net),
 # so an estimate after the edits is scaled by the net's own ratio, kept
 # between 1 and 2.
@@ -327,7 +321,6 @@ foreach {net parts} $data_splits {
   if {$input ne "NULL"} {
     dict set watched [$input getName] 1
   }
-  dict set watched [$net getName] 1
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -351,11 +344,7 @@ dict for {name -} $watched {
   dict set slew_ratio $name [expr {min(2.0, max(1.0, $ratio))}]
 }
 proc predicted_slew {net} {
-  set name [$net getName]
-  if {[dict exists $::twin_origin $name]} {
-    set name [dict get $::twin_origin $name]
-  }
-  set ratio [expr {[dict exists $::slew_ratio $name] ? [dict get $::slew_ratio $name] : 1.0}]
+  set ratio [expr {[dict exists $::slew_ratio [$net getName]] ? [dict get $::slew_ratio [$net getName]] : 1.0}]
   return [expr {[worst_sink_slew $net] * $ratio}]
 }
 
@@ -464,44 +453,6 @@ foreach inst $gates {
 }
 puts "eco: $gates_sized clock gates sized up for their output slew"
 
-# A half-drive twin whose net reads over eco_data_slew_target at SS on the
-# estimate, scaled by the ratio of the net that it was split from, steps up
-# through its family's sizes, at most to its driver's cell. In run 018 the
-# half-drive twins that ended beside their driver drove their group from
-# there, and 42 data slew misses at SS after the ECO's route were on twin
-# nets, with the twin's own output slew up to 56 ps (a BUFx5).
-set family_steps [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|SL)$} [$master getName] -> family drive fast vt] \
-        && [llength [get_lib_cells -quiet */[$master getName]]] > 0} {
-      dict lappend family_steps $family$vt [list $drive [expr {$fast eq "f"}] [$master getName]]
-    }
-  }
-}
-dict for {key steps} $family_steps {
-  dict set family_steps $key [lmap step [lsort -integer -index 0 [lsort -integer -index 1 $steps]] {lindex $step 2}]
-}
-set twins_sized 0
-foreach twin $::data_twins {
-  set net [[$twin findITerm Y] getNet]
-  set origin [$block findNet [dict get $::twin_origin [$net getName]]]
-  regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(L|SL)$} [[$twin getMaster] getName] -> family vt
-  set steps [dict get $family_steps $family$vt]
-  set ceiling [lsearch $steps [[[[$origin getFirstOutput] getInst] getMaster] getName]]
-  set step [lsearch $steps [[$twin getMaster] getName]]
-  set sized 0
-  while {$step >= 0 && $step < $ceiling && [predicted_slew $net] > $eco_data_slew_target} {
-    incr step
-    if {![replace_cell [get_cells [$twin getName]] [lindex $steps $step]]} {
-      fail "eco: [$twin getName] could not become [lindex $steps $step]"
-    }
-    set sized 1
-  }
-  incr twins_sized $sized
-}
-puts "eco: $twins_sized of [llength $::data_twins] data twins sized up for their output slew"
-
 # The setup and hold repairs below time the nets that the ECO changed on the
 # placement estimate and every other net on the extraction: the estimate is
 # written as SPEF, and flow/spef_merge.py puts its sections of the changed
@@ -568,13 +519,6 @@ eco_figures "after the splits (changed nets on the estimate)"
 # buffers within 1 um of each other at (197, 37) um and five within 1.5 um
 # at (150, 38) um, some 120 ps of delay where two buffers would carry the
 # wire.
-#
-# The repair works to eco_setup_margin (10 ps). In run 018 it ended at
-# +10.3 ps on the session's parasitics and the extraction after the route
-# read -7.8 ps before the threshold swaps. Twice the margin was tried in
-# run 019's first start: with 151 endpoints under 20 ps the repair removed
-# one buffer instead of eleven and stopped at -32.0 ps on the worst one
-# (bank 0's dequeue compare), so the margin stays at 10 ps.
 repair_timing -setup -sequence unbuffer,vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $route_repair_iterations
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {

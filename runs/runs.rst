@@ -258,3 +258,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 33,676 um2 with the macros, 97,174 cells, 54.9%
      - runs/018; slack (1 endpoint, -1.2 ps) and electrical (268 slew pins at SS) open; floorplan targets pass; clock tree report (688 pins over 40 ps at SS) and clock layer share (90.4%) fail
+   * - 019
+     - ECO of run 018 with half-drive twins sized up where their nets read slow (first start also with twice the setup margin, stopped at -32.0 ps in the repair); taken back
+     - ``make signoff`` of 19fef0c on run 016's outputs up to the detailed route (same inputs; 8 threads)
+     - -30.5 (routed, before the ECO), -2.9 (after the ECO's route), -3.9 (sign-off)
+     - -0.008 (sign-off)
+     - +6.2 ps at FF, +22.2 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass
+     - 97,174 cells, 54.9%
+     - runs/019; SIGNOFF FAIL: clocks (1 register clock pin at 40.2 ps at TT, the clock swaps undone for hold); slack (3 endpoints) and electrical (256 slew pins at SS) open; flop spread 92.0 ps fails

@@ -791,13 +791,12 @@ these misses, so the routed database is repaired on its own extraction
    estimate step up through the sizes that the tree stage uses (ICGx1 to
    ICGx5). In run 017, 54 ICGx1 outputs drove their buffer and its twin,
    9 um of net, at up to 76 ps. Run 018 sized up 90 gates.
-#. A half-drive twin whose net reads over 48 ps at SS on the estimate,
-   scaled by the ratio of the net that it was split from, steps up through
-   its family's sizes, at most to its driver's cell. In run 018, 42 data
-   slew misses at SS after the ECO's route were on twin nets, with the
-   twin's own output slew up to 56 ps (a BUFx5 beside its driver). A trial
-   of the stage up to this step on run 016's routed database sized 283 of
-   the 1,269 twins.
+
+   Sizing up the half-drive twins whose nets read slow on the estimate was
+   tried in run 019 and taken back: it sized 283 twins and took 12 data
+   slew pins off at SS, but moved hold before the threshold-voltage
+   stage's clock swaps, which that stage then undid all together, and
+   clock slew at TT and the flop spread failed (runs/019).
 #. The setup and hold repairs time the nets that the ECO changed on the
    placement estimate and every other net on the extraction: the estimate
    is written as SPEF (``estimate_parasitics -spef_file``), and

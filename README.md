@@ -20,10 +20,11 @@ slack, clocks, electrical`. Main has since added a repair stage on the routed
 database's extraction, and the figures below are those of **run 018**
 (runs/018): `make signoff` at commit e8307b7, started from run 016's outputs
 up to the detailed route, whose inputs have not changed since run 016's
-clean build (runs/017 and runs/018 say how). Commit 882f338 changed the
-ECO stage after run 018: half-drive twins step up where their nets read
-slow (twice the setup margin, tried in the same commit, was taken back in
-19fef0c). No sign-off of that stage is recorded yet. The block is **not signed off**. Run 018's verdict was
+clean build (runs/017 and runs/018 say how). Run 019 tried one more
+change of the ECO stage (half-drive twins sized up where their nets read
+slow) and ended in `SIGNOFF FAIL` on the clock group (runs/019); the stage
+went back to run 018's, so the flow at this commit is the one that run 018
+signed off, with the same inputs. The block is **not signed off**. Run 018's verdict was
 `SIGNOFF OPEN irsina_qm (not signed off): 26 passed; open: slack, electrical`.
 Routing, DRC, LVS, the clock group (clock slew at the registers, port
 windows), hold at every corner, equivalence, gate simulation, power and IR
