@@ -24,7 +24,8 @@ clean build (runs/017 and runs/018 say how). Run 019 tried one more
 change of the ECO stage (half-drive twins sized up where their nets read
 slow) and ended in `SIGNOFF FAIL` on the clock group (runs/019); the stage
 went back to run 018's, so the flow at this commit is the one that run 018
-signed off, with the same inputs. The block is **not signed off**. Run 018's verdict was
+ran, with the same inputs. The block is **not signed off**. Run 018's
+verdict was
 `SIGNOFF OPEN irsina_qm (not signed off): 26 passed; open: slack, electrical`.
 Routing, DRC, LVS, the clock group (clock slew at the registers, port
 windows), hold at every corner, equivalence, gate simulation, power and IR
