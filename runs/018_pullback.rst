@@ -1,5 +1,5 @@
 Run 018: split drivers held by the net that drives them, and repairs on the changed nets' estimate
-=============================================================================================
+==================================================================================================
 
 Run 017 left the sign-off groups slack and electrical open and three
 project checks failing (floorplan targets, clock tree report, clock layer
@@ -61,8 +61,8 @@ hierarchy dot, which the extraction escapes and the database does not; the
 timer warned 1,000 times (STA-1651) that their stale sections named pins no
 longer on them. The merge now compares names with their escapes removed,
 and an old net that it can't find in the extraction stops it. The second
-start, at 2fe1192, was stopped in its setup repair to add buffer removal to
-it.
+start, at 2fe1192, was stopped after its first figures, to add buffer
+removal to the setup repair.
 
 The run at e8307b7 then stopped in the final stage, when the disk of the
 machine filled while the final extraction was written (``final.spef``
