@@ -132,9 +132,9 @@ again (which failed in run 017 on the final utilization) since run 018.
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of 2fe1192, whose CI
+steps after placement run side by side. A dry run of 67b89f3, whose CI
 inputs are those of this commit, on a clean clone with an empty HOME on
-seven cores beside run 018 passed 11, failed 0, in 23 minutes 53 seconds.
+fifteen cores passed 11, failed 0, in 21 minutes 23 seconds.
 
 Open, each with its figure in `signoff/pending`:
 
