@@ -117,10 +117,12 @@ remove_fillers
 # the driver keeps the first group and a twin drives each other one, and
 # every driver stands at the centre of its group, or, with in_place, where
 # the driver stood. The split adds no stage and shortens the wire that each
-# driver sees.
+# driver sees. With track, each move is kept in that global dict under the
+# name of the net that feeds the drivers, for the pull-back below.
 set ::eco_splits 0
 set ::eco_moves [dict create]
-proc split_net {net parts prefix {in_place 0} {half 0}} {
+set ::eco_gate_moves [dict create]
+proc split_net {net parts prefix {in_place 0} {half 0} {track ""}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set sinks {}
@@ -168,8 +170,8 @@ proc split_net {net parts prefix {in_place 0} {half 0}} {
     }
     $inst setPlacementStatus PLACED
   }
-  if {$half && $input ne "NULL"} {
-    dict lappend ::eco_moves [$input getName] {*}$moves
+  if {$track ne "" && $input ne "NULL"} {
+    dict lappend $track [$input getName] {*}$moves
   }
   return [expr {[llength $groups] - 1}]
 }
@@ -323,12 +325,26 @@ foreach {net parts} $data_splits {
   }
 }
 set gates {}
+set gate_loads [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk ne "NULL"} {
       lappend gates $inst
       dict set watched [$gclk getName] 1
+      # the nets of the buffers on the gate's output, whose wire a move of
+      # those buffers hands to the gate's own net
+      set loads {}
+      foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+          set out [[$iterm getInst] findITerm Y]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend loads [[$out getNet] getName]
+            dict set watched [[$out getNet] getName] 1
+          }
+        }
+      }
+      dict set gate_loads [$gclk getName] $loads
     }
   }
 }
@@ -343,17 +359,30 @@ dict for {name -} $watched {
   set ratio [expr {$estimated > 0.0 ? [dict get $slew_extracted $name] / $estimated : 1.0}]
   dict set slew_ratio $name [expr {min(2.0, max(1.0, $ratio))}]
 }
-proc predicted_slew {net} {
+# A gate's own net reads as short before the ECO, and its ratio is taken at
+# least as high as that of the nets below it, whose wire it may take over.
+dict for {name loads} $gate_loads {
+  foreach load $loads {
+    dict set slew_ratio $name [expr {max([dict get $slew_ratio $name], [dict get $slew_ratio $load])}]
+  }
+}
+proc predicted_slew {net {ratio_min 1.0}} {
   set ratio [expr {[dict exists $::slew_ratio [$net getName]] ? [dict get $::slew_ratio [$net getName]] : 1.0}]
-  return [expr {[worst_sink_slew $net] * $ratio}]
+  return [expr {[worst_sink_slew $net] * max($ratio, $ratio_min)}]
 }
 
 # Leaf clock nets, then the upper clock nets whose loads those splits raise.
-# Where the upper net's driver hangs on a clock gate's output, its twin stays
-# beside it: in the first trial of these splits on run 016's database, each
-# twin stood at its group's centre, and 81 ICGx1 outputs drove their two
-# buffers over up to 60 um with up to 359 ps of slew at SS, which spread the
-# late clock arrivals at SS over 222.6 ps and took hold at SS to -103.6 ps.
+# Both drivers of an upper net stand at the centres of their groups, also
+# where the net hangs on a clock gate's output. In the first trial of these
+# splits on run 016's database, such twins stood at their groups' centres
+# behind ICGx1 gates, and 81 gate outputs drove their two buffers over up to
+# 60 um with up to 359 ps of slew at SS, which spread the late clock arrivals
+# at SS over 222.6 ps and took hold at SS to -103.6 ps; runs 017 and 018 then
+# kept the twin beside its driver at the gate, and each of the two drove four
+# leaf buffers over about 110 um of M5 to M7 (run 018: up to 96 ps at SS,
+# about half of the pins over the slew limit). So the gate is now sized for
+# the longer net, and where the largest gate still reads over the target its
+# two drivers go back towards it (see the clock gates below).
 set parent_loads [dict create]
 foreach net $split_nets {
   set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
@@ -375,14 +404,14 @@ dict for {name loads} $parent_loads {
   if {$after >= $eco_parent_split_loads && $after >= 1.5 * $loads} {
     set feed [[[[$output getInst] findITerm A] getNet] getFirstOutput]
     set gated [expr {$feed ne "NULL" && [string match ICG* [[[$feed getInst] getMaster] getName]]}]
-    split_net $net 2 eco_clock_parent $gated
+    split_net $net 2 eco_clock_parent 0 0 [expr {$gated ? "::eco_gate_moves" : ""}]
     incr parents
   }
 }
 puts "eco: $parents upper clock nets split, [dict size $parent_loads] above the split leaves"
 set count $::eco_splits
 foreach {net parts} $data_splits {
-  split_net $net $parts eco_data_split 0 1
+  split_net $net $parts eco_data_split 0 1 ::eco_moves
 }
 puts "eco: [expr {[llength $data_splits] / 2}] data nets split, [expr {$::eco_splits - $count}] drivers added"
 
@@ -399,6 +428,14 @@ set fraction [dict create]
 dict for {name moves} $::eco_moves {
   dict set fraction $name 1.0
 }
+#
+# A driving net's own ratio, taken before the ECO, reads low once its loads
+# have moved away: on run 018's final database, 52 data nets had a pin over
+# the slew limit at SS, their extraction read a median 1.50 times their
+# placement estimate (up to 3.3 times: net218617, 133.4 ps against 40.5 ps,
+# 26.1 ps before the ECO), and 34 of them read under 48 ps on the estimate.
+# So a driving net is scaled by at least eco_driving_ratio_min.
+set eco_driving_ratio_min 1.5
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set pulled 0
@@ -408,7 +445,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict exists $slew_extracted $name]} {
       set limit [expr {max($limit, [dict get $slew_extracted $name])}]
     }
-    if {[predicted_slew $net] <= $limit} {
+    if {[predicted_slew $net $eco_driving_ratio_min] <= $limit} {
       continue
     }
     set f [expr {$round < 3 ? [dict get $fraction $name] / 2.0 : 0.0}]
@@ -433,25 +470,92 @@ puts "eco: driving nets by the fraction of the way to their groups that their sp
 # Clock gates whose output net reads over eco_clock_slew_target at SS on the
 # scaled estimate step up through the sizes that the tree stage uses. In
 # run 017, 54 ICGx1 outputs each drove their buffer and its twin beside it
-# at up to 76 ps (the gate drive, not the wire: 9 um of net).
-estimate_parasitics -placement
+# at up to 76 ps (the gate drive, not the wire: 9 um of net). Where the
+# largest gate still reads over the target, the two split drivers on its
+# output go back towards where their driver stood: half of the way to their
+# groups, then a quarter, then beside the gate. A twin's net is scaled by the
+# ratio of the net that it was split from, and both drivers' nets are
+# checked against the clock parent limit (eco_parent_slew_target).
+set eco_parent_slew_target 48.0
 set gate_steps {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set gates_sized 0
-foreach inst $gates {
-  set net [[$inst findITerm GCLK] getNet]
-  set step [lsearch $gate_steps [[$inst getMaster] getName]]
-  if {$step < 0 || [predicted_slew $net] <= $eco_clock_slew_target} {
-    continue
-  }
-  while {$step < [llength $gate_steps] - 1 && [predicted_slew $net] > $eco_clock_slew_target} {
-    incr step
-    if {![replace_cell [get_cells [$inst getName]] [lindex $gate_steps $step]]} {
-      fail "eco: [$inst getName] could not become [lindex $gate_steps $step]"
+set gate_fraction [dict create]
+dict for {name moves} $::eco_gate_moves {
+  dict set gate_fraction $name 1.0
+  set ratio 1.0
+  foreach move $moves {
+    set out [[[lindex $move 0] findITerm Y] getNet]
+    if {[dict exists $slew_ratio [$out getName]]} {
+      set ratio [expr {max($ratio, [dict get $slew_ratio [$out getName]])}]
     }
   }
-  incr gates_sized
+  foreach move $moves {
+    set out [[[lindex $move 0] findITerm Y] getNet]
+    dict set slew_ratio [$out getName] $ratio
+  }
 }
-puts "eco: $gates_sized clock gates sized up for their output slew"
+set sized [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set pulled 0
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    set step [lsearch $gate_steps [regsub {_SL$} [[$inst getMaster] getName] _L]]
+    if {$step < 0} {
+      continue
+    }
+    set vt [expr {[string match *_SL [[$inst getMaster] getName]] ? "_SL" : "_L"}]
+    while {$step < [llength $gate_steps] - 1 && [predicted_slew $net] > $eco_clock_slew_target} {
+      incr step
+      set master [regsub {_L$} [lindex $gate_steps $step] $vt]
+      if {![replace_cell [get_cells [$inst getName]] $master]} {
+        fail "eco: [$inst getName] could not become $master"
+      }
+      dict set sized [$inst getName] 1
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_gate_moves $name] || [dict get $gate_fraction $name] == 0.0} {
+      continue
+    }
+    set over [expr {[predicted_slew $net] > $eco_clock_slew_target}]
+    foreach move [dict get $::eco_gate_moves $name] {
+      if {[predicted_slew [[[lindex $move 0] findITerm Y] getNet]] > $eco_parent_slew_target} {
+        # a driver's own net over its limit keeps the drivers where they are
+        set over 0
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    set f [expr {$round < 3 ? [dict get $gate_fraction $name] / 2.0 : 0.0}]
+    dict set gate_fraction $name $f
+    foreach move [dict get $::eco_gate_moves $name] {
+      lassign $move driver home_x home_y x y
+      $driver setLocation [expr {round($home_x + $f * ($x - $home_x))}] [expr {round($home_y + $f * ($y - $home_y))}]
+    }
+    incr pulled
+  }
+  puts "eco: clock gates, round $round: [dict size $sized] sized up so far, the split drivers of $pulled pulled back"
+  if {$pulled == 0} {
+    break
+  }
+}
+set gates_sized [dict size $sized]
+set placed [dict create]
+dict for {name f} $gate_fraction {
+  dict incr placed [format %.2f $f]
+}
+puts "eco: clock gates with split drivers by the fraction of the way to their groups that the drivers stand at: $placed"
+estimate_parasitics -placement
+set worst_gate 0.0
+set worst_parent 0.0
+dict for {name moves} $::eco_gate_moves {
+  set worst_gate [expr {max($worst_gate, [predicted_slew [$block findNet $name]])}]
+  foreach move $moves {
+    set worst_parent [expr {max($worst_parent, [predicted_slew [[[lindex $move 0] findITerm Y] getNet]])}]
+  }
+}
+puts [format "eco: %d clock gates sized up for their output slew; behind the gates with split drivers, worst scaled estimate %.1f ps at a gate output and %.1f ps at a driver's output" \
+  $gates_sized $worst_gate $worst_parent]
 
 # The setup and hold repairs below time the nets that the ECO changed on the
 # placement estimate and every other net on the extraction: the estimate is

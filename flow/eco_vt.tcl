@@ -182,10 +182,19 @@ proc slew_violators {{net ""}} {
   return $found
 }
 
-proc failing_setup_ends {} {
+proc failing_setup_ends {{margin 0}} {
   find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack
+    -slack_max $margin -sort_by_slack
 }
+
+# Setup swaps work on every endpoint under this margin (ps) at SS, not only
+# on the failing ones: sign-off extracts the block again, and in run 018 a
+# path that this stage's extraction read as met (egr_desc_ready to a clock
+# gate's enable in the egress unit, whose cells on the path stayed LVT)
+# read -1.2 ps there. With a margin of 5 ps, tried on run 018's database,
+# that path's cells still stayed LVT, so the margin is the ECO stage's setup
+# margin.
+set vt_setup_margin 10.0
 
 proc held_paths {scene} {
   find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
@@ -382,12 +391,13 @@ foreach index {0 1} {
   }
 }
 
-# Setup: LVT cells on failing paths at SS, worst endpoint first. A swap stays
-# where it raises the slack at the cell's output by more than it lowers the
-# slack at the pins driving its inputs, which the twin loads a little more.
+# Setup: LVT cells on paths under vt_setup_margin at SS, worst endpoint
+# first. A swap stays where it raises the slack at the cell's output by more
+# than it lowers the slack at the pins driving its inputs, which the twin
+# loads a little more.
 # Path ends are only valid until the next search, so the endpoints are kept
 # by name.
-set endpoints [lmap end [failing_setup_ends] {get_full_name [get_property $end endpoint]}]
+set endpoints [lmap end [failing_setup_ends $vt_setup_margin] {get_full_name [get_property $end endpoint]}]
 set tried [dict create]
 set count 0
 foreach endpoint $endpoints {
@@ -400,7 +410,7 @@ foreach endpoint $endpoints {
   }
   while {1} {
     set path [find_timing_paths -to $endpoint_pin -path_delay max -scenes SS]
-    if {$path eq "" || [get_property $path slack] >= 0} {
+    if {$path eq "" || [get_property $path slack] >= $vt_setup_margin} {
       break
     }
     set fresh {}
