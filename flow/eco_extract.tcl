@@ -1,4 +1,4 @@
-# Parasitics of a routed database (EXTRACT_STAGE: 9_route or 9_fix) for the ECOs
+# Parasitics of a routed database (EXTRACT_STAGE: 9_route, 9_fix or 9_fix2) for the ECOs
 source [file join [file dirname [info script]] common.tcl]
 set stage $::env(EXTRACT_STAGE)
 read_physical_db $out_dir/$stage.odb

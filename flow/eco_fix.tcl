@@ -9,25 +9,42 @@
 # estimates saw at most 47.0. This stage repairs on the extraction itself.
 source [file join [file dirname [info script]] common.tcl]
 
+# The stage runs twice: on the detailed route and its extraction (9_route
+# to 9_fix), then on its own result and that result's extraction (9_fix to
+# 9_fix2), so that the second pass repairs what the first pass's estimates
+# read wrong. ECO_FROM, ECO_TO and ECO_PREFIX (the prefix of the names of
+# the cells and nets that a pass adds) name them.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_fix"}]
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+puts "eco: pass from $eco_from to $eco_to, new cells named ${eco_prefix}_*"
+
 # Data nets whose worst sink reads over eco_data_slew_select ps at SS are
 # split; the number of drivers is chosen so that the wire part of the slew
 # (sink slew less the driver's own) would fall to eco_data_slew_target ps if
 # it went with the square of the wire length. Both are this stage's own.
-set eco_data_slew_select 54.0
+# The second pass reads an extraction that sign-off's follows closely (run
+# 018: worst data pin 133.3 ps at SS in both), and selects nets nearer the
+# limit, since each split adds area and the final utilization stood within
+# 0.1 points of the floorplan check's bound (run 018: 54.9% against 55%).
+set eco_data_slew_select [expr {$eco_from eq "9_route" ? 54.0 : 58.0}]
 set eco_data_slew_target 48.0
 # An upper clock net whose loads the leaf splits raise by half or more, to
 # at least this many, is split in turn.
 set eco_parent_split_loads 5
+# The slew target (ps at SS) of the nets of the buffers on a clock gate's
+# output, above the leaves.
+set eco_parent_slew_target 48.0
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 9_route
+load_stage $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
 
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/9_route.spef
+  read_spef -corner $corner $out_dir/$eco_from.spef
 }
 
 # What each cell was before the ECO, to find the cells that it adds, resizes
@@ -216,7 +233,7 @@ proc half_drive_master {master} {
 }
 
 proc split_leaf {net} {
-  split_net $net 2 eco_clock_split
+  split_net $net 2 ${::eco_prefix}_clock_split
 }
 
 proc centre {points} {
@@ -404,14 +421,47 @@ dict for {name loads} $parent_loads {
   if {$after >= $eco_parent_split_loads && $after >= 1.5 * $loads} {
     set feed [[[[$output getInst] findITerm A] getNet] getFirstOutput]
     set gated [expr {$feed ne "NULL" && [string match ICG* [[[$feed getInst] getMaster] getName]]}]
-    split_net $net 2 eco_clock_parent 0 0 [expr {$gated ? "::eco_gate_moves" : ""}]
+    split_net $net 2 ${eco_prefix}_clock_parent 0 0 [expr {$gated ? "::eco_gate_moves" : ""}]
     incr parents
   }
 }
 puts "eco: $parents upper clock nets split, [dict size $parent_loads] above the split leaves"
+
+# A buffer on a clock gate's output that was not split, and whose net read
+# over eco_parent_slew_target on the extraction, moves to the centre of its
+# loads in the same way, for the gate step below to size the gate or pull
+# the buffer back.
+set parents_moved 0
+dict for {gclk loads} $gate_loads {
+  if {[dict exists $::eco_gate_moves $gclk]} {
+    continue
+  }
+  foreach load $loads {
+    if {![dict exists $slew_extracted $load] || [dict get $slew_extracted $load] <= $eco_parent_slew_target} {
+      continue
+    }
+    set net [$block findNet $load]
+    set driver [[$net getFirstOutput] getInst]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend points [list $iterm [$box xCenter] [$box yCenter]]
+      }
+    }
+    lassign [$driver getLocation] home_x home_y
+    lassign [centre $points] x y
+    set x [expr {round($x - [[$driver getMaster] getWidth] / 2)}]
+    set y [expr {round($y)}]
+    $driver setLocation $x $y
+    dict lappend ::eco_gate_moves $gclk [list $driver $home_x $home_y $x $y]
+    incr parents_moved
+  }
+}
+puts "eco: $parents_moved buffers on clock gate outputs over $eco_parent_slew_target ps at SS moved to their loads"
 set count $::eco_splits
 foreach {net parts} $data_splits {
-  split_net $net $parts eco_data_split 0 1 ::eco_moves
+  split_net $net $parts ${eco_prefix}_data_split 0 1 ::eco_moves
 }
 puts "eco: [expr {[llength $data_splits] / 2}] data nets split, [expr {$::eco_splits - $count}] drivers added"
 
@@ -476,7 +526,6 @@ puts "eco: driving nets by the fraction of the way to their groups that their sp
 # groups, then a quarter, then beside the gate. A twin's net is scaled by the
 # ratio of the net that it was split from, and both drivers' nets are
 # checked against the clock parent limit (eco_parent_slew_target).
-set eco_parent_slew_target 48.0
 set gate_steps {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_fraction [dict create]
 dict for {name moves} $::eco_gate_moves {
@@ -516,14 +565,15 @@ for {set round 1} {$round <= 4} {incr round} {
     if {![dict exists $::eco_gate_moves $name] || [dict get $gate_fraction $name] == 0.0} {
       continue
     }
-    set over [expr {[predicted_slew $net] > $eco_clock_slew_target}]
+    # The drivers go back while the gate's net is further over its target
+    # than the worst driver's net is over its own, each as a ratio to its
+    # target: a pull-back lengthens the drivers' nets again.
+    set gate_over [expr {[predicted_slew $net] / $eco_clock_slew_target}]
+    set driver_over 0.0
     foreach move [dict get $::eco_gate_moves $name] {
-      if {[predicted_slew [[[lindex $move 0] findITerm Y] getNet]] > $eco_parent_slew_target} {
-        # a driver's own net over its limit keeps the drivers where they are
-        set over 0
-      }
+      set driver_over [expr {max($driver_over, [predicted_slew [[[lindex $move 0] findITerm Y] getNet]] / $eco_parent_slew_target)}]
     }
-    if {!$over} {
+    if {$gate_over <= 1.0 || $gate_over <= $driver_over} {
       continue
     }
     set f [expr {$round < 3 ? [dict get $gate_fraction $name] / 2.0 : 0.0}]
@@ -584,12 +634,12 @@ foreach net [$block getNets] {
     lappend estimated "$name [expr {[$net getWire] ne "NULL" ? "old" : "new"}]"
   }
 }
-set listing [open $out_dir/9_fix_estimated_nets.txt w]
+set listing [open $out_dir/${eco_to}_estimated_nets.txt w]
 puts $listing [join $estimated "\n"]
 close $listing
-file delete -force {*}[glob -nocomplain $out_dir/9_fix_est*.spef]
-estimate_parasitics -placement -spef_file $out_dir/9_fix_est.spef
-set est_files [lsort [glob -nocomplain $out_dir/9_fix_est*.spef]]
+file delete -force {*}[glob -nocomplain $out_dir/${eco_to}_est*.spef]
+estimate_parasitics -placement -spef_file $out_dir/${eco_to}_est.spef
+set est_files [lsort [glob -nocomplain $out_dir/${eco_to}_est*.spef]]
 if {[llength $est_files] == 0} {
   fail "eco: estimate_parasitics wrote no SPEF file"
 }
@@ -600,14 +650,14 @@ foreach corner $flow_corners {
       set est_file $candidate
     }
   }
-  if {[catch {exec python3 $flow_dir/spef_merge.py $out_dir/9_route.spef $est_file \
-      $out_dir/9_fix_estimated_nets.txt $out_dir/9_fix_merged.spef} message]} {
+  if {[catch {exec python3 $flow_dir/spef_merge.py $out_dir/$eco_from.spef $est_file \
+      $out_dir/${eco_to}_estimated_nets.txt $out_dir/${eco_to}_merged.spef} message]} {
     fail "eco: $message"
   }
   puts "eco: $corner: $message"
-  read_spef -corner $corner $out_dir/9_fix_merged.spef
+  read_spef -corner $corner $out_dir/${eco_to}_merged.spef
 }
-file delete -force $out_dir/9_fix_merged.spef {*}$est_files
+file delete -force $out_dir/${eco_to}_merged.spef {*}$est_files
 eco_figures "after the splits (changed nets on the estimate)"
 
 # Setup at the aged slow corner, then hold. A slew repair here
@@ -742,18 +792,18 @@ proc congestion_overflow {path} {
 }
 
 proc eco_global_route {} {
-  global out_dir
-  file delete -force $out_dir/9_fix_congestion.rpt
-  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/9_fix_congestion.rpt -verbose
-  puts "eco: [congestion_overflow $out_dir/9_fix_congestion.rpt] units of global route overflow left"
+  global out_dir eco_to
+  file delete -force $out_dir/${eco_to}_congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/${eco_to}_congestion.rpt -verbose
+  puts "eco: [congestion_overflow $out_dir/${eco_to}_congestion.rpt] units of global route overflow left"
 }
 
 # The detailed route; returns the pins that DRT-1231 names, or an empty
 # list when the route ended. Any other stop fails the stage.
 proc eco_detailed_route {} {
-  global out_dir
+  global out_dir eco_to
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/9_fix_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/${eco_to}_drc.rpt -droute_end_iter 30 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     return {}
@@ -805,7 +855,7 @@ while {[llength [set stuck [eco_detailed_route]]] > 0} {
 }
 
 set antenna_rounds 0
-while {[check_antennas -report_file $out_dir/9_fix_antenna.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file $out_dir/${eco_to}_antenna.rpt] > 0 && $antenna_rounds < 3} {
   repair_antennas -ratio_margin 20
   if {[llength [eco_detailed_route]] > 0} {
     fail "eco: the route after antenna repair stopped with DRT-1231"
@@ -817,5 +867,5 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 puts [format "eco: %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
-report_stage 9_fix
-save_stage 9_fix
+report_stage $eco_to
+save_stage $eco_to

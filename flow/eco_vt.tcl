@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 9_fix
+load_stage 9_fix2
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -93,7 +93,7 @@ set slvt_max [expr {int(floor($slvt_share_max * $cells))}]
 
 # Parasitics of the routed database, one extraction read for each corner
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/9_fix.spef
+  read_spef -corner $corner $out_dir/9_fix2.spef
 }
 
 set setup_swaps {}

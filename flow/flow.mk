@@ -25,7 +25,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_route.odb
-eco-fix: $(BUILD)/9_fix.odb
+eco-fix: $(BUILD)/9_fix2.odb
 vt-swap: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -84,7 +84,18 @@ $(BUILD)/9_fix.spef: export EXTRACT_STAGE = 9_fix
 $(BUILD)/9_fix.spef: flow/eco_extract.tcl $(BUILD)/9_fix.odb
 	$(call openroad_stage,eco_fix_extract,flow/eco_extract.tcl,9_fix_extract)
 
-$(BUILD)/9_eco.odb: flow/eco_vt.tcl $(BUILD)/9_fix.odb $(BUILD)/9_fix.spef
+# The ECO's second pass, on the first pass's result and its extraction
+$(BUILD)/9_fix2.odb: export ECO_FROM = 9_fix
+$(BUILD)/9_fix2.odb: export ECO_TO = 9_fix2
+$(BUILD)/9_fix2.odb: export ECO_PREFIX = eco2
+$(BUILD)/9_fix2.odb: flow/eco_fix.tcl flow/spef_merge.py $(BUILD)/9_fix.odb $(BUILD)/9_fix.spef
+	$(call openroad_stage,eco_fix2,flow/eco_fix.tcl,9_fix2)
+
+$(BUILD)/9_fix2.spef: export EXTRACT_STAGE = 9_fix2
+$(BUILD)/9_fix2.spef: flow/eco_extract.tcl $(BUILD)/9_fix2.odb
+	$(call openroad_stage,eco_fix2_extract,flow/eco_extract.tcl,9_fix2_extract)
+
+$(BUILD)/9_eco.odb: flow/eco_vt.tcl $(BUILD)/9_fix2.odb $(BUILD)/9_fix2.spef
 	$(call openroad_stage,eco_vt,flow/eco_vt.tcl,9_eco)
 
 $(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_eco.odb
@@ -183,14 +194,14 @@ VT_FAULTS := $(BUILD)/faults/vt
 
 vt-swap-fault: $(BUILD)/9_route.odb $(BUILD)/9_route.spef
 	mkdir -p $(VT_FAULTS)/wide_twin $(VT_FAULTS)/slvt_full
-	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/wide_twin/9_fix.odb $(OPENROAD) tests/faults/wide_twin.tcl
-	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/wide_twin/9_fix.spef
+	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/wide_twin/9_fix2.odb $(OPENROAD) tests/faults/wide_twin.tcl
+	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/wide_twin/9_fix2.spef
 	if $(STAGE_ENV) OUT_DIR=$(VT_FAULTS)/wide_twin $(OPENROAD) flow/eco_vt.tcl > $(VT_FAULTS)/wide_twin.log 2>&1; then \
 	  echo "the swap stage passed a twin of another footprint"; exit 1; \
 	fi
 	grep "FLOW FAIL: .* differs from .* in footprint, pins or blockages" $(VT_FAULTS)/wide_twin.log
-	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/slvt_full/9_fix.odb $(OPENROAD) tests/faults/slvt_full.tcl
-	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/slvt_full/9_fix.spef
+	ODB=$(BUILD)/9_route.odb FAULT_ODB=$(VT_FAULTS)/slvt_full/9_fix2.odb $(OPENROAD) tests/faults/slvt_full.tcl
+	ln -sf $(abspath $(BUILD))/9_route.spef $(VT_FAULTS)/slvt_full/9_fix2.spef
 	if $(STAGE_ENV) OUT_DIR=$(VT_FAULTS)/slvt_full $(OPENROAD) flow/eco_vt.tcl > $(VT_FAULTS)/slvt_full.log 2>&1; then \
 	  echo "the swap stage passed an SLVT share over the limit"; exit 1; \
 	fi
