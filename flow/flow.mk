@@ -77,6 +77,11 @@ $(BUILD)/9_route.spef: export EXTRACT_STAGE = 9_route
 $(BUILD)/9_route.spef: flow/eco_extract.tcl $(BUILD)/9_route.odb
 	$(call openroad_stage,eco_extract,flow/eco_extract.tcl,9_route_extract)
 
+# The ECO's first pass. A prerequisite takes the target-specific variables
+# of the target that it is built for, so each pass names its own.
+$(BUILD)/9_fix.odb: export ECO_FROM = 9_route
+$(BUILD)/9_fix.odb: export ECO_TO = 9_fix
+$(BUILD)/9_fix.odb: export ECO_PREFIX = eco
 $(BUILD)/9_fix.odb: flow/eco_fix.tcl flow/spef_merge.py $(BUILD)/9_route.odb $(BUILD)/9_route.spef
 	$(call openroad_stage,eco_fix,flow/eco_fix.tcl,9_fix)
 
