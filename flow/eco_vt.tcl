@@ -91,7 +91,22 @@ foreach inst [$block getInsts] {
 }
 set slvt_max [expr {int(floor($slvt_share_max * $cells))}]
 
-# Parasitics of the routed database, one extraction read for each corner
+# Parasitics of the routed database, one extraction read for each corner.
+# The port budgets count from the register clock pin nearest the mean clock
+# arrival (at_mean_arrival in the SDC), which is chosen when the SDC is
+# read: read before the extraction, as by load_stage, it was chosen on
+# wireless clock nets. In run 020 this stage then left the cells of the path
+# from egr_desc_ready to a clock gate's enable in the egress unit LVT, with
+# a 10 ps margin, and sign-off, which reads the SDC after its extraction,
+# counted that input from a pin 477.9 ps late and read -0.1 ps. So the SDC
+# is read again once the extraction is in, and the extraction after it,
+# since a load that the SDC sets after the extraction is timed wrongly
+# until the extraction is read again.
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/9_fix2.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/9_fix2.spef
 }
