@@ -23,12 +23,14 @@ puts "eco: pass from $eco_from to $eco_to, new cells named ${eco_prefix}_*"
 # split; the number of drivers is chosen so that the wire part of the slew
 # (sink slew less the driver's own) would fall to eco_data_slew_target ps if
 # it went with the square of the wire length. Both are this stage's own.
-# The second pass reads an extraction that sign-off's follows closely (run
-# 018: worst data pin 133.3 ps at SS in both), and selects nets nearer the
-# limit, since each split adds area and the final utilization stood within
-# 0.1 points of the floorplan check's bound (run 018: 54.9% against 55%).
-set eco_data_slew_select [expr {$eco_from eq "9_route" ? 54.0 : 58.0}]
+set eco_data_slew_select 54.0
 set eco_data_slew_target 48.0
+# The second pass splits no data net. In run 021 it split the 110 data nets
+# over 58 ps at SS on the first pass's extraction, with 114 buffers, and its
+# own extraction then found 304 data pins over 60 ps at SS, against 276
+# before it: the splits' driving nets are judged on placement estimates,
+# which read them low (see the pull-back below).
+set eco_split_data [expr {$eco_from eq "9_route"}]
 # An upper clock net whose loads the leaf splits raise by half or more, to
 # at least this many, is split in turn.
 set eco_parent_split_loads 5
@@ -43,6 +45,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
 
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/$eco_from.spef
+}
+# The port budgets count from the register clock pin nearest the mean clock
+# arrival, chosen when the SDC is read (see flow/eco_vt.tcl): so the SDC is
+# read again on the extraction, and the extraction after it.
+read_constraints
+set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/$eco_from.spef
 }
@@ -325,6 +335,10 @@ dict for {name slew} $data_worst {
   set room [expr {max($eco_data_slew_target - $own, 5.0)}]
   set parts [expr {min(4, max(2, int(ceil(sqrt(max($wire, 0.0) / $room)))))}]
   lappend data_splits $net $parts
+}
+if {!$eco_split_data} {
+  dict set data_skipped "second pass" [expr {[llength $data_splits] / 2}]
+  set data_splits {}
 }
 puts "eco: [dict size $data_worst] data nets with a sink over $eco_data_slew_select ps at SS, [expr {[llength $data_splits] / 2}] to split; not split: $data_skipped"
 
