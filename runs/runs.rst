@@ -268,3 +268,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 97,174 cells, 54.9%
      - runs/019; SIGNOFF FAIL: clocks (1 register clock pin at 40.2 ps at TT, the clock swaps undone for hold); slack (3 endpoints) and electrical (256 slew pins at SS) open; flop spread 92.0 ps fails
+   * - 020
+     - ECO: the buffers on clock gates' outputs at their groups' centres, gates sized and buffers pulled back on the estimate; driving nets scaled by at least 1.5; threshold swaps on paths under 10 ps
+     - ``make signoff`` of 53b87f3 on run 016's outputs up to the detailed route (same inputs; 8 threads)
+     - -30.5 (routed, before the ECO), -2.7 (after the ECO's route), -0.1 (sign-off, after the swaps)
+     - -0.000 (sign-off)
+     - -2.2 ps at FF on 1 endpoint (a scan input), +19.9 ps at SS at sign-off
+     - none
+     - routing, DRC and LVS pass
+     - 97,093 cells, 54.9%
+     - runs/020; SIGNOFF FAIL: clocks (2 register clock pins at 42.5 ps at TT); slack (setup -0.1 ps, hold -2.2 ps at FF) and electrical (142 slew pins at SS, run 018: 268) open; clock tree report 231 pins over 40 ps at SS (run 018: 688); clock layer share 90.7%

@@ -731,14 +731,21 @@ leaf nets below the queue cache's clock gates, also routed on M2 and M3,
 reached 59.2 ps at SS, where placement estimates of the tree database saw at
 most 47.0 ps. Neither the tree stage nor the repair at global route can see
 these misses, so the routed database is repaired on its own extraction
-(``flow/eco_fix.tcl``, ``make eco-fix``, into ``9_fix.odb``):
+(``flow/eco_fix.tcl``, ``make eco-fix``). The stage runs twice: from the
+detailed route into ``9_fix.odb``, then from that database and its own
+extraction into ``9_fix2.odb`` (the second pass, below). Each pass:
 
-#. The database is extracted (``9_route.spef``) and read at SS and FF.
+#. The database is extracted (``9_route.spef``, or ``9_fix.spef`` in the
+   second pass) and read at SS and FF. The SDC is read again on the
+   extraction, and the extraction after it: the port budgets count from
+   the register clock pin nearest the mean clock arrival, which is chosen
+   when the SDC is read, and read before the extraction it was chosen on
+   wireless clock nets (see the threshold-voltage stage below).
 #. Nets are split by twins of their driver on the same input: the sinks
    fall into groups by place, halved along the longer side, the driver
    keeps one group and a twin drives each other one, and every driver moves
-   to the centre of its group (a twin on a clock gate's output stays beside
-   its driver, below). A split adds no stage and shortens the wire
+   to the centre of its group (for the buffers on a clock gate's output,
+   see the clock gates below). A split adds no stage and shortens the wire
    that each driver sees. Three kinds of net are split, all chosen on the
    extraction before any edit:
 
@@ -752,7 +759,8 @@ these misses, so the routed database is repaired on its own extraction
      ps at that pin in the ECO's own extraction). The flow's timer checks
      these pins against the data limit, not the clock limit, so they
      counted as data slew misses too;
-   * every data net with a sink over 54 ps at SS whose driver is a buffer or
+   * in the first pass only, every data net with a sink over 54 ps at SS
+     whose driver is a buffer or
      an inverter, in two to four: as many as would bring the wire's part of
      the slew (the sink's slew less the driver's own) to 48 ps if it went
      with the square of the wire length. Nets with one sink, nets driven
@@ -779,18 +787,46 @@ these misses, so the routed database is repaired on its own extraction
    twin's delay rose to 70 ps). So the worst sink slew at SS of every
    driving net is read on the extraction and on the placement estimate
    before any edit; after the splits the estimate, scaled by that net's own
-   ratio of the two (kept between 1 and 2, since the estimate reads low),
-   must stay at or under 48 ps (``eco_data_slew_target``), or under the
+   ratio of the two (kept between 1 and 2, since the estimate reads low,
+   and at least 1.5, ``eco_driving_ratio_min``), must stay at or under 48
+   ps (``eco_data_slew_target``), or under the
    net's extracted slew where that was higher. Where it does not, the
    net's split drivers move to half of the way from where their driver
    stood to their group's centre, then a quarter, then beside the driver,
    with the estimate read again between rounds. In run 018, of 1,062
    driving nets, 547 kept their drivers at the centres, 202 at half the
-   way, 61 at a quarter and 252 beside the driver.
+   way, 61 at a quarter and 252 beside the driver, and sign-off still
+   found 52 data nets over the limit at SS. On its final database their
+   extraction read a median 1.50 times their placement estimate, up to 3.3
+   times (``net218617``: 133.4 ps against 40.5 ps, 26.1 ps before the
+   ECO), and 34 of them read under 48 ps on the estimate; their own ratio,
+   taken before the ECO moved their loads away, had been 1.15 for that
+   net. Hence the lower bound of 1.5 on the ratio (a reading outside the
+   flow, on run 018's ``9_eco.odb`` with ``9_fix.spef``).
 #. Clock gates whose output net reads over 34 ps at SS on the scaled
    estimate step up through the sizes that the tree stage uses (ICGx1 to
    ICGx5). In run 017, 54 ICGx1 outputs drove their buffer and its twin,
    9 um of net, at up to 76 ps. Run 018 sized up 90 gates.
+
+   In runs 017 and 018 the twin of a buffer on a clock gate's output stood
+   beside the gate with its driver, and each of the two drove four leaf
+   buffers of the cache's gated trees over about 110 um of M5 to M7: in
+   run 018 these nets read up to 96 ps at SS, and they held about half of
+   the pins over the slew limit at sign-off. The first trial of these
+   splits, on run 016's database, had put such twins at their groups'
+   centres behind ICGx1 gates, whose outputs then drove their two buffers
+   over up to 60 um at up to 359 ps. Both drivers now move to the centres
+   of their groups, as any split, and so does any unsplit buffer on a
+   gate's output whose net read over 48 ps on the extraction
+   (``eco_parent_slew_target``). The gate is sized for the longer net, and
+   where the largest gate still reads over 34 ps the drivers go back
+   towards it, to half of the way, a quarter, then beside it, while the
+   gate's net is further over its target than the drivers' nets are over
+   48 ps, each as a ratio to its target. A driver's net is scaled by the
+   ratio of the net that it was split from; on run 018's final database
+   the placement estimate read these nets high (a median 0.84 of the
+   extraction over 187 such nets), and the gates' nets low, so a gate's
+   net takes at least the ratio of the nets below it.
 
    Sizing up the half-drive twins whose nets read slow on the estimate was
    tried in run 019 and taken back: it sized 283 twins and took 12 data
@@ -857,8 +893,34 @@ these misses, so the routed database is repaired on its own extraction
    every net that the ECO left alone.
 #. Antenna repair, fill and supply connections as after the first route.
 
-The threshold-voltage stage (``flow/eco_vt.tcl``) then reads the new
-database's own extraction (``9_fix.spef``). Before its setup and slew swaps
+The second pass runs the same stage on the first pass's database and that
+database's extraction (``9_fix.spef``), into ``9_fix2.odb``, with its added
+cells and nets named ``eco2_*``. The first pass decides on placement
+estimates, which read its own moves wrong (above); the second reads the
+routed result of those moves and repairs what is still over: leaf clock
+nets, the buffers on clock gates' outputs, setup and hold. It splits no data
+net. In run 021 it split the 110 data nets over 58 ps at SS on the first
+pass's extraction, with 114 buffers, and its own extraction then found 304
+data pins over 60 ps at SS, against 276 before it: the driving nets of its
+splits are judged on placement estimates, as in the first pass.
+
+The threshold-voltage stage (``flow/eco_vt.tcl``) then reads the second
+pass's database and its extraction (``9_fix2.spef``). Its setup swaps work
+on every endpoint under 10 ps at SS (``vt_setup_margin``), not only the
+failing ones: in run 018 the stage's extraction read a path as met whose
+cells stayed LVT (``egr_desc_ready`` to a clock gate's enable in the egress
+unit), and sign-off read it at -1.2 ps. With a margin of 5 ps, tried on
+run 018's database, those cells still stayed LVT, and with 10 ps in run 020
+too, where sign-off read -0.1 ps: the stage read the SDC before the
+extraction, so the register clock pin that the port budgets count from
+(the one nearest the mean clock arrival, ``at_mean_arrival``) was chosen on
+wireless clock nets, while sign-off reads its SDC after its extraction and
+counted that input from a pin 477.9 ps late. The stage now reads the SDC
+again on the extraction, and the extraction after it (a load that the SDC
+sets after the extraction is timed wrongly until the extraction is read
+again). On run 021's second-pass database (a trial outside the flow) the
+input budgets then counted from a pin 480.2 ps late, and that path's seven
+cells swapped to SLVT. Before its setup and slew swaps
 it swaps the driver of every leaf clock net whose worst sink slew at SS is
 above 38 ps (``clock_slew_swap_ps``) to SLVT, and balances the clock: the
 latest register clock pins at SS hang below the
