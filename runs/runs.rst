@@ -278,3 +278,23 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 97,093 cells, 54.9%
      - runs/020; SIGNOFF FAIL: clocks (2 register clock pins at 42.5 ps at TT); slack (setup -0.1 ps, hold -2.2 ps at FF) and electrical (142 slew pins at SS, run 018: 268) open; clock tree report 231 pins over 40 ps at SS (run 018: 688); clock layer share 90.7%
+   * - 021
+     - ECO: a second pass on the first pass's extraction (data nets over 58 ps, leaf clock nets, gate buffers), gate buffers over 48 ps moved to their loads; stopped in the views
+     - ``make signoff`` of 190812d on run 016's outputs up to the detailed route (same inputs; 7 threads; a first start at 9448255 stopped at once on a make variable)
+     - -30.5 (routed, before the ECO), -3.8 (after the first pass's route), -6.3 (after the second pass and the swaps, flow's extraction)
+     - not signed off
+     - -1.5 ps at FF with ``scan_en`` free (flow's extraction)
+     - none
+     - detailed route 0 violations in both passes
+     - not measured
+     - runs/021; 304 data slew pins at SS after the second pass (276 before it), 212 after the swaps; its ECO outputs went on in run 022
+   * - 022
+     - run 021's ECO outputs with the threshold-voltage stage reading the SDC on the extraction
+     - ``make signoff`` of 50b4210 from the threshold-voltage stage on run 021's outputs up to ``9_fix2.spef`` (7 threads)
+     - -6.3 (sign-off, after the swaps)
+     - -0.013 (sign-off)
+     - -0.8 ps at FF on 1 endpoint (a scan input), +21.9 ps at SS at sign-off
+     - none
+     - routing, DRC and LVS pass
+     - 97,254 cells, 54.9%
+     - runs/021; SIGNOFF OPEN: slack (setup -6.3 ps on 2 endpoints, hold -0.8 ps) and electrical (212 slew pins at SS) open; clocks pass; clock tree report 298 pins over 40 ps at SS; clock layer share 90.1%
