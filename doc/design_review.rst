@@ -248,6 +248,26 @@ testbench runs (``+test=NAME``) described in the test plan.
      - In run 017, 54 ICGx1 outputs drove their buffer and its twin beside them, 9 um of net, at up to 76 ps at SS.
      - The ECO sizes a clock gate up through the tree stage's sizes while its output net reads over 34 ps at SS on the scaled estimate.
      - run 018: 90 gates sized up; clock tree report 688 clock pins over 40 ps at SS (run 017: 789), now led by the upper nets of the gated trees, each driving four leaf buffers over about 70 um (open)
+   * - E25
+     - electrical
+     - In run 018's final database 133 of the 269 pins over 60 ps at SS were on 49 clock nets of the cache's gated trees above the leaves: a clock gate's buffer and its twin stood beside the gate, and each drove four leaf buffers over about 110 um of M5 to M7 (up to 96.4 ps). On that database the placement estimate read such nets high (a median 0.84 of the extraction over 187 nets).
+     - Both drivers of a split net on a gate's output move to their groups' centres; the gate is sized for the longer net, and where the largest gate still reads over 34 ps the drivers go back towards it while the gate's net is further over its target than theirs over 48 ps.
+     - run 020: 11 pins on 5 such nets at SS in the flow's extraction; data slew pins at SS at sign-off 268 to 142; clock tree report 688 to 231 pins over 40 ps at SS (still open)
+   * - E26
+     - electrical
+     - In run 018's final database the extraction of the 52 data nets over the limit read a median 1.50 times their placement estimate, up to 3.3 times (``net218617``: 133.4 ps against 40.5 ps; its own ratio before the ECO moved its loads was 1.15), and 34 of them read under 48 ps on the estimate, where the pull-back had left them.
+     - A driving net is scaled by at least 1.5 in the pull-back. A second ECO pass on the first pass's extraction was tried for the nets still over.
+     - run 020: 456 driving nets with their drivers back beside the driver (run 018: 252); still 71 pins on 23 driving nets at SS. Run 021's second pass split 110 data nets and took the flow's count from 276 to 304 pins, 212 at sign-off in run 022; its data splits were dropped, and run 023 read 181 at sign-off. Open: the estimate needs a calibration to the extraction that depends on the wire's length and layers
+   * - E27
+     - slack
+     - The port budgets count from the register clock pin nearest the mean clock arrival (``at_mean_arrival``), chosen when the SDC is read. The ECO and threshold stages read the SDC before the extraction, on wireless clock nets; sign-off reads it after its own. In runs 018 and 020 the path from ``egr_desc_ready`` to an egress clock gate's enable kept its LVT cells, read as met in the flow, and missed by 1.2 and 0.1 ps at sign-off.
+     - Both stages read the SDC again on the extraction, and the extraction after it.
+     - run 022 (threshold stage): the input budgets count from a pin 480.2 ps late (sign-off: 477.9 ps), the path's seven cells are SLVT and it passes at sign-off; run 023 (both stages): the one setup miss at sign-off is a dequeue compare path at -1.1 ps
+   * - E28
+     - clocks, slack
+     - Run 020 left two register clock pins at 42.5 ps at TT (the leaf nets below the moved gate buffers) and one scan input at -2.2 ps of hold at FF; the ECO repairs hold before its route, and the route moves it by a few ps.
+     - A second ECO pass on the first pass's result and extraction: leaf splits, gate buffers, setup and hold repairs (``9_fix2.odb``).
+     - run 022: clock slew at TT 31.5 ps, the clock group passes; hold at FF -0.8 ps on one scan input. Run 023 (second pass without data splits, the SDC read on the extraction): the clock group and hold pass (+3.4 ps at FF); the clock tree report's flop spread at SS read 73.6 ps (run 022: 52.7 ps), not yet traced (open)
 
 Floorplan and clock plan
 ------------------------

@@ -139,7 +139,7 @@ after 6,048 s. The verdict line was::
      - 52.8 ps; 231, worst 65.1 ps at ``eco_clock_split_56/A``
    * - timing model against the block
      - pass, within 4.37 ps
-     - pass, within 5.0 ps at SS and FF
+     - pass (the check's 5.0 ps bound at SS and FF)
 
 What it gained and what is left
 -------------------------------

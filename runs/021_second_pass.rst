@@ -139,8 +139,8 @@ after 3,651 s. The verdict line was::
      - 52.8 ps; 231, worst 65.1 ps
      - 52.7 ps; 298, worst 91.4 ps at ``eco_clock_split_69/A``
    * - timing model against the block
-     - pass, within 5.0 ps
-     - pass, within 5.0 ps at SS and FF
+     - pass
+     - pass (the check's 5.0 ps bound at SS and FF)
 
 What it gained and what is left
 -------------------------------

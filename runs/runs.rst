@@ -298,3 +298,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 97,254 cells, 54.9%
      - runs/021; SIGNOFF OPEN: slack (setup -6.3 ps on 2 endpoints, hold -0.8 ps) and electrical (212 slew pins at SS) open; clocks pass; clock tree report 298 pins over 40 ps at SS; clock layer share 90.1%
+   * - 023
+     - ECO: the second pass without data splits; the SDC read again on the extraction in both passes
+     - ``make signoff`` of 8836287 on run 016's outputs up to the detailed route (same inputs; 7 threads)
+     - -30.5 (routed, before the ECO), -5.6 (after the first pass's route), -1.1 (after the second pass and the swaps, flow's extraction), -1.1 (sign-off)
+     - -0.001 (sign-off)
+     - +3.4 ps at FF, +23.6 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass
+     - 97,134 cells, 54.9%
+     - runs/023; SIGNOFF OPEN: slack (setup -1.1 ps on 1 endpoint) and electrical (181 slew pins at SS) open; clocks and hold pass; clock tree report fails (flop spread 73.6 ps at SS, 288 pins over 40 ps); clock layer share 90.5%

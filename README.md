@@ -9,40 +9,39 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 018: macros blue, cells green, clock trunk red](runs/018_final_layout.png)
+![final database of run 023: macros blue, cells green, clock trunk red](runs/023_final_layout.png)
 
-The picture is run 018's final database: macros blue, standard cells green
+The picture is run 023's final database: macros blue, standard cells green
 by density and the clock nets above the leaf buffers red.
 
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
 slack, clocks, electrical`. Main has since added a repair stage on the routed
-database's extraction, and the figures below are those of **run 018**
-(runs/018): `make signoff` at commit e8307b7, started from run 016's outputs
-up to the detailed route, whose inputs have not changed since run 016's
-clean build (runs/017 and runs/018 say how). Run 019 tried one more
-change of the ECO stage (half-drive twins sized up where their nets read
-slow) and ended in `SIGNOFF FAIL` on the clock group (runs/019); the stage
-went back to run 018's, so the flow at this commit is the one that run 018
-ran, with the same inputs. The block is **not signed off**. Run 018's
-verdict was
+database's extraction, run twice, and the figures below are those of
+**run 023** (runs/023): `make signoff` at commit 8836287, started from run
+016's outputs up to the detailed route, whose inputs have not changed since
+run 016's clean build (runs/017, runs/018 and runs/023 say how). The commits
+after 8836287 change documents only, so the flow at this commit is the one
+that run 023 ran. The block is **not signed off**. Run 023's verdict was
 `SIGNOFF OPEN irsina_qm (not signed off): 26 passed; open: slack, electrical`.
 Routing, DRC, LVS, the clock group (clock slew at the registers, port
 windows), hold at every corner, equivalence, gate simulation, power and IR
-drop pass; setup misses by 1.2 ps at SS on 1 endpoint (run 017: 27.3 ps on
-9), and 268 pins miss the data slew limit at SS (run 017: 1,166). Of the
-project's checks, the scan shift and reset simulations, the floorplan
-targets (54.9% final utilization), the flop spread (55.7 ps at SS) and the
-timing model check (within 4.37 ps) pass; the clock tree report (688 clock
-pins over 40 ps at SS) and the clock layer share (90.4%) fail. Each miss
-stands in `signoff/pending` with its figure and cause.
+drop pass; setup misses by 1.1 ps at SS on 1 endpoint, and 181 pins miss the
+data slew limit at SS (run 018: 268). Of the project's checks, the scan
+shift and reset simulations, the floorplan targets (54.9% final
+utilization) and the timing model check (within 4.37 ps) pass; the clock
+tree report (flop spread 73.6 ps at SS, 288 clock pins over 40 ps) and the
+clock layer share (90.5%) fail. Each miss stands in `signoff/pending` with
+its figure and cause. Runs 020 to 022 (runs/020, runs/021) tried the steps
+that led to run 023: run 020 had fewer data slew misses (142) but failed the
+clock group, and run 022 passed the clock group with 212.
 
 The RTL was frozen again at commit a022b3a, with the latest mark of review
 row E10 in `rtl/`, and is unchanged since.
 
 ## Targets and results
 
-Every figure of this table is run 018's (sign-off at e8307b7), unless the
+Every figure of this table is run 023's (sign-off at 8836287), unless the
 row names another run.
 
 | target | specification | measured | state | source |
@@ -54,27 +53,27 @@ row names another run.
 | netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 015 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
-| cells | about 50,000 placed; ceiling 100,000 | 85,482 placed, 97,174 final | under the ceiling, over the plan | run 018, specification section Size |
-| setup slack at SS, aged | not negative at sign-off | -1.2 ps, 1 of 25,269 endpoints (an input port to a clock gate's enable) (TT +185.6, FF +235.4) | open | run 018 |
-| hold | not negative, every corner | +21.2 ps SS, +13.7 ps TT, +3.9 ps FF, both modes | met | run 018 |
-| port register skew | at most 62.5 ps | 23.7 ps at SS, every corner passes | met | run 018 |
-| clock slew | 40 ps | 36.4 ps at TT, no register clock pin over; in the project's report 688 clock pins over at SS, worst 96.4 ps above a cache clock gate's leaves | met at sign-off; project report open | run 018 |
-| flop spread (project check) | 62.5 ps | 55.7 ps at SS, 49.8 TT, 48.7 FF | met | `make clock-report`, run 018 |
-| data slew | 60 ps | 268 pins over at SS (run 017: 1,166), 165 TT, 158 FF; worst 133.3 ps | open | run 018 |
-| capacitance | Liberty limits | none over | met | run 018 |
-| power | workload at TT | 41.95 mW | measured | run 018 |
-| IR drop per rail | at most 2.5% | 0.57% VDD, 0.53% VSS | met | run 018 |
-| utilization | 52% placed; the floorplan check allows 3 points on the final database | 52% placed, 54.9% final | met | run 018 |
+| cells | about 50,000 placed; ceiling 100,000 | 85,482 placed, 97,134 final | under the ceiling, over the plan | run 023, specification section Size |
+| setup slack at SS, aged | not negative at sign-off | -1.1 ps, 1 of 25,269 endpoints (the dequeue compare, SLVT cells) (TT +187.5, FF +235.3) | open | run 023 |
+| hold | not negative, every corner | +23.6 ps SS, +14.4 ps TT, +3.4 ps FF, both modes | met | run 023 |
+| port register skew | at most 62.5 ps | 26.5 ps at SS, every corner passes | met | run 023 |
+| clock slew | 40 ps | 28.9 ps at TT, no register clock pin over; in the project's report 288 clock pins over at SS, worst 74.3 ps at a leaf buffer's input | met at sign-off; project report open | run 023 |
+| flop spread (project check) | 62.5 ps | 73.6 ps at SS, 54.0 TT, 44.4 FF (run 022: 52.7 ps at SS) | open | `make clock-report`, run 023 |
+| data slew | 60 ps | 181 pins over at SS (run 018: 268), 99 TT, 93 FF; worst 99.9 ps | open | run 023 |
+| capacitance | Liberty limits | none over | met | run 023 |
+| power | workload at TT | 41.86 mW | measured | run 023 |
+| IR drop per rail | at most 2.5% | 0.57% | met | run 023 |
+| utilization | 52% placed; the floorplan check allows 3 points on the final database | 52% placed, 54.9% final | met | run 023 |
 | die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,972 um2 | met | run 015 |
 | aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 015 |
 | scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 015 |
-| SLVT share | at most 25% | 3.9% final | met | run 018 |
+| SLVT share | at most 25% | 3.7% final | met | run 023 |
 | four-state reset | no control output unknown | none unknown on the final netlist | met | run 015 |
-| clock nets on M5 to M7 | at least 95% of length | 90.4% of 24,048 um | open | run 018 |
+| clock nets on M5 to M7 | at least 95% of length | 90.5% of 23,811 um | open | run 023 |
 | global route | no overflow | none | met | run 015 |
-| detailed route | no violation | 0 violations, in the ECO's route of the changed nets too | met | run 018 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on the windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 018 |
-| timing model against the block | project check, 5 ps | within 4.37 ps at SS and 1.91 ps at FF, scan outputs included | met | run 018 |
+| detailed route | no violation | 0 violations, in both of the ECO's routes of the changed nets too | met | run 023 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on the windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 023 |
+| timing model against the block | project check, 5 ps | within 4.37 ps at SS and 1.94 ps at FF, scan outputs included | met | run 023 |
 
 ## Running it
 
@@ -92,8 +91,8 @@ the Debian package `rumur`.
 | `make place-global` | synthesis, floorplan, power grid, scan and global placement, into `build/irsina_qm/5_global.odb` |
 | `make place` | then repair and detailed placement, into `placed.odb` |
 | `make cts`, `groute`, `route`, `final` | clock tree, global route with repair on the router's parasitics, detailed route with fill, final database with parasitics |
-| `make eco-fix` | ECO on the routed database's extraction: leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and data nets with a sink over 54 ps split by twin drivers (data twins at half drive, pulled back towards their driver while the net that drives them reads over 48 ps); clock gates sized for their output slew; setup repaired by moves that make no net and hold repaired, both on the extraction with the changed nets estimated (`flow/spef_merge.py`); only the changed nets and the scan enable nets routed again, into `9_fix.odb` |
-| `make vt-swap` | on `9_fix.odb`'s extraction, the clock cells of the latest gated trees, then LVT cells on failing setup paths and slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which `final` reads |
+| `make eco-fix` | ECO on the routed database's extraction, in two passes (`9_fix.odb`, then `9_fix2.odb` on the first pass's result and extraction): leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and, in the first pass, data nets with a sink over 54 ps split by twin drivers (data twins at half drive, pulled back towards their driver while the net that drives them reads over 48 ps, scaled by at least 1.5); the buffers on clock gates' outputs at the centres of their loads, the gates sized for their output slew and the buffers pulled back where the largest gate reads slow; setup repaired by moves that make no net and hold repaired, both on the extraction with the changed nets estimated (`flow/spef_merge.py`) and the SDC read on the extraction; only the changed nets and the scan enable nets routed again |
+| `make vt-swap` | on `9_fix2.odb`'s extraction, with the SDC read on it, the clock cells of the latest gated trees, then LVT cells on setup paths under 10 ps and on slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which `final` reads |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/` |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
@@ -120,40 +119,42 @@ document, the review table, the full-size RTL, the testbench with its
 reference model, twelve runs and cases C1 to C9, the Murphi models, the
 constraints of both modes and the long-life grade script, the flow scripts
 from synthesis to GDS with the density screen over the queue cache, the
-repair stage on the routed database's extraction, the threshold-voltage
-swap stage with its clock swaps, the hand-off views, the timing model
-check, the integration notes (`doc/integration.rst`) and the hand-off note
-(`doc/handoff.rst`), both written for release 1.0 from run 015. Routing,
-DRC and LVS pass since run 015, the timing model check since run 014, and
-sign-off's clock group (clock slew at the registers, port windows) and the
-flop spread since run 016, hold at every corner and the floorplan targets
-again (which failed in run 017 on the final utilization) since run 018.
+repair stage on the routed database's extraction in two passes, the
+threshold-voltage swap stage with its clock swaps, the hand-off views, the
+timing model check, the integration notes (`doc/integration.rst`) and the
+hand-off note (`doc/handoff.rst`), both written for release 1.0 from run
+015. Routing, DRC and LVS pass since run 015, the timing model check since
+run 014, sign-off's clock group (clock slew at the registers, port windows)
+since run 016 but for runs 019 and 020, hold at every corner in runs 018,
+019 and 023, and the floorplan targets since run 018.
 
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of 67b89f3, whose CI
+steps after placement run side by side. A dry run of 9da7f06, whose CI
 inputs are those of this commit, on a clean clone with an empty HOME on
-fifteen cores passed 11, failed 0, in 21 minutes 23 seconds.
+seven cores (beside run 023) passed 11, failed 0, in 22 minutes 49 seconds.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup, 1.2 ps at SS on one endpoint: the input port `egr_desc_ready` to
-  a clock gate's enable in the egress unit, through four BUFx2 repeaters in
-  a chain; its input delay counts from a cache flop's clock pin below the
-  ECO's clock twins.
-- Data slew, 268 pins over 60 ps at SS (run 017: 1,166). About half are
-  clock pins above the leaves of the cache's gated trees, which the timer
-  checks against the data limit; the rest lie on half-drive twins that
-  stayed beside their driver and on long nets of big buffers.
-- Clock slew above the leaves in the project's clock tree report: 688
-  clock pins over 40 ps at SS, worst 96.4 ps, on the upper nets of the
-  cache's gated trees (a clock gate's buffer and its twin each drive four
-  leaf buffers over about 70 um).
-- The clock layer share (90.4% of 24,048 um).
+- Setup, 1.1 ps at SS on one endpoint: a dequeue compare path
+  (`u_queue.u_dequeue.s4_ptr[2]` to `u_store.u_bank3.data_deq_match[2]`)
+  through SLVT cells. Run 022, with the same first pass, missed by 6.3 ps
+  on a dequeue path into bank 2's SRAM address; the ECO's routes move
+  these paths by a few ps.
+- Data slew, 181 pins over 60 ps at SS (run 018: 268). Most lie on the nets
+  that drive the ECO's split drivers and on its twin nets, whose placement
+  estimates read low against the extraction (a median 1.5 times, up to 3.3,
+  on run 018's final database); the worst are scan enable pins of the
+  cache's clock gates. The second pass adds misses even without data splits
+  (254 to 289 in the flow's extraction in run 023), through its route.
+- The clock tree report: the flop spread at SS reads 73.6 ps against 62.5
+  ps (run 022: 52.7 ps; not yet traced), and 288 clock pins over 40 ps at
+  SS, worst 74.3 ps at a leaf buffer's input (run 018: 688, worst 96.4 ps).
+- The clock layer share (90.5% of 23,811 um).
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
-Figures in this file come from run 018 (runs/018) unless a row names
+Figures in this file come from run 023 (runs/023) unless a row names
 another run.
