@@ -210,7 +210,7 @@ vt-swap-fault: $(BUILD)/9_route.odb $(BUILD)/9_route.spef
 	if $(STAGE_ENV) OUT_DIR=$(VT_FAULTS)/slvt_full $(OPENROAD) flow/eco_vt.tcl > $(VT_FAULTS)/slvt_full.log 2>&1; then \
 	  echo "the swap stage passed an SLVT share over the limit"; exit 1; \
 	fi
-	grep "FLOW FAIL: a swap of .* would take the SLVT share past" $(VT_FAULTS)/slvt_full.log
+	grep -E "FLOW FAIL: a (clock )?swap of .* would take the SLVT share past" $(VT_FAULTS)/slvt_full.log
 
 flow-clean:
 	rm -rf $(BUILD)
