@@ -131,9 +131,9 @@ since run 016 but for runs 019 and 020, hold at every corner in runs 018,
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of 9da7f06, whose CI
+steps after placement run side by side. A dry run of 66ac548, whose CI
 inputs are those of this commit, on a clean clone with an empty HOME on
-seven cores (beside run 023) passed 11, failed 0, in 22 minutes 49 seconds.
+fifteen cores passed 11, failed 0, in 19 minutes 34 seconds.
 
 Open, each with its figure in `signoff/pending`:
 
