@@ -151,6 +151,6 @@ What it gained and what is left
   485.0 ps, earliest 411.5 ps), where run 022 read 52.7 ps and the
   threshold stage's own reading after its clock swaps was 57.4 ps. The
   worst clock pin slew at SS is 74.3 ps at a leaf buffer's input
-  (``eco_clock_split_10/A``); the path of the latest flop was not read in
-  this session.
+  (``eco_clock_split_10/A``); the path of the latest flop has not been read
+  yet.
 - The clock layer share stays at 90.5%.
