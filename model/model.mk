@@ -1,8 +1,9 @@
 # Murphi models of the protocol and the queue engine pipelines (make model)
 
-MODEL_BUILD := build/model
-MODEL_CC    := gcc -std=c11 -O2 -mcx16 -pthread
-MODEL_LIMIT := 300
+MODEL_BUILD   := build/model
+MODEL_CC      := gcc -std=c11 -O2 -mcx16 -pthread
+MODEL_LIMIT   := 300
+MODEL_THREADS := 4
 
 # run name | model | constant overrides | expected: pass, or the error text with ~ for spaces
 # With four threads the first error of a free-input variant can differ from run to run, so
@@ -11,14 +12,25 @@ MODEL_RUNS := \
   messages|qm_messages||pass \
   messages_reserve_one|qm_messages|RESERVE=1,RESETS=0,SPECULATE=false|pass \
   messages_no_reserve|qm_messages|RESERVE=0,RESETS=0,SPECULATE=false|deadlock \
-  pipeline|qm_pipeline||pass \
+  pipeline|qm_pipeline|SPECULATE=false,EVICTIONS=0|pass \
+  pipeline_eviction|qm_pipeline|SPECULATE=false,LINK_WAIT=false|pass \
+  pipeline_speculate|qm_pipeline|LINK_WAIT=false,EVICTIONS=0,REPLAY_CHECK=false|pass \
+  pipeline_speculate_one|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2,REPLAY_CHECK=false|pass \
+  pipeline_stale_tail|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2|replay~without~a~wrong~bypass \
+  pipeline_fresh_tail|qm_pipeline|LINK_WAIT=false,EVICTIONS=0,FRESH_TAIL=true|pass \
+  pipeline_fresh_tail_one|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2,FRESH_TAIL=true|pass \
+  pipeline_no_release_hold|qm_pipeline|SPECULATE=false,EVICTIONS=0,RELEASE_HOLD=false|append~writes~a~freed~cell \
+  pipeline_stage1|qm_pipeline|SPECULATE=false,EVICTIONS=0,STAGE1_TAKE=true|error~trace~for \
+  pipeline_two_handlers|qm_pipeline|SPECULATE=false,LINK_WAIT=false,TWO_HANDLERS=true,EVICTIONS=2|error~trace~for \
   pipeline_tail_case|qm_pipeline|SCENARIO=1|pass \
   pipeline_tail_case_stage1|qm_pipeline|SCENARIO=1,STAGE1_TAKE=true|empty~queue~answer~to~a~notified~request \
-  pipeline_tail_case_no_link_replay|qm_pipeline|SCENARIO=1,LINK_STAGE_REPLAY=false|dequeue~uses~a~link~entry~that~was~never~written \
-  pipeline_stage1|qm_pipeline|STAGE1_TAKE=true|error~trace~for \
+  pipeline_tail_case_no_release_hold|qm_pipeline|SCENARIO=1,RELEASE_HOLD=false|append~writes~a~freed~cell \
   pipeline_word_case|qm_pipeline|SCENARIO=2|pass \
   pipeline_word_case_two|qm_pipeline|SCENARIO=2,TWO_HANDLERS=true|empty~queue~answer~to~a~notified~request \
-  pipeline_two_handlers|qm_pipeline|TWO_HANDLERS=true,EVICTIONS=2|error~trace~for
+  pipeline_late_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=1|pass \
+  pipeline_stale_tail_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2|replay~without~a~wrong~bypass \
+  pipeline_stale_tail_case_three|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=3|replay~without~a~wrong~bypass \
+  pipeline_stale_tail_case_fresh|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,FRESH_TAIL=true|pass
 
 .PHONY: model
 model:
@@ -33,7 +45,7 @@ model:
 	  done; \
 	  sed "$${edits[@]}" model/$$source.m > $(MODEL_BUILD)/$$name.m; \
 	  log=$(MODEL_BUILD)/$$name.log; \
-	  if ! rumur --threads 4 --deadlock-detection stuck --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m > $$log 2>&1 \
+	  if ! rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m > $$log 2>&1 \
 	     || ! $(MODEL_CC) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c >> $$log 2>&1; then \
 	    echo "FAIL $$name: does not build"; failed=1; continue; \
 	  fi; \
@@ -51,6 +63,6 @@ model:
 	    else result="FAIL"; note="expected: $$expected"; fi; \
 	  fi; \
 	  [ $$result = PASS ] || failed=1; \
-	  printf '%-4s %-28s %10s states %4s s  %s\n' $$result $$name "$${states:-?}" $$seconds "$$note"; \
+	  printf '%-4s %-34s %10s states %4s s  %s\n' $$result $$name "$${states:-?}" $$seconds "$$note"; \
 	done <<< "$$(printf '%s\n' $(foreach run,$(MODEL_RUNS),'$(run)'))"; \
 	exit $$failed

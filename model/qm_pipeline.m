@@ -5,20 +5,35 @@ const
   QUEUES: 2;
   ENTRIES: 2;
   CREDITS: 2;
+  LINK_QUEUE: 2;
 
   -- evictions of an idle entry for a queue outside the model
   EVICTIONS: 1;
+
+  -- the scheduler may request a queue whose figure is zero
+  SPECULATE: true;
+
+  -- the model has no ECC errors, so a replay means a missing bypass
+  REPLAY_CHECK: true;
+
+  -- the reader's release waits while a link write of the cell is queued
+  RELEASE_HOLD: true;
+
+  -- the bank may keep a queued link write waiting, else it lands in the cycle after its modify
+  LINK_WAIT: true;
 
   -- plan variants that the model must show to fail
   STAGE1_TAKE: false;
   TWO_HANDLERS: false;
 
-  -- 0: free inputs; 1: the follower-at-the-tail case; 2: two write-backs to one table word
+  -- not in the RTL: the stage 5 successor takes the decision's tail compare, not the stage 4 flag
+  FRESH_TAIL: false;
+
+  -- 0: free inputs; 1: the follower-at-the-tail case; 2: two write-backs to one table word;
+  -- 3: a speculative request behind the tail
   SCENARIO: 0;
   SCENARIO_APPEND: 3;
-
-  -- the decision replays a cell whose link write is still in the link stage
-  LINK_STAGE_REPLAY: true;
+  SCENARIO_BEHIND: 2;
 
 type
   cell_t: 1..CELLS;
@@ -29,7 +44,8 @@ type
   entry_or_none_t: 0..ENTRIES;
   stage_t: 1..5;
   handler_t: 0..1;
-  count_t: 0..CELLS;
+  figure_t: -CREDITS..CELLS+1;
+  follow_t: 0..3;
 
   owner_t: enum { FREE, HELD, QUEUED, DELIVERED };
 
@@ -53,13 +69,30 @@ type
     old_tail: ptr_t;
   end;
 
+  link_write_t: record
+    cell: cell_t;
+    next: cell_t;
+  end;
+
+  slot_t: record
+    queue: queue_t;
+    speculative: boolean;
+  end;
+
+  -- walk state (taken, head), pointer read in stage 3 (has, ptr), stage 4 tail compare;
+  -- a head of 0 is a pointer to no cell of the queue, as a stale read gives
   request_t: record
     valid: boolean;
     queue: queue_t;
+    speculative: boolean;
     entry: entry_t;
-    follower: boolean;
-    decided: boolean;
+    follow: follow_t;
+    taken: boolean;
+    head: ptr_t;
+    has: boolean;
     ptr: ptr_t;
+    tail: boolean;
+    decided: boolean;
     took: boolean;
     empty: boolean;
     has_next: boolean;
@@ -90,16 +123,20 @@ var
 
   lookup: append_op_t;
   modify: append_op_t;
-  link_stage: append_op_t;
+  link_queue: array[0..LINK_QUEUE-1] of link_write_t;
+  link_count: 0..LINK_QUEUE;
+  notice: queue_or_none_t;
 
-  request_fifo: array[0..CREDITS-1] of queue_t;
+  request_fifo: array[0..CREDITS-1] of slot_t;
   request_count: 0..CREDITS;
   dequeue: array[stage_t] of request_t;
 
   credits: 0..CREDITS;
   evictions_left: 0..EVICTIONS;
   cycle: 0..31;
-  notified: array[queue_t] of count_t;
+
+  -- scheduler's figure: notices minus requests plus empty answers
+  figure: array[queue_t] of figure_t;
 
   -- ghost: cells of each queue in append order
   expect: array[queue_t] of array[0..CELLS-1] of cell_t;
@@ -118,7 +155,6 @@ end;
 function entry_in_flight(e: entry_t): boolean;
 begin
   if modify.valid & modify.entry = e then return true; end;
-  if link_stage.valid & link_stage.entry = e then return true; end;
   for s := 2 to 5 do
     if dequeue[s].valid & dequeue[s].entry = e then return true; end;
   end;
@@ -151,6 +187,31 @@ begin
   return 0;
 end;
 
+function link_queued(c: cell_t): boolean;
+begin
+  for i: 0..LINK_QUEUE-1 do
+    if i < link_count & link_queue[i].cell = c then return true; end;
+  end;
+  return false;
+end;
+
+function link_known(c: ptr_t): boolean;
+begin
+  if c = 0 then return false; end;
+  return link_queued(c) | !isundefined(link[c]);
+end;
+
+-- link entry as a read sees it: queued write first, oldest first, then the bank
+function link_view(c: ptr_t): ptr_t;
+begin
+  if c = 0 then return 0; end;
+  for i: 0..LINK_QUEUE-1 do
+    if i < link_count & link_queue[i].cell = c then return link_queue[i].next; end;
+  end;
+  if isundefined(link[c]) then return 0; end;
+  return link[c];
+end;
+
 procedure clear_request(var r: request_t);
 begin
   undefine r;
@@ -163,8 +224,32 @@ begin
   a.valid := false;
 end;
 
+-- walk state that a request hands to the one behind it
+procedure successor(r: request_t; tail: boolean; var taken: boolean; var head: ptr_t);
+begin
+  if !r.has then
+    taken := r.taken;
+    if r.taken then undefine head; else head := r.head; end;
+  elsif tail then
+    taken := true;
+    undefine head;
+  else
+    taken := false;
+    head := link_view(r.ptr);
+  end;
+end;
+
+-- an append to the request's entry restarts a walk that has passed the tail
+procedure merge(var r: request_t; written: boolean; e: entry_t; c: cell_t);
+begin
+  if written & r.entry = e & r.taken then
+    r.taken := false;
+    r.head := c;
+  end;
+end;
+
 -- stage 1 take of the design's first form (STAGE1_TAKE only)
-procedure decide(var r: request_t);
+procedure decide(var r: request_t; linked: boolean; old_tail: ptr_t; c: cell_t);
 begin
   r.decided := true;
   r.took := false;
@@ -175,16 +260,15 @@ begin
     r.empty := true;
     undefine r.ptr;
   elsif r.ptr = cache[r.entry].tail then
-    -- the head and tail of a taken queue are dead until the next append
+    -- the head of a taken queue is dead until the next append
     r.took := true;
     cache[r.entry].taken := true;
     cache[r.entry].pending := false;
     undefine cache[r.entry].head;
-    undefine cache[r.entry].tail;
-  elsif modify.valid & modify.link & modify.entry = r.entry & modify.old_tail = r.ptr then
+  elsif linked & old_tail = r.ptr then
     -- the append in modify has just completed this cell's entry
     r.has_next := true;
-    r.next := modify.cell;
+    r.next := c;
   end;
 end;
 
@@ -257,13 +341,13 @@ begin
     end;
   case H_RF_READ:
     q := handler[h].queue;
-    cache[v].head := head_table[q];
     cache[v].tail := tail_table[q];
     cache[v].taken := tail_table[q] = 0;
     cache[v].pending := false;
     if tail_table[q] = 0 then
       undefine cache[v].head;
-      undefine cache[v].tail;
+    else
+      cache[v].head := head_table[q];
     end;
     handler[h].state := H_RF_LINK;
   case H_RF_LINK:
@@ -284,7 +368,11 @@ var q: queue_t;
 begin
   q := r.queue;
   if r.empty then
-    error "empty queue answer to a notified request";
+    if !r.speculative then
+      error "empty queue answer to a notified request";
+    end;
+    figure[q] := figure[q] + 1;
+    return;
   end;
   if expect_count[q] = 0 then
     error "cell delivered from a queue with nothing appended";
@@ -313,7 +401,7 @@ begin
   for q: queue_t do
     head_table[q] := 0;
     tail_table[q] := 0;
-    notified[q] := 0;
+    figure[q] := 0;
     undefine expect[q];
     expect_count[q] := 0;
   end;
@@ -328,7 +416,9 @@ begin
   end;
   clear_append(lookup);
   clear_append(modify);
-  clear_append(link_stage);
+  undefine link_queue;
+  link_count := 0;
+  notice := QUEUES;
   undefine request_fifo;
   request_count := 0;
   for s: stage_t do clear_request(dequeue[s]); end;
@@ -345,6 +435,8 @@ begin
   elsif SCENARIO = 2 then
     if cycle = 0 then return 0; end;
     if cycle = 6 then return 1; end;
+  elsif SCENARIO = 3 then
+    if cycle = 0 | cycle = 12 + SCENARIO_APPEND then return 0; end;
   end;
   return QUEUES;
 end;
@@ -356,6 +448,8 @@ begin
   elsif SCENARIO = 2 then
     if cycle = 22 then return 0; end;
     if cycle = 23 then return 1; end;
+  elsif SCENARIO = 3 then
+    if cycle = 12 | cycle = 12 + SCENARIO_BEHIND | cycle = 26 then return 0; end;
   end;
   return QUEUES;
 end;
@@ -370,15 +464,18 @@ begin
 end;
 
 -- one clock cycle; a = queue of a new element, d = queue of a request,
--- r = cell released by the reader, x = eviction for another queue on pipe x - 1
-ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
+-- r = cell released by the reader, w = the bank takes the oldest queued link write,
+-- x = eviction for another queue on pipe x - 1
+ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; w: boolean; x: 0..2; v: entry_t do
   rule "clock"
-    (d = QUEUES | (credits > 0 & notified[d] > 0))
-    & (r = 0 | owner[r] = DELIVERED)
+    (d = QUEUES | (credits > 0 & (figure[d] > 0 | (SPECULATE & figure[d] = 0))))
+    & (r = 0 | (owner[r] = DELIVERED & (!RELEASE_HOLD | !link_queued(r))))
+    & (!w | link_count > 0)
+    & (LINK_WAIT | w = (link_count > 0))
     & (x != 2 | TWO_HANDLERS | SCENARIO != 0)
     & (x != 0 | v = 0)
     & (x = 0 | evictions_left > 0 | SCENARIO != 0)
-    & (SCENARIO = 0 | (a = case_append() & d = case_request() & r = 0 & x = case_eviction()
+    & (SCENARIO = 0 | (a = case_append() & d = case_request() & x = case_eviction()
                        & (x = 0 | v = (x = 2 ? 1 : 0))))
   ==>
   var
@@ -389,15 +486,57 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
     stall: boolean;
     append_miss: boolean;
     replay: boolean;
+    late: boolean;
+    speculative: boolean;
     flushed: 0..CREDITS+5;
-    replayed: array[0..CREDITS+4] of queue_t;
+    replayed: array[0..CREDITS+4] of slot_t;
+    after4_taken: boolean;
+    after4_head: ptr_t;
+    after5_taken: boolean;
+    after5_head: ptr_t;
+    tail4: boolean;
+    read2_taken: boolean;
+    read2_head: ptr_t;
+    written: boolean;
+    written_entry: entry_t;
+    written_cell: cell_t;
+    modify_free: boolean;
   begin
     if SCENARIO != 0 & cycle < 31 then cycle := cycle + 1; end;
+    speculative := d != QUEUES & figure[d] <= 0;
 
     -- release
     if r != 0 then
       owner[r] := FREE;
       undefine link[r];
+    end;
+
+    -- successor states for the requests behind, and the stage 2 read, all from registers
+    undefine after4_head;
+    undefine after5_head;
+    undefine read2_head;
+    after4_taken := true;
+    after5_taken := true;
+    read2_taken := true;
+    tail4 := false;
+    if !STAGE1_TAKE then
+      if dequeue[4].valid then
+        if dequeue[4].has then
+          tail4 := cache[dequeue[4].entry].tail = dequeue[4].ptr;
+        end;
+        successor(dequeue[4], tail4, after4_taken, after4_head);
+      end;
+      if dequeue[5].valid then
+        if FRESH_TAIL & dequeue[5].has then
+          successor(dequeue[5], cache[dequeue[5].entry].tail = dequeue[5].ptr, after5_taken, after5_head);
+        else
+          successor(dequeue[5], dequeue[5].tail, after5_taken, after5_head);
+        end;
+      end;
+      if dequeue[2].valid then
+        read2_taken := cache[dequeue[2].entry].taken;
+        if !read2_taken then read2_head := cache[dequeue[2].entry].head; end;
+      end;
     end;
 
     -- stage 5: decision against the entry, in request order, ahead of this cycle's append
@@ -408,37 +547,50 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
         cache[out.entry].head := out.next;
       end;
     elsif out.valid then
-      out.took := false;
+      -- a request that read no cell but gained one by a merge was made before the element's notice
+      late := !out.has & !out.taken;
       out.empty := false;
-      if cache[out.entry].taken then
+      if cache[out.entry].taken | late then
+        if late & !out.speculative then
+          error "late empty answer to a request made after the element's notice";
+        end;
         out.empty := true;
         undefine out.ptr;
-      elsif out.ptr = 0 | out.ptr != cache[out.entry].head then
+      elsif !out.has then
         replay := true;
-      elsif LINK_STAGE_REPLAY & link_stage.valid & link_stage.link & link_stage.old_tail = out.ptr then
-        -- the cell's link write is still on its way to the bank
+      elsif out.ptr != cache[out.entry].head then
         replay := true;
       elsif out.ptr = cache[out.entry].tail then
-        out.took := true;
         cache[out.entry].taken := true;
         cache[out.entry].pending := false;
         undefine cache[out.entry].head;
-        undefine cache[out.entry].tail;
       else
         if owner[out.ptr] != QUEUED then
           error "dequeue hands out a cell that is not queued";
         end;
-        if isundefined(link[out.ptr]) then
+        if !link_known(out.ptr) then
           error "dequeue uses a link entry that was never written";
         end;
-        cache[out.entry].head := link[out.ptr];
+        cache[out.entry].head := link_view(out.ptr);
+      end;
+      if replay & REPLAY_CHECK then
+        error "replay without a wrong bypass";
+      end;
+      if replay & !out.speculative then
+        error "replay of a notified request";
       end;
     end;
 
-    -- append modify: admission always passes, the entry is written at the end of the cycle
-    if modify.valid then
+    -- append modify: admission always passes, the entry is written at the end of the cycle;
+    -- the stage waits while the link write queue is full
+    written := false;
+    written_entry := 0;
+    written_cell := 1;
+    modify_free := !modify.valid;
+    if modify.valid & link_count < LINK_QUEUE then
       if cache[modify.entry].taken then
         modify.link := false;
+        undefine modify.old_tail;
         cache[modify.entry].head := modify.cell;
         cache[modify.entry].taken := false;
       else
@@ -453,56 +605,39 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       owner[modify.cell] := QUEUED;
       expect[modify.queue][expect_count[modify.queue]] := modify.cell;
       expect_count[modify.queue] := expect_count[modify.queue] + 1;
+      written := true;
+      written_entry := modify.entry;
+      written_cell := modify.cell;
+      modify_free := true;
     end;
 
-    -- stage 4: raw read data, used only as the next request's prediction
-    if dequeue[4].valid & !STAGE1_TAKE then
-      if dequeue[4].ptr = 0 | isundefined(link[dequeue[4].ptr]) then
-        dequeue[4].next := 0;
-      else
-        dequeue[4].next := link[dequeue[4].ptr];
+    -- design's first form: stage 4 read and stage 3 pointer
+    if STAGE1_TAKE then
+      if dequeue[4].valid & dequeue[4].decided & !dequeue[4].took & !dequeue[4].empty & !dequeue[4].has_next then
+        if owner[dequeue[4].ptr] != QUEUED then
+          error "dequeue reads a cell that is not queued";
+        end;
+        dequeue[4].next := link_view(dequeue[4].ptr);
+        dequeue[4].has_next := true;
       end;
-    elsif dequeue[4].valid & dequeue[4].decided & !dequeue[4].took & !dequeue[4].empty & !dequeue[4].has_next then
-      if owner[dequeue[4].ptr] != QUEUED then
-        error "dequeue reads a cell that is not queued";
+      if dequeue[3].valid & !dequeue[3].decided then
+        pred := 0;
+        for s := 4 to 5 do
+          if pred = 0 & dequeue[s].valid & dequeue[s].queue = dequeue[3].queue then pred := s; end;
+        end;
+        if pred != 0 & !dequeue[pred].took & !dequeue[pred].empty then
+          dequeue[3].ptr := dequeue[pred].next;
+        else
+          dequeue[3].ptr := 0;
+        end;
+        dequeue[3].decided := true;
+        dequeue[3].took := false;
+        dequeue[3].empty := dequeue[3].ptr = 0;
+        dequeue[3].has_next := false;
       end;
-      if isundefined(link[dequeue[4].ptr]) then
-        dequeue[4].next := 0;
-      else
-        dequeue[4].next := link[dequeue[4].ptr];
-      end;
-      dequeue[4].has_next := true;
     end;
 
-    -- stage 3: a follower's pointer from its predecessor's read data or successor state
-    if dequeue[3].valid & dequeue[3].follower & !STAGE1_TAKE then
-      pred := 0;
-      for s := 4 to 5 do
-        if pred = 0 & dequeue[s].valid & dequeue[s].queue = dequeue[3].queue then pred := s; end;
-      end;
-      if pred != 0 then
-        dequeue[3].ptr := dequeue[pred].ptr = 0 ? 0 : dequeue[pred].next;
-      else
-        dequeue[3].ptr := cache[dequeue[3].entry].taken ? 0 : cache[dequeue[3].entry].head;
-      end;
-    elsif dequeue[3].valid & !dequeue[3].decided & STAGE1_TAKE then
-      pred := 0;
-      for s := 4 to 5 do
-        if pred = 0 & dequeue[s].valid & dequeue[s].queue = dequeue[3].queue then pred := s; end;
-      end;
-      if pred != 0 & !dequeue[pred].took & !dequeue[pred].empty then
-        dequeue[3].ptr := dequeue[pred].next;
-      else
-        dequeue[3].ptr := 0;
-      end;
-      -- the design's first form: the take was settled in stage 1
-      dequeue[3].decided := true;
-      dequeue[3].took := false;
-      dequeue[3].empty := dequeue[3].ptr = 0;
-      dequeue[3].has_next := false;
-    end;
-
-    -- stage 1: lookup, same-queue check against stages 2 to 4, leader's pointer
+    -- stage 1: lookup and same-queue check against stages 2 to 4
     stall := false;
     if dequeue[1].valid then
       hit := find_entry(dequeue[1].queue);
@@ -510,18 +645,18 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
         stall := true;
       else
         dequeue[1].entry := hit;
-        dequeue[1].follower := false;
-        for s := 2 to 4 do
+        dequeue[1].follow := 0;
+        for s := 4 to 2 by -1 do
           if dequeue[s].valid & dequeue[s].queue = dequeue[1].queue then
-            dequeue[1].follower := true;
+            dequeue[1].follow := s - 1;
           end;
         end;
-        if !dequeue[1].follower then
-          dequeue[1].ptr := cache[hit].taken ? 0 : cache[hit].head;
-          if STAGE1_TAKE then decide(dequeue[1]); end;
-        elsif STAGE1_TAKE then
-          -- the follower has no pointer yet, so it is taken not to be the tail
-          if cache[hit].taken then
+        if STAGE1_TAKE then
+          if dequeue[1].follow = 0 then
+            dequeue[1].ptr := cache[hit].taken ? 0 : cache[hit].head;
+            decide(dequeue[1], written & modify.link, written & modify.link ? modify.old_tail : 0, written_cell);
+          elsif cache[hit].taken then
+            -- the follower has no pointer yet, so it is taken not to be the tail
             dequeue[1].decided := true;
             dequeue[1].empty := true;
             dequeue[1].took := false;
@@ -530,16 +665,29 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       end;
     end;
 
-    -- append link write and notice
-    if link_stage.valid then
-      if link_stage.link then
-        if owner[link_stage.old_tail] = FREE then
-          error "append writes a freed cell";
-        end;
-        link[link_stage.old_tail] := link_stage.cell;
+    -- bank side of the link write queue; the modify stage's write joins behind it
+    if w then
+      if owner[link_queue[0].cell] = FREE then
+        error "append writes a freed cell";
       end;
-      notified[link_stage.queue] := notified[link_stage.queue] + 1;
+      link[link_queue[0].cell] := link_queue[0].next;
+      for i: 0..LINK_QUEUE-2 do
+        if i + 1 < link_count then link_queue[i] := link_queue[i + 1]; end;
+      end;
+      link_count := link_count - 1;
+      undefine link_queue[link_count];
     end;
+    if written & modify.link then
+      link_queue[link_count].cell := modify.old_tail;
+      link_queue[link_count].next := modify.cell;
+      link_count := link_count + 1;
+    end;
+
+    -- scheduler notice of the element modified in the last cycle
+    if notice != QUEUES then
+      figure[notice] := figure[notice] + 1;
+    end;
+    notice := written ? modify.queue : QUEUES;
 
     -- miss handlers
     for h: handler_t do
@@ -557,7 +705,8 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       flushed := 0;
       for s := 5 to 1 by -1 do
         if dequeue[s].valid then
-          replayed[flushed] := dequeue[s].queue;
+          replayed[flushed].queue := dequeue[s].queue;
+          replayed[flushed].speculative := dequeue[s].speculative;
           flushed := flushed + 1;
           clear_request(dequeue[s]);
         end;
@@ -580,16 +729,56 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
     -- new request into stage 0
     if d != QUEUES then
       if request_count = CREDITS then error "request finds stage 0 full"; end;
-      request_fifo[request_count] := d;
+      request_fifo[request_count].queue := d;
+      request_fifo[request_count].speculative := speculative;
       request_count := request_count + 1;
       credits := credits - 1;
-      notified[d] := notified[d] - 1;
+      figure[d] := figure[d] - 1;
     end;
 
-    -- advance the dequeue pipeline
+    -- advance the dequeue pipeline; every walk load takes in this cycle's append
     next_stage[5] := dequeue[4];
+    if next_stage[5].valid & !STAGE1_TAKE then
+      next_stage[5].tail := tail4;
+      merge(next_stage[5], written, written_entry, written_cell);
+    end;
+
     next_stage[4] := dequeue[3];
+    if next_stage[4].valid & !STAGE1_TAKE then
+      if next_stage[4].follow = 1 then
+        if !dequeue[4].valid | dequeue[4].queue != next_stage[4].queue then error "follower without its predecessor"; end;
+        next_stage[4].taken := after4_taken;
+        if after4_taken then undefine next_stage[4].head; else next_stage[4].head := after4_head; end;
+      elsif next_stage[4].follow = 2 then
+        if !dequeue[5].valid | dequeue[5].queue != next_stage[4].queue then error "follower without its predecessor"; end;
+        next_stage[4].taken := after5_taken;
+        if after5_taken then undefine next_stage[4].head; else next_stage[4].head := after5_head; end;
+      end;
+      undefine next_stage[4].follow;
+      next_stage[4].has := !next_stage[4].taken;
+      if next_stage[4].has then
+        next_stage[4].ptr := next_stage[4].head;
+      else
+        undefine next_stage[4].ptr;
+      end;
+      merge(next_stage[4], written, written_entry, written_cell);
+    end;
+
     next_stage[3] := dequeue[2];
+    if next_stage[3].valid & !STAGE1_TAKE then
+      if next_stage[3].follow = 3 then
+        if !dequeue[5].valid | dequeue[5].queue != next_stage[3].queue then error "follower without its predecessor"; end;
+        next_stage[3].follow := 0;
+        next_stage[3].taken := after5_taken;
+        if after5_taken then undefine next_stage[3].head; else next_stage[3].head := after5_head; end;
+        merge(next_stage[3], written, written_entry, written_cell);
+      elsif next_stage[3].follow = 0 then
+        next_stage[3].taken := read2_taken;
+        if read2_taken then undefine next_stage[3].head; else next_stage[3].head := read2_head; end;
+        merge(next_stage[3], written, written_entry, written_cell);
+      end;
+    end;
+
     if stall then
       clear_request(next_stage[2]);
       next_stage[1] := dequeue[1];
@@ -598,9 +787,12 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
       clear_request(next_stage[1]);
       if request_count > 0 then
         next_stage[1].valid := true;
-        next_stage[1].queue := request_fifo[0];
-        next_stage[1].decided := false;
-        next_stage[1].has_next := false;
+        next_stage[1].queue := request_fifo[0].queue;
+        next_stage[1].speculative := request_fifo[0].speculative;
+        if STAGE1_TAKE then
+          next_stage[1].decided := false;
+          next_stage[1].has_next := false;
+        end;
         for i: 0..CREDITS-2 do
           if i + 1 < request_count then request_fifo[i] := request_fifo[i + 1]; end;
         end;
@@ -611,14 +803,15 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; x: 0..2; v: entry_t do
     dequeue := next_stage;
 
     -- advance the append pipeline; a miss holds the element in lookup
-    link_stage := modify;
-    clear_append(modify);
+    if modify_free then
+      clear_append(modify);
+    end;
     append_miss := false;
     if lookup.valid then
       hit := find_entry(lookup.queue);
       if hit = ENTRIES then
         append_miss := true;
-      else
+      elsif modify_free then
         modify := lookup;
         modify.entry := hit;
         clear_append(lookup);
@@ -650,13 +843,13 @@ invariant "one cache entry per queue"
     (e != f & cache[e].valid & cache[f].valid) -> cache[e].queue != cache[f].queue
   end end;
 
-invariant "scheduler count never exceeds the cells queued"
+invariant "scheduler figure never exceeds the cells queued"
   forall q: queue_t do
-    notified[q] <= expect_count[q]
+    figure[q] <= expect_count[q]
   end;
 
 liveness "pipelines drain"
-  !lookup.valid & !modify.valid & !link_stage.valid & request_count = 0
+  !lookup.valid & !modify.valid & link_count = 0 & notice = QUEUES & request_count = 0
   & forall s: stage_t do !dequeue[s].valid end
   & forall h: handler_t do handler[h].state = H_IDLE end
-  & forall q: queue_t do notified[q] = 0 end;
+  & forall q: queue_t do figure[q] = 0 end;
