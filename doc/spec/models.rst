@@ -6,15 +6,16 @@ first, ``model/qm_messages.m``, follows the messages between the packet
 writer, the block, the scheduler and the packet reader. The second,
 ``model/qm_pipeline.m``, runs the queue engine's append and dequeue pipelines
 one clock cycle per rule, with the cache, the head and tail tables, the
-pending records and the miss handler. Both run at the smallest size at which
-requests collide: two queues, fanout two, a few cells and, in the pipeline
-model, two cache entries. ``make model`` builds every run with rumur (C
-compiled with ``-O2 -mcx16``, four threads), checks that each plain run finds
-no error and that each variant run fails with its stated error, and stops a
-run after five minutes.
+pending records, the link write queue and the miss handler. Both run at the
+smallest size at which requests collide: two queues, fanout two, a few cells
+and, in the pipeline model, two cache entries. Some pipeline runs drop to one
+queue and one entry, so that they fit the time limit. ``make model`` builds
+every run with rumur (C compiled with ``-O2 -mcx16``, four threads,
+``MODEL_THREADS``), checks that each plain run finds no error and that each
+variant run fails with its stated error, and stops a run after five minutes.
 
-Idle fields (an empty pipeline stage, a free cell's link entry, the head and
-tail of a taken queue, a handler's word copy) are undefined in both models.
+Idle fields (an empty pipeline stage, a free cell's link entry, the head of a
+taken queue, a handler's word copy) are undefined in both models.
 Without that, the state count grows by more than an order of magnitude.
 
 Message model
@@ -77,9 +78,9 @@ answer to a request that the scheduler had counted as notified.
        online is low, the scheduler's credits return to 2, and every check
        above goes on after online rises
 
-The scheduler may also request a queue whose count is zero, which exercises
+The scheduler may also request a queue whose figure is zero, which exercises
 the empty-queue answer. Such a request takes a credit and its empty answer
-gives the count back.
+gives the figure back.
 
 The reserve
 ^^^^^^^^^^^
@@ -104,28 +105,57 @@ largest group) let a whole group replicate without waiting for any release.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model follows the queue engine section: an append takes lookup,
-modify and link stages, a request takes stages 0 to 5, and the miss handler
-serves one job at a time. Each rule is one clock cycle, and its parameters are
-that cycle's inputs: a new element (queue 0, queue 1 or none), a request, a
-release by the reader, and an eviction of an idle entry for a queue outside
-the model. Inside a cycle the work is done in this order, which sets every
-same-cycle bypass:
+The pipeline model follows the queue engine section: an append takes the
+lookup and modify stages and leaves its link write in the two-entry link write
+queue, a request takes stages 0 to 5, and the miss handler serves one job at a
+time. Each rule is one clock cycle, and its parameters are that cycle's
+inputs: a new element (queue 0, queue 1 or none), a request, a release by the
+reader, whether the bank takes the oldest queued link write, and an eviction
+of an idle entry for a queue outside the model.
+
+The dequeue stages carry the registers that decide where a request's pointer
+comes from: the walk state (a head, or taken), the same-queue code of stage 1,
+the pointer read in stage 3 and the tail flag of stage 4. A request behind
+another one on the same queue takes its predecessor's successor state, from
+stage 4 (tail flag against the entry's tail of that cycle, else the cell's
+link entry) or from stage 5 (the tail flag registered in stage 4). A leader
+reads the entry in stage 2. The link entry of a cell, for a read and for the
+decision alike, is its queued link write if there is one, else the bank.
+
+A walk state is loaded at the ends of stages 2, 3 and 4, and each load takes
+in the append of that cycle: a taken walk on the appended entry gets the
+element's first cell. A request that read no cell in stage 3 and whose walk
+gained a cell later is answered kind 2, and its walk still serves the
+requests behind it. The decision replays only a request whose pointer is
+missing or differs from the entry's head, and it takes the link entry of a
+cell from the link write queue when the bank has not taken it yet.
+
+Inside a cycle the work is done in this order, which sets every same-cycle
+bypass:
 
 #. release of a cell;
+#. the successor states of stages 4 and 5 and the stage 2 entry read, all
+   from the registers at the start of the cycle;
 #. stage 5 decision against the entry, and the walk state write-back;
-#. append modify, which sees a take made in step 2;
-#. stage 4 raw read, used only as the next request's prediction;
-#. stage 3 pointer of a follower, from its predecessor's raw read or successor
-   state, or from the entry if the predecessor has left;
-#. stage 1 lookup and same-queue check against stages 2 to 4 (a request in
-   stage 5 has already written back in step 2);
-#. link write of the append's link stage, landing at the end of the cycle,
-   and the scheduler notice;
+#. append modify, which sees a take made in step 3, writes the entry and
+   queues its link write;
+#. stage 1 lookup and same-queue check against stages 2 to 4;
+#. the bank takes the oldest queued link write, if it does in this cycle,
+   and the modify stage's write joins the queue;
+#. the scheduler notice of the element modified in the cycle before;
 #. one step of each miss handler;
 #. the descriptor, or a replay that puts the request and every younger one
    back at the front of the ring;
-#. the pipelines move on, and a miss starts on an entry with nothing in flight.
+#. the pipelines move on, each walk load taking in the append of step 4, and
+   a miss starts on an entry with nothing in flight.
+
+The scheduler keeps a figure per queue: notices minus requests, plus one for
+every kind 2 answer. It requests a queue while the figure is positive and,
+with ``SPECULATE``, also at zero, and such a request is marked speculative.
+The reader may release a delivered cell in any later cycle, but with
+``RELEASE_HOLD`` not while the link write queue holds a write of that cell.
+With ``LINK_WAIT`` the bank may leave a queued link write waiting for any
+number of cycles. Without it the write lands in the cycle after its modify.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -135,13 +165,15 @@ same-cycle bypass:
    * - cells
      - 3, one per element
    * - queues
-     - 2, sharing one word of each table
+     - 2, sharing one word of each table (1 in the runs marked one queue)
    * - cache entries
-     - 2
+     - 2 (1 in the runs marked one queue)
    * - credits
      - 2
+   * - link write queue
+     - 2 entries, and the modify stage waits while it is full
    * - evictions for queues outside the model
-     - 1 per run (``EVICTIONS``)
+     - 0 to 2 per run (``EVICTIONS``)
 
 .. list-table:: What the pipeline model checks
    :header-rows: 1
@@ -150,22 +182,27 @@ same-cycle bypass:
    * - property
      - form
    * - ownership
-     - a link write by an append, a pending record written by an eviction and
-       a tail entry read by a refill must not hit a free cell; a cell handed
-       out must be queued, and its link entry must have been written
+     - A link write reaching the bank, a pending record written by an
+       eviction and a tail entry read by a refill must not hit a free cell. A
+       cell handed out must be queued, and the link entry that the decision
+       uses must exist in the link write queue or the bank.
    * - data and order
-     - every descriptor must be the oldest cell appended to its queue and not
-       yet delivered; an empty answer to a notified request is an error
+     - Every descriptor must be the oldest cell appended to its queue and not
+       yet delivered.
+   * - empty answers
+     - Kind 2 goes only to a speculative request, which was made before the
+       notice of any element that it could get. A late kind 2 answer to any
+       other request has its own error.
+   * - replays
+     - With ``REPLAY_CHECK``, every replay is an error, because without
+       SEC-DED errors no prediction should be wrong. Without it, a replay
+       must still start at a speculative request.
    * - cache
-     - invariant: no queue is held by two entries; a lookup waits while its
-       queue is being filled
+     - Invariant: no queue is held by two entries. A lookup waits while its
+       queue is being filled.
    * - deadlock
-     - liveness: from every state, the pipelines, the ring and the handlers
-       can drain with every notified request answered
-
-The scheduler requests a queue only while it holds a notified count for it,
-and the reader may release a delivered cell in any later cycle, so a free cell
-can be appended again at the earliest moment.
+     - Liveness: from every state, the pipelines, the link write queue, the
+       ring and the handlers can drain with every figure back at zero.
 
 .. list-table:: Variant switches
    :header-rows: 1
@@ -173,27 +210,43 @@ can be appended again at the earliest moment.
 
    * - constant
      - effect
+   * - ``SPECULATE``
+     - the scheduler may request a queue at a figure of zero
+   * - ``LINK_WAIT``
+     - the bank may keep a queued link write waiting
+   * - ``REPLAY_CHECK``
+     - a replay is an error
+   * - ``RELEASE_HOLD``
+     - with false, the reader may release a cell whose link write is still
+       queued
+   * - ``FRESH_TAIL``
+     - the stage 5 successor state takes the decision's tail compare against
+       the entry instead of the tail flag registered in stage 4 (not in the
+       RTL)
    * - ``STAGE1_TAKE``
      - the design's first form: a request takes the tail in stage 1, a follower
        with no pointer yet is taken not to be the tail, and stage 5 writes the
        raw ``next`` back as the head
    * - ``TWO_HANDLERS``
      - one miss handler per pipeline, so two jobs can run at once
-   * - ``LINK_STAGE_REPLAY``
-     - with false, the decision does not see an old tail whose link write is
-       still in the append's link stage
    * - ``SCENARIO``
      - 1 drives the follower-at-the-tail case below, 2 the two write-backs to
-       one table word, both with fixed inputs per cycle
+       one table word, 3 a speculative request behind the tail. Each fixes the
+       elements, requests and evictions by cycle and leaves the releases and
+       the bank free.
    * - ``SCENARIO_APPEND``
-     - cycle of the append in scenario 1, relative to the first request
+     - cycle of the last append in scenarios 1 and 3, relative to the first
+       request
+   * - ``SCENARIO_BEHIND``
+     - cycles from the first request to the speculative one in scenario 3
 
 Cases
 ~~~~~
 
 Cycle numbers count from the first request (cycle 0). A request of cycle t is
 in stage k in cycle t + k. An element offered in cycle t is looked up in cycle
-t + 1, modified in t + 2 and linked in t + 3.
+t + 1 and modified in t + 2. Its link write is queued from t + 3, and its
+notice reaches the scheduler in t + 3.
 
 Follower at the tail
 ^^^^^^^^^^^^^^^^^^^^
@@ -206,27 +259,78 @@ not the tail. The second is a follower with no pointer in stage 1, so it does
 not take the tail. It gets the pointer b from the first request's raw read in
 cycle 4, and its own read of b in cycle 5 returns the unwritten ``next`` as
 zero. In the same cycle the append modifies the entry, finds the tail b not
-taken, makes c the tail, and links b to c in cycle 6. The
-second request's stage 5 writes head 0 in cycle 6, while the tail is c and not
-taken. The request of cycle 14 gets an empty-queue answer although c was
-notified. The same fault shows with free inputs as an eviction that writes the
-pending record of a tail that was delivered and freed. With c appended in
-cycles 2 to 6 the variant fails every time. With the decision at stage 5 all
-seven offsets (0 to 6) deliver a, b and c.
+taken, makes c the tail, and queues the link from b to c. The second request's
+stage 5 writes head 0 in cycle 6, while the tail is c and not taken. The
+request of cycle 14 gets an empty-queue answer although c was notified.
 
-Link write in the link stage
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Run with ``SCENARIO_APPEND`` from 0 to 6 (by hand, not in ``make model``), the
+variant fails for c appended in cycles 3 to 6, in cycles 5 and 6 as a link
+write to a freed cell. With the decision at stage 5 all seven offsets deliver
+a, b and c, with every release and bank timing.
 
-The same case, with c appended in cycle 3, also fails when the decision does
-not see the link stage (``LINK_STAGE_REPLAY`` false). In cycle 5 the first
-request is decided (a, head set to b) and then the append modifies the entry,
-making c the tail. In cycle 6 the second request is decided: its pointer b is
-the head and no longer the tail, so the decision wants b's link entry. That
-entry is in the append's link stage in cycle 6 and reaches the bank, and the
-link write queue, only at the end of that cycle. The decision must therefore
-treat an old tail in the link stage like one in the link write queue and
-replay the request. The model does so by default, and the second request is
-then answered with b after its replay.
+In the default case the second request reaches its decision in cycle 6 with
+pointer b, which is the head and no longer the tail. Its link entry is the
+queued write from b to c, which the decision takes without waiting for the
+bank.
+
+Release while the link write waits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same case fails with ``RELEASE_HOLD`` false. The link from a to b is
+queued in cycle -4 and the bank keeps it waiting. The first request is decided
+in cycle 5, taking b from the queued write, and a is delivered. The reader
+releases a in cycle 6, and in the same cycle the bank takes the write, which
+lands in the entry of a free cell (``append writes a freed cell``). In the
+RTL, the free-list write of the released cell would reach the bank ahead of
+the link write, which would then overwrite the free list's link. The hold on
+the release port closes this, and the free-input run without the hold fails
+the same way.
+
+Speculative request behind the tail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Queue 0 holds one cell a, its tail. A request for queue 0 comes in cycle 0, a
+speculative request for queue 0 follows, and c is appended in cycle 2, so that
+it is modified in cycle 4, the first request's stage 4.
+
+With the speculative request in cycle 1, it takes the first request's stage 4
+successor in cycle 4, which is taken because a is still the tail then. The
+load at the end of cycle 4 merges c into its walk. It read no cell, so it is
+answered kind 2 in cycle 6, and the request of cycle 14 gets c. This is the
+late answer, and the model finds no error with it.
+
+With the speculative request in cycle 2, the design still replays. The
+request finds the first one in stage 3 in cycle 3, so it takes that request's
+stage 5 successor in its own stage 3:
+
+#. cycle 4: the first request's stage 4 compares a with the entry's tail,
+   still a, and registers the tail flag. The append makes c the tail and
+   queues the link from a to c.
+#. cycle 5: the first request's decision compares a with the tail c, hands
+   out a and writes head c from the queued link. Its successor state for the
+   requests behind is built from the stage 4 tail flag, so it is taken. The
+   speculative request loads it in stage 3, reads no cell, and no append in
+   cycle 5 merges into it.
+#. cycle 7: the entry's head is c, the request has no pointer, and its walk
+   is still taken, so it is neither late nor empty. It is replayed
+   (``replay without a wrong bypass``).
+
+With the request in cycle 3 the taken state enters its stage 2 load in cycle
+5, and it is replayed in cycle 8. The free-input run with one queue also finds
+a second form: with b modified in the first request's stage 4 and c in its
+stage 5, a request three behind loads the stale taken state in cycle 5 and
+merges c into it, while the entry's head is b. It reads c and is replayed.
+Run by hand with ``SCENARIO_APPEND`` from 0 to 6 and the request one, two or
+three behind, the case replays only for c appended in cycle 2 and the request
+two or three behind.
+
+No order or ownership check fails, and every replay starts at a speculative
+request (the younger requests that it flushes can be notified ones). A replay does break the seven-cycle bound of the replayed request
+and of every younger one, which the interface states for every request to a
+cached queue. The registered tail flag misses the append of the stage 4 cycle.
+With the successor state built from the decision's own tail compare against
+the entry (``FRESH_TAIL``), no run finds a replay, with two queues or with one
+queue, waits and two evictions.
 
 Two write-backs to one table word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -240,69 +344,139 @@ write lands, and writes it back in cycle 3 with queue 0's half and the old,
 empty half of queue 1. The refill of queue 1 then reads an empty queue, and
 the notified request for it gets an empty-queue answer. With one handler the
 second eviction waits for the first to end, and both queues come back intact.
-With free inputs and two evictions the two-handler variant also fails, as a
-refill that reads a freed tail cell or as an empty-queue answer.
+With free inputs and two evictions the two-handler variant also fails.
 
 Results
 ~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 10 40
+   :widths: 30 32 12 8 18
 
    * - run
+     - configuration
      - states
      - time
      - result
    * - ``messages``
+     - default
      - 1,193,694
-     - 33 s
+     - 57 s
      - no error
    * - ``messages_reserve_one``
+     - one cell kept back, no reset, no speculative request
      - 4,505,239
-     - 127 s
-     - no error (one cell kept back, no reset, no speculative request)
+     - 201 s
+     - no error
    * - ``messages_no_reserve``
-     - about 10,000
+     - no cell kept back, no reset, no speculative request
+     - under 10,000
      - 0 s
      - deadlock, as expected
    * - ``pipeline``
-     - 426,201
-     - 36 s
+     - two queues, notified requests only, bank waits, no eviction
+     - 82,147
+     - 17 s
+     - no error, no replay
+   * - ``pipeline_eviction``
+     - two queues, notified requests only, one eviction
+     - 683,111
+     - 138 s
+     - no error, no replay
+   * - ``pipeline_speculate``
+     - two queues, speculative requests, no eviction, replays allowed
+     - 430,593
+     - 105 s
      - no error
+   * - ``pipeline_speculate_one``
+     - one queue, speculative requests, bank waits, two evictions, replays
+       allowed
+     - 508,548
+     - 61 s
+     - no error
+   * - ``pipeline_stale_tail``
+     - as ``pipeline_speculate_one``, replay check
+     - under 20,000
+     - 0 s
+     - replay, as expected (open in the RTL)
+   * - ``pipeline_fresh_tail``
+     - as ``pipeline_speculate``, ``FRESH_TAIL``, replay check
+     - 391,191
+     - 81 s
+     - no error, no replay
+   * - ``pipeline_fresh_tail_one``
+     - as ``pipeline_stale_tail``, ``FRESH_TAIL``
+     - 457,677
+     - 47 s
+     - no error, no replay
+   * - ``pipeline_no_release_hold``
+     - as ``pipeline``, releases not held
+     - under 1,000
+     - 0 s
+     - append writes a freed cell, as expected
+   * - ``pipeline_stage1``
+     - as ``pipeline``, ``STAGE1_TAKE``
+     - under 5,000
+     - 0 s
+     - fails, as expected (empty-queue answer to a notified request)
+   * - ``pipeline_two_handlers``
+     - two queues, notified requests only, two evictions, ``TWO_HANDLERS``
+     - under 50,000
+     - 1 s
+     - fails, as expected (a cell delivered out of order)
    * - ``pipeline_tail_case``
-     - 33
+     - scenario 1
+     - 201
      - 0 s
      - no error
    * - ``pipeline_tail_case_stage1``
-     - 32
+     - scenario 1, ``STAGE1_TAKE``
+     - 177
      - 0 s
      - empty-queue answer to a notified request, as expected
-   * - ``pipeline_tail_case_no_link_replay``
-     - 19
+   * - ``pipeline_tail_case_no_release_hold``
+     - scenario 1, releases not held
+     - 31
      - 0 s
-     - link entry used before it was written, as expected
-   * - ``pipeline_stage1``
-     - under 2,000
-     - 0 s
-     - fails, as expected (eviction writes a freed cell)
+     - append writes a freed cell, as expected
    * - ``pipeline_word_case``
-     - 33
+     - scenario 2
+     - 39
      - 0 s
      - no error
    * - ``pipeline_word_case_two``
-     - 35
+     - scenario 2, ``TWO_HANDLERS``
+     - 38
      - 0 s
      - empty-queue answer to a notified request, as expected
-   * - ``pipeline_two_handlers``
-     - under 100,000
-     - 1 s
-     - fails, as expected (a refill reads a freed cell, or an empty-queue
-       answer to a notified request)
+   * - ``pipeline_late_case``
+     - scenario 3, request one behind
+     - 80
+     - 0 s
+     - no error (late kind 2 answer)
+   * - ``pipeline_stale_tail_case``
+     - scenario 3, request two behind
+     - 24
+     - 0 s
+     - replay, as expected (open in the RTL)
+   * - ``pipeline_stale_tail_case_three``
+     - scenario 3, request three behind
+     - 28
+     - 0 s
+     - replay, as expected (open in the RTL)
+   * - ``pipeline_stale_tail_case_fresh``
+     - scenario 3, ``FRESH_TAIL``
+     - 124
+     - 0 s
+     - no error, no replay
 
-Times are wall clock with four threads, liveness included. With four threads
-a variant with free inputs may report a different first error from run to run,
-so ``make model`` only requires those runs to fail.
+Times are wall clock for ``make model`` with four threads on two cores,
+liveness included. The bank waits only in the runs that say so and in the
+directed cases, which use the defaults otherwise (speculative requests, replay
+check). With four threads a failing run stops at a state count that differs
+from run to run, so the table gives a bound, and a variant with free inputs
+may report a different first error. ``make model`` therefore only requires
+``pipeline_stage1`` and ``pipeline_two_handlers`` to fail.
 
 Choices made for the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,24 +484,31 @@ Choices made for the models
 * The peers are taken to notice online falling and drop their state well
   within init (2,060 cycles), so online rises only after every peer has
   dropped. A peer that could miss the whole low phase is outside the models.
-* The scheduler's count for a queue is notified cells minus requests, plus one
-  for every empty answer. A request made at a count of zero may be answered
-  with a cell if the element was appended but not yet notified, and the count
-  then comes right when the notice arrives.
+* The scheduler's figure for a queue is notified cells minus requests, plus
+  one for every empty answer. A request made at a figure of zero may be
+  answered with a cell if the element was appended but not yet notified, and
+  the figure then comes right when the notice arrives.
 * A cell that the reader releases may be offered and appended again in the
   very next cycle, which is earlier than the real path through the free-cell
   FIFO and the writer allows.
-* In the pipeline model an element is one cell, admission always passes, and
-  link writes land in the bank at the end of the append's link stage, with no
-  bank conflict. The link write queue is folded into that stage, so the replay
-  for a queued link write is the replay for the link stage.
+* In the pipeline model an element is one cell and admission always passes.
+  The bank takes queued link writes in order, one per cycle, and a write that
+  it has taken is seen by every later read.
+* The decision and the stage 4 tail compare read the entry itself. The RTL
+  reads copies of the entry carried in stages 4 and 5 with every decision and
+  append merged in, which hold the same values.
+* A taken entry keeps its last tail, as in the RTL, because the stage 4 tail
+  compare still sees it.
+* A read of a link entry that the model has not written gives a pointer to no
+  cell, which never matches the head. The RTL reads old bank contents, which
+  could match by chance, so the model may replay where the RTL does not.
 * The victim of a miss is any idle entry, which covers least and not recently
   used alike. A lookup that finds its queue being filled waits and looks up
   again.
 * A replay restarts the request from the front of the ring with no extra
-  delay, and the model does not check the seven-cycle bound.
-* The ingress holds an element in lookup while it misses, and the writer keeps
-  offering it.
+  delay.
+* The ingress holds an element in lookup while it misses or while the modify
+  stage waits, and the writer keeps offering it.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,9 +518,17 @@ What the models leave out
   message model has them, at the level of the interface).
 * Packets of more than one cell in the pipeline model, and packets of more
   than two cells or groups other than one of fanout two in the message model.
-* SEC-DED errors, the replay after a correction, and stopped queues.
+* SEC-DED errors, the replay after a correction, and stopped queues. These
+  are the only cause of a replay that the replay check allows for in the RTL.
 * Configuration operations, including the eviction that each one makes.
-* Bank arbitration, the free-list pop engines and the discard reads.
+* Bank arbitration other than the wait of a link write: the dequeue reads
+  never wait, and the retry register of a bank, the free-list pop engines,
+  refill and discard reads are not modelled.
+* Two queues with speculative requests, bank waits and an eviction in one
+  run. A trial of that configuration stopped at 12 million states after 15
+  minutes, before its liveness check. Every pair of them is covered by one of
+  the runs above.
 * More than two queues, cells or credits than listed, and more than one reset
-  or eviction per run. A reset in the pipeline model.
-* Latency: the models check order and data, not the dequeue bound.
+  or two evictions per run. A reset in the pipeline model.
+* Latency: the models check order and data, and count a replay as an error,
+  but they do not time the dequeue bound.
