@@ -89,6 +89,8 @@ module irsina_qm (
   logic        app_wr_ready;
   logic [12:0] app_wr_cell;
   logic [31:0] app_wr_data;
+  logic [1:0]  app_link_pending;
+  logic [12:0] app_link_cell [2];
   logic        miss_wr_valid;
   logic        miss_wr_ready;
   logic [12:0] miss_wr_cell;
@@ -250,6 +252,8 @@ module irsina_qm (
     .app_wr_ready       (app_wr_ready),
     .app_wr_cell        (app_wr_cell),
     .app_wr_data        (app_wr_data),
+    .app_link_pending   (app_link_pending),
+    .app_link_cell      (app_link_cell),
     .miss_wr_valid      (miss_wr_valid),
     .miss_wr_ready      (miss_wr_ready),
     .miss_wr_cell       (miss_wr_cell),
@@ -292,6 +296,8 @@ module irsina_qm (
     .app_wr_ready       (app_wr_ready),
     .app_wr_cell        (app_wr_cell),
     .app_wr_data        (app_wr_data),
+    .app_link_pending   (app_link_pending),
+    .app_link_cell      (app_link_cell),
     .miss_wr_valid      (miss_wr_valid),
     .miss_wr_ready      (miss_wr_ready),
     .miss_wr_cell       (miss_wr_cell),

@@ -1,11 +1,13 @@
 // One link bank: its macro, arbiter, write queue and read forwarding.
 // Every cycle the bank picks one access from registered state (pop read, oldest
 // queued write, refill read, configuration read, discard read). A dequeue claim,
-// also from registers, gives the macro to the dequeue read that arrives late in
-// the cycle, and the picked access then simply stays pending. Writes wait in an
-// 8-entry queue, and every read compares its address with the queue and takes
-// the newest matching entry one cycle later in place of the macro data.
-// Internal reads are decoded a cycle after that.
+// also from registers, keeps the macro for a dequeue read whose bank is known
+// early. Any other dequeue read arrives late and takes the macro from the
+// access already granted, which then waits in a retry register and goes first
+// in a later cycle. Writes wait in an 8-entry queue, and every read compares
+// its address with the queue and takes the newest matching entry one cycle
+// later in place of the macro data. Internal reads are decoded a cycle after
+// that.
 module qm_cs_link_bank #(
   parameter logic [1:0] BANK = 2'd0
 ) (
@@ -100,13 +102,35 @@ module qm_cs_link_bank #(
   logic [38:0]             init_code;
   logic [38:0]             push_code;
 
+  // retry of an access displaced by a late dequeue read
+  logic                    retry_valid;
+  logic                    retry_pop;
+  logic                    retry_write;
+  logic                    retry_miss;
+  logic                    retry_aux;
+  logic                    retry_disc;
+  logic [10:0]             retry_addr;
+  logic [38:0]             retry_code;
+  logic [2:0]              retry_tag;
+  logic                    retry_latest;
+  logic                    retry_superseded;
+  logic                    retry_deq_match;
+  logic                    data_deq_retry;
+
   // arbiter
+  logic                    fresh;
+  logic                    access_valid;
+  logic                    access_pop;
+  logic                    access_write;
+  logic                    access_miss;
+  logic                    access_aux;
+  logic                    access_disc;
+  logic                    start;
   logic                    choose_pop;
   logic                    choose_write;
   logic                    choose_miss;
   logic                    choose_aux;
   logic                    choose_disc;
-  logic                    chosen_valid;
   logic [10:0]             chosen_addr;
   logic [10:0]             chosen_read_addr;
   logic [DEPTH-1:0]        chosen_match;
@@ -232,18 +256,27 @@ module qm_cs_link_bank #(
     end
   end
 
-  // arbiter, from registered state only
-  assign choose_pop = pop_req;
-  assign choose_write = ~pop_req & queue_nonempty;
-  assign choose_miss = ~pop_req & ~queue_nonempty & miss_req;
-  assign choose_aux = ~pop_req & ~queue_nonempty & ~miss_req & aux_req;
-  assign choose_disc = ~pop_req & ~queue_nonempty & ~miss_req & ~aux_req & disc_req;
-  assign chosen_valid = init_write | pop_req | queue_nonempty | miss_req | aux_req | disc_req;
+  // arbiter, from registered state only; a waiting retry goes first
+  assign fresh = ~retry_valid;
+  assign choose_pop = fresh & pop_req;
+  assign choose_write = fresh & ~pop_req & queue_nonempty;
+  assign choose_miss = fresh & ~pop_req & ~queue_nonempty & miss_req;
+  assign choose_aux = fresh & ~pop_req & ~queue_nonempty & ~miss_req & aux_req;
+  assign choose_disc = fresh & ~pop_req & ~queue_nonempty & ~miss_req & ~aux_req & disc_req;
+
+  assign access_pop = retry_valid ? retry_pop : choose_pop;
+  assign access_write = retry_valid ? retry_write : choose_write;
+  assign access_miss = retry_valid ? retry_miss : choose_miss;
+  assign access_aux = retry_valid ? retry_aux : choose_aux;
+  assign access_disc = retry_valid ? retry_disc : choose_disc;
+  assign access_valid = retry_valid | pop_req | queue_nonempty | miss_req | aux_req | disc_req;
 
   // The read address leaves out the queue head, since a drain never uses the
   // forwarding compare; that keeps the head select off the compare path.
   always_comb begin
-    if (pop_req)
+    if (retry_valid)
+      chosen_read_addr = retry_addr;
+    else if (pop_req)
       chosen_read_addr = pop_addr;
     else if (miss_req)
       chosen_read_addr = miss_addr;
@@ -262,19 +295,48 @@ module qm_cs_link_bank #(
       chosen_addr = chosen_read_addr;
   end
 
-  // The dequeue claim is early and covers every late dequeue read, so the
-  // grants and the macro selects never wait for the dequeue address. A claim
-  // without a read leaves the macro idle for the cycle.
+  // Grants and the drain come from registers and the early claim alone. A
+  // late dequeue read without a claim still takes the macro, and the access
+  // granted in that cycle is kept for a retry instead.
+  assign start = access_valid & ~deq_claim;
   assign pop_grant = choose_pop & ~deq_claim;
   assign drain = choose_write & ~deq_claim;
   assign miss_grant = choose_miss & ~deq_claim;
   assign aux_grant = choose_aux & ~deq_claim;
   assign disc_grant = choose_disc & ~deq_claim;
 
-  assign macro_addr = deq_claim ? deq_addr : chosen_addr;
-  assign macro_ce = deq_claim ? deq_valid : chosen_valid;
-  assign macro_we = ~deq_claim & (init_write | choose_write);
-  assign macro_wdata = init_write ? init_code : queue_code[queue_head];
+  assign macro_addr = deq_valid ? deq_addr : chosen_addr;
+  assign macro_ce = deq_valid | init_write | start;
+  assign macro_we = ~deq_valid & (init_write | (start & access_write));
+  assign macro_wdata = init_write ? init_code : (retry_valid ? retry_code : queue_code[queue_head]);
+
+  // retry register
+  assign retry_superseded = (source_valid[0] & (source_addr[0] == chosen_addr)) |
+                            (source_valid[1] & (source_addr[1] == chosen_addr)) |
+                            (source_valid[2] & (source_addr[2] == chosen_addr));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      retry_valid <= 1'b0;
+    else if (start)
+      retry_valid <= deq_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh && start) begin
+      retry_pop <= choose_pop;
+      retry_write <= choose_write;
+      retry_miss <= choose_miss;
+      retry_aux <= choose_aux;
+      retry_disc <= choose_disc;
+      retry_addr <= chosen_addr;
+      retry_code <= queue_code[queue_head];
+      retry_tag <= disc_tag;
+      retry_latest <= queue_latest[queue_head] & ~retry_superseded;
+    end else if (retry_superseded) begin
+      retry_latest <= 1'b0;
+    end
+  end
 
   qm_sram_2048x39 u_sram (
     .clk   (clk),
@@ -295,9 +357,10 @@ module qm_cs_link_bank #(
     end
   end
 
+  assign retry_deq_match = retry_valid & retry_write & retry_latest & (retry_addr == deq_addr);
+
   // Queue control. The counts and room flags for every number of new entries
-  // are formed from registers, and the drain, which waits for the dequeue
-  // read, picks between two of them at the end.
+  // are formed from registers, and the drain picks between two of them.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       count_plus[k] = queue_count + 4'(k);
@@ -364,26 +427,28 @@ module qm_cs_link_bank #(
       data_aux <= 1'b0;
       data_disc <= 1'b0;
     end else begin
-      data_pop <= pop_grant;
-      data_miss <= miss_grant;
-      data_aux <= aux_grant;
-      data_disc <= disc_grant;
+      data_pop <= start & access_pop & ~deq_valid;
+      data_miss <= start & access_miss & ~deq_valid;
+      data_aux <= start & access_aux & ~deq_valid;
+      data_disc <= start & access_disc & ~deq_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     data_deq_match <= deq_match;
+    data_deq_retry <= retry_deq_match;
     data_chosen_match <= chosen_match;
-    data_tag <= disc_tag;
+    data_tag <= retry_valid ? retry_tag : disc_tag;
   end
 
   // Each read has its own forwarding multiplexer, so the dequeue word needs
-  // no select on which read the macro served. A dequeue claim grants no other
-  // read, so the internal reads' word is only used in a cycle without a
-  // dequeue read, and the dequeue word only in a cycle with one. The address
-  // cycle was a read, so the matched entries are still in place.
+  // no select on which read the macro served. The internal reads' word is
+  // only used in a cycle without a dequeue read, and the dequeue word only in
+  // a cycle with one. A write drained in the address cycle of a dequeue read
+  // went to the retry register, and its queue slot is not loaded again in the
+  // same cycle, since the queue then holds at most seven entries.
   always_comb begin
-    forward_deq_code = '0;
+    forward_deq_code = {39{data_deq_retry}} & retry_code;
     forward_code = '0;
     for (int i = 0; i < DEPTH; i++) begin
       forward_deq_code = forward_deq_code | ({39{data_deq_match[i]}} & queue_code[i]);
@@ -392,7 +457,7 @@ module qm_cs_link_bank #(
   end
 
   assign read_code = (|data_chosen_match) ? forward_code : macro_rdata;
-  assign deq_code = (|data_deq_match) ? forward_deq_code : macro_rdata;
+  assign deq_code = ((|data_deq_match) | data_deq_retry) ? forward_deq_code : macro_rdata;
 
   // decode stage
   always_ff @(posedge clk) begin

@@ -2,8 +2,9 @@
 // correction, decision. Every request carries a predicted walk state. It comes
 // from the cache, or from the request ahead of it on the same queue (raw read
 // data one stage ahead, corrected data from stage 5), so requests to one queue
-// can follow one per cycle. Stage 5 decides in request order against the
-// entry itself: a request whose pointer turns out wrong is replayed with every
+// can follow one per cycle. Appends to the queue are merged into the walk
+// states in flight. Stage 5 decides in request order against the entry
+// itself: a request whose pointer turns out wrong is replayed with every
 // younger request, from the request ring that holds them until they retire.
 module qm_qe_dequeue
   import qm_qe_pkg::*;
@@ -130,7 +131,7 @@ module qm_qe_dequeue
   logic [31:0]   s5_link_word;
   logic          s5_candidate_hit;
   logic [31:0]   s5_candidate_word;
-  logic          s5_queued;
+  logic          s5_late;
 
   logic          s1_pending;
   logic          s1_valid;
@@ -214,6 +215,18 @@ module qm_qe_dequeue
     if (s0_valid && ptr == write_ptr)
       value = s0_queue;
     return value;
+  endfunction
+
+  // An element appended behind a walk that has passed the tail becomes its
+  // next cell, as in the entry itself.
+  function automatic qm_qe_walk_t merge_append(qm_qe_walk_t state, logic [IW-1:0] index);
+    qm_qe_walk_t merged;
+    merged = state;
+    if (append_we && append_index == index && state.taken) begin
+      merged.head = append_head;
+      merged.taken = 1'b0;
+    end
+    return merged;
   endfunction
 
   assign write_next = write_ptr + {4'd0, s0_valid};
@@ -328,10 +341,10 @@ module qm_qe_dequeue
     s3_select <= s2_select;
     if (s2_follow == 2'd3) begin
       s3_follow <= 2'd0;
-      s3_walk <= s5_successor;
+      s3_walk <= merge_append(s5_successor, s2_index);
     end else begin
       s3_follow <= s2_follow;
-      s3_walk <= s2_walk;
+      s3_walk <= merge_append(s2_walk, s2_index);
     end
   end
 
@@ -346,16 +359,17 @@ module qm_qe_dequeue
 
   assign s3_ptr = qm_qe_pointer(s3_use);
 
-  // Bank claim from the stage 3 registers alone. A request that takes its
-  // pointer from the one ahead claims all four banks, since its bank is
-  // known only late in the cycle; the banks' own accesses then wait.
+  // Bank claim from the stage 3 registers alone, for a pointer from the
+  // cache. A request that takes its pointer from the one ahead claims no
+  // bank, since its bank is known only late in the cycle; a bank whose access
+  // it displaces does that access again later.
   assign s3_walk_ptr = qm_qe_pointer(s3_walk);
   assign s3_walk_has = qm_qe_has_pointer(s3_walk);
   assign s3_has = qm_qe_has_pointer(s3_use);
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign deq_rd_valid[b] = s3_valid & s3_has & (s3_ptr[1:0] == 2'(b));
-    assign deq_rd_claim[b] = s3_valid & ((s3_follow != 2'd0) | (s3_walk_has & (s3_walk_ptr[1:0] == 2'(b))));
+    assign deq_rd_claim[b] = s3_valid & (s3_follow == 2'd0) & s3_walk_has & (s3_walk_ptr[1:0] == 2'(b));
     assign deq_rd_addr[b] = s3_ptr[12:2];
   end
 
@@ -366,7 +380,7 @@ module qm_qe_dequeue
       s4_valid <= s3_valid & ~flush;
     s4_queue <= s3_queue;
     s4_index <= s3_index;
-    s4_walk <= s3_use;
+    s4_walk <= merge_append(s3_use, s3_index);
     s4_ptr <= s3_ptr;
     s4_has <= s3_has;
   end
@@ -464,13 +478,14 @@ module qm_qe_dequeue
       s5_valid <= s4_valid & ~flush;
     s5_queue <= s4_queue;
     s5_index <= s4_index;
-    s5_walk <= s4_walk;
+    s5_walk <= merge_append(s4_walk, s4_index);
     s5_ptr <= s4_ptr;
     s5_has <= s4_has;
     s5_data <= s4_data;
     s5_corrected <= s4_corrected;
     s5_uncorrectable <= s4_uncorrectable;
-    s5_tail <= s4_tail;
+    // an append at this edge moves the tail past the cell
+    s5_tail <= s4_tail & ~(append_we && append_index == s4_index);
     s5_link_hit <= |s4_link_match[2:0];
     s5_link_word <= s4_link_word;
     s5_candidate_hit <= s4_link_match[3];
@@ -534,16 +549,14 @@ module qm_qe_dequeue
     end
   end
 
-  // A cell whose link write still waits in the append queue is not handed
-  // out, so that its release can never overtake that write.
-  assign s5_queued = ~entry_head.walk.in_copy &
-                     ((link_pending[0] & (link_cell[0] == s5_ptr)) |
-                      (link_pending[1] & (link_cell[1] == s5_ptr)));
+  // A request that read no cell and met an append after its read was made
+  // before the element's notice, so it is answered empty.
+  assign s5_late = ~s5_has & qm_qe_has_pointer(s5_walk);
 
   assign stopped = entry_head.stopped;
-  assign empty = ~stopped & ~expected_valid;
-  assign replay = s5_valid & ~stopped & expected_valid & (~s5_has | (s5_ptr != expected) | s5_queued);
-  assign good = s5_valid & ~stopped & expected_valid & s5_has & (s5_ptr == expected) & ~s5_queued;
+  assign empty = ~stopped & (~expected_valid | s5_late);
+  assign replay = s5_valid & ~stopped & expected_valid & ~s5_late & (~s5_has | (s5_ptr != expected));
+  assign good = s5_valid & ~stopped & expected_valid & s5_has & (s5_ptr == expected);
 
   assign flush = replay;
   assign retire = s5_valid & ~replay;

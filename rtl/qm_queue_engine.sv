@@ -42,6 +42,8 @@ module qm_queue_engine
   input  logic             app_wr_ready,
   output logic [12:0]      app_wr_cell,
   output logic [31:0]      app_wr_data,
+  output logic [1:0]       app_link_pending,
+  output logic [12:0]      app_link_cell [2],
   output logic             miss_wr_valid,
   input  logic             miss_wr_ready,
   output logic [12:0]      miss_wr_cell,
@@ -207,6 +209,9 @@ module qm_queue_engine
     .used_set    (hit_now),
     .used_clear  (used_clear)
   );
+
+  assign app_link_pending = link_pending;
+  assign app_link_cell = link_cell;
 
   qm_qe_append #(
     .ENTRIES (ENTRIES)
