@@ -263,26 +263,29 @@ configuration.
 Dequeue bank claim
 ~~~~~~~~~~~~~~~~~~
 
-Before the claim, the dequeue read of stage 3 arrived late in the cycle,
-after the raw pointer bypass, and took the macro from the access that the
-bank's arbiter picked. Its valid therefore gated every grant, the write-queue
-drain and the macro enables, and through the grants the discard engine, the
-refill and configuration read state and the pop engines. Placed at 800 MHz
-(run 009) those paths missed by up to 346 ps.
+A dequeue read whose pointer comes from the request ahead on the same queue
+reaches its bank late in stage 3, after the raw pointer bypass. The bank's own
+accesses (pop, write drain, refill, configuration and discard reads) must not
+wait for it. Placed at 800 MHz with the grants gated by the late read valid,
+the paths through the discard engine, the refill and configuration read state
+and the pop engines missed by up to 346 ps (run 009).
 
-The dequeue pipeline now forms a claim ``deq_rd_claim[3:0]`` from its stage 3
-registers alone. A request whose pointer comes from the cache entry claims
-the bank of that pointer. A request that takes its pointer from the one ahead
-on the same queue (``s3_follow`` not zero) claims all four banks, since its
-bank is known only late. Every dequeue read is claimed, so each bank takes the
-claim for its grants, drain, write enable and the selects of its address and
-enable multiplexers, and only the read enable and the address itself stay
-late. A claimed bank with no dequeue read stays idle for that cycle, and its
-picked access waits as it does behind a read.
+The dequeue pipeline therefore forms a claim ``deq_rd_claim[3:0]`` from its
+stage 3 registers, only for a request whose pointer comes from the cache
+entry. It claims exactly the bank of that pointer, and that bank grants
+nothing else in the cycle. A request that takes its pointer from the one
+ahead (``s3_follow`` not zero) claims no bank. Every unclaimed bank grants its
+picked access from registers. When a late dequeue read lands on it, the read
+still takes the macro, since the address and enable multiplexers and the
+write enable follow ``deq_rd_valid``. The access granted in that cycle then
+moves into the bank's one-entry retry register, which goes ahead of any new
+grant in a later cycle. A write held there is forwarded to dequeue reads like
+a queued one. The requesters only wait longer for their results, and no grant
+depends on the late read.
 
-The cost is bandwidth during same-queue bursts, which hold every bank for
-their followers. The sustained run reads 1.684 operations per cycle against
-1.682 without the claim, and the latency run still 7 cycles, since neither
-has long bursts next to bank traffic. A burst cannot hold the banks for long,
-because appends to its queue stall once their bank write queues are full, and
-the queue then drains.
+A bank thus stops its own accesses only in the cycles in which a dequeue read
+lands on it. A queue requested in every cycle reads one bank a cycle, so link
+writes, cell offers, refills, configuration reads and discard walks go on in
+the other banks. An access waits only while dequeue reads land on its bank
+in consecutive cycles. The offers take cells from the banks round-robin, so
+the cells of a queue are spread over the banks, and such runs are short.

@@ -338,6 +338,14 @@ A cell that is the queue's tail leaves the queue taken. A cell whose entry is
 not in the bank yet (the tail, or an old tail whose link write is still
 queued) is read from the pending record or from the link write queue instead.
 
+An append can land while requests to its queue are in flight. It is merged
+into their walk states as it is into the entry: at each stage register, a walk
+state that has passed the tail takes the element's first cell as ``head`` and
+loses its taken mark. The requests behind it then predict the new element.
+Stage 5 also clears its registered tail flag when an append lands on its entry
+at the same edge, so the successor that it passes back agrees with its
+decision.
+
 So requests to one queue can follow one per cycle, and each keeps the
 seven-cycle bound.
 
@@ -363,14 +371,15 @@ committed before it.
      - kind 3 with the expected cell, no change
    * - no next cell (not in a copy, tail taken)
      - kind 2, no change, ``cnt_empty``
+   * - request read no cell in stage 3, and an append reached its walk
+       state afterwards
+     - kind 2, no change, ``cnt_empty``
    * - request's pointer differs from the expected cell, or it had none
-     - replay
-   * - expected cell's link write still queued
      - replay
    * - expected cell is the tail
      - kind 0 from the pending record; the tail is taken
-   * - expected cell's entry comes from a link write accepted too late for
-       the read
+   * - expected cell's entry is still in the append's link write queue, or
+       was accepted by its bank too late for the read
      - kind 0 from that entry
    * - otherwise
      - kind 0 from the corrected bank data; a double-bit error gives kind 3
@@ -381,19 +390,26 @@ counts the cell in the dequeued count. A replay flushes the request and every
 younger one from stages 1 to 5, and issue starts again at the replayed
 request, from the ring.
 
+A request that read no cell and then met an append was made before the
+element's notice, because the append reached it at the end of its cycle t + 3
+or later and the notice leaves a cycle after the append. The interface allows
+kind 2 for such a request.
+
 The ring holds every request from stage 0 until it leaves stage 5, 16 slots
 deep, which the scheduler's 16 credits never exceed. It keeps descriptors in
 request order across queues, and it also buffers requests while stage 1 waits
-for a miss. A replayed request finds the entry settled, so it is decided
-correctly the second time, except when an append makes an empty queue
-non-empty in between, which costs one more replay.
+for a miss. A replayed request finds the entry settled, and appends reach it
+through the merge, so it is decided correctly the second time.
 
-Only requests that follow a wrong prediction are late. In the example of a
-queue with cells a and b (b the tail), requests in cycles 0 and 1 and an
-append of c in cycle 3: the first request returns a and writes ``head = b``;
-the second request reads b by the raw bypass and returns b from the pending
-record, or, if the append linked b before its decision, from the link write.
-A third request sees c once c has been notified.
+A prediction is wrong only when correction changes bits that the raw bypass
+of stage 4 used. Only the requests behind such a read are late, by five
+cycles or more, and every other request to a cached queue meets t + 7. In the
+example of a queue with cells a and b (b the tail), requests in cycles 0 and 1
+and an append of c in cycle 3: the first request returns a and writes ``head =
+b``; the second request reads b by the raw bypass and returns b from the
+pending record, or, if the append linked b before its decision, from the link
+write. A third request returns c if it was made after c's notice, and c or
+kind 2 if it was made before.
 
 Tail hand-over
 ~~~~~~~~~~~~~~
@@ -472,10 +488,15 @@ Hazards
      - raw-data bypass and stage 5 successor state; stage 5 decision
    * - request after the tail, append arriving around it
      - decision against the entry, decision before append in one cycle,
-       replay or kind 2
+       append merged into the walk states in flight, kind 2 for a request
+       that read no cell before the append
    * - read of a cell whose entry is pending or still queued
-     - pending record, link write queue compare in stage 4, replay while the
-       write is queued
+     - pending record, link write queue compare in stages 4 and 5
+   * - release of a cell whose link write still waits in the append pipeline
+     - release port holds the cell until the write has entered its bank
+   * - requests to one queue in every cycle, next to bank traffic
+     - bank claim only for a pointer from the entry; an access displaced by
+       a late dequeue read waits in the bank's retry register
    * - freed tail cell written by a late append or eviction
      - taken mark; no link write or ``miss_wr`` for a taken tail
    * - copy cell freed during its payload walk
@@ -498,10 +519,12 @@ Decisions
 ~~~~~~~~~
 
 * Replay flushes every younger request, not only those of the same queue, so
-  descriptors stay in request order. The cost falls only on traffic that meets
-  a wrong prediction.
-* A cell whose link write still waits in the link write queue is not handed
-  out. Its release could otherwise reach the free list before the write.
+  descriptors stay in request order. The cost falls only on traffic behind a
+  corrected error in the bits of the raw bypass.
+* A cell whose link write still waits in the link write queue is handed out
+  with the forwarded entry, and its release waits at the release port
+  instead. Its free-list write could otherwise reach the bank before the link
+  write, and a replay would delay every younger request.
 * The victim choice is not-recently-used, a one-bit approximation of least
   recently used.
 * Configuration operations always go through an eviction, which keeps them out
