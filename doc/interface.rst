@@ -169,8 +169,8 @@ The reset values are zero on every output.
 
 After ``rst_n`` rises the block initialises its memories: it builds the four
 free lists (2047 cells in bank 0, 2048 in each other bank, since cell 0 is never
-allocated), clears every reference count and every group, and sets every queue
-empty with limit code 63. This takes 2,060 cycles at most. Then
+allocated), clears every reference count, every group and every counter, and
+sets every queue empty with limit code 63. This takes 2,060 cycles at most. Then
 ``sch_online``, ``ing_online`` and ``egr_online`` rise together, and stay high
 until the next reset. Init takes exactly the same time after every reset.
 
@@ -200,9 +200,11 @@ Free cells (``ing_cell_*``)
 The block offers free cells one at a time, taking them round-robin from four
 8-entry FIFOs, one per link bank. A cell offered on ``ing_cell_ptr`` belongs
 to the writer once it is taken. Sixteen free cells are kept back for copy
-cells: ``ing_cell_valid`` is low while the block holds sixteen free cells or
-fewer, so multicast replication can always go on. The writer may hold any
-number of cells for packets in progress.
+cells, so multicast replication can always go on. A cell is offered only while
+the block holds at least sixteen other free cells, the copy-cell register
+included, and an offered cell stays offered until the writer takes it. The
+writer may hold any number of cells for packets in progress. The first cell is
+offered three cycles after the online outputs rise.
 
 Link writes (``ing_link_*``)
 ----------------------------
@@ -266,7 +268,9 @@ packet, tail length). Admission compares the queue's occupancy plus the
 packet's cells with the queue's limit (code times 128 cells). An admitted
 packet is appended to the queue and notified on ``sch_enq_*`` with
 ``sch_enq_cells`` equal to its cells. A refused packet is walked by the discard
-engine and its cells are freed. The counter ``refused_packets`` counts it.
+engine and its cells are freed. If the walk finds a double-bit error or a null
+``next`` in a cell's link entry, that cell is freed, and the cells after it
+stay allocated until the next reset. The counter ``refused_packets`` counts it.
 
 Multicast
 ~~~~~~~~~
@@ -284,8 +288,8 @@ its copy cell at once and counts in ``refused_copies``, and the payload's
 reference counts are made up by the discard engine. A group with no members
 frees the whole payload.
 
-Copies of one packet are appended one per cycle. The next descriptor is taken
-once the last copy has been issued.
+Copies of one packet are appended at most one per cycle, in slot order. The
+next descriptor is taken once the last copy has been issued.
 
 Egress descriptors (``egr_desc_*``)
 -----------------------------------
@@ -322,7 +326,9 @@ descriptors while ``egr_desc_ready`` is low, in order, and never drops one.
      - zero
 
 A configuration response (kind 1) carries op in 61:58, address in 57:45, an
-error flag in bit 44 and data in 31:0.
+error flag in bit 44 and data in 31:0. A field that the descriptor's kind does
+not use is zero, as are a copy cell's end of packet and length and bits 43:32
+of a response.
 
 A queue returns its elements in the order in which they were appended. A data
 element returns its cells from head to tail, the last marked end of packet. A
@@ -342,9 +348,11 @@ by a pulse on ``sch_credit`` two cycles after the cycle in which the reader
 takes it. Requests
 may name any queue, the same one in consecutive cycles too.
 
-A request of cycle t for a cached queue, with no miss and the reader ready, has
-its descriptor valid on ``egr_desc_*`` in cycle t + 7 at the latest, single-bit
-correction included. A request to a queue whose element has not been notified
+A request of cycle t for a cached queue, with no miss, the reader ready and no
+configuration response waiting for the egress port, has its descriptor valid
+on ``egr_desc_*`` in cycle t + 7 at the latest, single-bit correction included.
+A configuration response that takes the egress port delays the descriptors
+behind it by one cycle. A request to a queue whose element has not been notified
 by the cycle before the request may find the queue empty: it then gets a kind 2
 descriptor, and the counter ``empty_requests`` counts it.
 
@@ -357,7 +365,9 @@ has been appended but not yet notified, and that element's notice then follows.
 
 A link entry read with a double-bit error stops its queue. The request gets a
 kind 3 descriptor with that cell, and every later request to the queue gets a
-kind 3 descriptor until the queue is flushed by configuration.
+kind 3 descriptor until the queue is flushed by configuration. An element
+appended to a stopped queue is admitted and notified as usual, its requests get
+kind 3, and the flush leaves its cells allocated with the queue's others.
 
 Releases (``egr_rel_*``)
 ------------------------
@@ -366,6 +376,11 @@ A release with fanout 0 frees the cell at once. A release with fanout f (1 to
 12) adds one to the cell's reference count; the release that makes the count
 equal f frees the cell and clears the count. Releases of one payload cell can
 come in any order and at any time after delivery.
+
+A released cell whose link entry is still being written by an append (the cell
+was a queue's tail when the next element was appended) is held at the port
+until that write has entered its bank, so ``egr_rel_ready`` can stay low for
+those cycles.
 
 Configuration
 -------------
@@ -397,7 +412,7 @@ descriptors, and each gets one response on the egress port, in order.
      - address[8:0] = queue, data[5:0] = limit code (the limit is code times 128 cells; 0 refuses every element)
    * - 5
      - ``queue_read``
-     - address[8:0] = queue: data[13:0] = occupancy in cells, data[19:14] = limit code, data[20] = empty, data[21] = stopped
+     - address[8:0] = queue: data[13:0] = occupancy in cells, data[19:14] = limit code, data[20] = empty (set exactly when the occupancy is 0), data[21] = stopped. For a stopped queue the occupancy counts the cells not yet dequeued, the failed cell included, and empty is 0
    * - 6
      - ``queue_flush``
      - address[8:0] = queue: a stopped queue is set empty and runs again; its cells stay allocated until the next reset. On a running queue: error, no effect
@@ -426,7 +441,7 @@ that is in use corrupts it.
    * - 0
      - ``corrected``: single-bit errors corrected on dequeue reads
    * - 1
-     - ``uncorrectable``: double-bit errors on dequeue reads
+     - ``uncorrectable``: one for each queue that a double-bit error stops; the later kind 3 answers of a stopped queue do not count
    * - 2
      - ``refused_packets``
    * - 3
@@ -436,7 +451,7 @@ that is in use corrupts it.
    * - 5
      - ``malformed``
    * - 6
-     - ``free_cells``: free cells in the lists and FIFOs now (13 bits)
+     - ``free_cells``: free cells now, in the lists, the FIFOs and the two offer registers (13 bits); 8191 when no cell is allocated
    * - 7
      - ``cache_misses``
 
@@ -468,8 +483,9 @@ data and 38:32 the check bits.
      - zero
      - 4:1 fanout, 0 zero
 
-A free cell's entry is a data cell entry whose ``next`` is the following cell
-of its bank's free list. Check bit j (0 to 6) is the XOR of the data bits whose
+A cell inside its bank's free list, other than the list's last, has a data cell
+entry with end of packet and length zero, whose ``next`` is the following cell
+of the list. Check bit j (0 to 6) is the XOR of the data bits whose
 column has bit j set. The columns of data bits 0 to 31 are the first 32 seven-bit
 values of weight three in ascending order (0x07, 0x0B, 0x0D, 0x0E, 0x13, ...),
 and check bit j has the column with only bit j set. A syndrome equal to a column
@@ -487,7 +503,7 @@ Where requests meet
    * - two descriptors for one queue
      - appended in arrival order; copies of one packet in slot order
    * - append and request on one queue in one cycle
-     - order free: the request sees the element only if it was notified in an earlier cycle; otherwise it may get kind 2
+     - order free: a request made before the element's notice gets the element's first cell or kind 2
    * - requests to one queue in consecutive cycles
      - served in request order, each within the latency bound above
    * - request that reaches the tail while an element is appended
@@ -498,6 +514,8 @@ Where requests meet
      - in arrival order
    * - ``queue_read`` and traffic
      - occupancy as seen when the request is processed; order free with dequeues in flight
+   * - ``queue_flush`` and requests to that queue
+     - order free: a request answered after the flush gets kind 2 or a cell of an element appended after it
    * - releases of one payload cell
      - order free; the one that completes the count frees the cell
    * - a cell freed and offered again

@@ -172,7 +172,7 @@ Free cells and discards (cell store)
      - use
    * - ``ing_cell_{valid,ready,ptr}``
      - cell store
-     - the port of the same name; low while 16 or fewer free cells remain
+     - the port of the same name; a cell is loaded only while at least 16 other free cells remain, the copy-cell register included, and stays offered until taken
    * - ``copy_cell_{valid,ready,ptr}``
      - cell store
      - copy cells for replication, served ahead of the writer
@@ -190,7 +190,7 @@ Free cells and discards (cell store)
      - releases, straight to the store
    * - ``free_cells[12:0]``
      - cell store
-     - free cells in lists and FIFOs
+     - free cells in the lists, the FIFOs and the two offer registers; 8191 when no cell is allocated
    * - ``store_init_done``
      - cell store
      - free lists built and counts cleared

@@ -387,12 +387,14 @@ Not checked
 * ``sch_enq`` notices are compared with the model in order, but the number of
   cycles from a descriptor to its notice is not bounded.
 * Latency is bounded only in the latency run. Elsewhere it is printed.
-* The copy cell's end-of-packet and length fields, and the response data of
-  ``group_stage``, ``group_commit``, ``limit_write``, ``counter_clear`` and
-  ``link_write``, are not checked, since the interface gives them no value.
+* The copy cell's end-of-packet and length fields, which the interface sets
+  to zero, are not checked. Nor is the response data of ``group_stage``,
+  ``group_commit``, ``limit_write``, ``counter_clear`` and ``link_write``,
+  which the interface gives no value.
 * Occupancy from ``queue_read`` is checked only with no dequeue in flight.
-* ``uncorrectable`` is only checked to be non-zero after a double error,
-  because requests already in flight may read the cell as well.
+* ``uncorrectable`` is only checked to be non-zero after a double error and
+  at least eight after eight stopped queues, not to equal the number of
+  stopped queues.
 * ``scan_en`` and ``scan_in`` are held at zero, so shift is not exercised,
   and ``scan_out`` is not checked. ``scan_mode`` is raised only in the
   reset run.
@@ -408,9 +410,10 @@ Not checked
 * A broken entry is tested only in refused unicast chains, not in the walks
   that make up the counts of refused copies.
 * The link bank rule that every internal read gives one result two cycles
-  after its grant (section Link banks of the cell store specification) is
-  not checked. No port shows a stray configuration read result in the
-  cycles after a reset, and the bench may not reach inside the design.
+  after its address cycle (section Link banks of the cell store
+  specification) is not checked. No port shows a stray configuration read
+  result in the cycles after a reset, and the bench may not reach inside the
+  design.
 * ``+test=smoke`` is a short bring-up check outside the twelve runs.
 
 Four-state reset simulation

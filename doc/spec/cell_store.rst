@@ -19,8 +19,9 @@ through their reference counts first.
      - contents
    * - ``u_bank0`` to ``u_bank3``
      - ``qm_cs_link_bank``
-     - arbiter, 8-entry write queue, read forwarding, decoder for internal
-       reads, the macro ``u_sram`` (``qm_sram_2048x39``, macro ``u_macro``)
+     - arbiter, retry register, 8-entry write queue, read forwarding,
+       decoder for internal reads, the macro ``u_sram``
+       (``qm_sram_2048x39``, macro ``u_macro``)
    * - ``g_free_list[b].u_free_list``
      - ``qm_cs_free_list``
      - list head, tail and count, pop engine, 8-entry cell FIFO
@@ -81,17 +82,19 @@ given there are these:
      - cells in the chain, for the backlog count
    * - ``free_cells``
      - 13
-     - free cells in the lists and FIFOs
+     - free cells in the lists, the FIFOs and the two offer registers; 8191
+       when no cell is allocated
    * - ``aux_rd_resp_error``
      - 1
      - the entry read had a double-bit error
 
 ``ing_cell_valid``, ``ing_cell_ptr``, ``copy_cell_*``, ``egr_rel_ready``,
-``free_ready``, ``disc_hold``, ``free_cells``, ``store_init_done`` and the read
-responses come from flip-flops. ``egr_rel_ready`` is low during reset and
-rises two edges after ``store_init_done``, together with the online pins of
-the top, when the store is the last unit to finish its init. The first free
-cells are offered four edges after ``store_init_done``. The write readies, ``disc_ready``
+``free_ready``, ``disc_hold``, ``store_init_done`` and the read responses come
+from flip-flops, and ``free_cells`` is a registered count plus the two offer
+valids. ``egr_rel_ready`` is low during reset and rises two edges after
+``store_init_done``, together with the online pins of the top, when the store
+is the last unit to finish its init. The first free cell is offered to the
+writer five edges after ``store_init_done``. The write readies, ``disc_ready``
 and ``miss_rd_ready``/``aux_rd_ready`` are a few gates from flip-flops, and
 ``ing_wr_ready`` and ``app_wr_ready`` also depend on ``aux_wr_valid`` and
 ``miss_wr_valid`` (see the write lanes below). ``deq_rd_code*`` is the only
@@ -104,21 +107,31 @@ Bank ``ptr[1:0]`` holds the entry of a cell at address ``ptr[12:2]``. Each
 bank does one access a cycle. At the start of the cycle the arbiter picks one
 access from registered state, in this order:
 
-1. free-list pop read,
-2. oldest queued write,
-3. refill read (``miss_rd``),
-4. configuration read (``aux_rd``),
-5. discard read.
+1. the access in the retry register,
+2. free-list pop read,
+3. oldest queued write,
+4. refill read (``miss_rd``),
+5. configuration read (``aux_rd``),
+6. discard read.
 
-The dequeue read arrives late in the cycle and always takes the macro. The
-grants, the drain and the macro selects take a dequeue claim formed from the
-stage 3 registers (section Dequeue bank claim), in place of the late
-``deq_rd_valid``. The macro address is a 2:1 multiplexer between ``deq_rd_addr`` and the picked
-access, and the picked access is simply granted later when a dequeue read
-takes its cycle. The late path is this multiplexer, the macro pins and the
-forwarding compare, nothing else. The queue count, head and valid bits take
-``deq_rd_valid`` only as the select between two values formed from
-registers, and the write ready ignores it (see the write lanes below).
+The bank grants the picked access in every cycle that the dequeue pipeline
+does not claim. The dequeue read arrives late in the cycle and always takes the
+macro. A request whose pointer comes from its cache entry claims exactly the
+bank of that pointer (``deq_rd_claim``, formed from the stage 3 registers),
+and a claimed bank grants nothing in that cycle. A request that takes its
+pointer from the one ahead on the same queue claims no bank, because its bank
+is known only late. When such a read lands on a bank that has granted an
+access in the same cycle, the granted access moves to the bank's one-entry
+retry register and is done in a later cycle, ahead of any new grant.
+
+A bank therefore gives up only the cycles in which a dequeue read actually
+reads it. A stream of requests to one queue reads one bank a cycle, so every
+bank keeps the cycles that the stream does not read it in, and a granted access
+waits only while dequeue reads land on its bank in consecutive cycles. The
+late ``deq_rd_valid`` and ``deq_rd_addr`` reach only the macro pins, the load
+of the retry register and the forwarding compare. The grants, the drain and
+the queue count, head and valid bits are formed from registers and the claim,
+and the write ready ignores the dequeue read (see the write lanes below).
 
 Writes wait in an 8-entry circular queue per bank and reach the macro in
 order. Every read compares its address with the valid entries of the queue.
@@ -128,7 +141,10 @@ both are registered at the end of the address cycle. The dequeue address
 therefore passes only its own 11-bit compare before a flip-flop. In the data
 cycle each vector has its own forwarding multiplexer: ``deq_rd_code`` is the
 matching entry of the dequeue read or the macro data, and the internal reads'
-word is the matching entry of the other read or the macro data.
+word is the matching entry of the other read or the macro data. A write held
+in the retry register is still forwarded to a dequeue read of its word until
+it reaches the macro. It is older than every queued write, so it is taken
+only when no queued write of the word matches.
 
 Only the newest queued write of each word can match. Every entry has a latest
 mark, set when the entry is loaded and cleared when a newer write of the same
@@ -138,18 +154,23 @@ and the data cycle picks nothing by age.
 
 The data cycle of a dequeue read is the start of the dequeue loop (section
 Dequeue pipeline of the queue engine), so nothing but the registered match
-and one AND-OR level lie between the flops and ``deq_rd_code``. A dequeue
-claim grants no internal read, so the internal word is used only in cycles
-without a dequeue read, and the dequeue word only in cycles with one. Two
-earlier forms of this stage cost the loop its timing. With one network
-behind a select on which read took the macro, the select's flop and its
-fanout tree took 156 ps of the worst path at SS (global route of run 011's
-placement with the tree stage of commit 96a51a2). With a pick by age from
-the queue head in each network, the worst path after the clock tree of run
-012 started at the queue head and missed by 89 ps. The address cycle is a read, so the queue head has not moved and
-the entries matched are still in place. Because a write accepted at an edge
-is in the queue from that edge on, every read whose address reaches the bank
-after the edge sees it.
+and one AND-OR level lie between the flops and ``deq_rd_code``. An internal
+read whose macro cycle a dequeue read takes goes to the retry register, so the
+internal word is used only after a cycle in which an internal read had the
+macro, and the dequeue word only after a cycle with a dequeue read. We keep
+the two networks apart and pick nothing by age because either would put a
+select into the loop. One network behind a select on which read took the
+macro put that select's flop and its fanout tree into 156 ps of the worst path
+at SS (global route of run 011's placement), and a pick by age from the queue
+head made the worst path after the clock tree of run 012 start at the queue
+head and miss by 89 ps.
+
+The address cycle of an internal read drains nothing, so the entries that it
+matched are still in place in its data cycle. A write drained in the address
+cycle of a dequeue read is in the retry register in the data cycle and is
+forwarded from there. Because a write accepted at an edge is in the queue from
+that edge on, every read whose address reaches the bank after the edge sees
+it, in the queue or in the retry register.
 
 ``deq_rd_code`` is the forwarded code word itself, so the queue engine does
 the correction. Internal reads (pop, refill, configuration, discard) are
@@ -164,7 +185,8 @@ registered syndrome against the columns of the code and flips the data bit.
    * - cycle
      - work
    * - address
-     - arbiter grant, macro address, forwarding compare
+     - the read has the macro (its grant, or a later cycle from the retry
+       register), macro address, forwarding compare
    * - data
      - macro data or newest queued word and its syndrome, registered
    * - decode
@@ -173,9 +195,9 @@ registered syndrome against the columns of the code and flips the data bit.
        first)
 
 Every internal read gives exactly one result of its own kind in the decode
-cycle, two cycles after its grant, and a bank gives no result without a
-grant. An edge at which ``rst`` is high clears the data and decode stages, so
-the reads then in flight give no result.
+cycle, two cycles after its address cycle, and a bank gives no result without
+a grant. An edge at which ``rst`` is high clears the retry register and the
+data and decode stages, so the reads then in flight give no result.
 
 Write lanes
 ~~~~~~~~~~~
@@ -218,7 +240,7 @@ A freed cell goes straight into the bank's 8-entry FIFO while the FIFO,
 counting a pop in flight, has room. Otherwise it is pushed onto the list. The
 pop engine reads the list while the FIFO holds five cells or fewer. One pop
 is in flight at a time, and it adds its cell to the FIFO three cycles after
-the grant. Pops and pushes cannot corrupt the list because:
+its read has the macro. Pops and pushes cannot corrupt the list because:
 
 * a pop starts only with two or more cells in the list, so the entry that it
   reads is never the tail entry that a push writes,
@@ -240,19 +262,25 @@ push and the take only select.
 Cell offer
 ~~~~~~~~~~
 
-The offer moves at most one cell a cycle from the bank FIFOs, round-robin
-from the bank after the last one served. The copy-cell register is refilled
-first, whenever it is empty or being taken. The writer's register is refilled
-only while ``free_cells`` is above 16, so sixteen cells stay back for copies.
-Without this reserve the writer could hold every cell, a multicast packet at
-the head of the ingress would never get its copy cells, and no cell could be
-released again. The copy port is not held to the reserve.
+The offer moves at most one cell a cycle from the bank FIFOs, round-robin from
+the bank after the last one served. The copy-cell register is refilled first,
+whenever it is empty or being taken. The writer's register is loaded only
+while at least sixteen other free cells remain, the copy-cell register
+included, so sixteen cells stay back for copies. An offered cell stays in the
+writer's register until the writer takes it. The copy-cell register is always
+full when the writer's register is loaded, so the rule is a compare of the
+list and FIFO count, before the take, with 15. Without this reserve the writer
+could hold every cell, a multicast packet at the head of the ingress would
+never get its copy cells, and no cell could be released again. The copy port
+is not held to the reserve.
 
-``free_cells`` counts the cells in the lists and the FIFOs. Cells waiting in
-the two offer registers are no longer counted. The count is loaded with 8191
-at the end of init and then follows every push (up to four an edge, counted
-one edge late from a register) and every cell moved to an offer register. The writer's ready arrives late, so it only
-selects between the two sums, with and without the cell taken.
+``free_cells`` counts every cell that is not allocated, so it reads 8191
+whenever no cell is allocated. It is the count of the lists and the FIFOs plus
+the two offer valids. The list and FIFO count is loaded with 8191 at the end
+of init and then follows every push (up to four an edge, counted one edge late
+from a register) and every cell moved to an offer register. The writer's ready
+arrives late, so it only selects between the two sums, with and without the
+cell taken.
 
 Reference counts
 ~~~~~~~~~~~~~~~~
@@ -286,15 +314,23 @@ the cell's count with add 1. The release that completes the count frees the
 cell and leaves the count at zero, so the next packet that uses the cell
 starts from zero.
 
+A fanout-0 release waits while the append pipeline's link write queue still
+holds a write of its cell, which happens when the cell was a queue's tail and
+the next element has just been appended. The order of the write lanes covers
+only writes that a port has accepted, and the append pipeline keeps up to two
+link writes before its port. Holding the release until that write has entered
+the bank's write queue puts the cell's list entry after it. ``egr_rel_ready``
+can stay low while the write waits.
+
 Discard engine
 ~~~~~~~~~~~~~~
 
 A chain to discard is taken by one of eight walkers when one is idle
 (``disc_ready``). A walker reads the entry of its current cell through the
-cell's bank, using only the discard slot of the arbiter, and gets the
-``next`` pointer three cycles after the grant. It then parks the current cell
-and goes on with ``next``. The tail is given, so its entry is never read. A
-parked cell is handed on, one cell a cycle from all walkers, either to the
+cell's bank, using only the discard slot of the arbiter, and gets the ``next``
+pointer three cycles after its read has the macro. It then parks the current
+cell and goes on with ``next``. The tail is given, so its entry is never read.
+A parked cell is handed on, one cell a cycle from all walkers, either to the
 free lists (fanout 0) or to the counts with the chain's add. Since a cell is
 handed on only after its entry has been read, a freed cell is never read by
 the walk again.
@@ -306,7 +342,8 @@ AND-OR and is the last select of its state. The walker that hands on a cell
 is also selected one-hot.
 
 A double-bit error or a null ``next`` ends the walk at the current cell. The
-rest of such a chain stays allocated until the next reset.
+current cell is freed (or, in a walk with a fanout, given the chain's add), and
+the cells after it stay allocated until the next reset.
 
 Every cell discarded costs two bank accesses when the FIFOs are full, the
 read and the list write, so with the 1.75 spare slots a cycle of the
@@ -334,7 +371,7 @@ list starts at address 1, since cell 0 is never allocated, so the lists hold
 count macros. The chain word is encoded from a next-address register and a last-word flag
 that run alongside the init address. ``store_init_done`` rises at the 2048th edge at which ``rst`` is
 sampled low, and ``free_cells`` reads 8191 from then on until the first cell is
-offered. Init takes the same time after every reset, whatever the state at the
+taken. Init takes the same time after every reset, whatever the state at the
 reset.
 
 Clock gating and reset
@@ -364,13 +401,19 @@ Hazards
    * - two queued writes of one word
      - only the newest carries the latest mark, so a read matches one entry
    * - dequeue read and internal access in one cycle
-     - the dequeue read wins the macro, the internal access keeps its request
-       and is granted later; no state changes without a grant
+     - a claimed bank grants nothing; an access granted in a cycle whose macro
+       a late dequeue read takes waits in the retry register and goes ahead
+       of any new grant
+   * - dequeue read of a word whose write waits in the retry register
+     - the retry register is forwarded to the dequeue read when no newer
+       queued write of the word matches
    * - pop reading an entry that a push is writing
      - pops only with two or more cells in the list, and none while a list
        write waits in its register
    * - freed cell written by a late port write
-     - port writes and list writes share the bank queue in acceptance order
+     - port writes and list writes share the bank queue in acceptance order,
+       and a fanout-0 release waits while the append pipeline still holds a
+       link write of its cell
    * - write queue overflow
      - registered ready with room for a full edge of lanes and pushes
    * - two updates of one count word in a row
