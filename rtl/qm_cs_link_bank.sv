@@ -357,7 +357,13 @@ module qm_cs_link_bank #(
     end
   end
 
-  assign retry_deq_match = retry_valid & retry_write & retry_latest & (retry_addr == deq_addr);
+  // A write drained in the cycle of a dequeue read is forwarded from the retry
+  // register, which holds it from the next edge on.
+  always_comb begin
+    retry_deq_match = retry_valid & retry_write & retry_latest & (retry_addr == deq_addr);
+    for (int i = 0; i < DEPTH; i++)
+      retry_deq_match = retry_deq_match | (drain & (queue_head == 3'(i)) & deq_match[i]);
+  end
 
   // Queue control. The counts and room flags for every number of new entries
   // are formed from registers, and the drain picks between two of them.
@@ -435,7 +441,8 @@ module qm_cs_link_bank #(
   end
 
   always_ff @(posedge clk) begin
-    data_deq_match <= deq_match;
+    for (int i = 0; i < DEPTH; i++)
+      data_deq_match[i] <= deq_match[i] & ~(drain & (queue_head == 3'(i)));
     data_deq_retry <= retry_deq_match;
     data_chosen_match <= chosen_match;
     data_tag <= retry_valid ? retry_tag : disc_tag;
@@ -444,9 +451,7 @@ module qm_cs_link_bank #(
   // Each read has its own forwarding multiplexer, so the dequeue word needs
   // no select on which read the macro served. The internal reads' word is
   // only used in a cycle without a dequeue read, and the dequeue word only in
-  // a cycle with one. A write drained in the address cycle of a dequeue read
-  // went to the retry register, and its queue slot is not loaded again in the
-  // same cycle, since the queue then holds at most seven entries.
+  // a cycle with one.
   always_comb begin
     forward_deq_code = {39{data_deq_retry}} & retry_code;
     forward_code = '0;
