@@ -141,6 +141,12 @@ reaches the bank after that edge. Writes on one port keep their order.
    * - ``aux_rd_{valid,ready,cell}``, ``aux_rd_resp_{valid,data,error}``
      - configuration
      - ``link_read``
+   * - ``app_link_pending[1:0]``, ``app_link_cell[2]``
+     - queue engine
+     - link writes still waiting in the append pipeline, by cell; the release port holds a freed cell that matches
+   * - ``deq_rd_claim[3:0]``
+     - queue engine
+     - early claim from dequeue stage 3 registers, the bank of a pointer taken from the cache entry
    * - ``deq_rd_valid[3:0]``, ``deq_rd_addr[3:0][10:0]``
      - queue engine
      - dequeue read, presented late in dequeue stage 3 and always served in that cycle
@@ -155,10 +161,11 @@ also takes ``disc_cells``, the cell count of each discarded chain, which it
 needs for the hold-off figure.
 
 The dequeue read has the first claim on its bank. The store chooses the bank's
-other access from registered state at the start of the cycle and keeps it for
-a later cycle when a dequeue read of the same bank arrives. The order of the
-other accesses is free-list pop reads, queued writes, refill and configuration
-reads, and discard reads.
+other access from registered state at the start of the cycle, grants nothing
+else on a claimed bank, and keeps a granted access in the bank's retry
+register for a later cycle when an unclaimed dequeue read of the same bank
+arrives. The order of the other accesses is the retried access, free-list pop
+reads, queued writes, refill and configuration reads, and discard reads.
 
 Free cells and discards (cell store)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -128,8 +128,9 @@ A bank therefore gives up only the cycles in which a dequeue read actually
 reads it. A stream of requests to one queue reads one bank a cycle, so every
 bank keeps the cycles that the stream does not read it in, and a granted access
 waits only while dequeue reads land on its bank in consecutive cycles. The
-late ``deq_rd_valid`` and ``deq_rd_addr`` reach only the macro pins, the load
-of the retry register and the forwarding compare. The grants, the drain and
+late ``deq_rd_valid`` and ``deq_rd_addr`` reach only the macro pins, the
+retry register's valid flag, the strobes that mark an internal read's data
+cycle and the forwarding compare. The grants, the drain and
 the queue count, head and valid bits are formed from registers and the claim,
 and the write ready ignores the dequeue read (see the write lanes below).
 
