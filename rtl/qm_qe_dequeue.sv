@@ -550,8 +550,9 @@ module qm_qe_dequeue
   end
 
   // A request that read no cell and met an append after its read was made
-  // before the element's notice, so it is answered empty.
-  assign s5_late = ~s5_has & qm_qe_has_pointer(s5_walk);
+  // before the element's notice, so it is answered empty. It must be the
+  // element that the entry expects next; any other miss is a wrong prediction.
+  assign s5_late = ~s5_has & qm_qe_has_pointer(s5_walk) & (qm_qe_pointer(s5_walk) == expected);
 
   assign stopped = entry_head.stopped;
   assign empty = ~stopped & (~expected_valid | s5_late);
