@@ -60,8 +60,11 @@ Checks in every run
 * A cell offered on ``ing_cell_ptr`` is free in the model and never cell 0.
 * Kind 0 descriptors: queue, cell, copy bit, end of packet, length, fanout,
   payload head (copy cells) and corrected flag; bits 13:0 are zero.
-* Kind 2 only for a request to a queue with nothing notified, kind 3 only on
-  a queue stopped by a double error.
+* Kind 2 only for a request to a queue with nothing notified before the
+  request's cycle, kind 3 only on a queue stopped by a double error. Such a
+  request may instead get the queue's next cell, of an element appended but
+  not yet notified, and the scheduler then takes the cell from the count of
+  the notice that follows. A kind 2 answer gives the count back.
 * Each descriptor of kind 0, 2 or 3 taken by the reader gives exactly one
   ``sch_credit`` pulse, two cycles after the cycle of the take; no pulse comes
   without a take, and the scheduler never holds more than 16 credits.
@@ -96,17 +99,31 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
      - sustained throughput, R6, R9
    * - ``latency``
      - Eight queues filled with unicast packets and copies, then bursts of
-       one to eight requests to one queue with nothing else running and the
-       reader ready. Prints the worst latency per burst length and
-       ``FIGURE deq_latency_cycles``, the largest (at most 7), counted from
-       the request cycle to the first cycle the descriptor is valid.
-     - R6, R16
+       one to eight requests to one queue with nothing else running. Then
+       cases C10 and C11, and four stretches of 1,000 cycles in which the
+       writer feeds one queue at full rate (packets of one to three cells,
+       one to eight in the last, 20% copies in the third) and the scheduler
+       requests each of its cells in the cycle of the notice. In the last
+       three, requests to six other filled queues take the cycles in between.
+       The reader is always ready, no configuration response is pending, and
+       the miss counter must not move. Every request of the run must be
+       answered by t + 7, counted from the request cycle to the first cycle
+       the descriptor is valid. ``FIGURE deq_latency_cycles`` is the worst of
+       them all.
+     - R6, R16, C10, C11
    * - ``unicast``
      - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
        requests, ready and releases; requests to queues that never held
        anything (kind 2, credit returned, ``empty_requests`` checked). Starts
-       with case C1 on four queues.
-     - order within and across queues, C1
+       with case C1 on four queues. Then link bank access under same-queue
+       requests: the empty queue 380 is requested in every cycle for 1,500
+       cycles, then the empty queues 380 and 383 in turn, then queue 380 with
+       3,000 cells until it is empty, while the writer sends packets of up to
+       20 cells to queues 381 and 382. A link write must be taken, and a
+       cell offered while more than 16 cells are free, within 64 cycles
+       (``BANK_WAIT``). The run prints the worst link write wait and offer
+       gap.
+     - order within and across queues, C1, link bank access
    * - ``multicast``
      - Groups of fanout 1 to 12, one without members, one of 12; payloads of 1
        to 6 cells. Half the queues are not served for 900 cycles (slow
@@ -326,6 +343,21 @@ Directed cases
        both writes of its word queued, the newer one on lane 0. It must take
        the ``link_write``: cell c with length 63 and the corrected flag set.
      - ``ecc``
+   * - C10
+     - Queue 77 holds m notified cells (m = 1, 2, 3, 5), the last a one-cell
+       element, and the next packet (one or three cells) has its link writes
+       in. The m cells are requested in cycles 0 to m - 1 and the packet's
+       descriptor is taken in cycle -3 to 7, so that a request reaches the old
+       tail while its link entry is being written. The new element is
+       requested in the cycle of its notice, so it may get kind 2. Every
+       request is answered by t + 7.
+     - ``latency``
+   * - C11
+     - Queue 95 holds one notified cell and queue 96 eight. Queue 95 is
+       requested in cycle 0 and queue 96 in cycles 1 to 6, and a one-cell
+       packet for queue 95 is taken in cycle -3 to 6. The seven requests get
+       queue 95's old cell and six cells of queue 96, each by t + 7.
+     - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
 Cache entry of the queue engine specification). With the term dropped by hand
@@ -387,6 +419,8 @@ Not checked
 * ``sch_enq`` notices are compared with the model in order, but the number of
   cycles from a descriptor to its notice is not bounded.
 * Latency is bounded only in the latency run. Elsewhere it is printed.
+* Link write waits and offer gaps are bounded only in the link bank part of
+  the unicast run.
 * The copy cell's end-of-packet and length fields, and the response data of
   ``group_stage``, ``group_commit``, ``limit_write``, ``counter_clear`` and
   ``link_write``, are not checked, since the interface gives them no value.

@@ -112,6 +112,21 @@ module irsina_qm_tb;
   longint ops_requests = 0;
   longint window_cycles = 0;
 
+  // link bank access under same-queue requests
+  localparam int BANK_WAIT = 64;
+  bit     bank_watch = 0;
+  int     link_wait = 0;
+  int     offer_gap = 0;
+  int     link_wait_worst = 0;
+  int     offer_gap_worst = 0;
+  int     stretch_link_worst = 0;
+  int     stretch_gap_worst = 0;
+  longint stretch_cycles = 0;
+  longint stretch_requests = 0;
+  longint stretch_links = 0;
+
+  longint desc_cycle = -1;
+
   bit     trace = 0;
   bit     offer_logging = 0;
   bit [12:0] offer_log [$];
@@ -226,6 +241,15 @@ module irsina_qm_tb;
       if (ing_cell_valid)
         model.check_offer(ing_cell_ptr);
 
+      // offers may pause only briefly while cells beyond the reserve are free
+      if (bank_watch) begin
+        offer_gap = (!ing_cell_valid && model.free_expected() > 16) ? offer_gap + 1 : 0;
+        if (offer_gap > stretch_gap_worst)
+          stretch_gap_worst = offer_gap;
+        if (offer_gap == BANK_WAIT + 1)
+          fail($sformatf("no cell offered for %0d cycles with %0d cells free", BANK_WAIT + 1, model.free_expected()));
+      end
+
       if (egr_desc_valid) begin
         if (!egress_valid_before || egress_taken_before)
           egress_first = cycle;
@@ -266,6 +290,19 @@ module irsina_qm_tb;
 
     // transfers at the next rising edge
     if (online) begin
+      if (bank_watch) begin
+        link_wait = (ing_link_valid && !ing_link_ready) ? link_wait + 1 : 0;
+        if (link_wait > stretch_link_worst)
+          stretch_link_worst = link_wait;
+        if (link_wait == BANK_WAIT + 1)
+          fail($sformatf("link write of cell %0d not accepted after %0d cycles", ing_link_cell, BANK_WAIT + 1));
+        stretch_cycles++;
+        if (sch_deq_valid)
+          stretch_requests++;
+        if (ing_link_valid && ing_link_ready)
+          stretch_links++;
+      end
+
       if (sch_deq_valid) begin
         if (trace)
           $display("%0d request queue %0d", cycle, sch_deq_queue);
@@ -292,6 +329,7 @@ module irsina_qm_tb;
           $display("%0d descriptor %h", cycle, ing_desc_data);
         job = writer.desc_taken();
         writer.desc_valid = 0;
+        desc_cycle = cycle;
         if (counting && job.kind <= JOB_MULTICAST)
           ops_descriptors++;
       end
@@ -302,6 +340,10 @@ module irsina_qm_tb;
           fanout = model.egress(egr_desc_data, egress_first);
           if (fanout >= 0)
             reader.taken(egr_desc_data[52:40], fanout);
+          if (model.answer_queue >= 0 && model.answer_kind == 2 && model.answer_counted)
+            scheduler.empty_answer(model.answer_queue);
+          if (model.answer_queue >= 0 && model.answer_kind == 0 && !model.answer_counted)
+            scheduler.early_cell(model.answer_queue);
           if (egr_desc_data[63:62] != 2'd1)
             credit_takes.push_back(cycle);
           if (trace)
@@ -607,24 +649,193 @@ module irsina_qm_tb;
     audit("workload");
   endtask
 
-  // cached queues without contention, bursts of one to eight requests to one queue
+  // hold the writer's next descriptor until its link writes are in
+  task automatic hold_descriptor(string what);
+    int waited;
+    writer.desc_percent = 0;
+    waited = 0;
+    while ((writer.jobs.size() != 0 || writer.linking != null || writer.ready_jobs.size() == 0) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("%s: the link writes did not finish", what));
+    wait_cycles(2);
+  endtask
+
+  // The held descriptor goes in cycle offset and the requests from cycle 0,
+  // with the scheduler serving notices at once from then on when serve is
+  // set. The descriptor must be taken in exactly that cycle.
+  task automatic requests_beside_descriptor(string what, int offset, int queues [$], bit serve);
+    longint wanted;
+    if (offset < 0) begin
+      writer.desc_percent = 100;
+      wanted = cycle + 1;
+      wait_cycles(-offset);
+      foreach (queues[i])
+        direct(queues[i]);
+      if (serve)
+        scheduler.mode = SERVE_CELLS;
+    end else begin
+      foreach (queues[i])
+        direct(queues[i]);
+      if (serve)
+        scheduler.mode = SERVE_CELLS;
+      wanted = cycle + 1 + offset;
+      wait_cycles(offset);
+      writer.desc_percent = 100;
+    end
+    wait_cycles(2);
+    if (desc_cycle != wanted)
+      fail($sformatf("%s: descriptor taken in cycle %0d, intended %0d", what, desc_cycle, wanted));
+  endtask
+
+  // Case C10. Queue q holds m notified cells, the last a one-cell element.
+  // They are requested in cycles 0 to m - 1, and the descriptor of the
+  // queue's next packet (n cells, link writes done) is taken in cycle
+  // offset. The new element is requested in the cycle of its notice.
+  task automatic tail_beside_append(int q, int m, int n, int offset);
+    int queues [$];
+    int late_before;
+    scheduler.mode = SERVE_NONE;
+    wait_pool(m + n);
+    if (m > 1)
+      void'(writer.unicast(q, m - 1));
+    void'(writer.unicast(q, 1));
+    wait_notices();
+    wait_cycles(6);
+    void'(writer.unicast(q, n));
+    hold_descriptor("case C10");
+    scheduler.queue_low = q;
+    scheduler.queue_high = q;
+    scheduler.request_percent = 100;
+    repeat (m)
+      queues.push_back(q);
+    late_before = model.watched_late;
+    requests_beside_descriptor($sformatf("case C10, %0d cells ahead, offset %0d", m, offset), offset, queues, 1);
+    wait_idle("case C10", 1);
+    if (model.watched_late != late_before)
+      $display("case C10 on queue %0d: %0d cells ahead, a %0d-cell packet taken in cycle %0d, %0d requests late",
+               q, m, n, offset, model.watched_late - late_before);
+    scheduler.mode = SERVE_NONE;
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 511;
+  endtask
+
+  // Case C11. Queue p holds one notified cell and queue r eight. Queue p is
+  // requested in cycle 0 and queue r in cycles 1 to 6, and a one-cell packet
+  // for p is taken in cycle offset.
+  task automatic request_behind_append(int p, int r, int offset);
+    int late_before;
+    scheduler.mode = SERVE_NONE;
+    wait_pool(16);
+    if (scheduler.count[p] < 1)
+      void'(writer.unicast(p, 1));
+    if (scheduler.count[r] < 8)
+      void'(writer.unicast(r, 8 - scheduler.count[r]));
+    wait_notices();
+    wait_cycles(6);
+    void'(writer.unicast(p, 1));
+    hold_descriptor("case C11");
+    late_before = model.watched_late;
+    requests_beside_descriptor($sformatf("case C11, offset %0d", offset), offset, '{p, r, r, r, r, r, r}, 0);
+    wait_notices();
+    direct(p, scheduler.count[p]);
+    wait_idle("case C11");
+    if (model.watched_late != late_before)
+      $display("case C11 on queues %0d and %0d: one-cell packet for %0d taken in cycle %0d, %0d requests late",
+               p, r, p, offset, model.watched_late - late_before);
+  endtask
+
+  // Appended traffic. The writer feeds queue hot at full rate, and the
+  // scheduler requests each of its cells in the cycle of the notice. With
+  // others, requests to six other queues fill the cycles in between.
+  task automatic appended_traffic(int hot, bit others, int cells_max, int group, int cycles);
+    int requests_before;
+    int waited;
+    string what;
+    scheduler.mode = SERVE_NONE;
+    if (others) begin
+      for (int q = 84; q < 90; q++)
+        repeat ((100 - scheduler.count[q] + 3) / 4)
+          void'(writer.unicast(q, 4));
+      wait_notices(4000);
+    end
+    traffic_queues = '{hot};
+    traffic_cells_min = 1;
+    traffic_cells_max = cells_max;
+    traffic_multicast_percent = group > 0 ? 20 : 0;
+    traffic_groups.delete();
+    if (group > 0)
+      traffic_groups.push_back(group);
+    traffic_multicast_cells_max = 2;
+    traffic_backlog = 4;
+    traffic_queued_cap = 3000;
+    writer.pool_target = 32;
+    writer.desc_percent = 100;
+    writer.link_percent = 100;
+    scheduler.first_queue = hot;
+    scheduler.queue_low = others ? 84 : 600;
+    scheduler.queue_high = others ? 89 : 600;
+    scheduler.request_percent = 100;
+    scheduler.mode = SERVE_CELLS;
+    requests_before = model.watched_count;
+    model.watched_max = 0;
+    traffic(cycles);
+    scheduler.mode = SERVE_NONE;
+    scheduler.first_queue = -1;
+    traffic_queues.delete();
+    traffic_groups.delete();
+    wait_idle("appended traffic");
+    what = $sformatf("queue %0d, packets of 1 to %0d cells", hot, cells_max);
+    if (group > 0)
+      what = {what, " and copies"};
+    if (others)
+      what = {what, ", six other queues"};
+    $display("appended traffic on %s: %0d requests, worst latency %0d cycles", what,
+             model.watched_count - requests_before, model.watched_max);
+    scheduler.mode = SERVE_CELLS;
+    scheduler.queue_low = hot;
+    scheduler.queue_high = hot;
+    waited = 0;
+    while (scheduler.count[hot] > 0 && waited < 4000) begin
+      @(tick);
+      waited++;
+    end
+    wait_idle("appended traffic drain");
+    scheduler.mode = SERVE_NONE;
+    scheduler.queue_low = 0;
+    scheduler.queue_high = 511;
+  endtask
+
+  // Cached queues with the reader ready and no configuration response
+  // waiting. Every request is bounded at t + 7: bursts to filled queues,
+  // cases C10 and C11, and traffic in which the queue requested is appended to.
   task automatic run_latency();
     int queues [$];
     int members [$];
     int q;
     int k;
     int worst [9];
+    int worst_all;
+    int late_before;
+    int ahead [$];
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
     for (int i = 0; i < 8; i++)
       queues.push_back(i * 64 + 5);
     pick_members(members, 3, queues);
     set_group(2, members);
+    set_group(3, '{79, 84});
     wait_idle("group set-up");
+    config_read(7, 7, 0, misses_before);
     scheduler.mode = SERVE_NONE;
     reader.ready_percent = 100;
     reader.delay_min = 1;
     reader.delay_max = 8;
     for (int b = 1; b <= 8; b++)
       worst[b] = 0;
+    model.latency_watch = 1;
 
     for (int round = 0; round < 3; round++) begin
       // fill: unicast of one to four cells, and copies with one to three payload cells
@@ -657,11 +868,58 @@ module irsina_qm_tb;
       if (worst[b] > k)
         k = worst[b];
     end
-    $display("FIGURE deq_latency_cycles %0d", k);
-    if (k > 7)
-      fail($sformatf("dequeue latency %0d cycles, above 7", k));
     if (k == 0)
       fail("no latency was measured");
+    worst_all = k;
+    drain("latency drain");
+
+    // case C10 on queue 77
+    late_before = model.watched_late;
+    model.watched_max = 0;
+    ahead = '{1, 2, 3, 5};
+    foreach (ahead[i])
+      for (int n = 1; n <= 3; n += 2)
+        for (int offset = -3; offset <= 7; offset++)
+          tail_beside_append(77, ahead[i], n, offset);
+    $display("case C10: worst latency %0d cycles, %0d requests late", model.watched_max, model.watched_late - late_before);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+
+    // case C11 on queues 95 and 96
+    late_before = model.watched_late;
+    model.watched_max = 0;
+    for (int offset = -3; offset <= 6; offset++)
+      request_behind_append(95, 96, offset);
+    direct(96, scheduler.count[96]);
+    wait_idle("case C11 drain");
+    $display("case C11: worst latency %0d cycles, %0d requests late", model.watched_max, model.watched_late - late_before);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+
+    // appended traffic, the hot queue alone and with others behind it
+    late_before = model.watched_late;
+    appended_traffic(77, 0, 3, 0, 1000);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+    appended_traffic(78, 1, 3, 0, 1000);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+    appended_traffic(79, 1, 3, 3, 1000);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+    appended_traffic(80, 1, 8, 0, 1000);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+    model.latency_watch = 0;
+    $display("appended traffic: %0d requests late", model.watched_late - late_before);
+
+    config_read(7, 7, 0, misses_after);
+    if (misses_after[15:0] != misses_before[15:0])
+      fail($sformatf("%0d cache misses while latency was measured", misses_after[15:0] - misses_before[15:0]));
+    $display("requests bounded: %0d, above 7 cycles: %0d", model.watched_count, model.watched_late);
+    $display("FIGURE deq_latency_cycles %0d", worst_all);
+    if (worst_all > 7)
+      fail($sformatf("dequeue latency %0d cycles, above 7", worst_all));
     drain("latency drain");
     audit("latency");
   endtask
@@ -681,6 +939,84 @@ module irsina_qm_tb;
     wait_notices();
     direct(q, cells);
     wait_idle("tail and append");
+  endtask
+
+  task automatic bank_watch_start();
+    link_wait = 0;
+    offer_gap = 0;
+    stretch_link_worst = 0;
+    stretch_gap_worst = 0;
+    stretch_cycles = 0;
+    stretch_requests = 0;
+    stretch_links = 0;
+    bank_watch = 1;
+  endtask
+
+  task automatic bank_watch_stop(string what);
+    bank_watch = 0;
+    $display("%s: requests in %0d of %0d cycles, %0d link writes, worst link write wait %0d cycles, worst offer gap %0d cycles",
+             what, stretch_requests, stretch_cycles, stretch_links, stretch_link_worst, stretch_gap_worst);
+    if (stretch_link_worst > link_wait_worst)
+      link_wait_worst = stretch_link_worst;
+    if (stretch_gap_worst > offer_gap_worst)
+      offer_gap_worst = stretch_gap_worst;
+  endtask
+
+  // The scheduler requests the given queues in turn in every cycle while
+  // the writer sends packets to queues 381 and 382.
+  task automatic bank_stretch(string what, int queues [$], int cycles);
+    bank_watch_start();
+    scheduler.repeat_queues = queues;
+    traffic(cycles);
+    scheduler.repeat_queues.delete();
+    bank_watch_stop(what);
+    drain(what);
+    scheduler.mode = SERVE_NONE;
+  endtask
+
+  // Link writes and free-cell offers while one queue is requested in every
+  // cycle: empty, two empty ones in turn, and one of 3,000 cells drained at
+  // one request a cycle. Each link write must be taken, and a cell offered
+  // while more than the sixteen kept back are free, within BANK_WAIT cycles.
+  task automatic bank_access();
+    traffic_queues = '{381, 382};
+    traffic_cells_min = 1;
+    traffic_cells_max = 20;
+    traffic_long_percent = 0;
+    traffic_multicast_percent = 0;
+    traffic_backlog = 4;
+    traffic_queued_cap = 7000;
+    writer.pool_target = 48;
+    reader.ready_percent = 100;
+    reader.release_percent = 100;
+    reader.delay_min = 1;
+    reader.delay_max = 20;
+    scheduler.mode = SERVE_NONE;
+    link_wait_worst = 0;
+    offer_gap_worst = 0;
+
+    bank_stretch("queue 380 empty, requested in every cycle", '{380}, 1500);
+    bank_stretch("queues 380 and 383 empty, requested in turn", '{380, 383}, 1500);
+
+    repeat (150)
+      void'(writer.unicast(380, 20));
+    wait_notices(8000);
+    bank_watch_start();
+    direct(380, scheduler.count[380]);
+    while (scheduler.direct.size() != 0)
+      traffic(1);
+    scheduler.direct.delete();
+    bank_watch_stop("queue 380 with 3000 cells, requested in every cycle");
+    traffic_queues.delete();
+    drain("deep queue");
+    scheduler.mode = SERVE_NONE;
+
+    $display("worst link write wait %0d cycles", link_wait_worst);
+    $display("worst offer gap %0d cycles", offer_gap_worst);
+    if (link_wait_worst > BANK_WAIT)
+      fail($sformatf("a link write waited %0d cycles, above %0d", link_wait_worst, BANK_WAIT));
+    if (offer_gap_worst > BANK_WAIT)
+      fail($sformatf("no cell offered for %0d cycles, above %0d", offer_gap_worst, BANK_WAIT));
   endtask
 
   // multi-cell packets, order within and across queues, empty-queue requests
@@ -706,6 +1042,7 @@ module irsina_qm_tb;
       direct(480 + part, 1 + part % 3);
     end
     drain("unicast drain");
+    bank_access();
     check_counters("unicast counters");
     audit("unicast");
   endtask

@@ -78,6 +78,8 @@ package qm_ref_model_pkg;
     expect_t   queue_cells [512][$];
     longint    request_cycle [512][$];
     bit        request_backed [512][$];
+    bit        request_counted [512][$];
+    bit        request_watched [512][$];
     int        occupancy [512];
     bit [5:0]  limit [512];
     bit        stopped [512];
@@ -95,6 +97,18 @@ package qm_ref_model_pkg;
     // counters since the last clear: corrected, uncorrectable, refused packets,
     // refused copies, empty requests, malformed
     int        counter [6];
+
+    // latency bound on requests made while watched
+    bit        latency_watch = 0;
+    int        latency_bound = 7;
+    int        watched_max;
+    int        watched_count;
+    int        watched_late;
+
+    // the last egress descriptor of a request, for the scheduler's counts
+    int        answer_queue;
+    int        answer_kind;
+    bit        answer_counted;
 
     // statistics
     int        latency_max;
@@ -125,6 +139,8 @@ package qm_ref_model_pkg;
         queue_cells[q].delete();
         request_cycle[q].delete();
         request_backed[q].delete();
+        request_counted[q].delete();
+        request_watched[q].delete();
         occupancy[q] = 0;
         limit[q] = 6'd63;
         stopped[q] = 0;
@@ -401,10 +417,14 @@ package qm_ref_model_pkg;
       return want[17];
     endfunction
 
-    // a dequeue request; backed when the scheduler holds a notified cell for it
-    function void request(int q, bit backed);
+    // A dequeue request. It is backed when the scheduler held a cell of the
+    // queue notified before the request's cycle, and counted when the
+    // scheduler took one of its request counts for it.
+    function void request(int q, bit backed, bit counted);
       request_cycle[q].push_back(cycle);
       request_backed[q].push_back(backed);
+      request_counted[q].push_back(counted);
+      request_watched[q].push_back(latency_watch);
       outstanding++;
     endfunction
 
@@ -415,10 +435,12 @@ package qm_ref_model_pkg;
       int       q;
       bit       backed;
       int       latency;
+      bit       watched;
       bit [12:0] ptr;
       expect_t  e;
       response_t r;
       kind = d[63:62];
+      answer_queue = -1;
       if (kind == 2'd1) begin
         if (responses.size() == 0) begin
           fail($sformatf("unexpected configuration response %h", d));
@@ -440,13 +462,28 @@ package qm_ref_model_pkg;
         fail($sformatf("descriptor %h for queue %0d without a request", d, q));
         return -1;
       end
-      latency = int'(first - request_cycle[q].pop_front());
+      latency = int'(first - request_cycle[q][0]);
       backed = request_backed[q].pop_front();
+      watched = request_watched[q].pop_front();
+      answer_queue = q;
+      answer_kind = kind;
+      answer_counted = request_counted[q].pop_front();
       outstanding--;
       if (latency > latency_max)
         latency_max = latency;
       latency_sum += latency;
       latency_count++;
+      if (watched) begin
+        watched_count++;
+        if (latency > watched_max)
+          watched_max = latency;
+        if (latency > latency_bound) begin
+          watched_late++;
+          fail($sformatf("queue %0d: descriptor kind %0d cell %0d for the request of cycle %0d valid in cycle %0d, latency %0d, expected at most %0d",
+                         q, kind, d[52:40], request_cycle[q][0], first, latency, latency_bound));
+        end
+      end
+      void'(request_cycle[q].pop_front());
       if (d[13:0] != 0)
         fail($sformatf("descriptor %h: bits 13:0 not zero", d));
       if (stopped[q]) begin
@@ -455,7 +492,9 @@ package qm_ref_model_pkg;
         error_descriptors++;
         return -1;
       end
-      if (!backed) begin
+      // a request without a cell notified before its cycle gets kind 2, or
+      // the first cell of an element that is appended but not yet notified
+      if (!backed && (kind == 2'd2 || queue_cells[q].size() == 0)) begin
         if (kind != 2'd2)
           fail($sformatf("queue %0d empty, descriptor kind %0d, expected 2", q, kind));
         else

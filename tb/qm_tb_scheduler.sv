@@ -11,6 +11,8 @@ package qm_tb_scheduler_pkg;
 
     int        credits;
     int        count [512];
+    int        fresh [512];
+    longint    fresh_cycle [512];
     int        elements [512][$];
     int        active [$];
     int        direct [$];
@@ -20,6 +22,9 @@ package qm_tb_scheduler_pkg;
     int        request_percent = 100;
     int        queue_low = 0;
     int        queue_high = 511;
+    int        first_queue = -1;
+    int        repeat_queues [$];
+    int        repeat_turn = 0;
 
     int        burst_queue = -1;
     int        burst_left = 0;
@@ -37,6 +42,8 @@ package qm_tb_scheduler_pkg;
     function void drop();
       for (int q = 0; q < 512; q++) begin
         count[q] = 0;
+        fresh[q] = 0;
+        fresh_cycle[q] = -1;
         elements[q].delete();
       end
       active.delete();
@@ -52,10 +59,37 @@ package qm_tb_scheduler_pkg;
     endfunction
 
     function void notice(int q, int cells);
-      if (count[q] == 0)
+      if (count[q] <= 0 && count[q] + cells > 0)
         active.push_back(q);
       count[q] += cells;
       elements[q].push_back(cells);
+      if (fresh_cycle[q] != cycle)
+        fresh[q] = 0;
+      fresh[q] += cells;
+      fresh_cycle[q] = cycle;
+    endfunction
+
+    // A kind 2 answer to a request that took a count gives the count back,
+    // since the cell is still to come. A cell given to a request that took
+    // none is taken from the count of its notice, which follows.
+    function void empty_answer(int q);
+      if (count[q] <= 0 && count[q] + 1 > 0)
+        active.push_back(q);
+      count[q]++;
+      if (elements[q].size() == 0)
+        elements[q].push_back(1);
+      else
+        elements[q][0]++;
+    endfunction
+
+    function void early_cell(int q);
+      int index [$];
+      count[q]--;
+      if (count[q] == 0) begin
+        index = active.find_first_index(x) with (x == q);
+        if (index.size() != 0)
+          active.delete(index[0]);
+      end
     endfunction
 
     // a stopped queue was flushed: its counts go
@@ -78,7 +112,7 @@ package qm_tb_scheduler_pkg;
 
     function bit take_count(int q);
       int index [$];
-      if (count[q] == 0)
+      if (count[q] <= 0)
         return 0;
       count[q]--;
       elements[q][0]--;
@@ -117,8 +151,11 @@ package qm_tb_scheduler_pkg;
       q = -1;
       if (direct.size() != 0) begin
         q = direct.pop_front();
+      end else if (repeat_queues.size() != 0) begin
+        q = repeat_queues[repeat_turn % repeat_queues.size()];
+        repeat_turn++;
       end else if (mode == SERVE_ELEMENTS) begin
-        if (burst_left == 0 || count[burst_queue] == 0) begin
+        if (burst_left == 0 || count[burst_queue] <= 0) begin
           if (!chance(request_percent))
             return;
           burst_queue = pick();
@@ -131,7 +168,10 @@ package qm_tb_scheduler_pkg;
       end else if (mode == SERVE_CELLS) begin
         if (!chance(request_percent))
           return;
-        q = pick();
+        if (first_queue >= 0 && count[first_queue] > 0)
+          q = first_queue;
+        else
+          q = pick();
       end
       if (q < 0)
         return;
@@ -139,13 +179,16 @@ package qm_tb_scheduler_pkg;
       deq_queue = q[8:0];
     endfunction
 
-    // the request was sampled with online high
+    // The request was sampled with online high. Cells notified in the
+    // request's own cycle do not back it.
     function void sent();
       bit backed;
-      backed = take_count(deq_queue);
+      bit counted;
+      backed = count[deq_queue] - (fresh_cycle[deq_queue] == cycle ? fresh[deq_queue] : 0) > 0;
+      counted = take_count(deq_queue);
       credits--;
       requests++;
-      model.request(deq_queue, backed);
+      model.request(deq_queue, backed, counted);
     endfunction
 
   endclass
