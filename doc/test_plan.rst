@@ -98,8 +98,10 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        (``counter_read 7``).
      - sustained throughput, R6, R9
    * - ``latency``
-     - Eight queues filled with unicast packets and copies, then bursts of
-       one to eight requests to one queue with nothing else running. Then
+     - Every queue of the run first takes and returns one cell, so that it
+       is cached. Eight queues filled with unicast packets and copies, then
+       bursts of one to eight requests to one queue with nothing else
+       running. Then
        cases C10 and C11, and four stretches of 1,000 cycles in which the
        writer feeds one queue at full rate (packets of one to three cells,
        one to eight in the last, 20% copies in the third) and the scheduler

@@ -820,6 +820,7 @@ module irsina_qm_tb;
     int worst_all;
     int late_before;
     int ahead [$];
+    int used [$];
     bit [31:0] misses_before;
     bit [31:0] misses_after;
     for (int i = 0; i < 8; i++)
@@ -828,6 +829,14 @@ module irsina_qm_tb;
     set_group(2, members);
     set_group(3, '{79, 84});
     wait_idle("group set-up");
+
+    // every queue of the run is brought into the cache first
+    used = '{77, 78, 79, 80, 84, 85, 86, 87, 88, 89, 95, 96};
+    used = {queues, used};
+    foreach (used[i])
+      void'(writer.unicast(used[i], 1));
+    wait_notices();
+    drain("cache warm-up");
     config_read(7, 7, 0, misses_before);
     scheduler.mode = SERVE_NONE;
     reader.ready_percent = 100;
@@ -914,6 +923,7 @@ module irsina_qm_tb;
     $display("appended traffic: %0d requests late", model.watched_late - late_before);
 
     config_read(7, 7, 0, misses_after);
+    $display("cache misses while latency was measured: %0d", misses_after[15:0] - misses_before[15:0]);
     if (misses_after[15:0] != misses_before[15:0])
       fail($sformatf("%0d cache misses while latency was measured", misses_after[15:0] - misses_before[15:0]));
     $display("requests bounded: %0d, above 7 cycles: %0d", model.watched_count, model.watched_late);
