@@ -101,11 +101,10 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
      - Every queue of the run first takes and returns one cell, so that it
        is cached. Eight queues filled with unicast packets and copies, then
        bursts of one to eight requests to one queue with nothing else
-       running. Then
-       cases C10 and C11, and four stretches of 1,000 cycles in which the
-       writer feeds one queue at full rate (packets of one to three cells,
-       one to eight in the last, 20% copies in the third) and the scheduler
-       requests each of its cells in the cycle of the notice. In the last
+       running. Then cases C10 and C11, and four stretches of 1,000 cycles in
+       which the writer feeds one queue at full rate (packets of one to three
+       cells, one to eight in the last, 20% copies in the third) and the
+       scheduler requests each of its cells in the cycle of the notice. In the last
        three, requests to six other filled queues take the cycles in between.
        The reader is always ready, no configuration response is pending, and
        the miss counter must not move. Every request of the run must be
