@@ -130,8 +130,8 @@ testbench runs (``+test=NAME``) described in the test plan.
      - ``handover`` (append of c in each of cycles 2 to 6); pipeline model
    * - E1
      - timing
-     - Placed at 800 MHz (run 009), the dequeue read valid of stage 3 reached every bank's grants, write-queue drain, macro enable and write enable late in the cycle, after the raw pointer bypass, and from there the discard engine, the refill and configuration read state and the pop engines. Those paths missed by up to 346 ps. With the claim of the fix, a request that follows one to the same queue holds all four banks for its cycle, so a same-queue burst holds off pops, writes, refills and discard reads. The burst is bounded: appends to that queue stall once its bank write queues are full, and the queue drains.
-     - The dequeue bank claim of the specification, formed from the stage 3 registers. It covers every dequeue read (the exact bank when the pointer comes from the cache, all four when it comes from the request ahead), so the grants and macro selects take the claim and only the read enable and address stay late.
+     - Placed at 800 MHz (run 009), the dequeue read valid of stage 3 reached every bank's grants, write-queue drain, macro enable and write enable late in the cycle, after the raw pointer bypass, and from there the discard engine, the refill and configuration read state and the pop engines. Those paths missed by up to 346 ps. With the claim of that fix, a request that followed one to the same queue held all four banks for its cycle, which row E32 replaces.
+     - The dequeue bank claim of the specification, formed from the stage 3 registers, so the grants take the claim and never the late read valid (its form now is that of row E32).
      - every bench run and the mutants; run 009
    * - E2
      - timing
@@ -278,6 +278,26 @@ testbench runs (``+test=NAME``) described in the test plan.
      - After run 024, 87 of the data pins over 60 ps at SS had over half of their slew at the driver's own output (BUFx3 twins of data splits among them), and 63 were behind BUFx24 drivers, which no size helps; run 021's second-pass data splits at the groups' centres had made their driving nets slow.
      - The second ECO pass sizes up the drivers of data nets over 54 ps at SS while the scaled estimate reads over 48 ps, within their input nets' limits, and splits in place the nets whose driver is the largest of its family. A wide clock rule (run 025) and kept scan enable wires (run 026) were tried and taken back; the stage now stops on any violation its route leaves.
      - run 028: data slew pins 140 at SS, 100 at TT, 102 at FF (run 024: 173, 100, 92), worst 88.0 ps (100.5); setup +10.8 ps, hold +7.5 ps at FF; sizing alone (run 027) gave 159, 128, 129 (open)
+   * - E31
+     - serious
+     - Queue 77 cached and fed by the writer back to back, each notified cell requested at once, the reader ready: a request that reached the old tail just after the next element was appended was replayed while the old tail's link write waited in the append pipeline, and so was a request that had found the queue empty when an append landed before its decision; 235 of 1,733 requests came after t + 7, the worst after 17 cycles. Queue 95 requested in cycle 0 with an append, queue 96 in cycles 1 to 6: all seven descriptors came 12 cycles after their requests.
+     - Appends are merged into the walk states of the requests in flight, as into the entry; a request that read no cell and then met the element that the entry expects next is answered kind 2 (it was made before the element's notice); the decision hands out a cell whose link write still waits, with the forwarded entry, and the release port holds that cell until the write has entered its bank.
+     - ``latency`` (cases C10 and C11, appended traffic on four queues with six cached queues behind, every request bounded by 7); pipeline model; on the RTL before the change the ``latency`` run gives 24 cycles
+   * - E32
+     - serious
+     - Queue 380, empty, requested in every cycle while the writer sends packets of up to 20 cells to queues 381 and 382: no cell offered for over 3,000 cycles with 8,156 cells free, and a link write waited over 3,000 cycles, because every request that followed one to the same queue claimed all four banks, even with nothing to read. A queue of 3,000 cells requested in every cycle held a link write through its whole drain.
+     - Only a pointer from the cache entry claims its bank. A late dequeue read takes the macro and displaces the access that the bank granted in that cycle into the bank's retry register, which goes first later and forwards a held write to dequeue reads. A bank stops its own accesses only in the cycles that a dequeue read lands on it.
+     - ``unicast`` (an empty queue, two empty queues in turn, and a 3,000-cell queue, each requested in every cycle beside the writer: worst link write wait and offer gap 0 cycles, bound 64); on the RTL before the change 2,980 and 1,463 cycles
+   * - E33
+     - medium
+     - With E32, a writer that builds four packets at once and takes the offered cells for them in turn gives each packet the cells of one bank. A queue of such cells requested in every cycle reads that bank in every cycle, so its write queue fills with the free-list writes of the released cells and, since the write ports take the readies of all four banks together, every link write waits for as long as the stream reads there (2,048 cycles at most).
+     - None in the RTL. A single-ported bank read in every cycle has no cycle left, and giving one to its writes would delay the dequeue past t + 7. The interface states the exception.
+     - not tested; found by working the case through the specification
+   * - E34
+     - medium
+     - A request follows one on the same queue with the next pointer, end of packet and copy bits of that request's raw read. A corrected error in those bits makes its prediction wrong, and the replay delays it and every younger request by five cycles or more, so such requests miss t + 7 although the requirements include single-bit correction in the seven cycles. With E31, such a request that read no cell and then met an append could also have been answered kind 2 after the scheduler had counted it.
+     - The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, so the wrong prediction is replayed. The delay behind a corrected error stays: the raw bypass is what lets one queue be requested in every cycle. The interface states it.
+     - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order); the latency figure is measured without errors
 
 Floorplan and clock plan
 ------------------------

@@ -214,6 +214,14 @@ the packet's next cell and the cell's length. The block writes the cell's link
 entry. A descriptor sent after a link write always sees it. The writer must
 hold the cells that it names.
 
+Dequeue requests hold link writes and cell offers only briefly, whichever
+queues the scheduler names. With more than sixteen cells free, a link write
+is accepted and a cell is offered within 64 cycles. The exception is a stream
+of requests in consecutive cycles to a queue whose cells all lie in one link
+bank (equal ``cell[1:0]``), which a writer brings about only by building four
+packets at once and taking the offered cells for them in turn. Such a stream
+holds that bank, and with it every link write, for as long as it reads there.
+
 Descriptors (``ing_desc_*``)
 ----------------------------
 
@@ -352,7 +360,11 @@ A request of cycle t for a cached queue, with no miss, the reader ready and no
 configuration response waiting for the egress port, has its descriptor valid
 on ``egr_desc_*`` in cycle t + 7 at the latest, single-bit correction included.
 A configuration response that takes the egress port delays the descriptors
-behind it by one cycle. A request to a queue whose element has not been notified
+behind it by one cycle. A cache miss or a configuration operation, of any
+queue, holds every request behind it for the cycles that it needs. A request
+that follows one to the same queue in the next cycle takes its next pointer,
+end of packet and copy bits before correction, so a corrected error in those
+bits delays it and every later request by five cycles or more. A request to a queue whose element has not been notified
 by the cycle before the request may find the queue empty: it then gets a kind 2
 descriptor, and the counter ``empty_requests`` counts it.
 
@@ -377,10 +389,11 @@ A release with fanout 0 frees the cell at once. A release with fanout f (1 to
 equal f frees the cell and clears the count. Releases of one payload cell can
 come in any order and at any time after delivery.
 
-A released cell whose link entry is still being written by an append (the cell
-was a queue's tail when the next element was appended) is held at the port
-until that write has entered its bank, so ``egr_rel_ready`` can stay low for
-those cycles.
+A release with fanout 0 whose cell's link entry is still being written by an
+append (the cell was a queue's tail when the next element was appended) waits
+in the two-entry release buffer until that write has entered its bank.
+Releases behind it wait too, and ``egr_rel_ready`` falls once the buffer is
+full. The wait lasts as long as the link write waits for its bank.
 
 Configuration
 -------------
@@ -503,11 +516,11 @@ Where requests meet
    * - two descriptors for one queue
      - appended in arrival order; copies of one packet in slot order
    * - append and request on one queue in one cycle
-     - order free: a request made before the element's notice gets the element's first cell or kind 2
+     - order free: a request made before the element's notice that finds no older cell gets the element's first cell or kind 2
    * - requests to one queue in consecutive cycles
      - served in request order, each within the latency bound above
    * - request that reaches the tail while an element is appended
-     - returns the tail cell; the next request gets the new element's first cell once notified
+     - returns the tail cell; the next request gets the new element's first cell if it was made after the element's notice, and that cell or kind 2 if it was made before
    * - ``group_commit`` and a multicast descriptor for that group
      - in arrival order: the descriptor sees the whole old or the whole new group, never a mix
    * - ``limit_write`` and descriptors for that queue

@@ -141,7 +141,7 @@ reaches the bank after that edge. Writes on one port keep their order.
    * - ``aux_rd_{valid,ready,cell}``, ``aux_rd_resp_{valid,data,error}``
      - configuration
      - ``link_read``
-   * - ``app_link_pending[1:0]``, ``app_link_cell[2]``
+   * - ``app_link_pending[1:0]``, ``app_link_cell`` (two 13-bit cells)
      - queue engine
      - link writes still waiting in the append pipeline, by cell; the release port holds a freed cell that matches
    * - ``deq_rd_claim[3:0]``
@@ -254,16 +254,14 @@ through a flop at each edge.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 9d81b08. Placed at 800 MHz, the dequeue
-read of stage 3 reached every link bank's grants late in the cycle (run 009,
-below), so the dequeue bank claim was added to ``rtl/`` as a change of the
-RTL with review row E1, and the freeze was declared again once it and the
-cache gate enables of review row E2 had passed the bench and the mutants.
-After runs 011 and 012 missed setup on the dequeue loop, the link banks'
-forwarding was changed with review row E10 (a separate network for each
-read, then the latest mark in place of the pick by age), which passed the
-bench, coverage and the mutants. The RTL is frozen again at commit a022b3a,
-and its files are unchanged since. A later change of function comes as an ECO
+The RTL was first frozen at commit 9d81b08. Three changes of ``rtl/`` have
+followed, each worked through the review table and passed through the bench,
+coverage and the mutants before the freeze was declared again: the dequeue
+bank claim and the cache gate enables (review rows E1 and E2, after run 009
+placed the bank grants late), the link banks' forwarding networks (row E10,
+after runs 011 and 012), and the dequeue decision against appends in flight,
+the release hold and the banks' retry register (rows E31, E32 and E34). The RTL is
+frozen at commit 3d8d2e5. A later change of function comes as an ECO
 (``eco/``), as a patch applied to a copy of ``rtl/`` with its own sign-off
 configuration.
 
@@ -291,8 +289,15 @@ a queued one. The requesters only wait longer for their results, and no grant
 depends on the late read.
 
 A bank thus stops its own accesses only in the cycles in which a dequeue read
-lands on it. A queue requested in every cycle reads one bank a cycle, so link
-writes, cell offers, refills, configuration reads and discard walks go on in
-the other banks. An access waits only while dequeue reads land on its bank
-in consecutive cycles. The offers take cells from the banks round-robin, so
-the cells of a queue are spread over the banks, and such runs are short.
+lands on it. A queue requested in every cycle reads one bank a cycle, so cell
+offers, refills, configuration reads and discard walks go on in the other
+banks. An access waits only while dequeue reads land on its bank in
+consecutive cycles. The offers take cells from the banks round-robin, so a
+packet's cells are spread over the banks and such runs are short. They are
+long only when every cell of a queue lies in one bank, which a writer brings
+about by building four packets at once and taking the offered cells for them
+in turn. A queue of such cells requested in every cycle then holds that bank
+for as many cycles as it has cells there (2,048 at most). Its write queue
+fills with the free-list writes of the released cells, and since the write
+ports take the readies of all four banks together, every link write of the
+block waits until the stream moves to another bank or pauses.

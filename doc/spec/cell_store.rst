@@ -136,8 +136,9 @@ and the write ready ignores the dequeue read (see the write lanes below).
 
 Writes wait in an 8-entry circular queue per bank and reach the macro in
 order. Every read compares its address with the valid entries of the queue.
-Two match vectors are formed, one for ``deq_rd_addr`` and one for the picked
-read (pop, refill, configuration or discard, leaving out the queue head), and
+Two match vectors are formed, one for ``deq_rd_addr`` and one for the address
+of the picked or retried read (pop, refill, configuration or discard; a drain
+needs no compare, so the queue head's address is not among the inputs), and
 both are registered at the end of the address cycle. The dequeue address
 therefore passes only its own 11-bit compare before a flip-flop. In the data
 cycle each vector has its own forwarding multiplexer: ``deq_rd_code`` is the

@@ -10,8 +10,9 @@ A single miss handler moves queues between the cache and the tables, and it
 also carries out the queue configuration operations.
 
 Each cache entry has a head side and a tail side. The dequeue pipeline writes
-the head side, the append pipeline the tail side. The two meet in one place
-only, when a dequeue takes the queue's last cell (the tail hand-over below).
+the head side, the append pipeline the tail side. The two meet when a dequeue
+takes the queue's last cell (the tail hand-over below), and when an append
+reaches the walk states of requests in flight (the dequeue pipeline below).
 
 .. list-table:: Module hierarchy
    :header-rows: 1
@@ -335,16 +336,21 @@ to the cell's ``next``; for a copy cell, ``in copy`` set with the payload head
 as cursor and the fanout, and ``head`` set to the copy cell's ``next``; for a
 payload cell, the cursor moves to ``next``, or the copy ends at end of packet.
 A cell that is the queue's tail leaves the queue taken. A cell whose entry is
-not in the bank yet (the tail, or an old tail whose link write is still
-queued) is read from the pending record or from the link write queue instead.
+not in the bank yet (the tail, an old tail whose link write is still queued,
+or one whose write the bank accepted too late for the read) is read from the
+pending record, the link write queue or the last accepted write instead. A
+request behind one that read no cell takes that request's walk state as it
+is, appends included. A request three behind its predecessor takes the
+predecessor's stage 5 state in its own stage 2, so for the bank claim its
+pointer counts as one from the entry.
 
 An append can land while requests to its queue are in flight. It is merged
 into their walk states as it is into the entry: at each stage register, a walk
-state that has passed the tail takes the element's first cell as ``head`` and
-loses its taken mark. The requests behind it then predict the new element.
-Stage 5 also clears its registered tail flag when an append lands on its entry
-at the same edge, so the successor that it passes back agrees with its
-decision.
+state with the taken mark takes the element's first cell as ``head`` and loses
+the mark. The requests behind it then predict the new element. The tail flag
+that stage 4 registers for stage 5 is cleared when an append lands on the
+request's entry at that edge, so the successor that stage 5 passes back agrees
+with its decision.
 
 So requests to one queue can follow one per cycle, and each keeps the
 seven-cycle bound.
@@ -372,7 +378,7 @@ committed before it.
    * - no next cell (not in a copy, tail taken)
      - kind 2, no change, ``cnt_empty``
    * - request read no cell in stage 3, and an append reached its walk
-       state afterwards
+       state afterwards with the cell that the entry expects next
      - kind 2, no change, ``cnt_empty``
    * - request's pointer differs from the expected cell, or it had none
      - replay
@@ -523,8 +529,10 @@ Decisions
   corrected error in the bits of the raw bypass.
 * A cell whose link write still waits in the link write queue is handed out
   with the forwarded entry, and its release waits at the release port
-  instead. Its free-list write could otherwise reach the bank before the link
-  write, and a replay would delay every younger request.
+  instead. The freed cell's later writes (the free-list write of its list, and
+  the writer's link writes once it is offered again) could otherwise reach the
+  bank before the old link write, and a replay would delay every younger
+  request.
 * The victim choice is not-recently-used, a one-bit approximation of least
   recently used.
 * Configuration operations always go through an eviction, which keeps them out
