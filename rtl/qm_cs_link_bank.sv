@@ -104,6 +104,9 @@ module qm_cs_link_bank #(
 
   // retry of an access displaced by a late dequeue read
   logic                    retry_valid;
+  logic                    retry_held;
+  logic                    started;
+  logic                    deq_hit;
   logic                    retry_pop;
   logic                    retry_write;
   logic                    retry_miss;
@@ -315,12 +318,22 @@ module qm_cs_link_bank #(
                             (source_valid[1] & (source_addr[1] == chosen_addr)) |
                             (source_valid[2] & (source_addr[2] == chosen_addr));
 
+  // The late dequeue read is registered once. Whether the access of the last
+  // cycle was done or displaced follows from that flop, which keeps the late
+  // signal off the retry state and the read strobes.
   always_ff @(posedge clk) begin
-    if (rst)
-      retry_valid <= 1'b0;
-    else if (start)
-      retry_valid <= deq_valid;
+    if (rst) begin
+      started <= 1'b0;
+      deq_hit <= 1'b0;
+      retry_held <= 1'b0;
+    end else begin
+      started <= start;
+      deq_hit <= deq_valid;
+      retry_held <= retry_valid;
+    end
   end
+
+  assign retry_valid = started ? deq_hit : retry_held;
 
   always_ff @(posedge clk) begin
     if (fresh && start) begin
@@ -357,13 +370,7 @@ module qm_cs_link_bank #(
     end
   end
 
-  // A write drained in the cycle of a dequeue read is forwarded from the retry
-  // register, which holds it from the next edge on.
-  always_comb begin
-    retry_deq_match = retry_valid & retry_write & retry_latest & (retry_addr == deq_addr);
-    for (int i = 0; i < DEPTH; i++)
-      retry_deq_match = retry_deq_match | (drain & (queue_head == 3'(i)) & deq_match[i]);
-  end
+  assign retry_deq_match = retry_valid & retry_write & retry_latest & (retry_addr == deq_addr);
 
   // Queue control. The counts and room flags for every number of new entries
   // are formed from registers, and the drain picks between two of them.
@@ -433,16 +440,15 @@ module qm_cs_link_bank #(
       data_aux <= 1'b0;
       data_disc <= 1'b0;
     end else begin
-      data_pop <= start & access_pop & ~deq_valid;
-      data_miss <= start & access_miss & ~deq_valid;
-      data_aux <= start & access_aux & ~deq_valid;
-      data_disc <= start & access_disc & ~deq_valid;
+      data_pop <= start & access_pop;
+      data_miss <= start & access_miss;
+      data_aux <= start & access_aux;
+      data_disc <= start & access_disc;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      data_deq_match[i] <= deq_match[i] & ~(drain & (queue_head == 3'(i)));
+    data_deq_match <= deq_match;
     data_deq_retry <= retry_deq_match;
     data_chosen_match <= chosen_match;
     data_tag <= retry_valid ? retry_tag : disc_tag;
@@ -451,7 +457,9 @@ module qm_cs_link_bank #(
   // Each read has its own forwarding multiplexer, so the dequeue word needs
   // no select on which read the macro served. The internal reads' word is
   // only used in a cycle without a dequeue read, and the dequeue word only in
-  // a cycle with one.
+  // a cycle with one. A write drained in the address cycle of a dequeue read
+  // keeps its slot for the data cycle, because the lanes load only while the
+  // queue holds four entries or fewer and a push alone goes to the tail.
   always_comb begin
     forward_deq_code = {39{data_deq_retry}} & retry_code;
     forward_code = '0;
@@ -472,10 +480,10 @@ module qm_cs_link_bank #(
       decode_aux <= 1'b0;
       decode_disc <= 1'b0;
     end else begin
-      decode_pop <= data_pop;
-      decode_miss <= data_miss;
-      decode_aux <= data_aux;
-      decode_disc <= data_disc;
+      decode_pop <= data_pop & ~deq_hit;
+      decode_miss <= data_miss & ~deq_hit;
+      decode_aux <= data_aux & ~deq_hit;
+      decode_disc <= data_disc & ~deq_hit;
     end
   end
 
@@ -489,7 +497,7 @@ module qm_cs_link_bank #(
   assign read_syndrome = check_code[38:32] ^ read_code[38:32];
 
   always_ff @(posedge clk) begin
-    if (data_pop | data_miss | data_aux | data_disc) begin
+    if ((data_pop | data_miss | data_aux | data_disc) & ~deq_hit) begin
       decode_data <= read_code[31:0];
       decode_syndrome <= read_syndrome;
       decode_tag <= data_tag;
