@@ -128,9 +128,10 @@ A bank therefore gives up only the cycles in which a dequeue read actually
 reads it. A stream of requests to one queue reads one bank a cycle, so every
 bank keeps the cycles that the stream does not read it in, and a granted access
 waits only while dequeue reads land on its bank in consecutive cycles. The
-late ``deq_rd_valid`` and ``deq_rd_addr`` reach only the macro pins, the
-retry register's valid flag, the strobes that mark an internal read's data
-cycle and the forwarding compare. The grants, the drain and
+late ``deq_rd_valid`` and ``deq_rd_addr`` reach only the macro pins, one
+flip-flop and the forwarding compare. That flip-flop registers the dequeue
+read, and the retry register's valid flag and the internal reads' data
+strobes follow from it a cycle later. The grants, the drain and
 the queue count, head and valid bits are formed from registers and the claim,
 and the write ready ignores the dequeue read (see the write lanes below).
 
@@ -169,8 +170,9 @@ head and miss by 89 ps.
 
 The address cycle of an internal read drains nothing, so the entries that it
 matched are still in place in its data cycle. A write drained in the address
-cycle of a dequeue read is in the retry register in the data cycle and is
-forwarded from there. Because a write accepted at an edge is in the queue from
+cycle of a dequeue read keeps its queue slot through the data cycle, since the
+lanes load only while the queue holds four entries or fewer and a push alone
+loads the tail slot, so the read takes it from there. Because a write accepted at an edge is in the queue from
 that edge on, every read whose address reaches the bank after the edge sees
 it, in the queue or in the retry register.
 
