@@ -122,12 +122,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 
 # Hand-off views, all in $(VIEWS). Each corner's SDC and timing model is
 # written in a session of its own, since with both corners loaded the fast
-# model takes the slow corner's clock-to-output.
+# model takes the slow corner's clock-to-output. The func models are
+# irsina_qm_CORNER.lib, the shift models irsina_qm_shift_CORNER.lib.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS)/irsina_qm,.odb .gds .lef .v) $(VIEWS)/grade_setup.py \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/irsina_qm_$(corner).spef $(VIEWS)/irsina_qm_$(corner).lib $(VIEWS)/irsina_qm_$(corner)_min.lib \
+    $(VIEWS)/irsina_qm_shift_$(corner).lib $(VIEWS)/irsina_qm_shift_$(corner)_min.lib \
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/irsina_qm_$(mode)_$(corner).sdc))
 VIEW_STAGE = $(STAGE_ENV) $(call TIMED,$(1)) $(OPENROAD) flow/views.tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
 
@@ -161,10 +163,17 @@ $(VIEWS)/irsina_qm_%.sdc: flow/views.tcl $(BUILD)/final.odb constraints/common.t
 $(VIEWS)/irsina_qm_SS.lib $(VIEWS)/irsina_qm_FF.lib: $(VIEWS)/irsina_qm_%.lib: $(VIEWS)/irsina_qm_func_%.sdc flow/derate_copies.py $(GRADE_DIR)/grade.tcl
 	$(call TIMED,12_views_derate_$*) python3 flow/derate_copies.py --sdc $< --spef $(BUILD)/final.spef --out $(BUILD)/views_work/derated_$* \
 	  $$(sed -n 's/^set grade_libs($*) {\(.*\)}$$/\1/p; s/^set grade_macro_libs {\(.*\)}$$/\1/p' $(GRADE_DIR)/grade.tcl)
-	VIEW_STEP=model VIEW_CORNER=$* $(call VIEW_STAGE,12_views_model_$*)
+	VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=$* $(call VIEW_STAGE,12_views_model_$*)
 
 $(VIEWS)/irsina_qm_SS_min.lib $(VIEWS)/irsina_qm_FF_min.lib: $(VIEWS)/irsina_qm_%_min.lib: $(VIEWS)/irsina_qm_%.lib
-	VIEW_STEP=early VIEW_CORNER=$* $(call VIEW_STAGE,12_views_early_$*)
+	VIEW_STEP=early VIEW_MODE=func VIEW_CORNER=$* $(call VIEW_STAGE,12_views_early_$*)
+
+# The shift models use the derated copies that the func model's rule makes.
+$(VIEWS)/irsina_qm_shift_SS.lib $(VIEWS)/irsina_qm_shift_FF.lib: $(VIEWS)/irsina_qm_shift_%.lib: $(VIEWS)/irsina_qm_shift_%.sdc $(VIEWS)/irsina_qm_%.lib
+	VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=$* $(call VIEW_STAGE,12_views_model_shift_$*)
+
+$(VIEWS)/irsina_qm_shift_SS_min.lib $(VIEWS)/irsina_qm_shift_FF_min.lib: $(VIEWS)/irsina_qm_shift_%_min.lib: $(VIEWS)/irsina_qm_shift_%.lib
+	VIEW_STEP=early VIEW_MODE=shift VIEW_CORNER=$* $(call VIEW_STAGE,12_views_early_shift_$*)
 
 # floorplan and scan targets on the placed design
 CHECK_ODB ?= $(BUILD)/placed.odb

@@ -1,5 +1,5 @@
 # Hand-off views of the final database, one step and one corner a session
-# VIEW_STEP: abstract, sdc (VIEW_MODE, VIEW_CORNER), model or early (VIEW_CORNER)
+# VIEW_STEP: abstract, or sdc, model and early (VIEW_MODE, VIEW_CORNER)
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(GRADE_DIR)/grade.tcl
@@ -70,13 +70,19 @@ if {$step eq "abstract"} {
   exit 0
 }
 
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 set ::qm_aging [expr {$corner eq "SS" ? $grade_aging_late : 0.0}]
 
+# The func models keep the names irsina_qm_CORNER, and each other mode's
+# carry the mode (irsina_qm_shift_SS), so that no pattern for a func model
+# also takes another mode's.
+set model [expr {$mode eq "func" ? "irsina_qm_$corner" : "irsina_qm_${mode}_$corner"}]
+set model_sdc $work/model_${mode}_$corner.sdc
+
 # constraints of one mode as sign-off reads them
 if {$step eq "sdc"} {
-  set mode $::env(VIEW_MODE)
   foreach lib [concat $grade_libs($corner) $grade_macro_libs] {
     read_liberty $lib
   }
@@ -106,13 +112,24 @@ if {$step eq "sdc"} {
   exit 0
 }
 
-# timing model of the top
+# timing model of the top in one mode
 if {$step eq "model"} {
   # write_timing_model sets the SDC's derates aside, so the aging and OCV
   # factors go into late and early copies of the Liberty and the SPEF
   # instead: cell derates scale the delay tables, net derates the wire
-  # resistances.
+  # resistances. The copies are made once a corner from the func SDC, so
+  # another mode must set exactly the same derates.
   set derated $work/derated_$corner
+  set derates {}
+  foreach written [list func $mode] {
+    set handle [open $views/irsina_qm_${written}_$corner.sdc]
+    lappend derates [lsearch -all -inline [split [read $handle] \n] set_timing_derate*]
+    close $handle
+  }
+  if {[lindex $derates 0] ne [lindex $derates 1]} {
+    puts stderr "views: the $mode SDC at $corner sets other derates than the func SDC, from which the derated copies are made"
+    exit 1
+  }
   foreach lib [concat $grade_libs($corner) $grade_macro_libs] {
     read_liberty -max $derated/late/[file tail $lib]
   }
@@ -123,19 +140,18 @@ if {$step eq "model"} {
   read_spef -max $derated/late/final.spef
   read_spef -min $derated/early/final.spef
 
-  # The func SDC as signed off, without drivers, which would be counted into
-  # every arc, and without the derates that the libraries now hold.
-  set path $work/model_$corner.sdc
-  file copy -force $views/irsina_qm_func_$corner.sdc $path
-  rewrite $path {
+  # The mode's SDC as signed off, without drivers, which would be counted
+  # into every arc, and without the derates that the libraries now hold.
+  file copy -force $views/irsina_qm_${mode}_$corner.sdc $model_sdc
+  rewrite $model_sdc {
     if {[regexp {^(set_driving_cell|set_timing_derate) } $line]} {
       continue
     }
     set line
   }
-  read_sdc $path
-  write_timing_model -library_name irsina_qm_$corner $views/irsina_qm_$corner.lib
-  puts "views: $views/irsina_qm_$corner.lib"
+  read_sdc $model_sdc
+  write_timing_model -library_name $model $views/$model.lib
+  puts "views: $views/$model.lib"
   exit 0
 }
 
@@ -150,8 +166,8 @@ if {$step eq "early"} {
   }
   read_db $out_dir/final.odb
   read_spef $derated/early/final.spef
-  read_sdc $work/model_$corner.sdc
-  write_timing_model -library_name irsina_qm_${corner}_early $work/early_$corner.lib
+  read_sdc $model_sdc
+  write_timing_model -library_name ${model}_early $work/${model}_early.lib
 
   proc pin_blocks {path} {
     set handle [open $path]
@@ -172,8 +188,8 @@ if {$step eq "early"} {
     }
     return [list $lines $blocks]
   }
-  lassign [pin_blocks $views/irsina_qm_$corner.lib] late_lines late_blocks
-  lassign [pin_blocks $work/early_$corner.lib] early_lines early_blocks
+  lassign [pin_blocks $views/$model.lib] late_lines late_blocks
+  lassign [pin_blocks $work/${model}_early.lib] early_lines early_blocks
   set templates {}
   foreach lines [list $late_lines $early_lines] {
     lappend templates [lsearch -all -inline -regexp $lines {^  lu_table_template|^    index_1}]
@@ -206,13 +222,13 @@ if {$step eq "early"} {
       }
       continue
     }
-    regsub {^library \(irsina_qm_\w+\)} $line "library (irsina_qm_${corner}_min)" line
+    regsub {^library \(irsina_qm_\w+\)} $line "library (${model}_min)" line
     lappend written $line
   }
-  set handle [open $views/irsina_qm_${corner}_min.lib w]
+  set handle [open $views/${model}_min.lib w]
   puts $handle [join $written \n]
   close $handle
-  puts "views: $views/irsina_qm_${corner}_min.lib, $swapped output pins from the early model"
+  puts "views: $views/${model}_min.lib, $swapped output pins from the early model"
   exit 0
 }
 
