@@ -110,22 +110,33 @@ clock-report-fault: $(CLOCK_DB)
 	grep "CLOCK TREE FAIL" $(BUILD)/faults/clock_report.log
 	grep "miss: SS: SRAM .* clocked at +[0-9][0-9][0-9]\." $(BUILD)/faults/clock_report.log
 
-# timing model of the top against the flat block, at each view corner
+# timing models of the top against the flat block, in each mode at each view corner
 MODEL_CHECK := $(BUILD)/model_check
+MODEL_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tclsh scripts/model_check.tcl -build $(BUILD)
 
 model-check: views
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tclsh scripts/model_check.tcl $(MODEL_CHECK) $(VIEW_CORNERS)
+	$(MODEL_CHECK_RUN) $(MODEL_CHECK) $(VIEW_CORNERS)
 
-# The check must fail on a model whose clock-to-output arcs at sch_credit are
-# 5% slower. It reuses the block's figures of the last model-check.
+# The check must fail on a func model whose clock-to-output arcs at sch_credit
+# are 5% slower, and on shift models without the arcs of scan_en. It reuses
+# the block's figures of the last model-check.
 model-check-fault: views
 	mkdir -p $(BUILD)/faults
 	tclsh tests/faults/scale_model_arc.tcl $(VIEWS)/irsina_qm_SS.lib sch_credit 1.05 $(BUILD)/faults/irsina_qm_SS.lib
-	if FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tclsh scripts/model_check.tcl -reuse -lib SS=$(BUILD)/faults/irsina_qm_SS.lib $(MODEL_CHECK) SS > $(BUILD)/faults/model_check.log 2>&1; then \
+	if $(MODEL_CHECK_RUN) -reuse -lib func_SS=$(BUILD)/faults/irsina_qm_SS.lib $(MODEL_CHECK) SS > $(BUILD)/faults/model_check.log 2>&1; then \
 	  echo "model_check passed a model with altered arcs"; exit 1; \
 	fi
-	grep "miss: sch_credit clock_to_output" $(BUILD)/faults/model_check.log
+	grep "miss: func sch_credit clock_to_output" $(BUILD)/faults/model_check.log
 	grep "MODEL CHECK FAIL SS" $(BUILD)/faults/model_check.log
+	tclsh tests/faults/drop_model_arcs.tcl $(VIEWS)/irsina_qm_shift_SS.lib scan_en $(BUILD)/faults/irsina_qm_shift_SS.lib
+	tclsh tests/faults/drop_model_arcs.tcl $(VIEWS)/irsina_qm_shift_SS_min.lib scan_en $(BUILD)/faults/irsina_qm_shift_SS_min.lib
+	if $(MODEL_CHECK_RUN) -reuse -lib shift_SS=$(BUILD)/faults/irsina_qm_shift_SS.lib -lib shift_SS_min=$(BUILD)/faults/irsina_qm_shift_SS_min.lib \
+	  $(MODEL_CHECK) SS > $(BUILD)/faults/model_check_scan_en.log 2>&1; then \
+	  echo "model_check passed a shift model without scan_en arcs"; exit 1; \
+	fi
+	grep "miss: shift scan_en setup: block [0-9.-]*, model -" $(BUILD)/faults/model_check_scan_en.log
+	grep "miss: shift scan_en hold: block [0-9.-]*, model -" $(BUILD)/faults/model_check_scan_en.log
+	grep "MODEL CHECK FAIL SS" $(BUILD)/faults/model_check_scan_en.log
 
 # everything from a clean checkout to GDS and the hand-off views, then the
 # whole sign-off run and the project's own checks
