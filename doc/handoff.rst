@@ -4,9 +4,12 @@ Irsina-QM hand-off note
 Irsina-QM is handed over as one flat hard block, ``irsina_qm``, release 1.0,
 commit 8524711. ``make views`` writes its views into
 ``build/irsina_qm/views/`` from the final database of ``make signoff``: the
-routed database, the GDS, the abstract LEF, the sign-off netlist, SPEF and
-SDC for each corner, a Liberty model for each corner and the long-life grade
-set-up script. The integration notes say how the chip uses them.
+routed database, the GDS, the abstract LEF, the sign-off netlist, SPEF for
+each corner, SDC for each mode and corner, Liberty models of the func and
+shift modes for each corner (``irsina_qm_SS.lib`` and
+``irsina_qm_shift_SS.lib``, each with its ``_min`` copy for hold) and the
+long-life grade set-up script. The integration notes say how the chip uses
+them.
 
 The figures below are those of run 015, the release run: ``make signoff``
 from a clean clone with an empty HOME, views and sign-off included
@@ -71,17 +74,20 @@ repeats the runs on the final netlist.
 Timing models
 -------------
 
-``make model-check`` reads each corner's models back with the LEF in
-OpenROAD (the main model with ``read_liberty -max``, the ``_min`` model with
-``-min``), in a wrapper that drives and loads the ports as the port budgets
-do. It compares every port's setup, hold and clock-to-output figure, late
-and early, with the flat block at the same corner (final database, its SPEF
-and the func SDC), and fails on a difference over 5 ps. Each model and each
-SDC is written in a session of its own, with one corner loaded and without
-the SDC's drivers, so the fast model carries fast delays and no driver is
-counted into the arcs.
+``make model-check`` reads each mode's models at each corner back with the
+LEF in OpenROAD (the main model with ``read_liberty -max``, the ``_min``
+model with ``-min``), in a wrapper that drives and loads the ports as the
+port budgets do. It compares every port's setup, hold and clock-to-output
+figure, late and early, with the flat block in the same mode at the same
+corner (final database, its SPEF and the mode's SDC). It fails on a
+difference over 5 ps, on a figure that one side has and the other lacks, and
+on a figure that no mode times, unless the port is held by case analysis
+(``scan_mode``). Each model and each SDC is written in a session of its own,
+with one corner loaded and without the SDC's drivers, so the fast model
+carries fast delays and no driver is counted into the arcs.
 
-On the views of run 015 the check passes at both corners:
+On the views of run 015, which had no shift models yet, the check of the
+func models passes at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +122,8 @@ only its late clock-to-output, which lay up to 150 ps above the early figure
 at SS and would have hidden hold misses at the chip. The derated copies and
 the ``_min`` model are there for that reason. ``make model-check-fault``
 scales the ``sch_credit`` clock-to-output tables by 5% in a copy of the SS
-model, and the check fails on it as it must.
+func model, and leaves every ``scan_en`` arc out of copies of the SS shift
+models, and the check must fail on each.
 
 Not signed off
 --------------

@@ -39,11 +39,25 @@ final database of ``make signoff``.
    * - ``irsina_qm_func_SS.sdc`` and the other three
      - constraints of each mode (``func``, ``shift``) at each corner, as sign-off read them, in ps and fF
    * - ``irsina_qm_SS.lib``, ``irsina_qm_FF.lib``
-     - timing model of the block: SS 0.63 V 100 C with the aging derate and OCV, FF unaged with OCV
+     - timing model of the block in functional operation: SS 0.63 V 100 C with the aging derate and OCV, FF unaged with OCV
    * - ``irsina_qm_SS_min.lib``, ``irsina_qm_FF_min.lib``
      - the same models with the early clock-to-output at every output, for hold analysis (``read_liberty -min``)
+   * - ``irsina_qm_shift_SS.lib``, ``irsina_qm_shift_FF.lib``, and their ``_min`` copies
+     - timing model of the block in scan shift and capture (the ``shift`` mode), at the same corners and in the same pairs
    * - ``grade_setup.py``
      - the long-life grade set-up, which writes its Liberty copies from the installed kit at build time
+
+Each timing model is written from the SDC of one mode, so it holds the arcs
+of that mode alone. The func models have no arc from ``scan_en`` or
+``scan_mode``, which functional operation holds low. The shift models are
+written with ``scan_mode`` held high and ``scan_en`` free. They carry the
+arcs of ``scan_en``, which reaches the scan enables of all 12,256 flops and
+the test enables of the clock gates, and the test mode's arcs of ``rst_n``,
+which then drives the internal reset straight from the pin instead of
+through its two-flop pipeline. The chip must therefore time its functional
+mode with the func models and its test mode with the shift models. Every
+model names its cell ``irsina_qm``, so a session reads the models of one
+mode only.
 
 The timing models are written one corner a session, without the drivers of
 the SDC, so that no driver delay is counted into the arcs. OpenSTA's model
@@ -51,11 +65,24 @@ writer sets an SDC's derates aside, so the derates are put into the
 libraries and parasitics the model is written from: late copies of the
 Liberty and the SPEF for setup paths, early ones for hold paths, with the
 cell derates in the delay tables and the net derates in the wire
-resistances. The writer gives each output one clock-to-output table, from
+resistances. Both modes set the same derates, and the views step stops if
+they differ. The writer gives each output one clock-to-output table, from
 the late path. For hold analysis at the chip, the ``_min`` model carries the
 early clock-to-output instead, and must be read with ``read_liberty -min``
-beside the main model read with ``-max``. ``make model-check`` compares both
-with the flat block at each corner, port by port.
+beside the main model of its mode read with ``-max``. ``make model-check``
+compares every model with the flat block in its own mode at each corner,
+port by port.
+
+The ``signoff`` command takes a hardened block's Liberty from the ``lib``
+table of its ``[[macro]]``, one file for each corner, chosen by the corner's
+name or else its role, and uses it in every mode that is timed at that
+corner. The entries for the functional corners should name the func models
+by their whole file names (``irsina_qm_SS.lib`` as slow,
+``irsina_qm_FF.lib`` as fast). A pattern is read as every file that it
+matches, and ``irsina_qm_SS*.lib`` would take the ``_min`` copy as well. A
+test mode that is timed at those same corners gets the func arcs, in which
+``scan_en`` has none, so the shift models must be timed in a run that reads
+them.
 
 Outline and pins
 ----------------
@@ -155,8 +182,9 @@ Port budgets
 Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock pin. The outside logic may use the budget
 below on each port, and the block is closed with the rest of the period
-inside. The scheduler sits far away in the centre of the die, which is why
-its budget leaves only 440 ps inside the block at each end.
+inside. In functional operation (``core_clk``, 1250 ps) the scheduler sits
+far away in the centre of the die, which is why its budget leaves only
+440 ps inside the block at each end.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +206,7 @@ its budget leaves only 440 ps inside the block at each end.
      - 620
      - 620
      - 0
-   * - ``rst_n``, ``scan_in``, ``scan_en``, ``scan_mode``
+   * - ``rst_n``, ``scan_in``
      - 560
      -
      - 0
@@ -186,6 +214,37 @@ its budget leaves only 440 ps inside the block at each end.
      -
      - 620
      - 0
+
+``scan_en`` and ``scan_mode`` are held low in functional operation, so
+neither is timed in this mode.
+
+Scan shift and capture (the ``shift`` mode) clock ``clk`` as ``scan_clk`` at
+10 ns. Every port then gets the specification's 5 ns outside, and
+``scan_mode`` is held high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports in the ``shift`` mode
+     - input delay, ps
+     - output delay, ps
+     - hold (minimum delay), ps
+   * - every input but ``clk`` and ``scan_mode``
+     - 5000
+     -
+     - 0
+   * - every output
+     -
+     - 5000
+     - 0
+   * - ``scan_mode``
+     - held high
+     -
+     -
+
+``scan_mode`` has no arc in either model, so it must be settled before the
+first clock edge of a test and stay constant until the last.
 
 The budgets assume a BUFx4_ASAP7_75t_L driving each input and a load of
 5 fF on each output. A stronger load or a weaker driver must come out of the
@@ -256,8 +315,9 @@ What the chip provides
 - ``rst_n`` synchronous to ``clk``, low for at least four cycles.
 - Every input within its budget, from a driver at least as strong as
   BUFx4_ASAP7_75t_L, and every output loaded with at most 5 fF.
-- ``scan_mode`` and ``scan_en`` low in functional operation, and the 16 scan
-  chains connected to the chip's test access.
+- ``scan_mode`` and ``scan_en`` low in functional operation, ``scan_mode``
+  high for the whole of a test, and the 16 scan chains connected to the
+  chip's test access within the shift budgets.
 - ``VDD`` and ``VSS`` on M9 from the chip's bumps, with its share of the drop.
 - No chip wiring over the block on M1 to M8.
 - A configuration path to each slice through its packet writer and reader.
