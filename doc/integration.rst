@@ -79,10 +79,10 @@ name or else its role, and uses it in every mode that is timed at that
 corner. The entries for the functional corners should name the func models
 by their whole file names (``irsina_qm_SS.lib`` as slow,
 ``irsina_qm_FF.lib`` as fast). A pattern is read as every file that it
-matches, and ``irsina_qm_SS*.lib`` would take the ``_min`` copy as well. A
-test mode that is timed at those same corners gets the func arcs, in which
-``scan_en`` has none, so the shift models must be timed in a run that reads
-them.
+matches: ``irsina_qm_SS*.lib`` would also take the ``_min`` copy, and
+``irsina_qm_*SS.lib`` the shift model. A test mode that is timed at those
+same corners gets the func arcs, in which ``scan_en`` has none, so the shift
+models must be timed in a run that reads them.
 
 Outline and pins
 ----------------

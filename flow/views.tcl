@@ -75,9 +75,9 @@ set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 set ::qm_aging [expr {$corner eq "SS" ? $grade_aging_late : 0.0}]
 
-# The func models keep the names irsina_qm_CORNER, and each other mode's
-# carry the mode (irsina_qm_shift_SS), so that no pattern for a func model
-# also takes another mode's.
+# The func models keep their names (irsina_qm_SS), so what a chip reads
+# already stays the same. Other modes put the mode before the corner
+# (irsina_qm_shift_SS), outside any irsina_qm_SS* pattern.
 set model [expr {$mode eq "func" ? "irsina_qm_$corner" : "irsina_qm_${mode}_$corner"}]
 set model_sdc $work/model_${mode}_$corner.sdc
 
