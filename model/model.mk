@@ -3,10 +3,10 @@
 MODEL_BUILD   := build/model
 MODEL_CC      := gcc -std=c11 -O2 -mcx16 -pthread
 MODEL_LIMIT   := 300
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 
 # run name | model | constant overrides | expected: pass, or the error text with ~ for spaces
-# With four threads the first error of a free-input variant can differ from run to run, so
+# With several threads the first error of a free-input variant can differ from run to run, so
 # those runs only need to fail ("error trace for").
 MODEL_RUNS := \
   messages|qm_messages||pass \
@@ -14,11 +14,9 @@ MODEL_RUNS := \
   messages_no_reserve|qm_messages|RESERVE=0,RESETS=0,SPECULATE=false|deadlock \
   pipeline|qm_pipeline|SPECULATE=false,EVICTIONS=0|pass \
   pipeline_eviction|qm_pipeline|SPECULATE=false,LINK_WAIT=false|pass \
-  pipeline_speculate|qm_pipeline|LINK_WAIT=false,EVICTIONS=0,REPLAY_CHECK=false|pass \
-  pipeline_speculate_one|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2,REPLAY_CHECK=false|pass \
-  pipeline_stale_tail|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2|replay~without~a~wrong~bypass \
-  pipeline_fresh_tail|qm_pipeline|LINK_WAIT=false,EVICTIONS=0,FRESH_TAIL=true|pass \
-  pipeline_fresh_tail_one|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2,FRESH_TAIL=true|pass \
+  pipeline_speculate|qm_pipeline|LINK_WAIT=false,EVICTIONS=0|pass \
+  pipeline_speculate_one|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2|pass \
+  pipeline_stale_tail|qm_pipeline|QUEUES=1,ENTRIES=1,EVICTIONS=2,STALE_TAIL=true|replay~without~a~wrong~bypass \
   pipeline_no_release_hold|qm_pipeline|SPECULATE=false,EVICTIONS=0,RELEASE_HOLD=false|append~writes~a~freed~cell \
   pipeline_stage1|qm_pipeline|SPECULATE=false,EVICTIONS=0,STAGE1_TAKE=true|error~trace~for \
   pipeline_two_handlers|qm_pipeline|SPECULATE=false,LINK_WAIT=false,TWO_HANDLERS=true,EVICTIONS=2|error~trace~for \
@@ -28,9 +26,10 @@ MODEL_RUNS := \
   pipeline_word_case|qm_pipeline|SCENARIO=2|pass \
   pipeline_word_case_two|qm_pipeline|SCENARIO=2,TWO_HANDLERS=true|empty~queue~answer~to~a~notified~request \
   pipeline_late_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=1|pass \
-  pipeline_stale_tail_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2|replay~without~a~wrong~bypass \
-  pipeline_stale_tail_case_three|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=3|replay~without~a~wrong~bypass \
-  pipeline_stale_tail_case_fresh|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,FRESH_TAIL=true|pass
+  pipeline_behind_tail_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2|pass \
+  pipeline_behind_tail_case_three|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=3|pass \
+  pipeline_stale_tail_case|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,STALE_TAIL=true|replay~without~a~wrong~bypass \
+  pipeline_stale_tail_case_three|qm_pipeline|SCENARIO=3,SCENARIO_APPEND=2,SCENARIO_BEHIND=3,STALE_TAIL=true|replay~without~a~wrong~bypass
 
 .PHONY: model
 model:

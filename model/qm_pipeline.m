@@ -26,8 +26,8 @@ const
   STAGE1_TAKE: false;
   TWO_HANDLERS: false;
 
-  -- not in the RTL: the stage 5 successor takes the decision's tail compare, not the stage 4 flag
-  FRESH_TAIL: false;
+  -- the tail flag registered for stage 5 keeps its value when an append lands at that edge
+  STALE_TAIL: false;
 
   -- 0: free inputs; 1: the follower-at-the-tail case; 2: two write-backs to one table word;
   -- 3: a speculative request behind the tail
@@ -248,7 +248,7 @@ begin
   end;
 end;
 
--- stage 1 take of the design's first form (STAGE1_TAKE only)
+-- stage 1 take (STAGE1_TAKE only)
 procedure decide(var r: request_t; linked: boolean; old_tail: ptr_t; c: cell_t);
 begin
   r.decided := true;
@@ -527,11 +527,7 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; w: boolean; x: 0..2; v
         successor(dequeue[4], tail4, after4_taken, after4_head);
       end;
       if dequeue[5].valid then
-        if FRESH_TAIL & dequeue[5].has then
-          successor(dequeue[5], cache[dequeue[5].entry].tail = dequeue[5].ptr, after5_taken, after5_head);
-        else
-          successor(dequeue[5], dequeue[5].tail, after5_taken, after5_head);
-        end;
+        successor(dequeue[5], dequeue[5].tail, after5_taken, after5_head);
       end;
       if dequeue[2].valid then
         read2_taken := cache[dequeue[2].entry].taken;
@@ -547,8 +543,12 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; w: boolean; x: 0..2; v
         cache[out.entry].head := out.next;
       end;
     elsif out.valid then
-      -- a request that read no cell but gained one by a merge was made before the element's notice
-      late := !out.has & !out.taken;
+      -- a request that read no cell but gained the entry's next cell by a merge was made
+      -- before that element's notice
+      late := false;
+      if !out.has & !out.taken & !cache[out.entry].taken then
+        late := out.head = cache[out.entry].head;
+      end;
       out.empty := false;
       if cache[out.entry].taken | late then
         if late & !out.speculative then
@@ -611,7 +611,7 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; w: boolean; x: 0..2; v
       modify_free := true;
     end;
 
-    -- design's first form: stage 4 read and stage 3 pointer
+    -- STAGE1_TAKE: stage 4 read and stage 3 pointer
     if STAGE1_TAKE then
       if dequeue[4].valid & dequeue[4].decided & !dequeue[4].took & !dequeue[4].empty & !dequeue[4].has_next then
         if owner[dequeue[4].ptr] != QUEUED then
@@ -739,7 +739,7 @@ ruleset a: queue_or_none_t; d: queue_or_none_t; r: ptr_t; w: boolean; x: 0..2; v
     -- advance the dequeue pipeline; every walk load takes in this cycle's append
     next_stage[5] := dequeue[4];
     if next_stage[5].valid & !STAGE1_TAKE then
-      next_stage[5].tail := tail4;
+      next_stage[5].tail := tail4 & (STALE_TAIL | !(written & written_entry = dequeue[4].entry));
       merge(next_stage[5], written, written_entry, written_cell);
     end;
 
