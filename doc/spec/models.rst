@@ -1,16 +1,16 @@
 Protocol models
 ---------------
 
-Two Murphi models check the block's protocol before its RTL is written. The
-first, ``model/qm_messages.m``, follows the messages between the packet
-writer, the block, the scheduler and the packet reader. The second,
+Two Murphi models check the block's protocol. The first,
+``model/qm_messages.m``, follows the messages between the packet writer, the
+block, the scheduler and the packet reader. The second,
 ``model/qm_pipeline.m``, runs the queue engine's append and dequeue pipelines
 one clock cycle per rule, with the cache, the head and tail tables, the
 pending records, the link write queue and the miss handler. Both run at the
 smallest size at which requests collide: two queues, fanout two, a few cells
 and, in the pipeline model, two cache entries. Some pipeline runs drop to one
 queue and one entry, so that they fit the time limit. ``make model`` builds
-every run with rumur (C compiled with ``-O2 -mcx16``, four threads,
+every run with rumur (C compiled with ``-O2 -mcx16``, two threads,
 ``MODEL_THREADS``), checks that each plain run finds no error and that each
 variant run fails with its stated error, and stops a run after five minutes.
 
@@ -118,17 +118,21 @@ comes from: the walk state (a head, or taken), the same-queue code of stage 1,
 the pointer read in stage 3 and the tail flag of stage 4. A request behind
 another one on the same queue takes its predecessor's successor state, from
 stage 4 (tail flag against the entry's tail of that cycle, else the cell's
-link entry) or from stage 5 (the tail flag registered in stage 4). A leader
-reads the entry in stage 2. The link entry of a cell, for a read and for the
-decision alike, is its queued link write if there is one, else the bank.
+link entry) or from stage 5 (the tail flag registered at the end of stage 4,
+else the cell's link entry). That registered flag is cleared when an append
+writes the request's entry at the same edge, because the append moves the
+tail past the cell. A leader reads the entry in stage 2. The link entry of a
+cell, for a read and for the decision alike, is its queued link write if
+there is one, else the bank.
 
 A walk state is loaded at the ends of stages 2, 3 and 4, and each load takes
 in the append of that cycle: a taken walk on the appended entry gets the
 element's first cell. A request that read no cell in stage 3 and whose walk
-gained a cell later is answered kind 2, and its walk still serves the
-requests behind it. The decision replays only a request whose pointer is
-missing or differs from the entry's head, and it takes the link entry of a
-cell from the link write queue when the bank has not taken it yet.
+gained a cell later is answered kind 2 when that cell is the one the entry
+expects next, and its walk still serves the requests behind it. Any other
+request without a pointer is replayed, and so is a request whose pointer
+differs from the entry's head. The decision takes the link entry of a cell
+from the link write queue when the bank has not taken it yet.
 
 Inside a cycle the work is done in this order, which sets every same-cycle
 bypass:
@@ -146,8 +150,9 @@ bypass:
 #. one step of each miss handler;
 #. the descriptor, or a replay that puts the request and every younger one
    back at the front of the ring;
-#. the pipelines move on, each walk load taking in the append of step 4, and
-   a miss starts on an entry with nothing in flight.
+#. the pipelines move on, each walk load taking in the append of step 4,
+   which also clears the tail flag registered for a request on its entry,
+   and a miss starts on an entry with nothing in flight.
 
 The scheduler keeps a figure per queue: notices minus requests, plus one for
 every kind 2 answer. It requests a queue while the figure is positive and,
@@ -194,9 +199,9 @@ number of cycles. Without it the write lands in the cycle after its modify.
        notice of any element that it could get. A late kind 2 answer to any
        other request has its own error.
    * - replays
-     - With ``REPLAY_CHECK``, every replay is an error, because without
-       SEC-DED errors no prediction should be wrong. Without it, a replay
-       must still start at a speculative request.
+     - Every replay is an error (``REPLAY_CHECK``, set in every run), because
+       without SEC-DED errors no prediction should be wrong. With the check
+       off, a replay must still start at a speculative request.
    * - cache
      - Invariant: no queue is held by two entries. A lookup waits while its
        queue is being filled.
@@ -219,14 +224,13 @@ number of cycles. Without it the write lands in the cycle after its modify.
    * - ``RELEASE_HOLD``
      - with false, the reader may release a cell whose link write is still
        queued
-   * - ``FRESH_TAIL``
-     - the stage 5 successor state takes the decision's tail compare against
-       the entry instead of the tail flag registered in stage 4 (not in the
-       RTL)
+   * - ``STALE_TAIL``
+     - the tail flag registered for stage 5 keeps its stage 4 value when an
+       append writes the request's entry at that edge
    * - ``STAGE1_TAKE``
-     - the design's first form: a request takes the tail in stage 1, a follower
-       with no pointer yet is taken not to be the tail, and stage 5 writes the
-       raw ``next`` back as the head
+     - a request takes the tail in stage 1, a follower with no pointer yet is
+       taken not to be the tail, and stage 5 writes the raw ``next`` back as
+       the head
    * - ``TWO_HANDLERS``
      - one miss handler per pipeline, so two jobs can run at once
    * - ``SCENARIO``
@@ -293,44 +297,50 @@ Queue 0 holds one cell a, its tail. A request for queue 0 comes in cycle 0, a
 speculative request for queue 0 follows, and c is appended in cycle 2, so that
 it is modified in cycle 4, the first request's stage 4.
 
-With the speculative request in cycle 1, it takes the first request's stage 4
-successor in cycle 4, which is taken because a is still the tail then. The
-load at the end of cycle 4 merges c into its walk. It read no cell, so it is
-answered kind 2 in cycle 6, and the request of cycle 14 gets c. This is the
-late answer, and the model finds no error with it.
+With the speculative request in cycle 1 (``pipeline_late_case``), it takes
+the first request's stage 4 successor in cycle 4, which is taken because a is
+still the tail then. The load at the end of cycle 4 merges c into its walk.
+The first request's decision in cycle 5 hands out a and writes head c. The
+speculative request read no cell and its walk holds c, the cell that the
+entry expects, so it is answered kind 2 in cycle 6. The request of cycle 14
+gets c.
 
-With the speculative request in cycle 2, the design still replays. The
-request finds the first one in stage 3 in cycle 3, so it takes that request's
+With the speculative request in cycle 2 (``pipeline_behind_tail_case``), it
+finds the first request in stage 3 in cycle 3, so it takes that request's
 stage 5 successor in its own stage 3:
 
-#. cycle 4: the first request's stage 4 compares a with the entry's tail,
-   still a, and registers the tail flag. The append makes c the tail and
-   queues the link from a to c.
-#. cycle 5: the first request's decision compares a with the tail c, hands
-   out a and writes head c from the queued link. Its successor state for the
-   requests behind is built from the stage 4 tail flag, so it is taken. The
-   speculative request loads it in stage 3, reads no cell, and no append in
-   cycle 5 merges into it.
-#. cycle 7: the entry's head is c, the request has no pointer, and its walk
-   is still taken, so it is neither late nor empty. It is replayed
-   (``replay without a wrong bypass``).
+#. cycle 4: the first request's stage 4 finds a equal to the entry's tail.
+   The append makes c the tail and queues the link from a to c, and the tail
+   flag registered for stage 5 is cleared by it.
+#. cycle 5: the first request's decision hands out a and writes head c from
+   the queued link. Its successor state is built from the same link entry, so
+   the speculative request loads c and reads it.
+#. cycle 7: the entry's head is c, also its tail, and the speculative request
+   takes it.
 
-With the request in cycle 3 the taken state enters its stage 2 load in cycle
-5, and it is replayed in cycle 8. The free-input run with one queue also finds
-a second form: with b modified in the first request's stage 4 and c in its
-stage 5, a request three behind loads the stale taken state in cycle 5 and
-merges c into it, while the entry's head is b. It reads c and is replayed.
-Run by hand with ``SCENARIO_APPEND`` from 0 to 6 and the request one, two or
-three behind, the case replays only for c appended in cycle 2 and the request
-two or three behind.
+With the request in cycle 3 (``pipeline_behind_tail_case_three``), c enters
+its stage 2 load in cycle 5, and c is handed out in cycle 8.
 
-No order or ownership check fails, and every replay starts at a speculative
-request (the younger requests that it flushes can be notified ones). A replay does break the seven-cycle bound of the replayed request
-and of every younger one, which the interface states for every request to a
-cached queue. The registered tail flag misses the append of the stage 4 cycle.
-With the successor state built from the decision's own tail compare against
-the entry (``FRESH_TAIL``), no run finds a replay, with two queues or with one
-queue, waits and two evictions.
+With ``STALE_TAIL`` the flag stays set at the end of cycle 4, and the first
+request's stage 5 successor in cycle 5 is taken. The speculative request
+loads it in stage 3, reads no cell, and no append in cycle 5 merges into it.
+In cycle 7 the entry's head is c, the request has no pointer and its walk is
+still taken, so it is neither late nor empty. It is replayed (``replay
+without a wrong bypass``, ``pipeline_stale_tail_case``). With the request in
+cycle 3 the taken state enters its stage 2 load in cycle 5, and the request
+is replayed in cycle 8 (``pipeline_stale_tail_case_three``). The free-input
+run with one queue (``pipeline_stale_tail``) finds a second form: b is
+modified in the first request's stage 4 and c in its stage 5. A request three
+behind loads the taken state in cycle 5 and merges c into it while the
+entry's head is b, so it reads c and is replayed.
+
+With ``STALE_TAIL`` and the replay check off, no order or ownership check
+fails and every replay starts at a speculative request, with one queue or
+two. The replay still breaks the seven-cycle bound of that request and of
+every younger one. Run by hand with ``SCENARIO_APPEND`` from 0 to 6 and the
+request one, two or three behind, the default rules give no error at any
+offset. ``STALE_TAIL`` replays for c appended in cycle 2 with the request two
+or three behind, and at no other offset.
 
 Two write-backs to one table word
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -361,12 +371,12 @@ Results
    * - ``messages``
      - default
      - 1,193,694
-     - 57 s
+     - 52 s
      - no error
    * - ``messages_reserve_one``
      - one cell kept back, no reset, no speculative request
      - 4,505,239
-     - 201 s
+     - 181 s
      - no error
    * - ``messages_no_reserve``
      - no cell kept back, no reset, no speculative request
@@ -376,39 +386,28 @@ Results
    * - ``pipeline``
      - two queues, notified requests only, bank waits, no eviction
      - 82,147
-     - 17 s
-     - no error, no replay
+     - 15 s
+     - no error
    * - ``pipeline_eviction``
      - two queues, notified requests only, one eviction
      - 683,111
-     - 138 s
-     - no error, no replay
+     - 137 s
+     - no error
    * - ``pipeline_speculate``
-     - two queues, speculative requests, no eviction, replays allowed
-     - 430,593
-     - 105 s
+     - two queues, speculative requests, no eviction
+     - 391,191
+     - 82 s
      - no error
    * - ``pipeline_speculate_one``
-     - one queue, speculative requests, bank waits, two evictions, replays
-       allowed
-     - 508,548
-     - 61 s
+     - one queue, speculative requests, bank waits, two evictions
+     - 457,677
+     - 49 s
      - no error
    * - ``pipeline_stale_tail``
-     - as ``pipeline_speculate_one``, replay check
+     - as ``pipeline_speculate_one``, ``STALE_TAIL``
      - under 20,000
      - 0 s
-     - replay, as expected (open in the RTL)
-   * - ``pipeline_fresh_tail``
-     - as ``pipeline_speculate``, ``FRESH_TAIL``, replay check
-     - 391,191
-     - 81 s
-     - no error, no replay
-   * - ``pipeline_fresh_tail_one``
-     - as ``pipeline_stale_tail``, ``FRESH_TAIL``
-     - 457,677
-     - 47 s
-     - no error, no replay
+     - replay, as expected
    * - ``pipeline_no_release_hold``
      - as ``pipeline``, releases not held
      - under 1,000
@@ -422,7 +421,7 @@ Results
    * - ``pipeline_two_handlers``
      - two queues, notified requests only, two evictions, ``TWO_HANDLERS``
      - under 50,000
-     - 1 s
+     - 2 s
      - fails, as expected (a cell delivered out of order)
    * - ``pipeline_tail_case``
      - scenario 1
@@ -454,26 +453,31 @@ Results
      - 80
      - 0 s
      - no error (late kind 2 answer)
-   * - ``pipeline_stale_tail_case``
+   * - ``pipeline_behind_tail_case``
      - scenario 3, request two behind
-     - 24
-     - 0 s
-     - replay, as expected (open in the RTL)
-   * - ``pipeline_stale_tail_case_three``
-     - scenario 3, request three behind
-     - 28
-     - 0 s
-     - replay, as expected (open in the RTL)
-   * - ``pipeline_stale_tail_case_fresh``
-     - scenario 3, ``FRESH_TAIL``
      - 124
      - 0 s
-     - no error, no replay
+     - no error
+   * - ``pipeline_behind_tail_case_three``
+     - scenario 3, request three behind
+     - 120
+     - 0 s
+     - no error
+   * - ``pipeline_stale_tail_case``
+     - scenario 3, request two behind, ``STALE_TAIL``
+     - 24
+     - 0 s
+     - replay, as expected
+   * - ``pipeline_stale_tail_case_three``
+     - scenario 3, request three behind, ``STALE_TAIL``
+     - 28
+     - 0 s
+     - replay, as expected
 
-Times are wall clock for ``make model`` with four threads on two cores,
+Times are wall clock for ``make model`` with two threads on two cores,
 liveness included. The bank waits only in the runs that say so and in the
 directed cases, which use the defaults otherwise (speculative requests, replay
-check). With four threads a failing run stops at a state count that differs
+check). With two threads a failing run stops at a state count that differs
 from run to run, so the table gives a bound, and a variant with free inputs
 may report a different first error. ``make model`` therefore only requires
 ``pipeline_stage1`` and ``pipeline_two_handlers`` to fail.
@@ -499,6 +503,11 @@ Choices made for the models
   append merged in, which hold the same values.
 * A taken entry keeps its last tail, as in the RTL, because the stage 4 tail
   compare still sees it.
+* The stage 5 successor state and the decision see the link write that the
+  modify stage queued at the edge before, like every other queued write. The
+  RTL forwards that write from the modify stage's candidate register
+  (``candidate_word`` with ``linked_last``), and the model takes this
+  forwarding as complete.
 * A read of a link entry that the model has not written gives a pointer to no
   cell, which never matches the head. The RTL reads old bank contents, which
   could match by chance, so the model may replay where the RTL does not.
@@ -525,9 +534,15 @@ What the models leave out
   never wait, and the retry register of a bank, the free-list pop engines,
   refill and discard reads are not modelled.
 * Two queues with speculative requests, bank waits and an eviction in one
-  run. A trial of that configuration stopped at 12 million states after 15
-  minutes, before its liveness check. Every pair of them is covered by one of
-  the runs above.
+  run. With two threads that configuration reaches 4.4 million states, with
+  440,000 still queued, when the 300 s limit stops it. Every pair of them is
+  covered by one of the runs above.
+* A case in which the pointer compare of the late answer decides. With the
+  RTL's tail flag, every request that read no cell and gains one by a merge
+  gains the cell that the entry expects next. Without the compare (by hand),
+  ``pipeline_speculate`` and ``pipeline_speculate_one`` explore the same
+  states. Only with ``STALE_TAIL`` does the compare turn a late answer into a
+  replay.
 * More than two queues, cells or credits than listed, and more than one reset
   or two evictions per run. A reset in the pipeline model.
 * Latency: the models check order and data, and count a replay as an error,
