@@ -126,7 +126,7 @@ testbench runs (``+test=NAME``) described in the test plan.
    * - N6
      - serious
      - The pipeline model of N1 with the decision in stage 5: c is appended in cycle 3, and the second request is decided in cycle 6 while the link word of b is still in the append pipeline's link stage, not yet in the bank's write queue. b would be handed out with an unwritten next.
-     - The stage 4 and 5 check for a pending link write covers the append's link stage as well as the write queue, and replays the request.
+     - Stages 4 and 5 take b's entry from the append pipeline's link write queue and its modify stage when the bank does not have it yet. A replay in that case (the first fix) cost every younger request five cycles and was replaced by the release hold of row E31.
      - ``handover`` (append of c in each of cycles 2 to 6); pipeline model
    * - E1
      - timing
