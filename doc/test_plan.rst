@@ -209,9 +209,9 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        entry of a two-cell packet, with the entry that cell must have. The
        dequeue must correct it and set the corrected flag, ``corrected``
        must count 13 and ``uncorrectable`` 0, and the queue must read
-       running and empty after each packet. Case C9 follows, nine times.
-       A double error stops
-       its queue: kind 3 with the cell, kind 3 for every later request,
+       running and empty after each packet. Case C9 follows ten times, and
+       case C12 eighteen times. A double error stops its queue: kind 3 with
+       the cell, kind 3 for every later request,
        ``queue_read`` shows it stopped, ``queue_flush`` restarts it. Queues
        0 to 7 are then stopped the same way and ``counter_read`` is issued
        for addresses 0 to 7, whose responses are checked; every one of the
@@ -227,7 +227,8 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        The count is 8191 at the end.
      - R6 replay, double errors, decoder of the store, check-bit
        correction on dequeue, counter reads against stopped queues,
-       discard walks ended by a broken entry, round-robin offers, C9
+       discard walks ended by a broken entry, round-robin offers, C9,
+       C12
    * - ``holdoff``
      - Random traffic with the reader stalling for 50 to 400 cycles at a time
        and configuration requests mixed in, whose responses must wait for the
@@ -319,30 +320,54 @@ Directed cases
        17 cells, and queue 25 limit code 5 and empty.
      - ``evict``
    * - C8
-     - Bank 0's FIFO is full and its list is empty, and requests to the
-       empty queue 300 in consecutive cycles keep every bank from draining
-       its writes. A ``link_write`` of a held cell c, whose next is the
-       complement of a second held cell d, and refusals of c and then d as
-       one-cell packets leave two writes of c's word queued: the
-       ``link_write`` and the list entry that links c to d. Zero to three
-       ``link_write`` of other bank 0 cells go ahead of the first and
-       between the two. The writer then takes three cells of bank 0, so the
-       pop of c starts as soon as the requests stop. It must take the newer
-       write: no held cell may be offered, and every free cell of bank 0
-       must be offered again.
+     - Queue 300 holds a two-cell packet whose head cell f is in bank 0,
+       and f's entry is written with next f and two check bits inverted
+       (flip_a 33, flip_b 34), so the first request stops the queue. Every
+       later request to it gets kind 3 and reads f again, so requests to
+       queue 300 in consecutive cycles read bank 0 in every cycle and hold
+       all of its accesses. Bank 0's FIFO is full and its list is empty when
+       such requests start. A ``link_write`` of a spare bank 0 cell comes
+       first and takes the retry register. A ``link_write`` of a held cell
+       c, whose next is the complement of a second held cell d, and
+       refusals of c and then d as one-cell packets leave two writes of c's
+       word queued: the ``link_write`` and the list entry that links c to
+       d. Zero to three ``link_write`` of other bank 0 cells go ahead of the
+       first and between the two. The writer then takes three cells of bank
+       0, so the pop of c starts as soon as the requests stop. It must take
+       the newer write: no held cell may be offered, and every free cell of
+       bank 0 must be offered again.
      - ``reserve``
    * - C9
-     - One request to each of the empty queues 300 and 92 brings them into
-       the cache. Requests to queue 300 in consecutive cycles then keep
-       every bank from draining its writes. The
-       writer sends the link write of a held cell c of bank 0 (next d, a
-       held cell of bank 1, length 63), then a ``link_write`` of the same
-       entry with one of the length bits inverted (flip_a 12 to 17), and the
-       descriptor of the packet c, d to queue 92. A ``link_write`` of a spare
-       bank 0 cell goes with them. Once the packet is notified, two requests
-       to queue 92 are put into the stream, so the dequeue read of c finds
-       both writes of its word queued, the newer one on lane 0. It must take
-       the ``link_write``: cell c with length 63 and the corrected flag set.
+     - Queue 300 is stopped as in C8 and holds bank 0 while it is requested
+       in consecutive cycles, and queue 92 is in the cache. After the
+       requests start, a ``link_write`` of a spare bank 0 cell takes the
+       retry register, and its response is awaited. The writer then sends
+       the link write of a held cell c of bank 0 (next d, a held cell of
+       bank 1, length 63), a ``link_write`` of the same entry with one of
+       the length bits inverted (flip_a 12 to 17), and the descriptor of
+       the packet c, d to queue 92. Once the packet is notified, two
+       requests to queue 92 are put into the stream, so the dequeue read of
+       c finds both writes of its word queued, the newer one on lane 0. It
+       must take the ``link_write``: cell c with length 63 and the
+       corrected flag set.
+     - ``ecc``
+   * - C12
+     - As C9, but c's entry first gets a stale value (end of packet, length
+       0) by ``link_write``, and no spare write is sent, so c's link write
+       is the first write to reach bank 0 while queue 300 is requested. It
+       waits in the retry register until the dequeue read of c, seven
+       cycles later. In four trials nothing else is written to c, and the
+       read must take the link write from the retry register: cell c with
+       end of packet clear and length 63. In the other four the inverted
+       ``link_write`` follows into the queue, and c must come with the
+       corrected flag set, which it cannot if the retry register's copy is
+       still taken as well. Ten more trials first hold bank 0 with requests
+       to the stopped queues 301 to 304 in turn (each stopped as queue 300),
+       which claim the bank in every cycle, so that both writes of c wait in
+       its queue. The requests then turn to queue 300, -6 to 3 cycles after
+       the ``link_write``'s descriptor is taken, and the older write moves
+       to the retry register before, at or after the edge at which the
+       newer one arrives. c must come corrected every time.
      - ``ecc``
    * - C10
      - Queue 77 holds m notified cells (m = 1, 2, 3, 5), the last a one-cell
@@ -377,32 +402,95 @@ as well, with nothing to see because every queue there has limit code 63.
 Case C8 is there for the latest mark on the internal reads' forwarding
 (hazards "read of a word whose write is still queued" and "two queued writes
 of one word" in section Hazards of the cell store specification). A
-free-list pop is the only internal read that can find a queued write,
-because refill, configuration and discard reads come after the oldest queued
-write in the arbiter's order, so a bank grants them only with an empty write
-queue. Each trial adds an odd number of bank 0 writes, so the 80 trials put
-the older write in each of the eight queue slots for each of the ten ways of
-placing the other writes. A copy of the RTL that prints every internal read
-whose word has a write in its bank's write queue printed nothing in the
-twelve runs without C8. With C8 it prints 80 pops of bank 0 in the
-``reserve`` run, each finding two queued writes of its word, at 80 different
-pairs of slot and queue head.
+free-list pop is the only internal read that can find a queued write whose
+outcome the ports fix. Refill, configuration and discard reads come after
+the oldest queued write in the arbiter's order, so a bank grants them only
+with an empty write queue, and one that waits in the retry register can meet
+only a write that the interface leaves unordered with it (a link write taken
+after a ``link_read``). Each trial adds an odd number of bank 0 writes, so
+the 80 trials put the older write in each of the eight queue slots for each
+of the ten ways of placing the other writes.
+
+C8, C9 and C12 need a bank whose writes stay queued, and the link banks no
+longer give one for requests to an empty queue: such requests read no bank.
+A bank stops its own accesses only in the cycles in which a dequeue read
+lands on it, so the bench holds bank 0 with requests to a stopped queue
+whose failed cell is in bank 0 and points at itself. The raw next of each
+read gives the request behind the same cell, so every request reads bank 0,
+no cell is taken and nothing is released. Requests to a stopped queue are
+legal at the ports, and each gets kind 3.
+
+The reached states were counted with a copy of the RTL kept outside the
+repository, in which the link bank prints every internal read whose word has
+a write in its bank's write queue, every dequeue read whose word has two
+writes in it, every dequeue read served from the retry register and every
+write loaded into the retry register. The twelve
+runs were built from that copy with the Verilator options that the sign-off
+bench check logs, on seed 1 unless said otherwise.
+
+.. list-table:: Reached states, seed 1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - event
+     - bench before the change
+     - bench now
+   * - internal read finding a queued write of its word (C8)
+     - none in the twelve runs
+     - 80 pops in ``reserve``, none elsewhere
+   * - dequeue read finding two queued writes of its word (C9)
+     - none in the twelve runs
+     - 10 in ``ecc``, none elsewhere
+   * - dequeue read served from a write held in the retry register
+     - 10 (``workload`` 4, ``latency``, ``limits`` and ``handover`` 2 each)
+     - the same, and 4 in ``ecc`` (C12)
+   * - dequeue read of a word whose older write is in the retry register
+       and whose newer write is queued (C12)
+     - none in the twelve runs
+     - 14 in ``ecc``, none elsewhere
+   * - retry register loaded with a write whose newer write arrives at
+       the same edge (C12)
+     - none in the twelve runs
+     - 1 in ``ecc``
+
+With C8 as it was built before, on requests to the empty queue 300, no run
+printed any internal read that found a queued write, so C8 checked nothing.
+Now each of the 80 pops of bank 0 finds exactly two writes of its word, and
+for each of the ten ways of placing the other writes the older write is in
+every one of the eight slots once. The 80 pops differ in the slots of the two
+writes and the queue head. Seeds 1 to 10 give the same. C8 takes 12,912 of
+the 27,737 cycles of the ``reserve`` run on seed 1 (27,005 before).
 
 Case C9 is there for the latest mark on the dequeue read's forwarding when
 the newer of two queued writes of a word comes on lane 0. Such traffic is
 legal at the ports. The ``ecc`` run sends the same link write, ``link_write``
 and descriptor for a held cell in every trial of its corrected bursts, and a
 descriptor leaves the ingress only after every link write before it, so the
-link write is always the older of the two. Requests may name an empty queue
-in consecutive cycles. The bit inverted by the ``link_write`` is a one in the
-link write's word, so the OR of the two code words that a read matching both
-entries would take is that clean word, and the corrected flag shows it. A
-copy of the RTL that prints every dequeue read whose word has two writes in
-its bank's write queue printed nothing in the twelve runs without C9. With
-C9 it prints nine reads of bank 0 in the ``ecc`` run, each finding two
-lane 0 writes of which only the newer is marked, with the older in slots 3,
-6, 2, 5, 1, 4, 0, 3 and 7. Seeds 1 to 10 give the same slots. C9 adds about
-500 cycles to the ``ecc`` run (11,873 to 12,389 on seed 1).
+link write is always the older of the two. The bit inverted by the
+``link_write`` is a one in the link write's word, so the OR of the two code
+words that a read matching both entries would take is that clean word, and
+the corrected flag shows it. The spare write's response is awaited because
+the link write has its own port and would otherwise reach bank 0 first and
+take the retry register itself. The ten dequeue reads find the older write
+in slots 6, 1, 4, 0, 3, 7, 2, 6, 1 and 5. A trial adds three or four writes
+to bank 0 (four when c's release ends in the free list), so nine trials
+leave slot 5 out. Seeds 1 to 10 give the same slots. With the earlier set-up
+the ``ecc`` run printed no dequeue read that found two queued writes, and
+none served from the retry register.
+
+Case C12 is there for the retry register's latest mark (section Link banks
+of the cell store specification). Outside C12 a write is served from the
+retry register at most one cycle after it was loaded, and only in banks 1
+to 3, so a mark that is lost after its first cycle, or one in bank 0, never
+shows. In C12 the write has waited seven cycles in bank 0's retry register
+when c is read. In the trials with claims, offsets -6 to -4 load the older
+write before the newer one arrives, offset -3 loads it at the edge at which
+the newer one enters the queue, and offsets -2 to 3 load it with the newer
+one already queued. Seeds 1 to 10 give the same.
+
+On seed 1 the ``ecc`` run now takes 13,551 cycles (12,384 before). Of these,
+C9 takes 547 and C12 971, measured with a scratch copy of the bench in which
+each case can be left out.
 
 Scan shift simulation
 ---------------------
@@ -449,6 +537,10 @@ Not checked
   specification) is not checked. No port shows a stray configuration read
   result in the cycles after a reset, and the bench may not reach inside the
   design.
+* Requests to an empty queue read no link bank, so the link bank part of
+  the unicast run, whose first two stretches request empty queues, bounds
+  link write waits and offer gaps under such requests only in its third
+  stretch (queue 380 with 3,000 cells).
 * ``+test=smoke`` is a short bring-up check outside the twelve runs.
 
 Four-state reset simulation
@@ -469,9 +561,9 @@ fault run (``tests/faults/unreset_flop.tcl``) keeps the flop behind
 Mutant survivors
 ----------------
 
-Four mutants have survived in earlier draws. Three are caught since the
-bench gained the discard hold, the two-bank offers and case C8. The fourth
-still survives, in every draw so far.
+Five mutants have survived in earlier draws. Four are caught since the bench
+gained the discard hold, the two-bank offers, case C8 and case C12. The
+fifth, mutant 92, still survives, in every draw so far.
 
 .. list-table::
    :header-rows: 1
@@ -497,20 +589,28 @@ still survives, in every draw so far.
        the queue head at entry 4 to 7, entry 7 stays in the pick, and the
        read gets the OR of the two code words
      - ``reserve``, C8 (the compare is gone since commit a022b3a)
-   * - 92, ``qm_cs_link_bank.sv:361``, reset value of ``data_aux`` inverted
+   * - 105 at commit ad3ae9b, ``qm_cs_link_bank.sv:337``,
+       ``retry_superseded`` inverted as the condition of
+       ``retry_latest <= 1'b0`` (bank 0)
+     - a write held in the retry register loses its latest mark at the
+       first edge after it was loaded, so a later dequeue read of its word
+       takes the stale macro word
+     - ``ecc``, C12
+   * - 92, ``qm_cs_link_bank.sv:430``, reset value of ``data_aux`` inverted
        (bank 2)
      - one configuration read result without a grant, right after reset
      - none
 
 Each mutant was applied by hand to a copy of the RTL, as the sign-off
-mutant check places it (one bank and walker for 9, one k for 20, bank 2
-for 92), and the twelve runs were built from it with the sign-off bench
-check's Verilator command. The unchanged RTL passes all twelve. Mutant 9
-fails only the ``limits`` run, with ``discard hold: ing_desc_ready low for
-only 0 cycles in a row with 584 refused cells waiting``. Mutant 20 fails
-only the ``reserve`` run, with 23 errors of the form ``offer order: cell 18
-of bank 2 offered after cell 14 of bank 2``. The sign-off mutant check gives
-the same runs (9 caught by ``test=limits``, 20 by ``test=reserve``).
+mutant check places it (one bank and walker for 9, one k for 20, bank 0
+for 105, bank 2 for 92), and the twelve runs were built from it with the
+sign-off bench check's Verilator command. The unchanged RTL passes all
+twelve. Mutant 9 fails only the ``limits`` run, with ``discard hold:
+ing_desc_ready low for only 0 cycles in a row with 584 refused cells
+waiting``. Mutant 20 fails only the ``reserve`` run, with 23 errors of the
+form ``offer order: cell 18 of bank 2 offered after cell 14 of bank 2``. The
+sign-off mutant check gives the same runs (9 caught by ``test=limits``, 20
+by ``test=reserve``).
 
 Mutant 2 survived the draw at commit b31cc78, where each read took the
 newest of its matching entries by age from the queue head. No run then made
@@ -530,25 +630,55 @@ compares can be held at 0 or 1 from a plusarg (672 faults) failed the
 head and set of matching entries, and passed on the other 496.
 
 Commit a022b3a replaced the pick by age with the latest mark, so the compare
-is gone, and the draw on the current RTL leaves only mutant 92. The latest
-mark had the same gap. The twelve runs without C8 pass on each of these
-faults, applied by hand to bank 0 of a copy of the current RTL: the internal
-reads' compare ignoring the mark (of every entry, or of one of the eight), a
-push that leaves the mark of an older write of its word, and an entry whose
-mark no newer write clears (one of the eight). The ``reserve`` run with C8
-fails on all 18. A lane 0 write that leaves the mark of an older write of its
-word passes every run without C9, C8 included. An internal read cannot see
-it, because the newest write of a free cell's word is always its list entry,
-which is a push, so only a dequeue read can. With the lane 0 term dropped
-by hand from the compare that clears older marks, in every bank of a copy
-of the current RTL, the ``ecc`` run with C9 fails on seeds 1 to 9, each time
-with nine errors, the first on seed 1 being ``queue 92 cell 56 corrected
-flag 0, expected 1``. The other eleven runs pass on that copy, and all twelve
-pass on it without C9. The same fault in bank 0 alone, for every entry or
-for any one of the eight (chosen by a plusarg in the copy), fails the
-``ecc`` run too, at the trial whose older write sits in that entry. The
-unchanged RTL passes all twelve runs with C9, and the ``ecc`` run on seeds 1
-to 9.
+is gone. The latest mark had the same gap, and after commit 39e08ac, in which
+requests to an empty queue stopped holding the banks, C8 and C9 no longer
+reached their states at all. With their present set-up, these faults were
+applied by hand to bank 0 of a copy of the RTL at ad3ae9b, each selected by
+a plusarg: the internal reads' compare ignoring the mark (of every entry, or
+of one of the eight), a push that leaves the mark of an older write of its
+word, and an entry whose mark no newer write clears (one of the eight). The
+twelve runs without C8, C9 and C12 pass on each of the 18. With them, the
+``reserve`` run fails on all 18, first with ``cell 8188 offered while
+allocated (state 1)``, and the ``ecc`` run also fails on the eight entries
+that keep their marks. A lane 0 write that leaves the mark of an older write
+of its word passes every run without C9 and C12, C8 included. An internal
+read cannot see it, because the newest write of a free cell's word is always
+its list entry, which is a push, so only a dequeue read can. With the lane 0
+term dropped from the compare that clears older marks, in bank 0 or in
+every bank, the ``ecc`` run fails on seeds 1 to 10 with 16 errors (one in
+each C9 trial and six in the C12 trials with claims), the first on seed 1
+being ``queue 92 cell 60 corrected flag 0, expected 1``. The other eleven
+runs pass. With the fault in any one of bank 0's eight entries, the ``ecc``
+run fails too, at the trial whose older write sits in that entry.
+
+The retry register got the same treatment, in bank 0 of the same copy. The
+twelve runs without C8, C9 and C12 pass on each of these faults, and the
+``ecc`` run with them fails on each, the other runs passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - fault
+     - first error of the ``ecc`` run, seed 1
+   * - mutant 105 (mark cleared at every edge without a newer write)
+     - ``queue 92 cell 36 eop 1 length 0, expected eop 0 length 63``
+   * - a held write's read not forwarded from the retry register
+     - the same
+   * - mark not cleared by a newer write of the word
+     - ``queue 92 cell 40 corrected flag 0, expected 1``
+   * - forwarding from the retry register ignoring the mark
+     - the same
+   * - mark loaded without the newer write of the same edge
+     - ``queue 92 cell 16 corrected flag 0, expected 1`` (offset -3 only)
+   * - mark loaded without the queue head's own mark
+     - ``queue 92 cell 72 corrected flag 0, expected 1``
+
+Dropping the forwarding of a write drained in the cycle of a dequeue read
+fails the ``latency``, ``unicast``, ``limits`` and ``handover`` runs with or
+without these cases. Mutant 105 as placed by hand fails the ``ecc`` run on
+seeds 1 to 10. The unchanged RTL passes all twelve runs, and the ``reserve``
+and ``ecc`` runs on seeds 1 to 10.
 
 Mutant 92 passes all twelve runs. It makes the configuration-read flag of
 bank 2's data stage reset high, so the bank hands one configuration read
@@ -567,5 +697,4 @@ It is not part of the bench. The sign-off design check refuses it
 (``bench/inside``, the ``bind`` reaches inside the design), and the mutant
 check simulates a flattened netlist of the top without the link bank
 module, so with the checker in place mutant 92 still survived. We know of no
-test that the sign-off rules allow and that catches this mutant. The control
-bar (14 of 20) is met with 19.
+test that the sign-off rules allow and that catches this mutant.

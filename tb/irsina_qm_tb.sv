@@ -1856,34 +1856,87 @@ module irsina_qm_tb;
     end
   endtask
 
-  // Requests to the empty queue 300 in consecutive cycles claim every link
-  // bank, so no bank drains a write while they run. The head cell's link
-  // write and a link_write of the same entry with one length bit inverted then
-  // wait together in bank 0's queue, the newer one on lane 0, when the packet
-  // is dequeued from queue q in the middle of the requests. The dequeue must
-  // take the link_write and correct it. The OR of the two code words is the
-  // link write's own word, which is clean, since the inverted bit is a one
-  // there. Each trial adds three writes to bank 0 (the spare cell's and the
-  // head cell's two), and every second one a list entry when the head cell
-  // comes back, so over nine trials the older write lands in every slot of
-  // the queue.
-  task automatic dequeue_behind_queued_writes(int q, bit [12:0] spare);
+  // Queue q is stopped on a double error in the entry of a bank 0 cell whose
+  // next is the cell itself (both flipped bits are check bits). Every later
+  // request to q reads that entry again and gets kind 3, and its raw next
+  // gives the request behind the same cell. Requests to q in consecutive
+  // cycles therefore read bank 0 in every cycle and take no cell: the first
+  // claims the bank, and each later one displaces the access that the bank
+  // granted into its retry register, so no access of bank 0 goes on while
+  // they run. Requests to an empty queue read no bank and hold nothing.
+  task automatic stop_on_own_cell(int q);
     qm_job packet;
-    qm_job rewrite;
+    qm_job flip;
+    wait_banks(2);
+    packet = writer.unicast(q, 2);
+    packet.cells.push_back(take_held(0));
+    packet.cells.push_back(take_held(1));
+    flip = new();
+    flip.kind = JOB_CONFIG;
+    flip.desc = {2'd2, 4'd9, packet.cells[0], 6'd33, 6'd34, 1'b0, data_entry(packet.cells[0], 0, packet.lengths[0])};
+    packet.before_desc = flip;
+    wait_notices();
+    direct(q, 1);
+    wait_idle("bank 0 hold, queue stop");
+    scheduler.forget(q);
+  endtask
+
+  // Requests to the stopped queue 300 in consecutive cycles hold bank 0. The
+  // first write that reaches bank 0 after they start waits in its retry
+  // register, and the later ones wait in its queue. The packet c, d is
+  // dequeued from queue q in the middle of the requests.
+  //
+  // Case C9, with spare_first. A link_write of a spare bank 0 cell takes the
+  // retry register, so c's link write and a link_write of the same entry
+  // with one length bit inverted wait together in bank 0's queue, the newer
+  // one on lane 0. The dequeue must take the link_write and correct it. The
+  // OR of the two code words is the link write's own word, which is clean,
+  // since the inverted bit is a one there.
+  //
+  // Case C12, without spare_first. c's link write takes the retry register
+  // itself and stays there until the dequeue read of c, seven cycles later.
+  // The macro holds a stale entry of c (end of packet, length 0). Without
+  // rewrite the read must take the link write from the retry register. With
+  // rewrite, the inverted link_write follows into the queue, and only it may
+  // match, so the cell must come corrected.
+  task automatic dequeue_behind_queued_writes(int q, bit [12:0] spare, bit spare_first, bit rewrite);
+    qm_job packet;
+    qm_job change;
+    bit [12:0] head;
+    bit [12:0] second;
     int waited;
+
+    wait_banks(2);
+    head = take_held(0);
+    second = take_held(1);
+    if (!spare_first) begin
+      void'(writer.config_op(9, head, data_entry(13'(urange(1, 8191)), 1, 0)));
+      wait_idle("queued-word dequeue, stale entry");
+      wait_cycles(4);
+    end
 
     // writes queued behind the requests
     direct(300, 200);
     wait_cycles(12);
-    void'(writer.config_op(9, spare, data_entry(0, 1, 0)));
+    // The link write goes on its own port, so it would pass the spare's
+    // link_write, which waits for the configuration unit.
+    if (spare_first) begin
+      void'(writer.config_op(9, spare, data_entry(0, 1, 0)));
+      waited = 0;
+      while ((!writer.idle() || model.responses.size() != 0) && waited < 100) begin
+        @(tick);
+        waited++;
+      end
+    end
     packet = writer.unicast(q, 2);
-    packet.cells.push_back(take_held(0));
-    packet.cells.push_back(take_held(1));
-    rewrite = new();
-    rewrite.kind = JOB_CONFIG;
-    rewrite.desc = {2'd2, 4'd9, packet.cells[0], 6'(urange(12, 17)), 6'd0, 1'b0,
-                    data_entry(packet.cells[1], 0, packet.lengths[0])};
-    packet.before_desc = rewrite;
+    packet.cells.push_back(head);
+    packet.cells.push_back(second);
+    if (rewrite) begin
+      change = new();
+      change.kind = JOB_CONFIG;
+      change.desc = {2'd2, 4'd9, head, 6'(urange(12, 17)), 6'd0, 1'b0, data_entry(second, 0, packet.lengths[0])};
+      packet.before_desc = change;
+    end
 
     // both cells requested next, once notified
     waited = 0;
@@ -1898,6 +1951,71 @@ module irsina_qm_tb;
       fail($sformatf("queued-word dequeue: the requests ran out before the dequeue (%0d cycles)", waited));
     scheduler.direct.delete();
     wait_idle("queued-word dequeue");
+  endtask
+
+  // Case C12 with claims. Requests to the stopped queues 301 to 304 in turn
+  // claim bank 0 in every cycle, since none of them has a request on the
+  // same queue in the three stages ahead, and a claimed bank grants nothing.
+  // c's link write and the inverted link_write of c then both reach bank 0's
+  // queue and stay there. At cycle offset after the link_write's descriptor
+  // is taken, the requests turn to queue 300, whose second request displaces
+  // the older write into the retry register. The offsets cover a load
+  // before the newer write arrives, at the edge at which it arrives and
+  // after it. c must come corrected in every trial.
+  task automatic dequeue_behind_claimed_writes(int q, int offset);
+    qm_job packet;
+    qm_job change;
+    bit [12:0] head;
+    bit [12:0] second;
+    int waited;
+
+    wait_banks(2);
+    head = take_held(0);
+    second = take_held(1);
+    for (int k = 0; k < 50; k++)
+      direct(301 + k % 4, 1);
+    wait_cycles(12);
+    writer.desc_percent = 0;
+    packet = writer.unicast(q, 2);
+    packet.cells.push_back(head);
+    packet.cells.push_back(second);
+    change = new();
+    change.kind = JOB_CONFIG;
+    change.desc = {2'd2, 4'd9, head, 6'(urange(12, 17)), 6'd0, 1'b0, data_entry(second, 0, packet.lengths[0])};
+    packet.before_desc = change;
+    waited = 0;
+    while ((writer.jobs.size() != 0 || writer.linking != null || writer.ready_jobs.size() < 2) && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 100)
+      fail("claimed-write dequeue: the link write was not taken");
+    if (offset >= 0) begin
+      writer.desc_percent = 100;
+      wait_cycles(1 + offset);
+    end
+    if (scheduler.direct.size() == 0)
+      fail("claimed-write dequeue: the claims ran out before the turn");
+    scheduler.direct.delete();
+    direct(300, 200);
+    if (offset < 0) begin
+      wait_cycles(-offset - 1);
+      writer.desc_percent = 100;
+    end
+
+    waited = 0;
+    while (scheduler.count[q] < 2 && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    wait_cycles(4);
+    scheduler.direct.push_front(q);
+    scheduler.direct.push_front(q);
+    wait_cycles(8);
+    if (waited >= 100 || scheduler.direct.size() < 100)
+      fail($sformatf("claimed-write dequeue: the requests ran out before the dequeue (%0d cycles)", waited));
+    scheduler.direct.delete();
+    wait_idle("claimed-write dequeue");
   endtask
 
   // Offers taken slowly keep the bank FIFOs that hold cells full, so they
@@ -1988,16 +2106,26 @@ module irsina_qm_tb;
     config_expect(7, 1, 0, 0, 32'hFFFF);
     wait_idle("check bit counts");
 
-    // Case C9. Both queues are brought into the cache first, because a miss
-    // holds the requests for some cycles and the banks would drain.
-    direct(300, 1);
+    // Cases C9 and C12. Both queues are in the cache first, because a miss
+    // holds the requests for some cycles and bank 0 would drain.
+    wait_pool(16);
+    stop_on_own_cell(300);
     direct(92, 1);
-    wait_idle("queued-word dequeue, empty queues");
+    wait_idle("queued-word dequeue, empty queue");
     wait_pool(16);
     spare = take_held(0);
-    for (int trial = 0; trial < 9; trial++)
-      dequeue_behind_queued_writes(92, spare);
+    for (int trial = 0; trial < 10; trial++)
+      dequeue_behind_queued_writes(92, spare, 1, 1);
+    for (int trial = 0; trial < 8; trial++)
+      dequeue_behind_queued_writes(92, spare, 0, trial % 2);
+    for (int k = 1; k <= 4; k++)
+      stop_on_own_cell(300 + k);
+    for (int offset = -6; offset <= 3; offset++)
+      dequeue_behind_claimed_writes(92, offset);
     writer.pool.push_back(spare);
+    for (int k = 0; k <= 4; k++)
+      void'(writer.config_op(6, 300 + k, 0));
+    wait_idle("bank 0 hold, flush");
 
     // a double error stops the queue until it is flushed
     wait_pool(8);
@@ -2264,6 +2392,26 @@ module irsina_qm_tb;
     return cells.size();
   endfunction
 
+  // The writer takes offers beyond its pool target until it holds a cell of
+  // each of the first banks.
+  task automatic wait_banks(int banks);
+    int waited;
+    int target;
+    int index [$];
+    target = writer.pool_target;
+    for (int bank = 0; bank < banks; bank++) begin
+      waited = 0;
+      index = writer.pool.find_first_index(x) with (x[1:0] == 2'(bank));
+      while (index.size() == 0 && waited < 2000) begin
+        writer.pool_target = writer.pool.size() + 1;
+        @(tick);
+        waited++;
+        index = writer.pool.find_first_index(x) with (x[1:0] == 2'(bank));
+      end
+    end
+    writer.pool_target = target;
+  endtask
+
   // a held cell of one bank, out of the writer's pool
   function automatic bit [12:0] take_held(int bank);
     int index [$];
@@ -2332,20 +2480,21 @@ module irsina_qm_tb;
     wait_cycles(2);
   endtask
 
-  // Same-queue requests in consecutive cycles claim every link bank, so
-  // bank 0 drains no write while a burst of them runs. With bank 0's FIFO
-  // full and its list empty, a link_write of a held cell, a refusal of that
-  // cell and a refusal of a second one leave two writes of the first cell's
-  // word queued: the link_write, and the list entry that links the cell to
-  // the second one. Three offers from bank 0 then start a pop of the first
-  // cell once the burst ends, and the pop must take the list entry. The
-  // link_write's next is the complement of the second cell, so that neither
-  // the older word nor a mix of the two gives the list's next, and a wrong
-  // head shows in the offers that follow. Other writes of bank 0 go ahead of
-  // and between the two (ahead + 1 + between at most 4, which the queue takes
-  // without refusing a push). Each trial adds an odd number of bank 0
-  // writes, so over eight trials the first write lands in every slot of the
-  // queue.
+  // Requests to the stopped queue 300 in consecutive cycles hold bank 0 (see
+  // stop_on_own_cell). With bank 0's FIFO full and its list empty, a
+  // link_write of a held cell, a refusal of that cell and a refusal of a
+  // second one leave two writes of the first cell's word queued: the
+  // link_write, and the list entry that links the cell to the second one.
+  // Three offers from bank 0 then start a pop of the first cell once the
+  // requests end, and the pop must take the list entry. The link_write's next
+  // is the complement of the second cell, so that neither the older word nor
+  // a mix of the two gives the list's next, and a wrong head shows in the
+  // offers that follow. The first write of bank 0 after the requests start
+  // waits in the retry register, so a link_write of a spare cell goes first.
+  // Other writes of bank 0 go ahead of and between the two (ahead + 1 +
+  // between at most 4, which the queue takes without refusing a push). Each
+  // trial adds an odd number of bank 0 writes, so over eight trials the first
+  // write lands in every slot of the queue.
   task automatic pop_behind_queued_write(int ahead, int between, ref bit [12:0] spare [$]);
     bit [12:0] target;
     bit [12:0] successor;
@@ -2357,17 +2506,17 @@ module irsina_qm_tb;
     empty_bank0();
     for (int k = 0; k < 8; k++)
       refuse_cell(take_held(0));
-    if ((ahead + between) % 2 == 0)
+    if ((ahead + between) % 2 != 0)
       void'(writer.config_op(9, spare[3], data_entry(0, 1, 0)));
     wait_idle("queued-word pops, refill");
     wait_cycles(20);
 
-    // writes queued behind a dequeue burst
+    // writes queued behind the requests
     target = take_held(0);
     successor = take_held(0);
-    // the claims start with the burst's second request
     direct(300, 400);
     wait_cycles(12);
+    void'(writer.config_op(9, spare[4], rand32()));
     for (int k = 0; k < ahead; k++)
       void'(writer.config_op(9, spare[k], rand32()));
     void'(writer.config_op(9, target, {~successor, 1'b0, 18'(rand32())}));
@@ -2398,7 +2547,7 @@ module irsina_qm_tb;
     end
     writer.take_all = 0;
     if (waited >= 100 || scheduler.direct.size() == 0)
-      fail($sformatf("queued-word pops: the burst ran out before the pop (%0d cycles, %0d loads)", waited, loads));
+      fail($sformatf("queued-word pops: the requests ran out before the pop (%0d cycles, %0d loads)", waited, loads));
     wait_cycles(4);
     scheduler.direct.delete();
     wait_idle("queued-word pops");
@@ -2417,9 +2566,8 @@ module irsina_qm_tb;
     writer.pool_target = 0;
     writer.take_all = 0;
     writer.take_percent = 100;
-    direct(300, 1);
-    wait_idle("queued-word pops, empty queue");
-    for (int k = 0; k < 4; k++)
+    stop_on_own_cell(300);
+    for (int k = 0; k < 5; k++)
       spare.push_back(take_held(0));
     // a failed trial would leave every later one to wait out its limits
     for (int ahead = 0; ahead <= 3; ahead++)
