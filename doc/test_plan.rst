@@ -209,9 +209,9 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        entry of a two-cell packet, with the entry that cell must have. The
        dequeue must correct it and set the corrected flag, ``corrected``
        must count 13 and ``uncorrectable`` 0, and the queue must read
-       running and empty after each packet. Case C9 follows ten times, and
-       case C12 eighteen times. A double error stops its queue: kind 3 with
-       the cell, kind 3 for every later request,
+       running and empty after each packet. Case C9 follows ten times,
+       case C12 eight times and case C13 at twelve offsets. A double error
+       stops its queue: kind 3 with the cell, kind 3 for every later request,
        ``queue_read`` shows it stopped, ``queue_flush`` restarts it. Queues
        0 to 7 are then stopped the same way and ``counter_read`` is issued
        for addresses 0 to 7, whose responses are checked; every one of the
@@ -228,7 +228,7 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
      - R6 replay, double errors, decoder of the store, check-bit
        correction on dequeue, counter reads against stopped queues,
        discard walks ended by a broken entry, round-robin offers, C9,
-       C12
+       C12, C13
    * - ``holdoff``
      - Random traffic with the reader stalling for 50 to 400 cycles at a time
        and configuration requests mixed in, whose responses must wait for the
@@ -369,6 +369,18 @@ Directed cases
        to the retry register before, at or after the edge at which the
        newer one arrives. c must come corrected every time.
      - ``ecc``
+   * - C13
+     - Queue 94 is the only member of group 5 and holds one copy x, its
+       tail, with payload cells p1, p2 and p3. p1's entry is written with
+       its end-of-packet bit inverted (flip_a 18), so the raw data from
+       which the request behind p1 takes its pointer ends the copy and finds
+       the queue taken. Requests in cycles 0 to 3 must return x, p1 with
+       the corrected flag, p2 and p3, and the descriptor of a one-cell
+       element c for queue 94 is taken in cycle -2 to 9. The third request
+       is counted by the scheduler, so it must never get kind 2. c is
+       requested after its notice, and the reader releases every cell as
+       soon as it takes it.
+     - ``ecc``
    * - C10
      - Queue 77 holds m notified cells (m = 1, 2, 3, 5), the last a one-cell
        element, and the next packet (one or three cells) has its link writes
@@ -424,7 +436,8 @@ The reached states were counted with a copy of the RTL kept outside the
 repository, in which the link bank prints every internal read whose word has
 a write in its bank's write queue, every dequeue read whose word has two
 writes in it, every dequeue read served from the retry register and every
-write loaded into the retry register. The twelve
+write loaded into the retry register, and the dequeue pipeline prints every
+request that read no cell and then got a pointer from an append. The twelve
 runs were built from that copy with the Verilator options that the sign-off
 bench check logs, on seed 1 unless said otherwise.
 
@@ -452,6 +465,9 @@ bench check logs, on seed 1 unless said otherwise.
        the same edge (C12)
      - none in the twelve runs
      - 1 in ``ecc``
+   * - request that read no cell and met an append afterwards (C13)
+     - none in the twelve runs
+     - 2 in ``ecc`` (offsets 1 and 2 on seeds 1, 5 and 10)
 
 With C8 as it was built before, on requests to the empty queue 300, no run
 printed any internal read that found a queued write, so C8 checked nothing.
@@ -488,9 +504,19 @@ write before the newer one arrives, offset -3 loads it at the edge at which
 the newer one enters the queue, and offsets -2 to 3 load it with the newer
 one already queued. Seeds 1 to 10 give the same.
 
-On seed 1 the ``ecc`` run now takes 13,551 cycles (12,384 before). Of these,
-C9 takes 547 and C12 971, measured with a scratch copy of the bench in which
-each case can be left out.
+Case C13 is there for the decision's rule that a request that read no cell
+and met an append afterwards gets kind 2 only when the appended element is
+the cell that the entry expects next (section Decision of the queue engine
+specification). Offsets 1 and 2 make the third request read no cell and
+then take c's first cell from the merge, while the entry expects p2, so the
+request must be replayed. With the dequeue decision as it was before commit
+3d8d2e5 (kind 2 for every such request), applied by hand to a copy of the
+RTL, only the ``ecc`` run fails, first with ``queue 94: descriptor kind 2,
+expected kind 0 cell 63``, and the other eleven pass.
+
+On seed 1 the ``ecc`` run now takes 14,124 cycles (12,384 before). Of these,
+C9 takes 547, C12 971 and C13 603, measured with a scratch copy of the bench
+in which each case can be left out.
 
 Scan shift simulation
 ---------------------
@@ -537,6 +563,11 @@ Not checked
   specification) is not checked. No port shows a stray configuration read
   result in the cycles after a reset, and the bench may not reach inside the
   design.
+* The hold of a released cell whose link write still waits in the append
+  pipeline (section Releases of the interface document) is reached in none
+  of the twelve runs, as a probe in a copy of the RTL showed. In C13 the
+  copy cell is released at once, but the append's link write of it always
+  leaves the pipeline first.
 * Requests to an empty queue read no link bank, so the link bank part of
   the unicast run, whose first two stretches request empty queues, bounds
   link write waits and offer gaps under such requests only in its third

@@ -2018,6 +2018,36 @@ module irsina_qm_tb;
     wait_idle("claimed-write dequeue");
   endtask
 
+  // Case C13. Queue q holds one copy x, its tail, with payload cells p1, p2
+  // and p3. p1's entry has a single-bit error in its end-of-packet bit, so
+  // the raw data that the request behind p1 takes its pointer from ends the
+  // copy, and that request reads no cell. Requests in cycles 0 to 3 must
+  // still return x, p1 (corrected), p2 and p3, while a one-cell element c is
+  // taken in cycle offset and lands around the read of the third request.
+  // That request took a request count, so it must never get kind 2. c is
+  // requested after its notice.
+  task automatic corrected_end_beside_append(int q, int group, int offset);
+    qm_job packet;
+    qm_job flip;
+    scheduler.mode = SERVE_NONE;
+    wait_pool(4);
+    packet = writer.multicast(group, 3);
+    for (int c = 0; c < 3; c++)
+      packet.cells.push_back(writer.pool.pop_front());
+    flip = new();
+    flip.kind = JOB_CONFIG;
+    flip.desc = {2'd2, 4'd9, packet.cells[0], 6'd18, 6'd0, 1'b0, data_entry(packet.cells[1], 0, packet.lengths[0])};
+    packet.before_desc = flip;
+    wait_notices();
+    wait_cycles(8);
+    void'(writer.unicast(q, 1));
+    hold_descriptor("case C13");
+    requests_beside_descriptor($sformatf("case C13, offset %0d", offset), offset, '{q, q, q, q}, 0);
+    wait_notices();
+    direct(q, scheduler.count[q]);
+    wait_idle($sformatf("case C13, offset %0d", offset));
+  endtask
+
   // Offers taken slowly keep the bank FIFOs that hold cells full, so they
   // must come from those banks in turn. With every bank holding cells the
   // bank steps by one; with cells only in banks 0 and 2 it steps by two.
@@ -2126,6 +2156,17 @@ module irsina_qm_tb;
     for (int k = 0; k <= 4; k++)
       void'(writer.config_op(6, 300 + k, 0));
     wait_idle("bank 0 hold, flush");
+
+    // case C13, the copy's cells released as soon as they are taken
+    set_group(5, '{94});
+    direct(94, 1);
+    wait_idle("case C13, group");
+    reader.delay_min = 0;
+    reader.delay_max = 0;
+    for (int offset = -2; offset <= 9; offset++)
+      corrected_end_beside_append(94, 5, offset);
+    reader.delay_min = 1;
+    reader.delay_max = 16;
 
     // a double error stops the queue until it is flushed
     wait_pool(8);
