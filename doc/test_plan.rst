@@ -709,7 +709,11 @@ Dropping the forwarding of a write drained in the cycle of a dequeue read
 fails the ``latency``, ``unicast``, ``limits`` and ``handover`` runs with or
 without these cases. Mutant 105 as placed by hand fails the ``ecc`` run on
 seeds 1 to 10. The unchanged RTL passes all twelve runs, and the ``reserve``
-and ``ecc`` runs on seeds 1 to 10.
+and ``ecc`` runs on seeds 1 to 10. The sign-off mutant check, run on the
+bench with C12 (the same draw as at ad3ae9b), gives mutant 105 as caught by
+``test=ecc``, and 30 of 30 mutants over all modules and 19 of 20 in control
+logic caught, against 18 of 20 before. Its bench check gives 2.9 s of RTL
+simulation for the twelve runs together.
 
 Mutant 92 passes all twelve runs. It makes the configuration-read flag of
 bank 2's data stage reset high, so the bank hands one configuration read
@@ -728,4 +732,5 @@ It is not part of the bench. The sign-off design check refuses it
 (``bench/inside``, the ``bind`` reaches inside the design), and the mutant
 check simulates a flattened netlist of the top without the link bank
 module, so with the checker in place mutant 92 still survived. We know of no
-test that the sign-off rules allow and that catches this mutant.
+test that the sign-off rules allow and that catches this mutant. The control
+bar (14 of 20) is met with 19.
