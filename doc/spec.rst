@@ -261,7 +261,7 @@ bank claim and the cache gate enables (review rows E1 and E2, after run 009
 placed the bank grants late), the link banks' forwarding networks (row E10,
 after runs 011 and 012), and the dequeue decision against appends in flight,
 the release hold and the banks' retry register (rows E31, E32 and E34). The RTL is
-frozen at commit 3d8d2e5. A later change of function comes as an ECO
+frozen at commit 9a5d3a1. A later change of function comes as an ECO
 (``eco/``), as a patch applied to a copy of ``rtl/`` with its own sign-off
 configuration.
 

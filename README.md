@@ -14,6 +14,15 @@ long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 The picture is run 028's final database: macros blue, standard cells green
 by density and the clock nets above the leaf buffers red.
 
+The RTL changed at commits 39e08ac to 9a5d3a1: the dequeue pipeline merges
+appends into the requests in flight and no longer replays a cell whose link
+write is still queued, the release port holds such a cell instead, and a
+dequeue read that follows one on the same queue no longer claims every link
+bank (review rows E31 to E34). The layout figures below are still those of
+run 028, made from the RTL before that change; run 029, a clean build of the
+new RTL, is not finished. The function figures (bench, latency, coverage,
+mutants) are of the new RTL.
+
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
 slack, clocks, electrical`. Main has since added a repair stage on the routed
@@ -49,7 +58,7 @@ row names another run.
 | target | specification | measured | state | source |
 |---|---|---|---|---|
 | sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.684 | met | bench `test=workload`, run 015 |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7 | met | bench `test=latency`, run 015 |
+| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, sign-off function group at 9a5d3a1 |
 | bench runs on the RTL | all pass | 15 of 15 items | met | run 015 |
 | mutants and coverage | sign-off `mutants`, `coverage` | pass; one control survivor no port can see (test plan) | met | run 015 |
 | netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
