@@ -2622,6 +2622,147 @@ module irsina_qm_tb;
       writer.pool.push_back(spare.pop_front());
   endtask
 
+  // trials of C14 that check the full release buffer
+  int buffer_checks = 0;
+
+  // Case C14. Queue q holds x, a held cell of bank 0, as its tail. Requests
+  // to the stopped queue 300 hold bank 0, and link_write of six spare bank 0
+  // cells fill its retry register and five slots of its queue, so the write
+  // ready of both lanes stays low. A one-cell element y is then appended to
+  // q, and x's link write (next y) waits in the append pipeline. Once y is
+  // notified, x is requested in the middle of the stream (its read claims
+  // bank 0 as well) and gets next y from the waiting write. The reader
+  // releases x delay cycles after the take, and the stream stops
+  // stream_cycles after x's request. With behind, queue p holds w in the
+  // same way and gets its element first, so that x's link write waits in the
+  // second entry, behind w's, and w is requested and released right after x.
+  // The release buffer is then full, and egr_rel_ready must be low at the end
+  // of the stream.
+  //
+  // From the release on, the writer takes every cell it is offered. Should
+  // x or w come back while the stream runs, it is sent at once as the first
+  // cell of a two-cell packet to queue reuse. Its link write then reaches the
+  // bank no later than the stale one of the append pipeline, which would
+  // overwrite it, so the cell would be dequeued with end of packet and the
+  // wrong next. The other cells taken are linked into one packet to the same
+  // queue after the stream. The new elements of q and p and both packets
+  // are dequeued and checked.
+  task automatic release_behind_link_write(int q, int p, int reuse, bit behind, int delay, int stream_cycles,
+                                           ref bit [12:0] spare [$]);
+    qm_job packet;
+    bit [12:0] early [$];
+    bit [12:0] taken [$];
+    int index [$];
+    int pool_before;
+    int waited;
+    int full_since;
+
+    // Bank 0 empty, so that a freed x goes to its FIFO and not to its list,
+    // whose writes wait for the bank. Twelve cells beyond the reserve, so
+    // that the writer is offered some.
+    empty_bank0();
+    for (int k = model.free_expected(); k < 28; k++)
+      refuse_cell(take_held(1 + k % 3));
+    early.push_back(take_held(0));
+    packet = writer.unicast(q, 1);
+    packet.cells.push_back(early[0]);
+    if (behind) begin
+      early.push_back(take_held(0));
+      packet = writer.unicast(p, 1);
+      packet.cells.push_back(early[1]);
+    end
+    wait_notices();
+    wait_idle("release behind a link write, tails");
+
+    // bank 0 held, both write lanes stopped
+    direct(300, 400);
+    wait_cycles(12);
+    for (int k = 0; k < 6; k++)
+      void'(writer.config_op(9, spare[k], data_entry(0, 1, 0)));
+    if (behind) begin
+      packet = writer.unicast(p, 1);
+      packet.cells.push_back(take_held(2));
+    end
+    packet = writer.unicast(q, 1);
+    packet.cells.push_back(take_held(1));
+    waited = 0;
+    while ((scheduler.count[q] < 2 || (behind && scheduler.count[p] < 2)) && waited < 200) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 200)
+      fail("release behind a link write: the elements were not notified");
+
+    // x (and w) requested and released early, offers taken meanwhile
+    reader.delay_min = delay;
+    reader.delay_max = delay;
+    if (behind)
+      scheduler.direct.push_front(p);
+    scheduler.direct.push_front(q);
+    pool_before = writer.pool.size();
+    full_since = -1;
+    for (waited = 0; waited < stream_cycles; waited++) begin
+      @(tick);
+      if (behind && full_since < 0 && model.state[early[1]] == FREE)
+        full_since = waited;
+      if (!writer.take_all && model.state[early[0]] == FREE) begin
+        pool_before = writer.pool.size();
+        writer.take_all = 1;
+      end
+      foreach (early[i]) begin
+        index = writer.pool.find_index(x) with (x == early[i]);
+        if (index.size() != 0) begin
+          writer.pool.delete(index[0]);
+          packet = writer.unicast(reuse, 2);
+          packet.cells.push_back(early[i]);
+          packet.cells.push_back(take_held(1));
+        end
+      end
+    end
+    if (scheduler.direct.size() == 0)
+      fail("release behind a link write: the requests ran out");
+
+    // x and w fill the release buffer until x's link write has gone
+    if (full_since >= 0 && waited - full_since >= 2) begin
+      buffer_checks++;
+      if (egr_rel_ready)
+        fail($sformatf("release behind a link write, delay %0d: egr_rel_ready high with x and w waiting", delay));
+    end
+    scheduler.direct.delete();
+    wait_cycles(30);
+    writer.take_all = 0;
+    reader.delay_min = 1;
+    reader.delay_max = 16;
+    while (writer.pool.size() > pool_before)
+      taken.push_front(writer.pool.pop_back());
+    if (taken.size() != 0) begin
+      packet = writer.unicast(reuse, taken.size());
+      packet.cells = taken;
+    end
+    direct(q, 1);
+    if (behind)
+      direct(p, 1);
+    wait_notices();
+    direct(reuse, scheduler.count[reuse]);
+    wait_idle($sformatf("release behind a link write, delay %0d", delay));
+  endtask
+
+  task automatic releases_behind_link_writes();
+    bit [12:0] spare [$];
+    for (int k = 0; k < 6; k++)
+      spare.push_back(take_held(0));
+    for (int behind = 0; behind <= 1; behind++)
+      for (int delay = 1; delay <= 36; delay++)
+        release_behind_link_write(310, 312, 311, behind, delay, 40, spare);
+    $display("case C14: release buffer full at the end of the requests in %0d trials", buffer_checks);
+    if (buffer_checks == 0)
+      fail("case C14: the release buffer was never full at the end of the requests");
+    empty_bank0();
+    while (spare.size() != 0)
+      writer.pool.push_back(spare.pop_front());
+    audit("release behind a link write", 0);
+  endtask
+
   // the writer holds every cell it is offered while a multicast waits
   task automatic run_reserve();
     int members [$];
@@ -2672,6 +2813,8 @@ module irsina_qm_tb;
     wait_idle("reserve copies", 1);
     offers_from_two_banks();
     pops_behind_queued_writes();
+    if (errors == 0)
+      releases_behind_link_writes();
     reset_block(4);
     writer.take_all = 0;
     traffic_queue_low = 0;
