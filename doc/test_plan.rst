@@ -264,8 +264,9 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        When the count reads 64, the writer takes 24 cells slowly, and the
        offers must alternate between banks 0 and 2, since the turn skips
        the empty banks. With the writer still holding nearly every cell,
-       case C8 then runs 80 times. A reset ends the writer's hold.
-     - case C2, round-robin offers with empty banks, C8
+       case C8 then runs 80 times, and case C14 72 times. A reset ends the
+       writer's hold.
+     - case C2, round-robin offers with empty banks, C8, C14
 
 Directed cases
 --------------
@@ -381,6 +382,28 @@ Directed cases
        requested after its notice, and the reader releases every cell as
        soon as it takes it.
      - ``ecc``
+   * - C14
+     - Queue 310 holds x, a bank 0 cell, as its tail. Requests to the
+       stopped queue 300 hold bank 0 as in C8, and six ``link_write`` of
+       spare bank 0 cells fill its retry register and five slots of its
+       write queue, so that no write lane is ready. A one-cell element y is
+       then appended to queue 310, and x's link write (next y) waits in the
+       append pipeline. After y's notice, x is requested in the middle of
+       the stream. The reader releases x 1 to 36 cycles after the take, and
+       the requests to queue 300 stop 40 cycles after x's request. In the
+       second sweep of 36, queue 312 holds w in the same way and gets its
+       element first, so x's link write waits behind w's, and w is
+       requested and released right after x. The release buffer is then
+       full, and ``egr_rel_ready`` must be low in the last cycle of the
+       requests whenever both releases were accepted two or more cycles
+       before. From x's release on, the writer takes every cell it is
+       offered. If x or w comes back while the requests run, it is sent at
+       once as the first cell of a two-cell packet to queue 311, and the
+       other cells taken are linked into one packet to queue 311 afterwards.
+       y, w's successor and both packets must be dequeued intact, no held
+       cell may be offered, and before each trial every free cell of bank 0
+       must be offered again.
+     - ``reserve``
    * - C10
      - Queue 77 holds m notified cells (m = 1, 2, 3, 5), the last a one-cell
        element, and the next packet (one or three cells) has its link writes
@@ -436,8 +459,11 @@ The reached states were counted with a copy of the RTL kept outside the
 repository, in which the link bank prints every internal read whose word has
 a write in its bank's write queue, every dequeue read whose word has two
 writes in it, every dequeue read served from the retry register and every
-write loaded into the retry register, and the dequeue pipeline prints every
-request that read no cell and then got a pointer from an append. The twelve
+write loaded into the retry register, the dequeue pipeline prints every
+request that read no cell and then got a pointer from an append, and the
+release port prints every fanout-0 release that it holds, with the cycles it
+held it and the entry of the append pipeline's link write queue that it
+matched when the hold began. The twelve
 runs were built from that copy with the Verilator options that the sign-off
 bench check logs, on seed 1 unless said otherwise.
 
@@ -468,6 +494,10 @@ bench check logs, on seed 1 unless said otherwise.
    * - request that read no cell and met an append afterwards (C13)
      - none in the twelve runs
      - 2 in ``ecc`` (offsets 1 and 2 on seeds 1, 5 and 10)
+   * - fanout-0 release held while the append pipeline holds a link write
+       of its cell (C14)
+     - none in the twelve runs
+     - 65 in ``reserve`` (1,089 cycles in all), none elsewhere
 
 With C8 as it was built before, on requests to the empty queue 300, no run
 printed any internal read that found a queued write, so C8 checked nothing.
@@ -518,6 +548,52 @@ On seed 1 the ``ecc`` run now takes 14,124 cycles (12,384 before). Of these,
 C9 takes 547, C12 971 and C13 603, measured with a scratch copy of the bench
 in which each case can be left out.
 
+Case C14 is there for the hold of a fanout-0 release whose cell's link write
+still waits in the append pipeline (section Releases of the interface
+document, hazard "freed cell written by a late port write" in section
+Hazards of the cell store specification). The append pipeline hands its
+link write on in every cycle in which the write lanes are ready, and their
+ready is one flag for all four banks, which falls while any bank's queue
+holds more than four writes. C14 therefore fills bank 0's queue while the
+requests to queue 300 hold it. x's own request reads bank 0 as well, so the
+bank drains nothing for it and stays full. x is a bank 0 cell, and bank 0's
+FIFO and list are emptied before each trial, because a released cell goes
+to its bank's FIFO only while the FIFO has room. Otherwise it goes to the
+list, whose write waits for the same bank and cannot pass the link write.
+A cell freed too early does harm only when it is used again before the
+stale write lands, which is why the writer sends x at once as the first cell
+of a new packet if it is offered.
+
+In the copy of the RTL described above, the release port held 65 releases
+in the ``reserve`` run, all of them x, and none in the other eleven runs.
+Without w, x was held in the trials with delays 1 to 32, for 1 to 32 cycles,
+the longer the earlier the release. With w, x was held in the trials with
+delays 1 to 33, for 1 to 33 cycles. In all of these but the last it matched the second entry of the
+append pipeline's queue when the hold began, and in the last only its own
+write was left. w was never held, since its write leaves first, and at the
+later delays x was released after its write had gone. ``egr_rel_ready`` was
+checked low with x and w waiting in 24 trials (delays 1 to 24 with w).
+Seeds 1 to 10 give the same.
+
+With the hold removed by hand in a copy of the RTL (``head_linking`` tied to
+0 in the release port), only the ``reserve`` run fails, on seeds 1 to 10. The
+first error on seed 1 is ``queue 311 cell 3388 eop 1 length 15, expected eop
+0 length 63``. x was freed at once, offered again while the requests ran and
+sent as the first cell of a packet to queue 311. Its old link write entered
+the bank's queue no earlier than the writer's, so x came back with next y
+and the end of packet and length of its first use, and the request after it
+got y. With only the compare against the second entry removed, the
+``reserve`` run fails on seeds 1 to 10 in the first trial with w, first with
+``release behind a link write, delay 1: egr_rel_ready high with x and w
+waiting`` and then with ``queue 311 cell 3532 eop 1 length 57, expected eop
+0 length 63``. Run one trial at a time, on seed 1 with a scratch copy of the
+bench, the trials with delays 1 to 21 without w and 1 to 24 with w fail when
+the hold is removed, and the trials with delays 1 to 24 with w when only the
+second compare is removed. At later delays x comes back too late for the
+writer's link write to reach the bank ahead of the stale one, and the buffer
+is no longer checked. The unchanged RTL passes every trial alone as well.
+The ``reserve`` run now takes 41,859 cycles on seed 1 (27,737 before).
+
 Scan shift simulation
 ---------------------
 
@@ -564,10 +640,13 @@ Not checked
   result in the cycles after a reset, and the bench may not reach inside the
   design.
 * The hold of a released cell whose link write still waits in the append
-  pipeline (section Releases of the interface document) is reached in none
-  of the twelve runs, as a probe in a copy of the RTL showed. In C13 the
-  copy cell is released at once, but the append's link write of it always
+  pipeline is reached only in C14, and only with unicast cells. A copy
+  cell, also released with fanout 0, is held in no run. In C13 the copy
+  cell is released at once, but the append's link write of it always
   leaves the pipeline first.
+* In C14 the reader has no third cell to release while the release buffer
+  is full, so a release that waits on a low ``egr_rel_ready`` is not
+  exercised there.
 * Requests to an empty queue read no link bank, so the link bank part of
   the unicast run, whose first two stretches request empty queues, bounds
   link write waits and offer gaps under such requests only in its third
