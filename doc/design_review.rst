@@ -282,7 +282,7 @@ testbench runs (``+test=NAME``) described in the test plan.
      - serious
      - Queue 77 cached and fed by the writer back to back, each notified cell requested at once, the reader ready: a request that reached the old tail just after the next element was appended was replayed while the old tail's link write waited in the append pipeline, and so was a request that had found the queue empty when an append landed before its decision; 235 of 1,733 requests came after t + 7, the worst after 17 cycles. Queue 95 requested in cycle 0 with an append, queue 96 in cycles 1 to 6: all seven descriptors came 12 cycles after their requests.
      - Appends are merged into the walk states of the requests in flight, as into the entry; a request that read no cell and then met the element that the entry expects next is answered kind 2 (it was made before the element's notice); the decision hands out a cell whose link write still waits, with the forwarded entry, and the release port holds that cell until the write has entered its bank.
-     - ``latency`` (cases C10 and C11, appended traffic on four queues with six cached queues behind, every request bounded by 7); pipeline model; on the RTL before the change the ``latency`` run gives 24 cycles
+     - ``latency`` (cases C10 and C11, appended traffic on four queues with six cached queues behind, every request bounded by 7); ``reserve`` (case C14, a release of the old tail held while its link write waits; the run fails with the hold removed); ``ecc`` (case C13); pipeline model (``pipeline_no_release_hold`` fails as expected); on the RTL before the change the ``latency`` run gives 24 cycles
    * - E32
      - serious
      - Queue 380, empty, requested in every cycle while the writer sends packets of up to 20 cells to queues 381 and 382: no cell offered for over 3,000 cycles with 8,156 cells free, and a link write waited over 3,000 cycles, because every request that followed one to the same queue claimed all four banks, even with nothing to read. A queue of 3,000 cells requested in every cycle held a link write through its whole drain.
@@ -292,12 +292,12 @@ testbench runs (``+test=NAME``) described in the test plan.
      - medium
      - With E32, a writer that builds four packets at once and takes the offered cells for them in turn gives each packet the cells of one bank. A queue of such cells requested in every cycle reads that bank in every cycle, so its write queue fills with the free-list writes of the released cells and, since the write ports take the readies of all four banks together, every link write waits for as long as the stream reads there (2,048 cycles at most).
      - None in the RTL. A single-ported bank read in every cycle has no cycle left, and giving one to its writes would delay the dequeue past t + 7. The interface states the exception.
-     - not tested; found by working the case through the specification
+     - found by working the case through the specification; case C14 in ``reserve`` holds the write lanes this way for up to 40 cycles, and no run measures a long stream of one bank's cells
    * - E34
      - medium
      - A request follows one on the same queue with the next pointer, end of packet and copy bits of that request's raw read. A corrected error in those bits makes its prediction wrong, and the replay delays it and every younger request by five cycles or more, so such requests miss t + 7 although the requirements include single-bit correction in the seven cycles. With E31, such a request that read no cell and then met an append could also have been answered kind 2 after the scheduler had counted it.
      - The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, so the wrong prediction is replayed. The delay behind a corrected error stays: the raw bypass is what lets one queue be requested in every cycle. The interface states it.
-     - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order); the latency figure is measured without errors
+     - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order; case C13, a corrected end-of-packet bit met by an append, fails on the RTL before 3d8d2e5); the latency figure is measured without errors
 
 Floorplan and clock plan
 ------------------------
