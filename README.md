@@ -57,10 +57,10 @@ row names another run.
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.684 | met | bench `test=workload`, run 015 |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, sign-off function group at 9a5d3a1 |
-| bench runs on the RTL | all pass | 15 of 15 items | met | run 015 |
-| mutants and coverage | sign-off `mutants`, `coverage` | pass; one control survivor no port can see (test plan) | met | run 015 |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, CI dry run of 9740bde |
+| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, CI dry run of 9740bde |
+| bench runs on the RTL | all pass | 15 of 15 items | met | CI dry run of 9740bde |
+| mutants and coverage | sign-off `mutants`, `coverage` | pass; 30 of 30, 19 of 20 in control logic, the survivor a reset value that no port can see (test plan) | met | CI dry run of 9740bde |
 | netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 015 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
@@ -104,12 +104,12 @@ the Debian package `rumur`.
 | `make cts`, `groute`, `route`, `final` | clock tree, global route with repair on the router's parasitics, detailed route with fill, final database with parasitics |
 | `make eco-fix` | ECO on the routed database's extraction, in two passes (`9_fix.odb`, then `9_fix2.odb` on the first pass's result and extraction): leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and, in the first pass, data nets with a sink over 54 ps split by twin drivers (data twins at half drive, pulled back towards their driver while the net that drives them reads over 48 ps, scaled by at least 1.5); in the second pass, their drivers sized up instead, and those already the largest of their family split in place; the buffers on clock gates' outputs at the centres of their loads, the gates sized for their output slew and the buffers pulled back where the largest gate reads slow; setup repaired by moves that make no net and hold repaired, both on the extraction with the changed nets estimated (`flow/spef_merge.py`) and the SDC read on the extraction; only the changed nets and the scan enable nets routed again, and the stage stops if its route leaves a violation |
 | `make vt-swap` | on `9_fix2.odb`'s extraction, with the SDC read on it, the drivers of clock nets over 38 ps at SS and the clock cells of the latest gated trees (kept within 0.5 ps of hold, then the SDC read again), then LVT cells on setup paths under 10 ps and on slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which `final` reads |
-| `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/` |
+| `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/`, with timing models of the func and shift modes at SS and FF |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
 | `make check-floorplan` | floorplan, SLVT and scan targets on a database (`CHECK_ODB=`) |
 | `make clock-report` | insertion delay, skew, port register and SRAM windows and clock slew at every corner (`CLOCK_DB=`, `SPEF=`) |
-| `make model-check` | the timing model of the views against the flat block |
+| `make model-check` | the timing models of both modes against the flat block in that mode; a port with a figure on one side only fails |
 | `make reset-sim`, `scan-sim`, `clock-share` | the four-state reset simulation, the scan shift simulation and the clock layer share |
 | `make unit-cells` | cells and area by unit from a synthesis that keeps the hierarchy |
 | `openroad -python -exit scripts/clock_share_by_net.py DB` | clock wire below M5 above the leaf buffers, by class of net |
@@ -127,7 +127,7 @@ a link to a cache folder if you like. A change of `flow/settings.tcl` or
 
 Closed: the specification (`doc/spec.rst` and its sections), the interface
 document, the review table, the full-size RTL, the testbench with its
-reference model, twelve runs and cases C1 to C9, the Murphi models, the
+reference model, twelve runs and cases C1 to C14, the Murphi models, the
 constraints of both modes and the long-life grade script, the flow scripts
 from synthesis to GDS with the density screen over the queue cache, the
 repair stage on the routed database's extraction in two passes, the
@@ -143,11 +143,10 @@ spread in runs 024, 027 and 028, and the floorplan targets since run 018.
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of 6daabed, whose CI
-inputs are those of this commit (the later commits change documents only),
-on a clean clone with an empty HOME on seven cores beside run 028 passed
-11, failed 0, in 24 minutes 16 seconds; one of 99946c3 on
-eight cores beside run 027, 11 and 0 in 24 minutes 26 seconds.
+steps after placement run side by side. A dry run of 9740bde on a clean
+clone with an empty HOME, on five cores beside run 029, passed 11, failed 0,
+in 33 minutes 28 seconds (placement at 53.1%, 88,573 cells). The commits
+after it add testbench cases C14 and later, review rows and records.
 
 Open, each with its figure in `signoff/pending`:
 
