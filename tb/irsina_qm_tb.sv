@@ -127,6 +127,14 @@ module irsina_qm_tb;
 
   longint desc_cycle = -1;
 
+  // descriptors in request order, across queues
+  bit     order_watch = 0;
+  bit [8:0] order_requests [$];
+
+  // first notice of one queue
+  int     notice_queue = -1;
+  longint notice_cycle = -1;
+
   bit     trace = 0;
   bit     offer_logging = 0;
   bit [12:0] offer_log [$];
@@ -231,6 +239,8 @@ module irsina_qm_tb;
         $display("%0d notice queue %0d cells %0d", cycle, sch_enq_queue, sch_enq_cells);
 
       if (sch_enq_valid) begin
+        if (sch_enq_queue == notice_queue && notice_cycle < 0)
+          notice_cycle = cycle;
         is_copy = model.notice(sch_enq_queue, sch_enq_cells);
         scheduler.notice(sch_enq_queue, sch_enq_cells);
         notices_seen++;
@@ -307,6 +317,8 @@ module irsina_qm_tb;
         if (trace)
           $display("%0d request queue %0d", cycle, sch_deq_queue);
         scheduler.sent();
+        if (order_watch)
+          order_requests.push_back(sch_deq_queue);
         if (counting)
           ops_requests++;
       end
@@ -346,6 +358,15 @@ module irsina_qm_tb;
             scheduler.early_cell(model.answer_queue);
           if (egr_desc_data[63:62] != 2'd1)
             credit_takes.push_back(cycle);
+          if (order_watch && egr_desc_data[63:62] != 2'd1) begin
+            if (order_requests.size() == 0)
+              fail($sformatf("descriptor %h for queue %0d without a request", egr_desc_data, egr_desc_data[61:53]));
+            else if (egr_desc_data[61:53] != order_requests[0])
+              fail($sformatf("descriptor %h for queue %0d, expected one for queue %0d in request order",
+                             egr_desc_data, egr_desc_data[61:53], order_requests[0]));
+            if (order_requests.size() != 0)
+              void'(order_requests.pop_front());
+          end
           if (trace)
             $display("%0d egress %h", cycle, egr_desc_data);
         end
@@ -663,10 +684,11 @@ module irsina_qm_tb;
     wait_cycles(2);
   endtask
 
-  // The held descriptor goes in cycle offset and the requests from cycle 0,
-  // with the scheduler serving notices at once from then on when serve is
-  // set. The descriptor must be taken in exactly that cycle.
-  task automatic requests_beside_descriptor(string what, int offset, int queues [$], bit serve);
+  // The held descriptors go from cycle offset on, one a cycle, and the
+  // requests from cycle 0, with the scheduler serving notices at once from
+  // then on when serve is set. Each descriptor must be taken in exactly its
+  // cycle.
+  task automatic requests_beside_descriptor(string what, int offset, int queues [$], bit serve, int descriptors = 1);
     longint wanted;
     if (offset < 0) begin
       writer.desc_percent = 100;
@@ -686,8 +708,8 @@ module irsina_qm_tb;
       writer.desc_percent = 100;
     end
     wait_cycles(2);
-    if (desc_cycle != wanted)
-      fail($sformatf("%s: descriptor taken in cycle %0d, intended %0d", what, desc_cycle, wanted));
+    if (desc_cycle != wanted + descriptors - 1)
+      fail($sformatf("%s: descriptor taken in cycle %0d, intended %0d", what, desc_cycle, wanted + descriptors - 1));
   endtask
 
   // Case C10. Queue q holds m notified cells, the last a one-cell element.
@@ -745,6 +767,53 @@ module irsina_qm_tb;
     if (model.watched_late != late_before)
       $display("case C11 on queues %0d and %0d: one-cell packet for %0d taken in cycle %0d, %0d requests late",
                p, r, p, offset, model.watched_late - late_before);
+  endtask
+
+  // Case C15. Queue q holds one notified cell a, its tail. Request P to q
+  // comes in cycle 0 and request F to q in cycle behind, and queue r is
+  // requested in every other cycle up to 7. The descriptor of q's next
+  // element (cells, link writes done) is taken in cycle offset. With two, a
+  // one-cell element goes ahead of it in cycle offset and it follows in the
+  // next cycle. speculative tells whether F was made before the first of
+  // their notices.
+  task automatic speculative_behind_tail(int q, int r, int behind, int cells, bit two, int offset,
+                                         output bit speculative);
+    int queues [$];
+    longint first;
+    string what;
+    scheduler.mode = SERVE_NONE;
+    wait_pool(cells + 9);
+    void'(writer.unicast(q, 1));
+    if (scheduler.count[r] < 8)
+      void'(writer.unicast(r, 8 - scheduler.count[r]));
+    wait_notices();
+    wait_cycles(6);
+    if (two)
+      void'(writer.unicast(q, 1));
+    void'(writer.unicast(q, cells));
+    hold_descriptor("case C15");
+    for (int t = 0; t < 8; t++)
+      queues.push_back(t == 0 || t == behind ? q : r);
+    what = $sformatf("case C15, %0d-cell element, F %0d behind, offset %0d", cells, behind, offset);
+    if (two)
+      what = {what, ", one-cell element ahead"};
+
+    // requests and descriptors
+    order_requests.delete();
+    order_watch = 1;
+    notice_queue = q;
+    notice_cycle = -1;
+    first = cycle + 1 + (offset < 0 ? -offset : 0);
+    requests_beside_descriptor(what, offset, queues, 0, two ? 2 : 1);
+    wait_idle(what);
+    speculative = notice_cycle >= first + behind;
+    order_watch = 0;
+    notice_queue = -1;
+
+    // The rest of q is requested only once F is answered. Until then the
+    // scheduler cannot tell whether a notified cell is still there.
+    direct(q, scheduler.count[q]);
+    wait_idle(what);
   endtask
 
   // Appended traffic. The writer feeds queue hot at full rate, and the
@@ -821,6 +890,8 @@ module irsina_qm_tb;
     int late_before;
     int ahead [$];
     int used [$];
+    int speculative;
+    bit made_before;
     bit [31:0] misses_before;
     bit [31:0] misses_after;
     for (int i = 0; i < 8; i++)
@@ -831,7 +902,7 @@ module irsina_qm_tb;
     wait_idle("group set-up");
 
     // every queue of the run is brought into the cache first
-    used = '{77, 78, 79, 80, 84, 85, 86, 87, 88, 89, 95, 96};
+    used = '{77, 78, 79, 80, 81, 82, 84, 85, 86, 87, 88, 89, 95, 96};
     used = {queues, used};
     foreach (used[i])
       void'(writer.unicast(used[i], 1));
@@ -902,6 +973,26 @@ module irsina_qm_tb;
     direct(96, scheduler.count[96]);
     wait_idle("case C11 drain");
     $display("case C11: worst latency %0d cycles, %0d requests late", model.watched_max, model.watched_late - late_before);
+    if (model.watched_max > worst_all)
+      worst_all = model.watched_max;
+
+    // case C15 on queues 81 and 82, the append swept around P's stage 4
+    late_before = model.watched_late;
+    model.watched_max = 0;
+    for (int two = 0; two <= 1; two++) begin
+      speculative = 0;
+      for (int behind = 1; behind <= 3; behind++)
+        for (int cells = 1; cells <= 3; cells += 2)
+          for (int offset = -4; offset <= 4; offset++) begin
+            speculative_behind_tail(81, 82, behind, cells, two, offset, made_before);
+            speculative += made_before;
+          end
+      $display("case C15, %0s: %0d of 54 trials with F made before the notice",
+               two ? "two elements" : "one element", speculative);
+    end
+    direct(82, scheduler.count[82]);
+    wait_idle("case C15 drain");
+    $display("case C15: worst latency %0d cycles, %0d requests late", model.watched_max, model.watched_late - late_before);
     if (model.watched_max > worst_all)
       worst_all = model.watched_max;
 
