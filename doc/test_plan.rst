@@ -101,17 +101,18 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
      - Every queue of the run first takes and returns one cell, so that it
        is cached. Eight queues filled with unicast packets and copies, then
        bursts of one to eight requests to one queue with nothing else
-       running. Then cases C10 and C11, and four stretches of 1,000 cycles in
-       which the writer feeds one queue at full rate (packets of one to three
-       cells, one to eight in the last, 20% copies in the third) and the
-       scheduler requests each of its cells in the cycle of the notice. In the last
-       three, requests to six other filled queues take the cycles in between.
+       running. Then cases C10, C11 and C15, and four stretches of 1,000
+       cycles in which the writer feeds one queue at full rate (packets of one
+       to three cells, one to eight in the last, 20% copies in the third) and
+       the scheduler requests each of its cells in the cycle of the notice. In
+       the last three, requests to six other filled queues take the cycles in
+       between.
        The reader is always ready, no configuration response is pending, and
        the miss counter must not move. Every request of the run must be
        answered by t + 7, counted from the request cycle to the first cycle
        the descriptor is valid. ``FIGURE deq_latency_cycles`` is the worst of
        them all.
-     - R6, R16, C10, C11
+     - R6, R16, C10, C11, C15
    * - ``unicast``
      - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
        requests, ready and releases; requests to queues that never held
@@ -419,6 +420,20 @@ Directed cases
        packet for queue 95 is taken in cycle -3 to 6. The seven requests get
        queue 95's old cell and six cells of queue 96, each by t + 7.
      - ``latency``
+   * - C15
+     - Queue 81 holds one notified cell a, its tail, and queue 82 at least
+       eight cells. Request P to queue 81 comes in cycle 0 and request F to
+       it one, two or three cycles later, and queue 82 is requested in every
+       other cycle up to 7. The descriptor of queue 81's next element c, of
+       one or three cells, is taken in cycle -4 to 4. In a second sweep a
+       one-cell element b goes ahead of c, its descriptor taken in cycle -4
+       to 4 and c's in the next cycle. F is made before the first of these
+       notices in 96 of the 108 trials, and may then get that element's
+       first cell or kind 2.
+       Every request must be answered by t + 7, and the descriptors must
+       leave in request order across both queues. The rest of queue 81 is
+       requested after F's answer.
+     - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
 Cache entry of the queue engine specification). With the term dropped by hand
@@ -463,8 +478,11 @@ write loaded into the retry register, the dequeue pipeline prints every
 request that read no cell and then got a pointer from an append, and the
 release port prints every fanout-0 release that it holds, with the cycles it
 held it and the entry of the append pipeline's link write queue that it
-matched when the hold began. The twelve
-runs were built from that copy with the Verilator options that the sign-off
+matched when the hold began. For C15, the dequeue pipeline of a second copy
+prints every request whose stage 4 reads the entry's tail while an append
+writes that entry at the end of the cycle, with the requests to the same
+queue that are one, two and three behind it. The twelve
+runs were built from these copies with the Verilator options that the sign-off
 bench check logs, on seed 1 unless said otherwise.
 
 .. list-table:: Reached states, seed 1
@@ -498,6 +516,11 @@ bench check logs, on seed 1 unless said otherwise.
        of its cell (C14)
      - none in the twelve runs
      - 65 in ``reserve`` (1,089 cycles in all), none elsewhere
+   * - tail read in stage 4 whose entry an append writes at the same edge,
+       with a request on the same queue two or three behind (C15)
+     - 8 (``config`` and ``limits`` 3 each, ``ecc`` and ``handover`` 1
+       each), none in ``latency``
+     - the same, and 8 in ``latency``
 
 With C8 as it was built before, on requests to the empty queue 300, no run
 printed any internal read that found a queued write, so C8 checked nothing.
@@ -594,6 +617,41 @@ writer's link write to reach the bank ahead of the stale one, and the buffer
 is no longer checked. The unchanged RTL passes every trial alone as well.
 The ``reserve`` run now takes 41,859 cycles on seed 1 (27,737 before).
 
+Case C15 is there for the clearing of the tail flag that stage 4 registers for
+stage 5 when an append lands on the request's entry at that edge (section
+Dequeue pipeline of the queue engine specification). It follows the pipeline
+model's counterexample for a flag that is not cleared (section Speculative
+request behind the tail of the protocol models). In the second copy above, a
+descriptor taken in cycle d has its append modified in cycle d + 4 and
+notified in cycle d + 5, so the offsets -4 to 4 put c's modify stage in P's
+cycles 0 to 8, and offset 0 puts it in P's stage 4. With the flag left set,
+P's stage 5 successor is taken although the append has moved the tail past a.
+F takes that successor in its stage 3 (two behind) or stage 2 (three behind),
+reads no cell and is replayed, because the entry's head is c by then. In the
+second sweep the entry's head is b when F is decided. F two behind reads no
+cell and gains c by the merge, and F three behind merges c into the taken
+state and reads c, so both are replayed. F one behind takes P's stage 4
+successor instead, and the merge gives it the first new element either way.
+
+In a copy of the RTL kept outside the repository with the flag not cleared
+(``s5_tail <= s4_tail;`` in the dequeue pipeline), built with the Verilator
+options that the sign-off bench check logs, only the ``latency`` run fails on
+seed 1, first with ``queue 81: descriptor kind 0 cell 392 for the request of
+cycle 9795 valid in cycle 9807, latency 12, expected at most 7``. Eight trials
+replay, those at offset 0 with F two or three behind, in both sweeps and with
+both sizes of c, and 44 requests come five cycles late (F and the requests to
+queue 82 behind it). This agrees with the model, which replays only at that
+offset with the request two or three behind. Seeds 1 to 10 give the same. With
+the bench before C15, the same copy passes all twelve runs. That bench
+reached the edge with a request two or three behind in the ``config``,
+``limits``, ``ecc`` and ``handover`` runs, and the copy makes one replay in
+``config`` and five in ``limits``, but latency is bounded only in the
+``latency`` run. The unchanged RTL passes all twelve runs
+with C15, and F gets kind 2 in 48 trials and a cell in the other 60. The
+``latency`` run now takes 20,566 cycles on seed 1 (14,433 before), and the
+sign-off bench check gives 3.0 s of RTL simulation for the twelve runs
+together, 0.3 s of it for the ``latency`` run.
+
 Scan shift simulation
 ---------------------
 
@@ -651,6 +709,10 @@ Not checked
   the unicast run, whose first two stretches request empty queues, bounds
   link write waits and offer gaps under such requests only in its third
   stretch (queue 380 with 3,000 cells).
+* In C15 no request to queue 81 follows F before F is answered. The bench's
+  scheduler counts a request made at a count of zero only when its answer
+  comes, so it would take such a request as backed by c's notice, which the
+  interface does not promise.
 * ``+test=smoke`` is a short bring-up check outside the twelve runs.
 
 Four-state reset simulation
