@@ -648,9 +648,10 @@ reached the edge with a request two or three behind in the ``config``,
 ``config`` and five in ``limits``, but latency is bounded only in the
 ``latency`` run. The unchanged RTL passes all twelve runs
 with C15, and F gets kind 2 in 48 trials and a cell in the other 60. The
-``latency`` run now takes 20,566 cycles on seed 1 (14,433 before), and the
-sign-off bench check gives 3.0 s of RTL simulation for the twelve runs
-together, 0.3 s of it for the ``latency`` run.
+``latency`` run now takes 20,566 cycles on seed 1 (14,433 before). Two runs
+of the sign-off bench check on the committed bench gave 3.0 s and 4.3 s of
+RTL simulation for the twelve runs together, 0.3 s and 0.4 s of it for the
+``latency`` run.
 
 Scan shift simulation
 ---------------------
