@@ -127,7 +127,7 @@ a link to a cache folder if you like. A change of `flow/settings.tcl` or
 
 Closed: the specification (`doc/spec.rst` and its sections), the interface
 document, the review table, the full-size RTL, the testbench with its
-reference model, twelve runs and cases C1 to C14, the Murphi models, the
+reference model, twelve runs and cases C1 to C15, the Murphi models, the
 constraints of both modes and the long-life grade script, the flow scripts
 from synthesis to GDS with the density screen over the queue cache, the
 repair stage on the routed database's extraction in two passes, the
@@ -146,7 +146,7 @@ floorplan check and the reset and scan simulations with their faults; the
 steps after placement run side by side. A dry run of 9740bde on a clean
 clone with an empty HOME, on five cores beside run 029, passed 11, failed 0,
 in 33 minutes 28 seconds (placement at 53.1%, 88,573 cells). The commits
-after it add testbench cases C14 and later, review rows and records.
+after it add testbench cases C14 and C15, review rows and records.
 
 Open, each with its figure in `signoff/pending`:
 
