@@ -57,10 +57,10 @@ row names another run.
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, CI dry run of 9740bde |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, CI dry run of 9740bde |
-| bench runs on the RTL | all pass | 15 of 15 items | met | CI dry run of 9740bde |
-| mutants and coverage | sign-off `mutants`, `coverage` | pass; 30 of 30, 19 of 20 in control logic, the survivor a reset value that no port can see (test plan) | met | CI dry run of 9740bde |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, sign-off function group at 44924b7 |
+| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, sign-off function group at 44924b7 |
+| bench runs on the RTL | all pass | 15 of 15 items | met | sign-off function group at 44924b7 |
+| mutants and coverage | sign-off `mutants`, `coverage` | pass; 30 of 30, 19 of 20 in control logic, the survivor a reset value that no port can see (test plan) | met | sign-off function group at 44924b7 |
 | netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass; 12,256 of 12,256 registers proved equal | met | run 015 |
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 015 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
@@ -146,7 +146,8 @@ floorplan check and the reset and scan simulations with their faults; the
 steps after placement run side by side. A dry run of 9740bde on a clean
 clone with an empty HOME, on five cores beside run 029, passed 11, failed 0,
 in 33 minutes 28 seconds (placement at 53.1%, 88,573 cells). The commits
-after it add testbench cases C14 and C15, review rows and records.
+after it add testbench cases C14 and C15, review rows and records; the
+sign-off function group (bench, coverage, mutants) passed again at 44924b7.
 
 Open, each with its figure in `signoff/pending`:
 
