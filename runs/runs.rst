@@ -358,3 +358,23 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass
      - 97,173 cells, 55.0%
      - runs/025; SIGNOFF OPEN: electrical (140 slew pins at SS, 100 at TT, 102 at FF, worst 88.0 ps); clock tree report: flop spread 49.4 ps passes, 183 clock pins over 40 ps, worst 80.0 ps; clock layer share 90.6%
+   * - 029a
+     - dequeue mend, first form (3d8d2e5): the late dequeue read into each bank's retry flag and read strobes
+     - ``make signoff`` of 3d8d2e5 from a clean clone (8 threads), stopped after placement
+     - -140.8 (placed)
+     - -2.4 (placed)
+     - not timed
+     - not routed
+     - not routed
+     - 88,824 placed cells
+     - runs/029; the dequeue loop fails at the banks' forwarding flops and macro addresses
+   * - 029
+     - dequeue mend (9a5d3a1): the late dequeue read into one flop per bank
+     - ``make signoff`` of 9a5d3a1 from a clean clone (8 threads)
+     - -0.05 (placed), -78.3 (after the tree), -54.7 (global route), -51.7 (extracted, before the ECO)
+     - 0 (placed), -0.80 (tree), -2.06 (global route)
+     - +5.4 ps at the routed database's extraction, before the ECO
+     - none
+     - 0 after the first detailed route
+     - 88,573 placed cells
+     - runs/029; the run had not reached sign-off when this row was written

@@ -1,0 +1,107 @@
+Run 029: a clean build of the dequeue mend
+==========================================
+
+Commits 39e08ac to 9a5d3a1 change the RTL of the dequeue pipeline, the link
+banks and the release port (review rows E31, E32 and E34). Run 029 builds
+that RTL from a clean clone, the first clean build since run 016, with the
+flow of run 028 unchanged: ``make signoff THREADS=8`` from a clean clone with
+an empty HOME, pinned to cores 0 to 7, beside testbench, model and flow runs on
+the other cores.
+
+Placement of the first form
+---------------------------
+
+The clone of 3d8d2e5 (run 029a) placed with the dequeue loop missing by
+141 ps after repair (``6_repair.rpt``), against +1.5 ps in run 015::
+
+  worst slack max -140.85
+  Startpoint: u_store.u_bank2.u_sram.u_macro
+  Endpoint: u_store.u_bank3.data_deq_retry$_DFF_P_
+
+All 39 failing endpoints were the banks' forwarding flops and macro
+address pins, from bank 2's read data through the raw bypass. That form let
+the late dequeue read reach the retry register's valid flag and the internal
+reads' data strobes of every bank, and forwarded a write drained in the
+address cycle through an eight-way select after the compare. Commit 9a5d3a1
+registers the dequeue read once in each bank, derives the retry flag and the
+strobes from that flip-flop, and forwards the drained write from its queue
+slot, which the lanes cannot load again in that cycle. The run was stopped
+and started again at 9a5d3a1.
+
+Stages
+------
+
+Times in seconds at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time, s
+     - WNS, ps
+     - TNS, ns
+     - notes
+   * - synthesis, floorplan, grid, scan
+     - 79, 15, 111, 16
+     -
+     -
+     - 26,945 um2 synthesized; die 298.4 x 214.4 um, 63,960 um2, planned utilization 52.8%
+   * - global placement, repair, detailed placement
+     - 869, 205, 85
+     - -0.05
+     - 0
+     - 88,573 cells (run 015: 85,482), 796 SLVT
+   * - clock tree
+     - 1,115
+     - -78.3
+     - -0.80
+     - 2,573 hold buffers; 40 endpoints, worst at bank 3's macro address (run 015: -14.3 ps)
+   * - global route
+     - 1,449
+     - -54.7
+     - -2.06
+     - no overflow; 282 endpoints after the repair on the router's parasitics (run 015: -18.8 ps)
+   * - detailed route
+     - 3,922
+     -
+     -
+     - 45,094, 11,605, 9,304, 621, 98, 10, 9, 9 and 0 violations in nine passes
+   * - extraction for the ECO
+     - 88
+     - -51.7
+     -
+     - hold +5.4 ps; 2,754 data and 1,057 clock pins over their limits at SS, worst leaf clock slew 72.9 ps (run 016: setup -30.5 ps, 2,283 and 751 pins)
+
+The stages from the clock tree on took longer than in run 015 (clock tree
+1,115 s against 472 s, detailed route 3,922 s against 2,265 s), with the
+other seven cores busy with the testbench, the models and a CI dry run.
+
+From the clock tree on, the dequeue loop reads 60 to 80 ps slower than in run
+015 at the same stages. After the tree the worst path starts at the append
+pipeline's link write queue, goes through the stage 4 link compare, the raw
+bypass and the pointer select, and ends at bank 3's macro address; its
+launching flop's clock arrives 88 ps after the macro's (``7_cts.rpt``)::
+
+  worst slack max -79.70
+  Startpoint: u_queue.u_append.queue_cell[5]$_DFFE_PP_
+  Endpoint: u_store.u_bank3.u_sram.u_macro
+
+First ECO pass
+--------------
+
+The pass split 1,385 data nets and 490 leaf clock nets, sized 96 clock
+gates, and its setup repair reached +10.3 ps on the session's parasitics
+(the changed nets estimated, ``logs/9_fix.log``)::
+
+  eco before: setup -51.7 ps, hold 5.4 ps, 2754 data and 1057 clock pins over their slew limit at SS, worst leaf clock slew 72.9 ps at SS
+  eco after the splits (changed nets on the estimate): setup -51.7 ps, hold -18.1 ps, 247 data and 0 clock pins over their slew limit at SS, worst leaf clock slew 34.9 ps at SS
+      final |      38 |     117 |        0 |      0 |    80 |    -0.0% |   10.337 |    -1075.6 |        0.0 |      0 | u_queue.u_cache.g_entry\[0\].u_head_gate.u_icg/ENA
+
+It routed 7,055 nets again. The first detailed route went from 58,456 to
+5,381 violations and stopped with DRT-1231 on two pins of the link write
+queue and the dequeue's stage 5; the stage cleared those wires and routed
+again, as it is written to.
+
+When this record was written, the first ECO pass's second detailed route was
+running. Nothing after it has been run yet, and no sign-off group has been
+judged on run 029.
