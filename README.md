@@ -167,6 +167,12 @@ Open, each with its figure in `signoff/pending`:
 - The clock layer share (90.6%).
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
+- Two limits of the dequeue pipeline, stated in the interface and in review
+  rows E33 and E34: a stream of requests in consecutive cycles to a queue
+  whose cells all lie in one link bank holds every link write for as long as
+  it reads there, and a corrected error in the bits that a following request
+  takes before correction delays that request and every later one past
+  t + 7.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
 Figures in this file come from run 028 (runs/025) unless a row names
