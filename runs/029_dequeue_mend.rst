@@ -97,11 +97,42 @@ gates, and its setup repair reached +10.3 ps on the session's parasitics
   eco after the splits (changed nets on the estimate): setup -51.7 ps, hold -18.1 ps, 247 data and 0 clock pins over their slew limit at SS, worst leaf clock slew 34.9 ps at SS
       final |      38 |     117 |        0 |      0 |    80 |    -0.0% |   10.337 |    -1075.6 |        0.0 |      0 | u_queue.u_cache.g_entry\[0\].u_head_gate.u_icg/ENA
 
-It routed 7,055 nets again. The first detailed route went from 58,456 to
-5,381 violations and stopped with DRT-1231 on two pins of the link write
-queue and the dequeue's stage 5; the stage cleared those wires and routed
-again, as it is written to.
+It routed 7,055 nets again (1,006 of them scan enable nets that it had not
+changed, routed again since run 027), with the wires of 4,889 cleared. The
+first detailed route went from 58,456 to 5,381 violations and stopped with
+DRT-1231 on two pins of the link write queue and the dequeue's stage 5; the
+stage cleared those wires and routed again, as it is written to. The second
+route went 62,439, 9,419, 6,960 and then stayed at 4,016 violations, and the
+stage stopped on its own route check after 5,877 s::
 
-When this record was written, the first ECO pass's second detailed route was
-running. Nothing after it has been run yet, and no sign-off group has been
-judged on run 029.
+  FLOW FAIL: eco: the detailed route ended with 4016 violations (9_fix_drc.rpt)
+
+Of the 4,016 markers, 2,393 are on M2 and 693 on M3 (1,851 end-of-line
+keep-outs, 988 shorts, 497 spacing), 3,127 lie in the north-west between
+x = 30 and 150 um and y = 130 and 210 um, where the queue cache and its gated
+trees are, and 1,430 name a net that the ECO made. Run 023's first pass,
+which split 1,266 data nets of run 016's placement (85,482 cells), routed to
+0 in six passes from 51,417. Run 029 placed 3,091 cells more at a planned
+utilization of 52.8% (run 015: 52.2%), since the die is held at its
+64,000 um2 limit, and the pass split 1,385 data nets and 490 leaf clock nets
+into that denser region.
+
+.. image:: 029_route_layout.png
+
+The picture is the routed database before the ECO (``9_route.odb``, ``make
+layout-image``): macros blue, standard cells green by density, clock nets
+above the leaf buffers red.
+
+The run ends here. Nothing after the first ECO pass was run, so run 029 has
+no final database, no sign-off verdict and none of the project's checks on a
+final database. Setup, slew and the clock figures above are those of the
+routed database before the ECO and of the ECO session's own estimate.
+
+What comes next:
+
+- Space in the cache region for the ECO's cells: the retry register holds a
+  drained write's 39-bit code in each bank, which a retry that keeps the
+  write in its queue would not need, and the ECO can leave data nets in that
+  region to sizing alone, as its second pass does.
+- The dequeue loop after the clock tree: its launching flops in the append
+  pipeline get their clock 88 ps after the link banks' macros.

@@ -370,11 +370,11 @@ otherwise. Hold is not timed before the clock tree.
      - runs/029; the dequeue loop fails at the banks' forwarding flops and macro addresses
    * - 029
      - dequeue mend (9a5d3a1): the late dequeue read into one flop per bank
-     - ``make signoff`` of 9a5d3a1 from a clean clone (8 threads)
+     - ``make signoff`` of 9a5d3a1 from a clean clone (8 threads), stopped by the first ECO pass
      - -0.05 (placed), -78.3 (after the tree), -54.7 (global route), -51.7 (extracted, before the ECO)
      - 0 (placed), -0.80 (tree), -2.06 (global route)
      - +5.4 ps at the routed database's extraction, before the ECO
      - none
-     - 0 after the first detailed route
+     - 0 after the first detailed route; 4,016 after the first ECO pass's route, which stopped the stage
      - 88,573 placed cells
-     - runs/029; the run had not reached sign-off when this row was written
+     - runs/029; stopped in the first ECO pass (its route check), no final database and no sign-off
