@@ -18,10 +18,16 @@ The RTL changed at commits 39e08ac to 9a5d3a1: the dequeue pipeline merges
 appends into the requests in flight and no longer replays a cell whose link
 write is still queued, the release port holds such a cell instead, and a
 dequeue read that follows one on the same queue no longer claims every link
-bank (review rows E31 to E34). The layout figures below are still those of
-run 028, made from the RTL before that change; run 029, a clean build of the
-new RTL, is not finished. The function figures (bench, latency, coverage,
-mutants) are of the new RTL.
+bank (review rows E31 to E34). Run 029 (runs/029), a clean build of
+9a5d3a1, placed the new RTL at -0.05 ps (88,573 cells, 63,960 um2 die,
+planned utilization 52.8%) and routed it clean, with setup at -51.7 ps on
+the extraction before the ECO. The first ECO pass then stopped the run: its
+detailed route ended at 4,016 violations, most of them in the queue cache
+region. **The new RTL therefore has no final database and no sign-off
+verdict.** The layout figures below are still those of run 028, made from
+the RTL before that change, and the pending rows carry them with that
+label. The function figures (bench, latency, coverage, mutants) are of the
+new RTL.
 
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
@@ -150,6 +156,12 @@ after it add testbench cases C14 and C15, review rows and records; the
 sign-off function group (bench, coverage, mutants) passed again at 44924b7.
 
 Open, each with its figure in `signoff/pending`:
+
+- The layout and sign-off of the RTL of 9a5d3a1. Run 029 stopped in the
+  first ECO pass with 4,016 route violations, 3,127 of them in the queue
+  cache region, where the denser placement (3,091 cells more than run 015)
+  took the pass's data and clock splits (runs/029 says what comes next).
+  The rows below are run 028's, of the RTL before the change.
 
 - Data slew, 140 pins over 60 ps at SS, 100 at TT, 102 at FF (run 024: 173,
   100, 92), worst 88.0 ps. Most lie on nets of the largest buffers
