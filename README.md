@@ -155,7 +155,8 @@ in 33 minutes 28 seconds (placement at 53.1%, 88,573 cells). The commits
 after it add testbench cases C14 and C15, review rows and records; the
 sign-off function group (bench, coverage, mutants) passed again at 44924b7.
 
-Open, each with its figure in `signoff/pending`:
+Open (each item after the first has its row and figure in
+`signoff/pending`):
 
 - The layout and sign-off of the RTL of 9a5d3a1. Run 029 stopped in the
   first ECO pass with 4,016 route violations, 3,127 of them in the queue
