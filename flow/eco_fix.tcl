@@ -318,6 +318,20 @@ foreach line [split $report "\n"] {
 if {$unparsed > 0} {
   fail "eco: $unparsed slew report lines not parsed"
 }
+# The cache square is the region that global placement screens. Run 029's
+# first pass ended its route at 4,016 violations, most of them here, on the
+# bands of the cache's gated clock trees. A data net driven from inside the
+# square is left to the second pass, which sizes its driver.
+set head_table [$block findInst u_queue.u_tables.u_head_table.u_macro]
+set bank0 [$block findInst u_store.u_bank0.u_sram.u_macro]
+set cache_square [list [expr {[[$head_table getBBox] xMax] + round($pin_face_clearance * $dbu)}] \
+  [expr {round($cache_screen_south * $dbu)}] [[$bank0 getBBox] xMin] [[$block getCoreArea] yMax]]
+proc in_cache_square {inst} {
+  lassign $::cache_square x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
 set data_splits {}
 set data_skipped [dict create]
 dict for {name slew} $data_worst {
@@ -348,6 +362,10 @@ dict for {name slew} $data_worst {
   set wire [expr {$slew - $own}]
   set room [expr {max($eco_data_slew_target - $own, 5.0)}]
   set parts [expr {min(4, max(2, int(ceil(sqrt(max($wire, 0.0) / $room)))))}]
+  if {$eco_split_data && [in_cache_square $driver]} {
+    dict incr data_skipped "cache square"
+    continue
+  }
   lappend data_splits $net $parts
 }
 set second_pass_nets {}
