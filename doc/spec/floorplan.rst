@@ -764,7 +764,11 @@ extraction into ``9_fix2.odb`` (the second pass, below). Each pass:
      an inverter, in two to four: as many as would bring the wire's part of
      the slew (the sink's slew less the driver's own) to 48 ps if it went
      with the square of the wire length. Nets with one sink, nets driven
-     by flops or logic and nets on ports are not split. A repeater of the
+     by flops or logic, nets on ports and nets driven from inside the cache
+     square (the region that global placement screens) are not split; the
+     second pass sizes the drivers of the last. In run 029 the first pass
+     still split inside the square, and its route ended at 4,016 violations,
+     most of them on the bands of the cache's gated clock trees. A repeater of the
      driver's cell half-way on the one-sink nets was tried and dropped: on
      the worst setup path it added 42 ps that the setup repair could not
      see. In run 017, on run 016's routed
