@@ -128,6 +128,10 @@ no final database, no sign-off verdict and none of the project's checks on a
 final database. Setup, slew and the clock figures above are those of the
 routed database before the ECO and of the ECO session's own estimate.
 
+Commit c382f3b leaves the data nets driven from inside the cache square to
+the second pass, and run 030 takes run 029's routed database and extraction
+through ``make signoff THREADS=12`` with it, pinned to cores 0 to 11.
+
 What comes next:
 
 - Space in the cache region for the ECO's cells: the retry register holds a

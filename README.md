@@ -23,8 +23,10 @@ bank (review rows E31 to E34). Run 029 (runs/029), a clean build of
 planned utilization 52.8%) and routed it clean, with setup at -51.7 ps on
 the extraction before the ECO. The first ECO pass then stopped the run: its
 detailed route ended at 4,016 violations, most of them in the queue cache
-region. **The new RTL therefore has no final database and no sign-off
-verdict.** The layout figures below are still those of run 028, made from
+region. Commit c382f3b leaves the data nets driven from inside the cache
+square to the second pass, and run 030 takes run 029's routed database
+through the ECO with it (12 threads); its result is not in this file. **The
+new RTL therefore has no final database and no sign-off verdict.** The layout figures below are still those of run 028, made from
 the RTL before that change, and the pending rows carry them with that
 label. The function figures (bench, latency, coverage, mutants) are of the
 new RTL.
