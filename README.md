@@ -9,10 +9,11 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 028: macros blue, cells green, clock trunk red](runs/028_final_layout.png)
+![routed database of run 029: macros blue, cells green, clock trunk red](runs/029_route_layout.png)
 
-The picture is run 028's final database: macros blue, standard cells green
-by density and the clock nets above the leaf buffers red.
+The picture is run 029's routed database, the RTL of this commit before the
+ECO: macros blue, standard cells green by density and the clock nets above
+the leaf buffers red.
 
 The RTL changed at commits 39e08ac to 9a5d3a1: the dequeue pipeline merges
 appends into the requests in flight and no longer replays a cell whose link
@@ -26,8 +27,9 @@ detailed route ended at 4,016 violations, most of them in the queue cache
 region. Commit c382f3b leaves the data nets driven from inside the cache
 square to the second pass, and run 030 takes run 029's routed database
 through the ECO with it (12 threads); its result is not in this file. **The
-new RTL therefore has no final database and no sign-off verdict.** The layout figures below are still those of run 028, made from
-the RTL before that change, and the pending rows carry them with that
+new RTL therefore has no final database and no sign-off verdict.** The
+layout figures below are still those of run 028, made from the RTL before
+that change, and the pending rows carry them with that
 label. The function figures (bench, latency, coverage, mutants) are of the
 new RTL.
 
@@ -39,9 +41,9 @@ The figures below are those of **run 028** (runs/025): `make signoff` at
 commit 6daabed, started from run 023's outputs up to the first ECO pass's
 extraction; run 023 (runs/023) built those from run 016's outputs up to the
 detailed route, whose inputs have not changed since run 016's clean build
-(runs/017, runs/018 and runs/023 say how). The commits after 6daabed change
-documents only, so the flow at this commit is the one that run 028 ran
-from its second ECO pass on. The block is **not signed off**. Run 028's
+(runs/017, runs/018 and runs/023 say how). The flow of 6daabed is this
+commit's but for the first ECO pass's cache square (c382f3b) and the views'
+shift models. The block is **not signed off**. Run 028's
 verdict was `SIGNOFF OPEN irsina_qm (not signed off): 27 passed; open:
 electrical`. Routing, DRC, LVS, setup (+10.8 ps at SS) and hold (+7.5 ps at
 FF) at every corner in both modes, the clock group (clock slew at the
@@ -55,8 +57,8 @@ fails. Each miss stands in `signoff/pending` with its figure and cause. Run
 024 (runs/024), the threshold stage's changes alone, was the first to pass
 setup and the flop spread.
 
-The RTL was frozen again at commit a022b3a, with the latest mark of review
-row E10 in `rtl/`, and is unchanged since.
+The RTL is frozen at commit 9a5d3a1 (specification, section RTL freeze);
+run 028's RTL is that of commit a022b3a.
 
 ## Targets and results
 
