@@ -153,11 +153,12 @@ spread in runs 024, 027 and 028, and the floorplan targets since run 018.
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of 9740bde on a clean
-clone with an empty HOME, on five cores beside run 029, passed 11, failed 0,
-in 33 minutes 28 seconds (placement at 53.1%, 88,573 cells). The commits
-after it add testbench cases C14 and C15, review rows and records; the
-sign-off function group (bench, coverage, mutants) passed again at 44924b7.
+steps after placement run side by side. A dry run of 07aa403, whose CI
+inputs are those of this commit (the later commits change documents and
+records only), on a clean clone with an empty HOME on three cores beside run
+030, passed 11, failed 0, in 31 minutes 20 seconds (placement at 53.1%,
+88,573 cells); one of 9740bde on five cores beside run 029, 11 and 0 in 33
+minutes 28 seconds.
 
 Open (each item after the first has its row and figure in
 `signoff/pending`):
