@@ -129,8 +129,22 @@ final database. Setup, slew and the clock figures above are those of the
 routed database before the ECO and of the ECO session's own estimate.
 
 Commit c382f3b leaves the data nets driven from inside the cache square to
-the second pass, and run 030 takes run 029's routed database and extraction
-through ``make signoff THREADS=12`` with it, pinned to cores 0 to 11.
+the second pass. Run 030 took run 029's routed database and extraction
+through ``make signoff THREADS=12`` with it, pinned to cores 0 to 11. The
+pass split 665 data nets (720 left to the second pass) and the same 490 leaf
+clock nets, and routed 5,201 nets again with the wires of 3,757 cleared. Its
+route went 42,215 and 3,170, stopped with DRT-1231 on the same two pins as
+run 029's (``u_queue.u_append.queue_word[0]`` SI and
+``u_queue.u_dequeue.s5_link_word[2]`` D), and the second attempt went
+44,503, 5,428, 4,076, 2,363, 2,286 and then stayed at 2,282 for 25 passes::
+
+  FLOW FAIL: eco: the detailed route ended with 2282 violations (9_fix_drc.rpt)
+
+Of the 2,282 markers, 1,349 are on M2 (882 end-of-line keep-outs, 616
+shorts), 1,397 lie in the cache region and 698 name a net that the ECO made.
+The square's data splits were about half of what the route could not place,
+so the other half lies with the leaf clock splits on the gated trees' bands
+and with the denser placement itself.
 
 What comes next:
 

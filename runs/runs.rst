@@ -378,3 +378,13 @@ otherwise. Hold is not timed before the clock tree.
      - 0 after the first detailed route; 4,016 after the first ECO pass's route, which stopped the stage
      - 88,573 placed cells
      - runs/029; stopped in the first ECO pass (its route check), no final database and no sign-off
+   * - 030
+     - as 029; the first ECO pass leaves data nets driven from inside the cache square to the second pass (c382f3b)
+     - ``make signoff`` of c382f3b from run 029's outputs up to ``9_route.spef`` (12 threads), stopped by the first ECO pass
+     - -51.7 (extracted, before the ECO), +10.3 (the ECO session's estimate after its setup repair)
+     -
+     - -18.1 ps in the ECO session before its hold repair
+     - none
+     - 2,282 after the first ECO pass's route, which stopped the stage
+     - 88,573 placed cells
+     - runs/029; 1,397 of the markers in the cache region; no final database and no sign-off

@@ -25,9 +25,10 @@ planned utilization 52.8%) and routed it clean, with setup at -51.7 ps on
 the extraction before the ECO. The first ECO pass then stopped the run: its
 detailed route ended at 4,016 violations, most of them in the queue cache
 region. Commit c382f3b leaves the data nets driven from inside the cache
-square to the second pass, and run 030 takes run 029's routed database
-through the ECO with it (12 threads); its result is not in this file. **The
-new RTL therefore has no final database and no sign-off verdict.** The
+square to the second pass; run 030 took run 029's routed database through
+the ECO with it (12 threads), and its route stopped at 2,282 violations,
+1,397 of them in the cache region (runs/029). **The new RTL therefore has
+no final database and no sign-off verdict.** The
 layout figures below are still those of run 028, made from the RTL before
 that change, and the pending rows carry them with that
 label. The function figures (bench, latency, coverage, mutants) are of the
@@ -166,7 +167,9 @@ Open (each item after the first has its row and figure in
 - The layout and sign-off of the RTL of 9a5d3a1. Run 029 stopped in the
   first ECO pass with 4,016 route violations, 3,127 of them in the queue
   cache region, where the denser placement (3,091 cells more than run 015)
-  took the pass's data and clock splits (runs/029 says what comes next).
+  took the pass's data and clock splits; run 030, without the data splits
+  in the cache square, stopped there at 2,282 (runs/029 says what comes
+  next).
   The rows below are run 028's, of the RTL before the change.
 
 - Data slew, 140 pins over 60 ps at SS, 100 at TT, 102 at FF (run 024: 173,
