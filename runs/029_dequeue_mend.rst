@@ -142,9 +142,10 @@ run 029's (``u_queue.u_append.queue_word[0]`` SI and
 
 Of the 2,282 markers, 1,349 are on M2 (882 end-of-line keep-outs, 616
 shorts), 1,397 lie in the cache region and 698 name a net that the ECO made.
-The square's data splits were about half of what the route could not place,
-so the other half lies with the leaf clock splits on the gated trees' bands
-and with the denser placement itself.
+Leaving those splits out took the markers from 4,016 to 2,282. The rest has
+not been traced: the leaf clock splits on the gated trees' bands and the
+denser placement itself are the candidates, and the two pins that DRT-1231
+names in both runs are the first to read.
 
 What comes next:
 
