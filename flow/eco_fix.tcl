@@ -1085,10 +1085,10 @@ proc eco_global_route {} {
 
 # The detailed route; returns the pins that DRT-1231 names, or an empty
 # list when the route ended. Any other stop fails the stage.
-proc eco_detailed_route {} {
+proc eco_detailed_route {{end_iter 30}} {
   global out_dir eco_to
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/${eco_to}_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/${eco_to}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     return {}
@@ -1100,10 +1100,57 @@ proc eco_detailed_route {} {
   return $pins
 }
 
+# The detailed route must end clean: run 026's ended its passes with 476
+# violations, and the stage went on without a word.
+proc route_violations {} {
+  global out_dir eco_to
+  set path $out_dir/${eco_to}_drc.rpt
+  if {![file exists $path]} {
+    fail "eco: the detailed route wrote no report $path"
+  }
+  set stream [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+# Every wire goes before the detailed route where the kept wires stop it
+# from converging. With the kept wires, the first pass's route on run
+# 029's database (the RTL of 9a5d3a1, 5,201 nets to route again) fell to
+# 4,016 violations by its fifth pass and then stayed there through pass 30;
+# run 030, with fewer splits in the cache square, stayed at 2,282 from its
+# fifth pass on. Both counts were mostly M2 end-of-line keep-outs, shorts
+# and spacing between kept and new wires in the cache region. Run 029's
+# own detailed route of every net on its guides had ended clean, so the
+# first pass now clears every wire before its detailed route, which then
+# routes the whole block on the guides: the first global route's for the
+# nets that the ECO left alone, the ECO's for the others. The second pass,
+# which changes fewer nets, first routes with the kept wires for
+# eco_kept_passes passes (both stalls had set in by the fifth) and, if
+# violations are left, clears every wire and routes the whole block on
+# the guides.
+proc clear_all_wires {} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+set eco_route_whole [expr {$eco_to eq "9_fix"}]
+set eco_kept_passes 8
 pin_access
 eco_global_route
+if {$eco_route_whole} {
+  puts "eco: wires of all [clear_all_wires] nets cleared, the detailed route runs on the guides"
+  if {[llength [set stuck [eco_detailed_route]]] > 0} {
+    fail "eco: the detailed route of every net stopped with DRT-1231 on [join $stuck {, }]"
+  }
+} else {
 set attempt 1
-while {[llength [set stuck [eco_detailed_route]]] > 0} {
+while {[llength [set stuck [eco_detailed_route $eco_kept_passes]]] > 0} {
   puts "eco: detailed route attempt $attempt stopped with DRT-1231 on [join $stuck {, }]"
   if {$attempt >= $eco_route_attempts} {
     set cleared 0
@@ -1138,20 +1185,15 @@ while {[llength [set stuck [eco_detailed_route]]] > 0} {
   }
   incr attempt
 }
-
-# The detailed route must end clean: run 026's ended its passes with 476
-# violations, and the stage went on without a word.
-proc route_violations {} {
-  global out_dir eco_to
-  set path $out_dir/${eco_to}_drc.rpt
-  if {![file exists $path]} {
-    fail "eco: the detailed route wrote no report $path"
+if {[set violations [route_violations]] > 0} {
+  puts "eco: the detailed route with the kept wires ended its $eco_kept_passes passes with $violations violations"
+  puts "eco: wires of all [clear_all_wires] nets cleared, the detailed route runs on the guides"
+  if {[llength [set stuck [eco_detailed_route]]] > 0} {
+    fail "eco: the detailed route of every net stopped with DRT-1231 on [join $stuck {, }]"
   }
-  set stream [open $path]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
 }
+}
+
 if {[set violations [route_violations]] > 0} {
   fail "eco: the detailed route ended with $violations violations (${eco_to}_drc.rpt)"
 }
