@@ -320,8 +320,16 @@ if {$unparsed > 0} {
 }
 # The cache square is the region that global placement screens. Run 029's
 # first pass ended its route at 4,016 violations, most of them here, on the
-# bands of the cache's gated clock trees. A data net driven from inside the
-# square is left to the second pass, which sizes its driver.
+# bands of the cache's gated clock trees, and with eco_skip_cache_square a
+# data net driven from inside the square is left to the second pass, which
+# sizes its driver. That was written for a route that kept the wires of the
+# nets that the pass left alone. Since the first pass routes every net on
+# the guides, it is off: in run 031, with it on, the first pass's route of
+# every net ended clean in eight passes, but 720 nets went to the second
+# pass, which found 1,722 data pins over their limit at SS on the first
+# pass's extraction, sized 875 drivers and left 659 of 919 nets over on its
+# estimate; 1,161 pins stayed over after the threshold-voltage swaps.
+set eco_skip_cache_square 0
 set head_table [$block findInst u_queue.u_tables.u_head_table.u_macro]
 set bank0 [$block findInst u_store.u_bank0.u_sram.u_macro]
 set cache_square [list [expr {[[$head_table getBBox] xMax] + round($pin_face_clearance * $dbu)}] \
@@ -362,7 +370,7 @@ dict for {name slew} $data_worst {
   set wire [expr {$slew - $own}]
   set room [expr {max($eco_data_slew_target - $own, 5.0)}]
   set parts [expr {min(4, max(2, int(ceil(sqrt(max($wire, 0.0) / $room)))))}]
-  if {$eco_split_data && [in_cache_square $driver]} {
+  if {$eco_split_data && $eco_skip_cache_square && [in_cache_square $driver]} {
     dict incr data_skipped "cache square"
     continue
   }
