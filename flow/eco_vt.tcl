@@ -416,12 +416,16 @@ puts [format "vt swap: %d clock cells to SLVT in all, late clock arrival spread 
 # hold at FF by less than 0.05 ps (2.8 ps before and after), and were all
 # undone, and the flop spread at sign-off's extraction was 73.6 ps against
 # the specification's 62.5 ps.
+# The floor undoes them only where they also make hold worse: in run 031,
+# 168 clock swaps took the spread from 87.4 ps to 62.3 ps and the worst hold
+# at FF from -0.10 ps to +0.10 ps, and the floor alone undid them all, so
+# that the flop spread at sign-off read 98.7 ps.
 set clock_hold_tolerance 0.5
 set clock_hold_floor 1.0
 foreach index {0 1} {
   set hold_after [lindex $hold_clock_after $index]
   set hold_before [lindex $hold_clock_before $index]
-  if {$hold_after < min($hold_margin, $hold_before - $clock_hold_tolerance) || $hold_after < $clock_hold_floor} {
+  if {$hold_after < min($hold_margin, $hold_before - $clock_hold_tolerance) || ($hold_after < $clock_hold_floor && $hold_after < $hold_before)} {
     foreach inst $clock_swaps {
       $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
       incr slvt -1
