@@ -1,0 +1,120 @@
+Runs 031 and 032: the first ECO pass routes every net on the guides
+===================================================================
+
+Runs 029 and 030 (runs/029) stopped in the first ECO pass on the RTL of
+9a5d3a1: its detailed route, which kept the wires of the nets that the pass
+left alone, fell to 4,016 and 2,282 violations by its fifth pass and stayed
+there to its thirtieth. Run 029's own detailed route of every net on its
+guides, before the ECO, had ended clean in nine passes. Commit 3494799
+makes the first pass clear every wire after its global route, so that the
+detailed router routes the whole block on the guides (the first global
+route's for the nets that the ECO left alone, the ECO's for the others).
+The second pass routes with the kept wires for eight passes and falls back
+to the same whole-block route if violations are left.
+
+Run 031
+-------
+
+``make signoff THREADS=12`` of 3494799 in the clone of run 029, from run
+029's outputs up to ``9_route.spef`` (the RTL of 9a5d3a1, whose inputs are
+unchanged since run 029), empty HOME, pinned to cores 0 to 11, beside a CI
+dry run on cores 12 to 14; from the views on, pinned to cores 0 to 7 beside
+run 032. The first pass still leaves the data nets driven from inside the
+cache square to the second pass (c382f3b).
+
+Times in seconds at 12 threads (``logs/times.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time, s
+     - notes
+   * - ECO, first pass
+     - 2,537
+     - 665 data nets split (720 in the cache square left to the second
+       pass), 490 leaf clock nets split, 96 clock gates sized; setup repair
+       to +10.3 ps on the session's parasitics, 170 hold buffers; 2,663
+       cells added, resized or moved; the wires of all 94,564 nets cleared;
+       detailed route 42,131, 9,917, 7,833, 241, 28, 5, 5 and 0 violations
+       in eight passes (24 minutes 44 seconds)
+   * - extraction, ECO second pass
+     - 59, 1,554
+     - before: setup -4.3 ps, hold -13.4 ps, 1,722 data pins and 3 clock
+       pins over their limits at SS, worst leaf clock slew 47.4 ps; 875
+       data drivers sized up, 659 of 919 nets still over 48 ps on the
+       scaled estimate, 148 split in place, 12 leaf clock nets split; setup
+       repair to +11.2 ps, 44 hold buffers; 3,248 nets routed again with
+       kept wires, 35,190, 3,118, 1,422, 30 and 0 violations in five passes
+   * - extraction, threshold-voltage stage
+     - 58, 324
+     - setup -8.1 to 0.0 ps at SS (83 swaps), data pins over 60 ps at SS
+       1,370 to 1,161 (126 swaps); the clock swaps were undone, since the
+       worst hold at FF (-0.1 ps) fell below the margin
+   * - final database, GDS, views
+     - 177, 19, 826
+     - 99,823 cells; both modes' models at SS and FF, one session each
+
+.. image:: 031_final_layout.png
+
+The picture is the final database (``make layout-image``): macros blue,
+standard cells green by density, clock nets above the leaf buffers red.
+
+Sign-off of run 031
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff_all.sh`` (``signoff run -j 8``) on the final database::
+
+  SIGNOFF FAIL irsina_qm (not signed off): 27 passed; failed: electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - group or check
+     - run 031
+   * - setup, func, SS aged; TT; FF
+     - +9.7 ps; +162.6 ps; +213.0 ps (pass)
+   * - hold, func and shift, SS; TT; FF
+     - +19.5 ps; +10.0 ps; +0.6 ps (pass)
+   * - port register skew, func SS
+     - 19.7 ps (pass)
+   * - clock slew at the registers, TT
+     - 27.6 ps (pass)
+   * - data slew, func and shift, SS; TT; FF
+     - 1,161; 948; 916 pins over 60 ps, worst 116.3 ps at ``wire245922/A``
+       (fail)
+   * - routing, DRC, LVS, equivalence, gate simulation, mutants, IR drop
+     - pass; IR drop 0.53% on VDD, 0.65% on VSS
+   * - power, workload at TT
+     - 42.68 mW
+   * - project: scan shift and four-state reset simulations
+     - pass
+   * - project: timing model check, func and shift, SS and FF
+     - pass, every figure within 5 ps
+   * - project: floorplan targets
+     - fail: final utilization 56.1%, 3 points from the plan's 52% at most
+   * - project: clock tree report at SS
+     - fail: flop spread 98.7 ps against 62.5; 350 clock pins over 40 ps
+       (151 at TT, 115 at FF), worst 94.1 ps at ``eco_clock_split_122/A``
+   * - project: clock layer share
+     - fail: 91.1% on M5 to M7, against 95%
+
+The electrical group fails rather than stays open because the shift mode's
+slew items had no pending row; slew does not depend on the mode, and the
+shift figures equal the func figures.
+
+Of the 1,144 distinct pins over the slew limit at SS, 1,056 lie in the
+cache region (x = 0 to 160 um, y = 120 to 240 um), and 940 are on nets
+driven by BUFx24 (``max_slew.rpt`` of sign-off's func SS session, read
+against ``final.odb``). These are the data nets driven from inside the
+cache square that the first pass left to the second, whose sizing stops at
+the largest buffer. The cache square was left out only for the route with
+kept wires; with the whole-block route, commit 9fba482 splits those nets in
+the first pass again.
+
+The flop spread failed because the threshold-voltage stage's clock swaps
+were undone: they took the late arrival spread at SS from 87.4 to 62.3 ps
+and the worst hold at FF from -0.10 to +0.10 ps, and the stage's hold floor
+of 1.0 ps undid them although they had made hold better. Commit 88d556f
+lets the floor undo them only where they also make hold worse.
