@@ -33,12 +33,16 @@ foreach corner $flow_corners {
 set eco_hold_target 3.0
 set start_time [clock seconds]
 
+# The timer's slack comes in seconds or in the SDC's ps (see flow/eco_fix.tcl).
+proc slack_ps {value} {
+  return [expr {abs($value) < 1e-3 ? $value * 1e12 : $value}]
+}
 proc worst_ps {kind scene} {
   set paths [find_timing_paths -path_delay $kind -scenes $scene]
   if {[llength $paths] == 0} {
     fail "eco hold: no $kind path at $scene"
   }
-  return [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+  return [slack_ps [get_property [lindex $paths 0] slack]]
 }
 proc hold_figures {label} {
   set figures [list [worst_ps max SS] [worst_ps min FF] [worst_ps min SS]]
@@ -53,8 +57,8 @@ if {min($hold_ff_before, $hold_ss_before) >= $eco_hold_target} {
   exit
 }
 foreach scene {FF SS} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -slack_max [expr {$eco_hold_target * 1e-12}]] {
-    puts [format "eco hold: %s %.2f ps at %s from %s" $scene [expr {[get_property $path slack] * 1e12}] \
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -slack_max $eco_hold_target] {
+    puts [format "eco hold: %s %.2f ps at %s from %s" $scene [slack_ps [get_property $path slack]] \
       [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
   }
 }
