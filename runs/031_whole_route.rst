@@ -118,3 +118,95 @@ were undone: they took the late arrival spread at SS from 87.4 to 62.3 ps
 and the worst hold at FF from -0.10 to +0.10 ps, and the stage's hold floor
 of 1.0 ps undid them although they had made hold better. Commit 88d556f
 lets the floor undo them only where they also make hold worse.
+
+Run 032
+-------
+
+``make signoff THREADS=12`` of 9fba482 (the cache square's data nets split
+in the first pass again) in a clone with run 029's outputs up to
+``9_route.spef`` copied in and dated after the sources, empty HOME; pinned
+to cores 12 to 14 for its first session, then 8 to 14 and 0 to 11 as run
+031 ended. The clone took 88d556f and 9fa7ac7 (the clock swaps' hold floor,
+and run 031's record) before its threshold-voltage stage started, so every
+stage ran the flow of 9fa7ac7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time, s
+     - notes
+   * - ECO, first pass
+     - 3,686
+     - 1,385 data nets split with 1,397 drivers, 490 leaf clock nets split,
+       96 clock gates sized; pull-back left 474 of 1,176 driving nets with
+       their split drivers beside the driver; setup repair to +10.3 ps on
+       the session's parasitics, 170 hold buffers; 3,780 cells added,
+       resized or moved; 7,055 nets to route again, then the wires of all
+       93,434 nets cleared; detailed route 41,487, 9,539, 7,272, 258, 14,
+       3, 3 and 0 violations in eight passes (on three to seven cores)
+   * - extraction, ECO second pass
+     - 62, 1,480
+     - before: setup -12.5 ps, hold -12.0 ps, 1,096 data pins over at SS
+       (run 031: 1,722), worst leaf clock slew 37.3 ps; 546 data drivers to
+       size, 237 of them BUFx24 with no larger cell; setup repair to -6.3
+       ps, 45 hold buffers; kept-wire route 28,549, 2,239, 905, 28, 5, 5
+       and 0 violations in seven passes
+   * - extraction, threshold-voltage stage
+     - 56, 374
+     - setup -19.7 to 0.0 ps at SS (158 swaps), data pins over 60 ps at
+       SS 1,010 to 858 (83 swaps); 171 clock swaps took the late arrival
+       spread at SS from 85.9 to 61.3 ps and the worst hold at FF from
+       -8.8 to -2.1 ps, and stood
+   * - final database, GDS, views
+     - 177, 17, about 830
+     - 100,610 cells
+
+Sign-off of run 032::
+
+  SIGNOFF FAIL irsina_qm (not signed off): 26 passed; failed: slack,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record
+
+.. list-table::
+   :header-rows: 1
+
+   * - group or check
+     - run 031
+     - run 032
+   * - setup, func, SS aged; TT; FF
+     - +9.7; +162.6; +213.0 ps
+     - +6.1; +149.1; +205.6 ps
+   * - hold, func and shift, SS; TT; FF
+     - +19.5; +10.0; +0.6 ps
+     - +15.6; +12.4; -1.4 ps (fail: one endpoint,
+       ``u_queue.u_cache.g_entry[34].head_q[47]`` QN to ``head_q[37]`` SI)
+   * - data slew, func and shift, SS; TT; FF
+     - 1,161; 948; 916, worst 116.3 ps
+     - 858; 699; 659, worst 153.4 ps at ``eco_data_split_863/A``
+   * - port register skew, func SS; clock slew at the registers, TT
+     - 19.7 ps; 27.6 ps
+     - 25.8 ps; 30.4 ps
+   * - project: clock tree report at SS
+     - flop spread 98.7 ps (fail); 350 clock pins over 40 ps
+     - flop spread 55.5 ps (pass); 247 clock pins over 40 ps (142 at TT,
+       122 at FF), worst 96.3 ps
+   * - project: clock layer share; final utilization
+     - 91.1%; 56.1%
+     - 90.8%; 56.2%
+   * - routing, DRC, LVS, equivalence, gate simulation, IR drop
+     - pass
+     - pass; IR drop 0.56% on VDD, 0.65% on VSS
+
+Of the 836 distinct pins over the slew limit at SS, 748 lie in the cache
+region and 582 are on nets driven by BUFx24. The worst, 153.4 ps, is on the
+net of a second-pass in-place split driver (``eco2_data_split_8``, BUFx24)
+that drives seven first-pass split drivers over a 56.5 by 26.5 um box: the
+nets that drive split drivers, whose placement estimates read low against
+the extraction, as in runs 017 and 018.
+
+The hold miss is the one path that run 032's threshold stage left under
+its margin, at -2.1 ps at FF on the flow's extraction; the second pass had
+repaired hold to its 10 ps margin on the estimate of the nets that it
+changed, and its route read -8.8 ps. Commit 769a007 adds a hold stage on
+the routed database after the threshold stage (``flow/eco_hold.tcl``).

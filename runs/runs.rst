@@ -388,3 +388,23 @@ otherwise. Hold is not timed before the clock tree.
      - 2,282 after the first ECO pass's route, which stopped the stage
      - 88,573 placed cells
      - runs/029; 1,397 of the markers in the cache region; no final database and no sign-off
+   * - 031
+     - first ECO pass routes every net on the guides; the second pass routes with kept wires and falls back to that (3494799); cache square still left to the second pass
+     - ``make signoff`` of 3494799 from run 029's outputs up to ``9_route.spef`` (12 threads)
+     - 0.0 (after the swaps, flow's extraction), +9.7 (sign-off)
+     - 0 (sign-off)
+     - +0.6 ps at FF, +19.5 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass; first pass's route 42,131 to 0 in eight passes
+     - 99,823 cells, 56.1%
+     - runs/031; SIGNOFF FAIL: electrical (1,161 slew pins at SS, 948 at TT, 916 at FF, worst 116.3 ps, in both modes; the shift items had no pending row); clock tree report: flop spread 98.7 ps (clock swaps undone), 350 clock pins over 40 ps; clock layer share 91.1%; utilization 56.1%
+   * - 032
+     - as 031, with the cache square's data nets split in the first pass (9fba482) and the clock swaps' hold floor applied only where they make hold worse (88d556f)
+     - ``make signoff`` of 9fa7ac7 from run 029's outputs up to ``9_route.spef`` (12 threads)
+     - 0.0 (after the swaps, flow's extraction), +6.1 (sign-off)
+     - 0 (sign-off)
+     - -1.4 ps at FF in both modes at sign-off (one endpoint, a shift path of the cache), +15.6 ps at SS
+     - none
+     - routing, DRC and LVS pass; first pass's route 41,487 to 0 in eight passes
+     - 100,610 cells, 56.2%
+     - runs/031; SIGNOFF FAIL: slack (hold at FF), electrical (858 slew pins at SS, 699 at TT, 659 at FF, worst 153.4 ps); clock tree report: flop spread 55.5 ps passes, 247 clock pins over 40 ps; clock layer share 90.8%; utilization 56.2%

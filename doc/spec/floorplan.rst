@@ -764,11 +764,13 @@ extraction into ``9_fix2.odb`` (the second pass, below). Each pass:
      an inverter, in two to four: as many as would bring the wire's part of
      the slew (the sink's slew less the driver's own) to 48 ps if it went
      with the square of the wire length. Nets with one sink, nets driven
-     by flops or logic, nets on ports and nets driven from inside the cache
-     square (the region that global placement screens) are not split; the
-     second pass sizes the drivers of the last. In run 029 the first pass
-     still split inside the square, and its route ended at 4,016 violations,
-     most of them on the bands of the cache's gated clock trees. A repeater of the
+     by flops or logic and nets on ports are not split. Runs 030 and 031
+     left the nets driven from inside the cache square (the region that
+     global placement screens) to the second pass, for a route that kept
+     the wires of the nets that the pass left alone; since the pass routes
+     every net, they are split again: in run 031 the second pass's sizing
+     of those 720 nets stopped at the largest buffer, and sign-off read
+     1,161 data pins over at SS (run 032, with the splits: 858). A repeater of the
      driver's cell half-way on the one-sink nets was tried and dropped: on
      the worst setup path it added 42 ps that the setup repair could not
      see. In run 017, on run 016's routed
@@ -874,16 +876,28 @@ extraction into ``9_fix2.odb`` (the second pass, below). Each pass:
    place from the extracted wire and add no stage.
 #. Only the cells that the ECO added, resized or moved are legalized: the
    rest are locked around ``detailed_placement``.
-#. Only the nets that the ECO changed are routed again: new nets, nets
-   whose pins changed and the nets of every cell that was added, resized
-   or moved lose their wires, together with the scan enable nets (below);
-   every other net keeps its wire, as the extraction that the stage repaired
-   on read it. The global router routes only the nets without wire and
-   keeps the others' guides, and the detailed router reroutes only the
-   nets without wire in its first three passes. Run 016 instead routed
-   the whole block again from a new global route, and lost what the stage
-   had repaired: setup before the threshold swaps fell from -30.5 ps to
-   -52.8 ps and the data slew misses rose from 2,283 to 2,935.
+#. New nets, nets whose pins changed and the nets of every cell that was
+   added, resized or moved lose their wires, together with the scan enable
+   nets (below), and the global router routes them and keeps the others'
+   guides. Run 016 instead routed the whole block again from a new global
+   route, and lost what the stage had repaired: setup before the threshold
+   swaps fell from -30.5 ps to -52.8 ps and the data slew misses rose from
+   2,283 to 2,935.
+
+   The first pass then clears every wire, and the detailed router routes
+   the whole block on the guides: the first global route's for the nets
+   that the ECO left alone, the ECO's for the others. With the kept wires,
+   the first pass's route on run 029's database (the RTL of 9a5d3a1, 5,201
+   to 7,055 nets routed again) fell to 4,016 violations in run 029 and
+   2,282 in run 030 by its fifth pass and stayed there to its thirtieth,
+   mostly M2 end-of-line keep-outs, shorts and spacing between kept and new
+   wires in the cache region. The route of every net ended clean in eight
+   passes in runs 031 and 032 (25 minutes at 12 threads in run 031). The
+   second pass, which changes fewer nets, routes with the kept wires, so
+   that only the nets without wire are routed in its first passes, for at
+   most eight passes (both stalls had set in by the fifth), and clears
+   every wire and routes the whole block on the guides if violations are
+   left; in runs 031 and 032 it ended clean in five and seven passes.
 
    In its later passes the detailed router rips up kept nets next to
    violations, and there it stopped with DRT-1231 (a pin without access
@@ -960,7 +974,11 @@ of 62.5 ps is judged on the mean of the early and late arrivals) or the
 latest path has no LVT cell left. Tap, rib and trunk buffers, which also
 clock the earliest flops, stay LVT. The swaps stand only if the worst hold
 at FF and SS stays above the margin, or within 0.5 ps of its value before
-them, and above 1 ps. Without that tolerance, run 023's stage undid its 134
+them, and above 1 ps unless they make it better. In run 031 the 1 ps floor
+alone undid 168 swaps that took the late spread at SS from 87.4 to 62.3 ps
+and the worst hold at FF from -0.10 to +0.10 ps, and the flop spread at
+sign-off read 98.7 ps; in run 032, 171 swaps took hold at FF from -8.8 to
+-2.1 ps and stood, and sign-off read 55.5 ps. Without the tolerance, run 023's stage undid its 134
 clock swaps (late spread at SS 79.4 to 57.4 ps) for a change of hold at FF
 under 0.05 ps, and the flop spread at sign-off read 73.6 ps; run 024 kept
 177 (65.0 to 54.0 ps), and sign-off read 49.4 ps. Since the swaps move the
@@ -972,6 +990,19 @@ routed database, 86 such swaps took the late spread at SS from 79.1 ps to
 56.9 ps, with the worst hold unchanged (trial outside the flow, on that
 database). In run 016, 183 swaps took it from 83.2 to 57.1 ps, and the clock
 tree report's flop spread at SS was 53.6 ps.
+
+A hold stage (``flow/eco_hold.tcl``, ``9_hold.odb``, which the final
+database reads) follows on the same extraction, since the swaps keep every
+cell's footprint and pins. Where the worst hold at FF or SS is under 3 ps
+(``eco_hold_target``), ``repair_timing -hold`` with a 4 ps margin adds
+buffers without a setup miss; only its cells are legalized and only their
+nets routed again, with the kept wires, and DRT-1231 is handled as in the
+ECO passes. With hold at the target at both corners the database goes on
+unchanged. Run 032's threshold stage left one path at -2.1 ps at FF on the
+flow's extraction (``g_entry[34].head_q[47]`` QN to ``head_q[37]`` SI, a
+shift path of the cache), which sign-off read at -1.4 ps in both modes;
+the second pass had repaired hold to its margin on the estimate of the nets
+that it changed, and its route read -8.8 ps at FF.
 
 Constraints
 ~~~~~~~~~~~
