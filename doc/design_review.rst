@@ -298,6 +298,11 @@ testbench runs (``+test=NAME``) described in the test plan.
      - A request follows one on the same queue with the next pointer, end of packet and copy bits of that request's raw read. A corrected error in those bits makes its prediction wrong, and the replay delays it and every younger request by five cycles or more, so such requests miss t + 7 although the requirements include single-bit correction in the seven cycles. With E31, such a request that read no cell and then met an append could also have been answered kind 2 after the scheduler had counted it.
      - The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, so the wrong prediction is replayed. The delay behind a corrected error stays: the raw bypass is what lets one queue be requested in every cycle. The interface states it.
      - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order; case C13, a corrected end-of-packet bit met by an append, fails on the RTL before 3d8d2e5); the latency figure is measured without errors
+   * - E35
+     - electrical, slack
+     - On the RTL of 9a5d3a1 (88,573 placed cells in the same die), the first ECO pass's route with kept wires stalled at 4,016 and 2,282 violations (runs 029, 030); with the cache square's data nets left to the second pass, sign-off read 1,161 data slew pins at SS (run 031); the threshold stage's hold floor undid clock swaps that improved hold, and the flop spread read 98.7 ps; one shift path of the cache read -1.4 ps of hold at FF after the second pass's route (run 032).
+     - The first pass routes every net on the guides, the second falls back to that after eight passes with kept wires; the cache square's nets are split in the first pass again; the floor undoes clock swaps only where they make hold worse; a hold stage on the routed database follows the threshold stage.
+     - run 033: SIGNOFF OPEN, electrical only; setup +6.1 ps, hold +5.3 ps at FF, flop spread 55.5 ps; data slew pins 858 at SS, 699 at TT, 659 at FF, worst 153.4 ps, most in the cache region (open)
 
 Floorplan and clock plan
 ------------------------

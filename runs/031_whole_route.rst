@@ -210,3 +210,81 @@ its margin, at -2.1 ps at FF on the flow's extraction; the second pass had
 repaired hold to its 10 ps margin on the estimate of the nets that it
 changed, and its route read -8.8 ps. Commit 769a007 adds a hold stage on
 the routed database after the threshold stage (``flow/eco_hold.tcl``).
+
+Run 033
+-------
+
+``make signoff THREADS=12`` of 769a007 in a clone with run 032's outputs up
+to ``9_eco.odb`` and ``9_fix2.spef`` copied in and dated after the sources,
+empty HOME; pinned to cores 12 to 14, then 4 to 14 once run 032's sign-off
+ended. The hold stage (``flow/eco_hold.tcl``) read::
+
+  eco hold before: hold at FF -2.13 ps, at SS 15.63 ps, setup at SS 6.07 ps
+  eco hold: FF -2.13 ps at u_queue.u_cache.g_entry[34].head_q[37]$_DFFE_PP_/SI from u_queue.u_cache.g_entry[34].head_q[47]$_SDFFE_PP0P_/QN
+  eco hold after the repair: hold at FF 4.64 ps, at SS 15.63 ps, setup at SS 6.07 ps
+  eco hold: 3 cells added, resized or moved; 6 nets to route again
+  eco hold: 40.4 minutes
+
+(its figures as printed were scaled by 1e12 in error, since the timer's
+slack was already in ps; f145776 prints them in ps, and the decision to
+repair is the same). Its detailed route ended clean; most of its 2,594 s
+went to pin access and the global route of the whole block on three cores.
+Final database, GDS and views followed (100,613 cells).
+
+The clone took the commits up to 1e08484 (the run 032 record, the floorplan
+section and the pending rows from run 032) before its sign-off step, so the
+sign-off read those pending rows. They also brought f145776's
+``flow/eco_hold.tcl``, newer than ``9_hold.odb``, and the first of the
+project's checks that names the final database (``make scan-sim``) started
+the hold stage again at 4 threads; a ``make layout-image`` started in the
+same clone did the same. Both were stopped before they wrote a database
+(``9_hold.odb`` and ``final.odb`` kept their times of 19:07 and 19:08), the
+clone's copy of ``flow/eco_hold.tcl`` was dated back before ``9_hold.odb``,
+and the scan shift simulation was run again on the final database. The
+rebuild overwrote the hold stage's log, so the lines above are those read
+from it while the run was going.
+
+Sign-off of run 033 (sign-off command at 1e08484, on the database of
+769a007)::
+
+  SIGNOFF OPEN irsina_qm (not signed off): 27 passed; open: electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. image:: 033_final_layout.png
+
+The picture is the final database (``make layout-image``): macros blue,
+standard cells green by density, clock nets above the leaf buffers red.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group or check
+     - run 033
+   * - setup, func, SS aged; TT; FF
+     - +6.1; +149.1; +205.6 ps (pass)
+   * - hold, func and shift, SS; TT; FF
+     - +15.6; +14.8; +5.3 ps (pass)
+   * - data slew, func and shift, SS; TT; FF
+     - 858; 699; 659 pins over 60 ps, worst 153.4 ps (open, pending rows)
+   * - port register skew, func SS; clock slew at the registers, TT
+     - 25.8 ps; 30.4 ps (pass)
+   * - routing, DRC, LVS, equivalence, gate simulation, mutants, IR drop,
+       power
+     - pass; IR drop 0.56% on VDD, 0.65% on VSS; 42.75 mW at TT
+   * - project: scan shift simulation (run again), four-state reset
+     - pass
+   * - project: timing model check, func and shift, SS and FF
+     - pass, every figure within 5 ps; worst 4.41 ps (sch_enq_queue[0] clock-to-output at SS)
+   * - project: clock tree report at SS
+     - fail: 247 clock pins over 40 ps (142 at TT, 122 at FF), worst 96.3
+       ps; flop spread 55.5 ps (56.6 TT, 58.0 FF) passes
+   * - project: clock layer share; floorplan targets
+     - fail: 90.8%; fail: final utilization 56.2%
+
+What is left: the data slew misses lie mostly in the queue cache region,
+on the nets of BUFx24 drivers and on the nets that drive split drivers (the
+distribution read on run 032's final database; run 033 changed three cells,
+and its slew counts are the same); the RTL of 9a5d3a1 placed 3,091
+cells more than run 015 into the same die. Where in the die those cells
+went was not measured. The clock pins over 40 ps are on the nets of the
+buffers on the cache's clock gates, as in run 028.

@@ -408,3 +408,13 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass; first pass's route 41,487 to 0 in eight passes
      - 100,610 cells, 56.2%
      - runs/031; SIGNOFF FAIL: slack (hold at FF), electrical (858 slew pins at SS, 699 at TT, 659 at FF, worst 153.4 ps); clock tree report: flop spread 55.5 ps passes, 247 clock pins over 40 ps; clock layer share 90.8%; utilization 56.2%
+   * - 033
+     - as 032, with the hold stage on the routed database after the threshold-voltage stage (769a007)
+     - ``make signoff`` of 769a007 from run 032's outputs up to ``9_eco.odb`` (12 threads); sign-off read the pending rows of 1e08484
+     - 0.0 (flow's extraction), +6.1 (sign-off)
+     - 0 (sign-off)
+     - +5.3 ps at FF, +15.6 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass; the hold stage's route of 6 nets ended clean
+     - 100,613 cells, 56.2%
+     - runs/031; SIGNOFF OPEN: electrical (858 slew pins at SS, 699 at TT, 659 at FF, worst 153.4 ps); clock tree report: flop spread 55.5 ps passes, 247 clock pins over 40 ps; clock layer share 90.8%; utilization 56.2%
