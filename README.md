@@ -165,7 +165,8 @@ three cores beside run 033, passed 11, failed 0, in 23 minutes 39 seconds
 run 031, 11 and 0 in 27 minutes 15 seconds.
 
 Open (each item has its row and figure in `signoff/pending`, but the
-last two: the IR drop note and the dequeue pipeline's stated limits):
+last three: the hold stage's untested stop, the IR drop note and the
+dequeue pipeline's stated limits):
 
 - Data slew, 858 pins over 60 ps at SS, 699 at TT, 659 at FF in both modes, worst 153.4 ps. Of run 032's 836 distinct pins over at SS, 748
   lie in the queue cache region and 582 on nets driven by BUFx24; the worst
@@ -182,6 +183,9 @@ last two: the IR drop note and the dequeue pipeline's stated limits):
 - Final utilization 56.2%, over the floorplan check's 3 points above the
   52% target (run 028: 55.0%): the ECO's splits and hold buffers on the
   denser placement.
+- The hold stage (`flow/eco_hold.tcl`, from 769a007) stops on a route
+  that leaves violations, as the ECO passes do, but that stop has not been
+  seen failing on a bad input; in run 033 its route ended clean.
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 - Two limits of the dequeue pipeline, stated in the interface and in review
