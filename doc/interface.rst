@@ -217,9 +217,8 @@ hold the cells that it names.
 Dequeue requests hold link writes and cell offers only briefly, whichever
 queues the scheduler names. With more than sixteen cells free, a link write
 is accepted and a cell is offered within 64 cycles. The exception is a stream
-of requests in consecutive cycles to a queue whose cells all lie in one link
-bank (equal ``cell[1:0]``), which a writer brings about only by building four
-packets at once and taking the offered cells for them in turn. Such a stream
+of requests in consecutive cycles that all read cells of one link bank (equal
+``cell[1:0]``), as to a queue whose cells all lie in one bank. Such a stream
 holds that bank, and with it every link write, for as long as it reads there.
 
 Descriptors (``ing_desc_*``)

@@ -294,9 +294,9 @@ offers, refills, configuration reads and discard walks go on in the other
 banks. An access waits only while dequeue reads land on its bank in
 consecutive cycles. The offers take cells from the banks round-robin, so a
 packet's cells are spread over the banks and such runs are short. They are
-long only when every cell of a queue lies in one bank, which a writer brings
-about by building four packets at once and taking the offered cells for them
-in turn. A queue of such cells requested in every cycle then holds that bank
+long only when the requests of consecutive cycles all read cells of one bank,
+as when a writer builds a queue's packets from cells of one bank that it
+holds. A queue of such cells requested in every cycle then holds that bank
 for as many cycles as it has cells there (2,048 at most). Its write queue
 fills with the free-list writes of the released cells, and since the write
 ports take the readies of all four banks together, every link write of the

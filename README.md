@@ -189,9 +189,9 @@ dequeue pipeline's stated limits):
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 - Two limits of the dequeue pipeline, stated in the interface and in review
-  rows E33 and E34: a stream of requests in consecutive cycles to a queue
-  whose cells all lie in one link bank holds every link write for as long as
-  it reads there, and a corrected error in the bits that a following request
+  rows E33 and E34: a stream of requests in consecutive cycles that all read
+  cells of one link bank holds every link write for as long as it reads
+  there, and a corrected error in the bits that a following request
   takes before correction delays that request and every later one past
   t + 7.
 
