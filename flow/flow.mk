@@ -12,7 +12,7 @@ TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(LOGS))/times.txt
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault spef-merge-fault flow-clean
+.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold eco-slew final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault spef-merge-fault flow-clean
 
 grade: $(GRADE_DIR)/grade.tcl
 synth: $(BUILD)/1_synth.v
@@ -28,6 +28,7 @@ route: $(BUILD)/9_route.odb
 eco-fix: $(BUILD)/9_fix2.odb
 vt-swap: $(BUILD)/9_eco.odb
 eco-hold: $(BUILD)/9_hold.odb
+eco-slew: $(BUILD)/9_slew.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -107,7 +108,14 @@ $(BUILD)/9_eco.odb: flow/eco_vt.tcl $(BUILD)/9_fix2.odb $(BUILD)/9_fix2.spef
 $(BUILD)/9_hold.odb: flow/eco_hold.tcl $(BUILD)/9_eco.odb $(BUILD)/9_fix2.spef
 	$(call openroad_stage,eco_hold,flow/eco_hold.tcl,9_hold)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_hold.odb
+$(BUILD)/9_hold.spef: export EXTRACT_STAGE = 9_hold
+$(BUILD)/9_hold.spef: flow/eco_extract.tcl $(BUILD)/9_hold.odb
+	$(call openroad_stage,eco_hold_extract,flow/eco_extract.tcl,9_hold_extract)
+
+$(BUILD)/9_slew.odb: flow/eco_slew.tcl $(BUILD)/9_hold.odb $(BUILD)/9_hold.spef
+	$(call openroad_stage,eco_slew,flow/eco_slew.tcl,9_slew)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew.odb
 	$(call openroad_stage,finish,flow/finish.tcl,10_final)
 
 # GDS: the routed DEF streamed with the kit's cell layouts; the SRAMs have
