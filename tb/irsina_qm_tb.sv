@@ -877,9 +877,85 @@ module irsina_qm_tb;
     scheduler.queue_high = 511;
   endtask
 
+  // a cell's own entry, checked by link_read, then written again by
+  // link_write with code bit flip - 1 inverted
+  task automatic rewrite_entry(bit [12:0] ptr, bit [31:0] value, int flip);
+    config_expect(10, ptr, 0, value, 32'hFFFF_FFFF);
+    void'(writer.config_op(9, ptr, value, flip));
+    wait_idle("entry rewrite");
+  endtask
+
+  // Case C16 on data cells. Queue q holds a packet a0, a1, a2 and a one-cell
+  // packet b. The entry of a1, or with last that of a2 (end of packet, next
+  // b), gets a single-bit error. q is requested in cycles 0 to 3 and queue r
+  // in cycles 4 to 6, so the request behind the cell takes its pointer from
+  // the cell's read.
+  task automatic corrected_entry_data(int q, int r, bit last, int flip);
+    qm_job a;
+    qm_job b;
+    int late_before;
+    wait_pool(8);
+    if (scheduler.count[r] < 3)
+      void'(writer.unicast(r, 4));
+    a = writer.unicast(q, 3);
+    for (int i = 0; i < 2; i++)
+      a.lengths[i] = 6'(urange(0, 63));
+    b = writer.unicast(q, 1);
+    wait_notices();
+    wait_idle("case C16, data cells");
+    if (last)
+      rewrite_entry(a.cells[2], data_entry(b.cells[0], 1, a.lengths[2]), flip);
+    else
+      rewrite_entry(a.cells[1], data_entry(a.cells[2], 0, a.lengths[1]), flip);
+    wait_cycles(4);
+
+    late_before = model.watched_late;
+    direct(q, 4);
+    direct(r, 3);
+    wait_idle("case C16, data cells");
+    if (model.watched_late != late_before)
+      $display("case C16 on queue %0d, code bit %0d inverted in the %0s: %0d requests late", q, flip - 1,
+               last ? "last cell of a packet" : "middle cell", model.watched_late - late_before);
+  endtask
+
+  // Case C16 on copy walks. Queues first and second, the members of group g,
+  // each hold a copy of payload p0, p1, p2 and then a one-cell packet. The
+  // entry of p1, or with last that of p2 (end of packet, next zero), gets a
+  // single-bit error. first is requested in cycles 0 to 4, second in cycles
+  // 5 to 9 and queue r in cycles 10 and 11.
+  task automatic corrected_entry_copy(int g, int first, int second, int r, bit last, int flip);
+    qm_job p;
+    int late_before;
+    wait_pool(9);
+    if (scheduler.count[r] < 2)
+      void'(writer.unicast(r, 4));
+    p = writer.multicast(g, 3);
+    for (int i = 0; i < 2; i++)
+      p.lengths[i] = 6'(urange(0, 63));
+    void'(writer.unicast(first, 1));
+    void'(writer.unicast(second, 1));
+    wait_notices();
+    wait_idle("case C16, copy walks");
+    if (last)
+      rewrite_entry(p.cells[2], data_entry(0, 1, p.lengths[2]), flip);
+    else
+      rewrite_entry(p.cells[1], data_entry(p.cells[2], 0, p.lengths[1]), flip);
+    wait_cycles(4);
+
+    late_before = model.watched_late;
+    direct(first, 5);
+    direct(second, 5);
+    direct(r, 2);
+    wait_idle("case C16, copy walks");
+    if (model.watched_late != late_before)
+      $display("case C16 on queues %0d and %0d, code bit %0d inverted in the %0s: %0d requests late", first, second,
+               flip - 1, last ? "last payload cell" : "middle payload cell", model.watched_late - late_before);
+  endtask
+
   // Cached queues with the reader ready and no configuration response
   // waiting. Every request is bounded at t + 7: bursts to filled queues,
-  // cases C10 and C11, and traffic in which the queue requested is appended to.
+  // cases C10, C11 and C15, traffic in which the queue requested is appended
+  // to, and case C16 with corrected errors in the entries read ahead.
   task automatic run_latency();
     int queues [$];
     int members [$];
@@ -894,6 +970,9 @@ module irsina_qm_tb;
     bit made_before;
     bit [31:0] misses_before;
     bit [31:0] misses_after;
+    int misses;
+    int walk_worst [2];
+    int walk_late [2];
     for (int i = 0; i < 8; i++)
       queues.push_back(i * 64 + 5);
     pick_members(members, 3, queues);
@@ -1012,11 +1091,52 @@ module irsina_qm_tb;
       worst_all = model.watched_max;
     model.latency_watch = 0;
     $display("appended traffic: %0d requests late", model.watched_late - late_before);
-
     config_read(7, 7, 0, misses_after);
-    $display("cache misses while latency was measured: %0d", misses_after[15:0] - misses_before[15:0]);
-    if (misses_after[15:0] != misses_before[15:0])
-      fail($sformatf("%0d cache misses while latency was measured", misses_after[15:0] - misses_before[15:0]));
+    misses = misses_after[15:0] - misses_before[15:0];
+
+    // Case C16 on queues 97 to 100. It comes last and caches its own queues,
+    // so that the random draws of the cases above stay as they were.
+    set_group(4, '{99, 100});
+    for (int i = 97; i <= 100; i++)
+      void'(writer.unicast(i, 1));
+    wait_notices();
+    drain("case C16 warm-up");
+    scheduler.mode = SERVE_NONE;
+    config_read(7, 7, 0, misses_before);
+    model.latency_watch = 1;
+    for (int walk = 0; walk < 2; walk++) begin
+      walk_worst[walk] = 0;
+      walk_late[walk] = 0;
+    end
+    for (int flip = 1; flip <= 39; flip++)
+      for (int last = 0; last <= 1; last++)
+        for (int walk = 0; walk < 2; walk++) begin
+          model.watched_max = 0;
+          late_before = model.watched_late;
+          if (walk == 0)
+            corrected_entry_data(97, 98, last, flip);
+          else
+            corrected_entry_copy(4, 99, 100, 98, last, flip);
+          if (model.watched_max > walk_worst[walk])
+            walk_worst[walk] = model.watched_max;
+          walk_late[walk] += model.watched_late - late_before;
+        end
+    direct(98, scheduler.count[98]);
+    wait_idle("case C16 drain");
+    model.latency_watch = 0;
+    $display("case C16, data cells: worst latency %0d cycles, %0d requests late", walk_worst[0], walk_late[0]);
+    $display("case C16, copy walks: worst latency %0d cycles, %0d requests late", walk_worst[1], walk_late[1]);
+    k = walk_worst[0] > walk_worst[1] ? walk_worst[0] : walk_worst[1];
+    $display("case C16: worst latency %0d cycles, %0d requests late", k, walk_late[0] + walk_late[1]);
+    if (k > worst_all)
+      worst_all = k;
+    check_counters("case C16 counters");
+    config_read(7, 7, 0, misses_after);
+    misses += misses_after[15:0] - misses_before[15:0];
+
+    $display("cache misses while latency was measured: %0d", misses);
+    if (misses != 0)
+      fail($sformatf("%0d cache misses while latency was measured", misses));
     $display("requests bounded: %0d, above 7 cycles: %0d", model.watched_count, model.watched_late);
     $display("FIGURE deq_latency_cycles %0d", worst_all);
     if (worst_all > 7)
