@@ -952,6 +952,63 @@ module irsina_qm_tb;
                flip - 1, last ? "last payload cell" : "middle payload cell", model.watched_late - late_before);
   endtask
 
+  // Case C16 on copy cells. As on copy walks, with the writer holding every
+  // cell it is offered, so that the copy cells are among the sixteen free
+  // cells kept back. The copy cell of first is found by link_read of each
+  // free cell (copy cell, payload head p0, next the packet behind the copy),
+  // and its entry gets the single-bit error.
+  task automatic corrected_entry_copy_cell(int g, int first, int second, int r, int flip);
+    qm_job p;
+    qm_job behind;
+    int free_cells [$];
+    int found;
+    int base;
+    bit [31:0] value;
+    bit [31:0] copy_entry;
+    int late_before;
+    wait_pool(9);
+    if (scheduler.count[r] < 2)
+      void'(writer.unicast(r, 4));
+    p = writer.multicast(g, 3);
+    behind = writer.unicast(first, 1);
+    void'(writer.unicast(second, 1));
+    wait_notices();
+    wait_idle("case C16, copy cells");
+
+    // the copy cell among the free cells
+    for (int c = 1; c < 8192; c++)
+      if (model.state[c] == FREE)
+        free_cells.push_back(c);
+    base = model.response_log.size();
+    foreach (free_cells[i])
+      void'(writer.config_op(10, free_cells[i], 0));
+    wait_idle("case C16, copy cell search");
+    found = -1;
+    foreach (free_cells[i]) begin
+      value = model.response_log[base + i];
+      if (value[31:19] == behind.cells[0] && value[18] && value[17:5] == p.cells[0]) begin
+        if (found >= 0)
+          fail($sformatf("case C16: cells %0d and %0d both hold the copy entry %h", found, free_cells[i], value));
+        found = free_cells[i];
+        copy_entry = value;
+      end
+    end
+    if (found < 0)
+      fail($sformatf("case C16: no copy cell of payload %0d among %0d free cells", p.cells[0], free_cells.size()));
+    else
+      rewrite_entry(13'(found), copy_entry, flip);
+    wait_cycles(4);
+
+    late_before = model.watched_late;
+    direct(first, 5);
+    direct(second, 5);
+    direct(r, 2);
+    wait_idle("case C16, copy cells");
+    if (model.watched_late != late_before)
+      $display("case C16 on queues %0d and %0d, code bit %0d inverted in the copy cell: %0d requests late", first,
+               second, flip - 1, model.watched_late - late_before);
+  endtask
+
   // Cached queues with the reader ready and no configuration response
   // waiting. Every request is bounded at t + 7: bursts to filled queues,
   // cases C10, C11 and C15, traffic in which the queue requested is appended
@@ -971,8 +1028,8 @@ module irsina_qm_tb;
     bit [31:0] misses_before;
     bit [31:0] misses_after;
     int misses;
-    int walk_worst [2];
-    int walk_late [2];
+    int walk_worst [3];
+    int walk_late [3];
     for (int i = 0; i < 8; i++)
       queues.push_back(i * 64 + 5);
     pick_members(members, 3, queues);
@@ -1102,21 +1159,25 @@ module irsina_qm_tb;
     wait_notices();
     drain("case C16 warm-up");
     scheduler.mode = SERVE_NONE;
+    writer.take_all = 1;
+    wait_offers_stopped();
     config_read(7, 7, 0, misses_before);
     model.latency_watch = 1;
-    for (int walk = 0; walk < 2; walk++) begin
+    for (int walk = 0; walk < 3; walk++) begin
       walk_worst[walk] = 0;
       walk_late[walk] = 0;
     end
     for (int flip = 1; flip <= 39; flip++)
-      for (int last = 0; last <= 1; last++)
-        for (int walk = 0; walk < 2; walk++) begin
+      for (int walk = 0; walk < 3; walk++)
+        for (int last = 0; last <= int'(walk < 2); last++) begin
           model.watched_max = 0;
           late_before = model.watched_late;
           if (walk == 0)
             corrected_entry_data(97, 98, last, flip);
-          else
+          else if (walk == 1)
             corrected_entry_copy(4, 99, 100, 98, last, flip);
+          else
+            corrected_entry_copy_cell(4, 99, 100, 98, flip);
           if (model.watched_max > walk_worst[walk])
             walk_worst[walk] = model.watched_max;
           walk_late[walk] += model.watched_late - late_before;
@@ -1124,10 +1185,15 @@ module irsina_qm_tb;
     direct(98, scheduler.count[98]);
     wait_idle("case C16 drain");
     model.latency_watch = 0;
+    writer.take_all = 0;
     $display("case C16, data cells: worst latency %0d cycles, %0d requests late", walk_worst[0], walk_late[0]);
     $display("case C16, copy walks: worst latency %0d cycles, %0d requests late", walk_worst[1], walk_late[1]);
-    k = walk_worst[0] > walk_worst[1] ? walk_worst[0] : walk_worst[1];
-    $display("case C16: worst latency %0d cycles, %0d requests late", k, walk_late[0] + walk_late[1]);
+    $display("case C16, copy cells: worst latency %0d cycles, %0d requests late", walk_worst[2], walk_late[2]);
+    k = 0;
+    for (int walk = 0; walk < 3; walk++)
+      if (walk_worst[walk] > k)
+        k = walk_worst[walk];
+    $display("case C16: worst latency %0d cycles, %0d requests late", k, walk_late[0] + walk_late[1] + walk_late[2]);
     if (k > worst_all)
       worst_all = k;
     check_counters("case C16 counters");

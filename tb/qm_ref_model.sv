@@ -533,8 +533,12 @@ package qm_ref_model_pkg;
           fail($sformatf("queue %0d copy cell %0d payload head %0d, expected %0d", q, ptr, d[27:15], e.payload));
         if (ptr == 0 || state[ptr] != FREE)
           fail($sformatf("queue %0d copy cell %0d is not a free cell (state %0d)", q, ptr, state[ptr]));
-        if (d[14])
-          fail($sformatf("queue %0d copy cell %0d marked corrected", q, ptr));
+        if (d[14] != (injected[ptr] == 1))
+          fail($sformatf("queue %0d copy cell %0d corrected flag %0d, expected %0d", q, ptr, d[14], injected[ptr] == 1));
+        if (d[14]) begin
+          corrected_seen++;
+          counter[0]++;
+        end
         set_state(ptr, COPY);
         return 0;
       end
