@@ -106,13 +106,14 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        to three cells, one to eight in the last, 20% copies in the third) and
        the scheduler requests each of its cells in the cycle of the notice. In
        the last three, requests to six other filled queues take the cycles in
-       between.
+       between. Case C16 comes last, on four queues that it brings into the
+       cache itself, with the writer holding every cell it is offered.
        The reader is always ready, no configuration response is pending, and
        the miss counter must not move. Every request of the run must be
        answered by t + 7, counted from the request cycle to the first cycle
        the descriptor is valid. ``FIGURE deq_latency_cycles`` is the worst of
        them all.
-     - R6, R16, C10, C11, C15
+     - R6, R16, C10, C11, C15, C16
    * - ``unicast``
      - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
        requests, ready and releases; requests to queues that never held
@@ -434,6 +435,21 @@ Directed cases
        leave in request order across both queues. The rest of queue 81 is
        requested after F's answer.
      - ``latency``
+   * - C16
+     - Queue 97 holds a three-cell packet a0, a1, a2 and a one-cell packet b,
+       and queue 98 holds some other cells. The entry of a1, or of a2 (end
+       of packet, next b), is read by ``link_read`` and written again by
+       ``link_write`` with one code bit inverted, each of the 39 in turn.
+       Queue 97 is requested in cycles 0 to 3 and queue 98 in cycles 4 to 6.
+       Queues 99 and 100, the members of group 4, are set up the same way
+       with a copy of a three-cell payload p0, p1, p2, followed by a one-cell
+       packet on each queue, and the error goes into p1 or into p2 (end of
+       packet, next zero). Queue 99 is requested in cycles 0 to 4, queue 100
+       in cycles 5 to 9 and queue 98 in cycles 10 and 11. In a third sweep
+       the error goes into queue 99's copy cell, which is found by
+       ``link_read`` of every free cell. The cell with the error must come
+       with the corrected flag, and every request must be answered by t + 7.
+     - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
 Cache entry of the queue engine specification). With the term dropped by hand
@@ -647,11 +663,75 @@ reached the edge with a request two or three behind in the ``config``,
 ``limits``, ``ecc`` and ``handover`` runs, and the copy makes one replay in
 ``config`` and five in ``limits``, but latency is bounded only in the
 ``latency`` run. The unchanged RTL passes all twelve runs
-with C15, and F gets kind 2 in 48 trials and a cell in the other 60. The
-``latency`` run now takes 20,566 cycles on seed 1 (14,433 before). Two runs
-of the sign-off bench check on the committed bench gave 3.0 s and 4.3 s of
-RTL simulation for the twelve runs together, 0.3 s and 0.4 s of it for the
-``latency`` run.
+with C15, and F gets kind 2 in 48 trials and a cell in the other 60. With
+C15 the ``latency`` run took 20,566 cycles on seed 1 (14,433 before). Two
+runs of the sign-off bench check on the bench of that time gave 3.0 s and
+4.3 s of RTL simulation for the twelve runs together, 0.3 s and 0.4 s of it
+for the ``latency`` run.
+
+Case C16 is there for the bound of t + 7 with single-bit correction
+included. A request that follows one on the same queue in the next cycle
+forms its bank pointer in stage 3 from the read of the request ahead in
+stage 4, before that read has been decided. The pointer depends on next
+(31:19) and the type bit (18) of a data cell or copy cell read outside a
+copy walk, on the payload head (17:5) of a copy cell, and on end of packet
+(17) and next of a payload cell read in a copy walk. Every one of these bits
+gets an error in at least one sweep, and so do the other data bits and the
+seven check bits, on which the pointer must not depend. Both the cell with
+the error and the cell after it are requested one behind another request,
+and since a replayed request holds every younger one, the requests to the
+other queue show a replay as well. The block takes copy cells from the
+sixteen free cells that it keeps back and writes their entries itself, so a
+copy cell can be named only after its copy has been appended. The writer
+therefore holds every other cell during C16, and the copy cell sweep reads
+16 to 18 free cells per trial on seed 1 to find the one whose entry is a
+copy cell with payload head p0 and next the packet behind the copy. The
+model expects the corrected flag on every cell whose entry has a single-bit
+error, copy cells included, and ``corrected`` must match its count.
+
+On the RTL of commit e0c74b0, where that pointer comes from the raw word,
+the ``latency`` run fails on seeds 1 to 10 with ``FIGURE deq_latency_cycles
+17`` and 518 requests late, in the sign-off bench check first with ``queue
+99: descriptor kind 0 cell 1928 for the request of cycle 31357 valid in cycle
+31369, latency 12, expected at most 7``. The other eleven runs pass.
+
+.. list-table:: Case C16 on the RTL of commit e0c74b0, seed 1
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - sweep
+     - code bits with late requests
+     - worst latency
+     - requests late
+   * - data cells
+     - 18 to 31, in a1 and in a2
+     - 12 cycles
+     - 126
+   * - copy walks
+     - 17 and 19 to 31 in p1, 17 in p2
+     - 17 cycles
+     - 134
+   * - copy cells
+     - 5 to 31
+     - 12 cycles
+     - 258
+
+The copy walks reach 17 cycles because the copy on queue 100 walks the same
+payload cell and is replayed a second time. With the dequeue change of
+commit 61f43ff, which forms the follower's pointer from the corrected word,
+all twelve runs pass, and C16 gives 7 cycles with no request late on seeds
+1 to 10. Three faults were applied by hand to that change's follower pointer
+logic in a copy of the RTL kept outside the repository, and the ``latency``
+run fails on each, only in C16. With the flips of next applied to the
+pointer read from a copy cell too, the copy cell sweep fails on bits 5 to 17
+and 19 to 31 (286 requests late). With the next of a payload cell not
+corrected, the copy walk sweep fails on bits 19 to 31 of p1 (117 late). With
+the end of packet of a payload cell not corrected, it fails on bit 17 of p1
+and p2 (17 late).
+The ``latency`` run takes 53,914 cycles on seed 1 with that change (20,566
+before C16), most of the added ones for taking and returning the held cells.
+The sign-off bench check gave 2.5 s of RTL simulation for the twelve runs
+together, 0.7 s of it for the ``latency`` run.
 
 Scan shift simulation
 ---------------------
@@ -706,6 +786,10 @@ Not checked
 * In C14 the reader has no third cell to release while the release buffer
   is full, so a release that waits on a low ``egr_rel_ready`` is not
   exercised there.
+* In C16 every trial has one cell with an error, and only the copy cell of
+  the first member of the group gets one. The errors are single-bit errors.
+  A queue's tail cell is read from the cache entry, not from its bank, and
+  the block writes its entry from the descriptor, so it gets no error.
 * Requests to an empty queue read no link bank, so the link bank part of
   the unicast run, whose first two stretches request empty queues, bounds
   link write waits and offer gaps under such requests only in its third
