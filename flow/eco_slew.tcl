@@ -1,8 +1,9 @@
-# Slew ECO on the routed database, after the hold stage: on the hold stage's
-# extraction, every data net with a sink over the grade's data slew limit at
-# SS gets a repeater halfway between its driver and its slow sinks, which it
-# then drives. Only the nets of the new cells are routed again, with the kept
-# wires.
+# Slew ECO on the routed database, after the hold stage: on the extraction
+# of the stage before, every data net with a sink over the grade's data slew
+# limit at SS gets a repeater halfway between its driver and its slow sinks,
+# which it then drives. Only the nets of the new cells are routed again, with
+# the kept wires. The stage runs twice (SLEW_FROM, SLEW_TO and SLEW_PREFIX):
+# from 9_hold to 9_slew, then from 9_slew to 9_slew2.
 #
 # The sinks that run 033 left over the limit sat on 300 nets, 202 of them
 # driven by BUFx24 and most with 80 to 160 um of wire at 1.5 times their
@@ -11,7 +12,10 @@
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 9_hold
+set slew_from $::env(SLEW_FROM)
+set slew_to $::env(SLEW_TO)
+set prefix $::env(SLEW_PREFIX)
+load_stage $slew_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,12 +23,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* ICG* DHL* DLL*}
 
 # The SDC is read again on the extraction (see flow/eco_vt.tcl).
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/9_hold.spef
+  read_spef -corner $corner $out_dir/$slew_from.spef
 }
 read_constraints
 set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
-  read_spef -corner $corner $out_dir/9_hold.spef
+  read_spef -corner $corner $out_dir/$slew_from.spef
 }
 
 set data_limit [dict get $grade_slew_ps data]
@@ -81,9 +85,11 @@ foreach entry [slew_violators] {
 }
 
 # A net on a path within this slack (ps) of setup at SS keeps its wire, since
-# the repeater's new wires are timed only after the final extraction. The
-# repeater takes the sinks over four fifths of the limit.
-set setup_floor 20.0
+# the repeater's new wires are timed only after the final extraction; in run
+# 034, with 20 ps, a repeater on the append pipeline's operand path took it
+# from over 20 ps to 1.5 ps. The repeater takes the sinks over four fifths of
+# the limit.
+set setup_floor 25.0
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set far_slew [expr {$data_limit * 0.8}]
 
@@ -122,8 +128,8 @@ dict for {name -} $nets {
   set y [expr {round(([$box yCenter] + $far_y) / 2.0)}]
 
   incr count
-  set repeater [odb::dbInst_create $block $repeater_master eco_slew_repeater_$count]
-  set out [odb::dbNet_create $block eco_slew_repeater_${count}_net]
+  set repeater [odb::dbInst_create $block $repeater_master ${prefix}_repeater_$count]
+  set out [odb::dbNet_create $block ${prefix}_repeater_${count}_net]
   $out setSigType [$net getSigType]
   [$repeater findITerm A] connect $net
   [$repeater findITerm Y] connect $out
@@ -146,7 +152,7 @@ foreach {layer adjustment} $route_adjustment {
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_repeater_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_repeater_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -159,7 +165,7 @@ check_placement -verbose
 
 set dirty [dict create]
 foreach inst [$block getInsts] {
-  if {[string match eco_slew_repeater_* [$inst getName]]} {
+  if {[string match ${prefix}_repeater_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -179,9 +185,9 @@ dict for {name -} $dirty {
 puts "eco slew: [dict size $dirty] nets to route again, wires of $cleared cleared"
 
 proc slew_route {} {
-  global out_dir
+  global out_dir slew_to
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/9_slew_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/${slew_to}_drc.rpt -droute_end_iter 30 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     return {}
@@ -193,8 +199,8 @@ proc slew_route {} {
   return $pins
 }
 proc route_violations {} {
-  global out_dir
-  set path $out_dir/9_slew_drc.rpt
+  global out_dir slew_to
+  set path $out_dir/${slew_to}_drc.rpt
   if {![file exists $path]} {
     fail "eco slew: the detailed route wrote no report $path"
   }
@@ -230,10 +236,10 @@ while {[llength [set stuck [slew_route]]] > 0} {
   incr attempt
 }
 if {[set violations [route_violations]] > 0} {
-  fail "eco slew: the detailed route ended with $violations violations (9_slew_drc.rpt)"
+  fail "eco slew: the detailed route ended with $violations violations (${slew_to}_drc.rpt)"
 }
 set antenna_rounds 0
-while {[check_antennas -report_file $out_dir/9_slew_antenna.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file $out_dir/${slew_to}_antenna.rpt] > 0 && $antenna_rounds < 3} {
   repair_antennas -ratio_margin 20
   if {[llength [slew_route]] > 0} {
     fail "eco slew: the route after antenna repair stopped with DRT-1231"
@@ -248,5 +254,5 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 puts [format "eco slew: %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
-report_stage 9_slew
-save_stage 9_slew
+report_stage $slew_to
+save_stage $slew_to

@@ -28,7 +28,7 @@ route: $(BUILD)/9_route.odb
 eco-fix: $(BUILD)/9_fix2.odb
 vt-swap: $(BUILD)/9_eco.odb
 eco-hold: $(BUILD)/9_hold.odb
-eco-slew: $(BUILD)/9_slew.odb
+eco-slew: $(BUILD)/9_slew2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -112,10 +112,24 @@ $(BUILD)/9_hold.spef: export EXTRACT_STAGE = 9_hold
 $(BUILD)/9_hold.spef: flow/eco_extract.tcl $(BUILD)/9_hold.odb
 	$(call openroad_stage,eco_hold_extract,flow/eco_extract.tcl,9_hold_extract)
 
+$(BUILD)/9_slew.odb: export SLEW_FROM = 9_hold
+$(BUILD)/9_slew.odb: export SLEW_TO = 9_slew
+$(BUILD)/9_slew.odb: export SLEW_PREFIX = eco_slew
 $(BUILD)/9_slew.odb: flow/eco_slew.tcl $(BUILD)/9_hold.odb $(BUILD)/9_hold.spef
 	$(call openroad_stage,eco_slew,flow/eco_slew.tcl,9_slew)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew.odb
+$(BUILD)/9_slew.spef: export EXTRACT_STAGE = 9_slew
+$(BUILD)/9_slew.spef: flow/eco_extract.tcl $(BUILD)/9_slew.odb
+	$(call openroad_stage,eco_slew_extract,flow/eco_extract.tcl,9_slew_extract)
+
+# the slew stage again, on its own result and that result's extraction
+$(BUILD)/9_slew2.odb: export SLEW_FROM = 9_slew
+$(BUILD)/9_slew2.odb: export SLEW_TO = 9_slew2
+$(BUILD)/9_slew2.odb: export SLEW_PREFIX = eco_slew2
+$(BUILD)/9_slew2.odb: flow/eco_slew.tcl $(BUILD)/9_slew.odb $(BUILD)/9_slew.spef
+	$(call openroad_stage,eco_slew2,flow/eco_slew.tcl,9_slew2)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew2.odb
 	$(call openroad_stage,finish,flow/finish.tcl,10_final)
 
 # GDS: the routed DEF streamed with the kit's cell layouts; the SRAMs have
