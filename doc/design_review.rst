@@ -296,8 +296,8 @@ testbench runs (``+test=NAME``) described in the test plan.
    * - E34
      - medium
      - A request follows one on the same queue with the next pointer, end of packet and copy bits of that request's raw read. A corrected error in those bits makes its prediction wrong, and the replay delays it and every younger request by five cycles or more, so such requests miss t + 7 although the requirements include single-bit correction in the seven cycles. With E31, such a request that read no cell and then met an append could also have been answered kind 2 after the scheduler had counted it.
-     - The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, so the wrong prediction is replayed. The delay behind a corrected error stays: the raw bypass is what lets one queue be requested in every cycle. The interface states it.
-     - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order; case C13, a corrected end-of-packet bit met by an append, fails on the RTL before 3d8d2e5); the latency figure is measured without errors
+     - The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, so the wrong prediction is replayed. The delay behind a corrected error stays, and the interface states it. The raw bypass is what lets one queue be requested in every cycle, and the decoder does not fit into that loop: with the follower's pointer corrected in the cycle (trial 034a, syndromes formed beside each bank), the loop placed at -62.4 ps against -0.05 ps for this RTL (run 029), and its planned utilization of 53.0% stopped the floorplan stage (52% + 1 allowed).
+     - ``ecc`` (corrected errors in the bits of the raw bypass, replayed requests in order; case C13, a corrected end-of-packet bit met by an append, fails on the RTL before 3d8d2e5); case C16 in ``latency`` measures the bound with errors: 17 cycles, 518 requests late (open, ``tb/pending``); on the trial RTL 7 cycles and none late
    * - E35
      - electrical, slack
      - On the RTL of 9a5d3a1 (88,573 placed cells in the same die), the first ECO pass's route with kept wires stalled at 4,016 and 2,282 violations (runs 029, 030); with the cache square's data nets left to the second pass, sign-off read 1,161 data slew pins at SS (run 031); the threshold stage's hold floor undid clock swaps that improved hold, and the flop spread read 98.7 ps; one shift path of the cache read -1.4 ps of hold at FF after the second pass's route (run 032).

@@ -4,7 +4,9 @@ Irsina-QM test plan
 The top-level testbench ``irsina_qm_tb`` drives the block at its ports only,
 with one instance ``dut`` and no reference to anything inside it. It is written
 from the interface document, and every expectation in it can be traced to a
-section there. Three peers stand around the block, and a reference model
+section there, but for case C16, which holds the block to the requirements'
+bound of t + 7 with single-bit correction included, beyond the exception
+that the interface states (section Scheduler). Three peers stand around the block, and a reference model
 checks everything they see.
 
 Bench structure
@@ -689,13 +691,13 @@ copy cell with payload head p0 and next the packet behind the copy. The
 model expects the corrected flag on every cell whose entry has a single-bit
 error, copy cells included, and ``corrected`` must match its count.
 
-On the RTL of commit e0c74b0, where that pointer comes from the raw word,
+On the RTL of 9a5d3a1, where that pointer comes from the raw word,
 the ``latency`` run fails on seeds 1 to 10 with ``FIGURE deq_latency_cycles
 17`` and 518 requests late, in the sign-off bench check first with ``queue
 99: descriptor kind 0 cell 1928 for the request of cycle 31357 valid in cycle
 31369, latency 12, expected at most 7``. The other eleven runs pass.
 
-.. list-table:: Case C16 on the RTL of commit e0c74b0, seed 1
+.. list-table:: Case C16 on the RTL of 9a5d3a1, seed 1
    :header-rows: 1
    :widths: 22 38 16 24
 
@@ -717,12 +719,12 @@ the ``latency`` run fails on seeds 1 to 10 with ``FIGURE deq_latency_cycles
      - 258
 
 The copy walks reach 17 cycles because the copy on queue 100 walks the same
-payload cell and is replayed a second time. With the dequeue change of
-commit 61f43ff, which forms the follower's pointer from the corrected word,
-all twelve runs pass, and C16 gives 7 cycles with no request late on seeds
-1 to 10. Three faults were applied by hand to that change's follower pointer
-logic in a copy of the RTL kept outside the repository, and the ``latency``
-run fails on each, only in C16. With the flips of next applied to the
+payload cell and is replayed a second time. With the trial dequeue change
+of ``runs/034a_follow_select.patch``, which forms the follower's pointer from
+the corrected word, all twelve runs pass, and C16 gives 7 cycles with no
+request late on seeds 1 to 10. Three faults were put into that change's
+follower pointer logic in a copy of the RTL outside the repository, and the
+``latency`` run fails on each, only in C16. With the flips of next applied to the
 pointer read from a copy cell too, the copy cell sweep fails on bits 5 to 17
 and 19 to 31 (286 requests late). With the next of a payload cell not
 corrected, the copy walk sweep fails on bits 19 to 31 of p1 (117 late). With
@@ -731,7 +733,10 @@ and p2 (17 late).
 The ``latency`` run takes 53,914 cycles on seed 1 with that change (20,566
 before C16), most of the added ones for taking and returning the held cells.
 The sign-off bench check gave 2.5 s of RTL simulation for the twelve runs
-together, 0.7 s of it for the ``latency`` run.
+together, 0.7 s of it for the ``latency`` run. With that change no run
+replays a request on seed 1 (the RTL of 9a5d3a1 replays 18 times in ``ecc``
+and 85 times in ``latency``), so case C13 no longer reaches the state that
+it was written for.
 
 Scan shift simulation
 ---------------------
