@@ -2,8 +2,9 @@
 # of the stage before, every data net with a sink over the grade's data slew
 # limit at SS gets a repeater halfway between its driver and its slow sinks,
 # which it then drives. Only the nets of the new cells are routed again, with
-# the kept wires. The stage runs twice (SLEW_FROM, SLEW_TO and SLEW_PREFIX):
-# from 9_hold to 9_slew, then from 9_slew to 9_slew2.
+# the kept wires. The stage runs three times (SLEW_FROM, SLEW_TO and
+# SLEW_PREFIX): from 9_hold to 9_slew, from 9_slew to 9_slew2 and from
+# 9_slew2 to 9_slew3.
 #
 # The sinks that run 033 left over the limit sat on 300 nets, 202 of them
 # driven by BUFx24 and most with 80 to 160 um of wire at 1.5 times their

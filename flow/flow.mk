@@ -28,7 +28,7 @@ route: $(BUILD)/9_route.odb
 eco-fix: $(BUILD)/9_fix2.odb
 vt-swap: $(BUILD)/9_eco.odb
 eco-hold: $(BUILD)/9_hold.odb
-eco-slew: $(BUILD)/9_slew2.odb
+eco-slew: $(BUILD)/9_slew3.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -129,7 +129,18 @@ $(BUILD)/9_slew2.odb: export SLEW_PREFIX = eco_slew2
 $(BUILD)/9_slew2.odb: flow/eco_slew.tcl $(BUILD)/9_slew.odb $(BUILD)/9_slew.spef
 	$(call openroad_stage,eco_slew2,flow/eco_slew.tcl,9_slew2)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew2.odb
+$(BUILD)/9_slew2.spef: export EXTRACT_STAGE = 9_slew2
+$(BUILD)/9_slew2.spef: flow/eco_extract.tcl $(BUILD)/9_slew2.odb
+	$(call openroad_stage,eco_slew2_extract,flow/eco_extract.tcl,9_slew2_extract)
+
+# and a third time, on the second pass's result
+$(BUILD)/9_slew3.odb: export SLEW_FROM = 9_slew2
+$(BUILD)/9_slew3.odb: export SLEW_TO = 9_slew3
+$(BUILD)/9_slew3.odb: export SLEW_PREFIX = eco_slew3
+$(BUILD)/9_slew3.odb: flow/eco_slew.tcl $(BUILD)/9_slew2.odb $(BUILD)/9_slew2.spef
+	$(call openroad_stage,eco_slew3,flow/eco_slew.tcl,9_slew3)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew3.odb
 	$(call openroad_stage,finish,flow/finish.tcl,10_final)
 
 # GDS: the routed DEF streamed with the kit's cell layouts; the SRAMs have
