@@ -303,6 +303,11 @@ testbench runs (``+test=NAME``) described in the test plan.
      - On the RTL of 9a5d3a1 (88,573 placed cells in the same die), the first ECO pass's route with kept wires stalled at 4,016 and 2,282 violations (runs 029, 030); with the cache square's data nets left to the second pass, sign-off read 1,161 data slew pins at SS (run 031); the threshold stage's hold floor undid clock swaps that improved hold, and the flop spread read 98.7 ps; one shift path of the cache read -1.4 ps of hold at FF after the second pass's route (run 032).
      - The first pass routes every net on the guides, the second falls back to that after eight passes with kept wires; the cache square's nets are split in the first pass again; the floor undoes clock swaps only where they make hold worse; a hold stage on the routed database follows the threshold stage.
      - run 033: SIGNOFF OPEN, electrical only; setup +6.1 ps, hold +5.3 ps at FF, flop spread 55.5 ps; data slew pins 858 at SS, 699 at TT, 659 at FF, worst 153.4 ps, most in the cache region (open)
+   * - E36
+     - electrical
+     - After run 033's hold stage, 300 data nets had sinks over 60 ps at SS, 202 of them driven by BUFx24, most with 80 to 160 um of wire at 1.5 times their half-perimeter: the wire, not the driver, set their slew, and the second ECO pass's sizing cannot shorten it.
+     - A slew stage after the hold stage puts a BUFx12f halfway between the driver and the slow sinks of each such net more than 25 ps from a setup miss, and routes only the repeaters' nets; it runs three times, each on the extraction of the pass before.
+     - run 036: data slew pins 140 at SS, 109 at TT, 102 at FF, worst 135.1 ps (run 028: 140, 100, 102, worst 88.0 ps); setup +3.6 ps, hold +6.2 ps at FF; the pins left lie on clock nets above the leaves and on nets within the setup floor (open)
 
 Floorplan and clock plan
 ------------------------

@@ -418,3 +418,43 @@ otherwise. Hold is not timed before the clock tree.
      - routing, DRC and LVS pass; the hold stage's route of 6 nets ended clean
      - 100,613 cells, 56.2%
      - runs/031; SIGNOFF OPEN: electrical (858 slew pins at SS, 699 at TT, 659 at FF, worst 153.4 ps); clock tree report: flop spread 55.5 ps passes, 247 clock pins over 40 ps; clock layer share 90.8%; utilization 56.2%
+   * - 034a
+     - trial: the follower's bank pointer corrected in the cycle, syndromes formed beside each bank (``runs/034a_follow_syndrome.patch``)
+     - ``make place`` of 4b8f6d2 with the patch (3 threads), the floorplan's utilization bound raised to 2 points
+     - -62.4 on the dequeue loop (placed; 9a5d3a1: -0.05)
+     -
+     - not timed
+     - not routed
+     - not routed
+     - planned utilization 53.0%
+     - runs/034a; not taken further, the RTL keeps the raw bypass
+   * - 034
+     - as 033, with one pass of the slew stage after the hold stage (e6df9d5, setup floor 20 ps)
+     - ``make signoff`` of e6df9d5 from run 033's outputs up to ``9_hold.odb`` (12 threads)
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +6.5 ps at FF, +16.0 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass; the slew stage's route of 548 nets ended clean
+     - 100,887 cells, 56.4%
+     - runs/034; SIGNOFF OPEN: electrical (247 slew pins at SS, 174 at TT, 158 at FF, worst 181.0 ps); clock tree report: flop spread 56.0 ps passes, 245 clock pins over 40 ps; clock layer share 90.8%; utilization 56.4%
+   * - 035
+     - two slew passes, setup floor 25 ps (4b8f6d2); the bench with case C16
+     - ``make signoff`` of 4b8f6d2 from run 034's outputs up to ``9_hold.spef`` (12 threads); sign-off read the pending rows of f0c14d8
+     - +3.2 (sign-off)
+     - 0 (sign-off)
+     - +6.0 ps at FF, +16.1 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass; both slew passes' routes ended clean
+     - 100,947 cells, 56.4%
+     - runs/034; SIGNOFF OPEN: bench, coverage, mutants, gatesim, goals (the latency run, case C16), electrical (167 slew pins at SS, 121 at TT, 113 at FF, worst 135.1 ps); clock tree report: flop spread 55.3 ps passes, 245 clock pins over 40 ps; clock layer share 90.8%; utilization 56.4%
+   * - 036
+     - three slew passes (8b35c98)
+     - ``make signoff`` of 8b35c98 from run 035's outputs up to ``9_slew2.odb`` (12 threads)
+     - +3.6 (sign-off)
+     - 0 (sign-off)
+     - +6.2 ps at FF, +16.4 ps at SS at sign-off (passes)
+     - none
+     - routing, DRC and LVS pass; the third pass's route of 28 nets ended clean
+     - 100,961 cells, 56.4%
+     - runs/034; SIGNOFF OPEN: bench, coverage, mutants, gatesim, goals (the latency run, case C16), electrical (140 slew pins at SS, 109 at TT, 102 at FF, worst 135.1 ps); clock tree report: flop spread 55.5 ps passes, 246 clock pins over 40 ps, worst 96.3 ps; clock layer share 90.8%; utilization 56.4%

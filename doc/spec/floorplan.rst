@@ -991,8 +991,8 @@ routed database, 86 such swaps took the late spread at SS from 79.1 ps to
 database). In run 016, 183 swaps took it from 83.2 to 57.1 ps, and the clock
 tree report's flop spread at SS was 53.6 ps.
 
-A hold stage (``flow/eco_hold.tcl``, ``9_hold.odb``, which the final
-database reads) follows on the same extraction, since the swaps keep every
+A hold stage (``flow/eco_hold.tcl``, ``9_hold.odb``) follows on the same
+extraction, since the swaps keep every
 cell's footprint and pins. Where the worst hold at FF or SS is under 3 ps
 (``eco_hold_target``), ``repair_timing -hold`` with a 4 ps margin adds
 buffers without a setup miss; only its cells are legalized and only their
@@ -1003,6 +1003,26 @@ flow's extraction (``g_entry[34].head_q[47]`` QN to ``head_q[37]`` SI, a
 shift path of the cache), which sign-off read at -1.4 ps in both modes;
 the second pass had repaired hold to its margin on the estimate of the nets
 that it changed, and its route read -8.8 ps at FF.
+
+The data pins that the ECO passes leave over the limit sit on long nets
+whose wire, not their driver, sets the slew: after run 033's hold stage, 202
+of the 300 such nets were driven by BUFx24, most with 80 to 160 um of wire
+at 1.5 times their half-perimeter. A slew stage (``flow/eco_slew.tcl``)
+therefore runs three times on the routed database, from ``9_hold.odb`` to
+``9_slew.odb``, ``9_slew2.odb`` and ``9_slew3.odb``, which the final
+database reads, each time on the extraction of the database before it. Every data
+net with a sink over 60 ps at SS gets a BUFx12f halfway between its driver
+and the centroid of its sinks over 48 ps, and those sinks move to it, which
+halves the wire to them and quarters its part of their slew. A net on a path
+within 25 ps of setup keeps its wire, since the new wires are timed only on
+the final extraction; in run 034 a floor of 20 ps let a repeater take the
+append pipeline's operand path to +1.5 ps. Only the repeaters are legalized
+and only their nets routed again, with the kept wires, as in the hold
+stage, and the stage stops if that route leaves a violation. In run 036 the
+three passes put in 268, 66 and 14 repeaters and took the data pins over
+the limit at SS from 858 to 140. Clock nets are left alone, because a
+repeater there adds a stage to one subtree, and so are nets within the
+setup floor, which hold most of the pins still over.
 
 Constraints
 ~~~~~~~~~~~

@@ -9,44 +9,48 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 033: macros blue, cells green, clock trunk red](runs/033_final_layout.png)
+![final database of run 036: macros blue, cells green, clock trunk red](runs/036_final_layout.png)
 
-The picture is run 033's final database: macros blue, standard cells green
+The picture is run 036's final database: macros blue, standard cells green
 by density and the clock nets above the leaf buffers red.
 
-The RTL changed at commits 39e08ac to 9a5d3a1 and is frozen at 9a5d3a1
-(specification, section RTL freeze): the dequeue pipeline merges appends
-into the requests in flight and no longer replays a cell whose link write is
-still queued, the release port holds such a cell instead, and a dequeue read
-that follows one on the same queue no longer claims every link bank (review
-rows E31 to E34). Run 029 (runs/029), a clean build of 9a5d3a1, placed it at
--0.05 ps (88,573 cells, 63,960 um2 die, planned utilization 52.8%) and
-routed it clean. Its first ECO pass, whose route kept the wires of the nets
-that the pass left alone, did not converge (4,016 violations; run 030:
-2,282). Since 3494799 that pass routes every net on the guides, and runs
-031 to 033 (runs/031) took 9a5d3a1 to a final database and sign-off.
+The RTL is frozen at 9a5d3a1 (specification, section RTL freeze): the
+dequeue pipeline merges appends into the requests in flight and no longer
+replays a cell whose link write is still queued, the release port holds
+such a cell instead, and a dequeue read that follows one on the same queue
+no longer claims every link bank (review rows E31 to E34). Run 029
+(runs/029), a clean build of 9a5d3a1, placed it at -0.05 ps (88,573 cells,
+63,960 um2 die, planned utilization 52.8%) and routed it clean, and runs 031
+to 033 (runs/031) took it through the ECO passes, the threshold stage and
+the hold stage. Runs 034 to 036 (runs/034) add the slew stage, which puts a
+repeater halfway along the long nets that the ECO passes leave over the
+data slew limit, in three passes.
 
-The figures below are those of **run 033**: `make signoff` of 769a007 (12
-threads) from run 032's outputs up to the threshold-voltage stage
-(`9_eco.odb` and `9_fix2.spef`), which run 032 built from run 029's routed
-database with the flow of 9fa7ac7; 769a007 adds the hold stage after the
-threshold stage, and its sign-off step read the pending rows of 1e08484. The
-flow of this commit is that of 769a007 but for the hold stage's printed
-figures, which f145776 gives in ps; the later commits change documents,
-records and the pending rows only. The block is **not signed off**. Run
-033's verdict was `SIGNOFF OPEN irsina_qm (not signed off): 27 passed; open:
-electrical`. Routing, DRC, LVS, setup (+6.1 ps at SS) and hold (+5.3 ps at
-FF) at every corner in both modes, the clock group (clock slew at the
-registers, port windows), equivalence, gate simulation, mutants, power and
-IR drop pass; 858 pins miss the data slew limit at SS, 699 at TT and 659 at
-FF in both modes (run 028, the RTL before the change: 140, 100, 102). Of the
-project's checks, the scan shift simulation (run again on the final database
-after the run's own, which a rebuild stopped; runs/031), the reset
-simulation and the timing model check of both modes pass; the clock tree
-report fails on 247 clock pins over 40 ps at SS (its flop spread passes at
-55.5 ps), and the clock layer share (90.8%) and the floorplan targets (56.2%
-final utilization) fail. Each miss stands in `signoff/pending` with its
-figure and cause.
+A request that follows one on its queue in the next cycle still takes its
+pointer from the raw read of the request ahead, so a corrected error in that
+read delays it past t + 7: case C16 of the latency run measures 17 cycles.
+Correcting that pointer in the cycle puts the decoder into the dequeue loop,
+which placed 62 ps short in trial 034a (runs/034a), so the RTL keeps the
+raw bypass and the latency goal stands as a miss.
+
+The layout figures below are those of **run 036**: `make signoff` of
+8b35c98 (12 threads) from run 035's outputs up to the second slew pass,
+which run 035 built from run 033's hold stage with the slew stage of
+4b8f6d2, whose code this commit keeps (runs/034). The later commits change
+documents and records only. The block is **not signed off**. Run 036's verdict was
+`SIGNOFF OPEN irsina_qm (not signed off): 22 passed; open: bench,
+coverage, mutants, gatesim, electrical, goals`. Routing, DRC, LVS, setup (+3.6 ps at SS) and hold
+(+6.2 ps at FF) at every corner in both modes, the clock group,
+equivalence, power and IR drop pass. Data slew misses by 140 pins at SS,
+109 at TT and 102 at FF in both modes, worst 135.1 ps (run 028, the RTL
+before the change: 140, 100, 102, worst 88.0 ps). The latency run fails on
+the RTL, in its own run and on both netlists, and so coverage and the
+mutant check cannot run and the latency goal has no figure. Of the project's
+checks, the scan shift simulation, the reset simulation and the timing model
+check of both modes pass; the clock tree report fails on 246 clock
+pins over 40 ps at SS (its flop spread passes at 55.5 ps), and the clock
+layer share (90.8%) and the floorplan targets (56.4% final utilization)
+fail. Each miss stands in `signoff/pending` with its figure and cause.
 
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
@@ -56,45 +60,47 @@ irsina_qm (not signed off): 27 passed; open: electrical`, with 140, 100 and
 102 data slew pins over at SS, TT and FF.
 
 No ECO script or metal patch was made for an earlier layout outside the
-flow, so none waits for the new one: `eco/` holds none, and
-`runs/011_post_route_trial.patch` is a trial of the flow against 76b52f2,
-outside the build and CI.
+flow, so none waits for the new one: `eco/` holds none. Outside the build
+and CI, `runs/011_post_route_trial.patch` is a trial of the flow against
+76b52f2, and `runs/034a_follow_select.patch` and
+`runs/034a_follow_syndrome.patch` are the two forms of trial 034a's RTL
+against e0c74b0.
 
 ## Targets and results
 
-Every figure of this table is run 033's (the database of 769a007, sign-off
-at 1e08484), unless the row names another run.
+Every figure of this table is run 036's (the database of 8b35c98, sign-off
+at 8b35c98), unless the row names another run.
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, sign-off function group at 44924b7 |
-| dequeue latency, cached queue, no contention | at most 7 cycles | 7, worst of every request in traffic where the requested queue is appended to at full rate (24 on the RTL before 39e08ac) | met | bench `test=latency`, sign-off function group at 44924b7 |
-| bench runs on the RTL | all pass | 15 of 15 items | met | sign-off function group at 44924b7 |
-| mutants and coverage | sign-off `mutants`, `coverage` | pass; 30 of 30, 19 of 20 in control logic, the survivor a reset value that no port can see (test plan) | met | sign-off function group at 44924b7; mutants again in run 033 |
-| netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | pass | met | run 033 |
-| structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 033 |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, run 036 |
+| dequeue latency, cached queue, no contention | at most 7 cycles, correction included | 17, in case C16 (a single-bit error in each code bit of an entry that the request behind reads); 7 in the run's other cases, where the queue requested is appended to at full rate | open | bench `test=latency`, sign-off function group at bf23495 (`FIGURE deq_latency_cycles 17`); run 036 takes no figure from the failing run |
+| bench runs on the RTL | all pass | 14 of 15 items; the latency run fails in case C16 | open | run 036 |
+| mutants and coverage | sign-off `mutants`, `coverage` | not measured, since both need every run to pass; they passed at 44924b7 and in run 033 (30 of 30, 19 of 20 in control logic) | open | run 036 |
+| netlist checks (gatesim, equivalence, RTL) | pass on the final netlist | equivalence and RTL pass; gate simulation passes but for the latency run on both netlists | open | run 036 |
+| structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 036 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
-| cells | about 50,000 placed | 66,601 logic cells by sign-off's count (buffers and ties aside; its limit 150,000), 88,573 placed, 100,613 final with buffers and fill | over the plan of 50,000 placed and over the 100,000 noted as the ceiling in the limits | run 029 (placed), run 033 |
-| setup slack at SS, aged | not negative at sign-off | +6.1 ps (TT +149.1, FF +205.6); run 031: +9.7 ps | met | run 033 |
-| hold | not negative, every corner | +15.6 ps SS, +14.8 ps TT, +5.3 ps FF, both modes; run 032, without the hold stage: -1.4 ps at FF | met | run 033 |
-| port register skew | at most 62.5 ps | 25.8 ps, every corner passes | met | run 033 |
-| clock slew | 40 ps | 30.4 ps at TT, no register clock pin over; in the project's report 247 clock pins over at SS, worst 96.3 ps, all on nets above the leaves | met at sign-off; project report open | run 033 |
-| flop spread (project check) | 62.5 ps | 55.5 ps at SS, 56.6 TT, 58.0 FF (run 031, its clock swaps undone: 98.7 ps at SS) | met | `make clock-report`, run 033 |
-| data slew | 60 ps | 858 pins over at SS, 699 TT, 659 FF, both modes; worst 153.4 ps (run 028, the RTL before the change: 140, 100, 102) | open | run 033 |
-| capacitance | Liberty limits | none over | met | run 033 |
-| power | workload at TT | 42.75 mW | measured | run 033 |
-| IR drop per rail | at most 2.5% | 0.65% (VSS; VDD 0.56%) | met | run 033 |
-| utilization | 52% placed; the floorplan check allows 3 points on the final database | 52.8% planned, 53.1% placed (CI), 56.2% final | open | run 033 |
-| die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,960 um2 | met | run 033 |
-| aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 033 |
-| scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 033 |
-| SLVT share | at most 25% | 4.6% final | met | run 033 |
-| four-state reset | no control output unknown | none unknown on the final netlist | met | run 033 |
-| clock nets on M5 to M7 | at least 95% of length | 90.8% | open | run 033 |
-| global route | no overflow | none | met | run 033 |
-| detailed route | no violation | 0 violations after every route of the flow | met | run 033 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on the windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 033 |
-| timing model against the block | project check, 5 ps | within 4.41 ps in both modes at SS and FF (worst: sch_enq_queue[0] clock-to-output at SS) | met | run 033 |
+| cells | about 50,000 placed | 66,601 logic cells by sign-off's count (buffers and ties aside; its limit 150,000), 88,573 placed, 100,961 final with buffers and fill | over the plan of 50,000 placed and over the 100,000 noted as the ceiling in the limits | run 029 (placed), run 036 |
+| setup slack at SS, aged | not negative at sign-off | +3.6 ps (TT +148.7, FF +205.8); run 033, before the slew stage: +6.1 ps | met | run 036 |
+| hold | not negative, every corner | +16.4 ps SS, +15.5 ps TT, +6.2 ps FF, both modes | met | run 036 |
+| port register skew | at most 62.5 ps | 25.8 ps, every corner passes | met | run 036 |
+| clock slew | 40 ps | 30.0 ps at TT, no register clock pin over; in the project's report 246 clock pins over at SS, worst 96.3 ps, all on nets above the leaves (run 028: 183, worst 80.0 ps) | met at sign-off; project report open | run 036 |
+| flop spread (project check) | 62.5 ps | 55.5 ps at SS, 56.7 TT, 58.1 FF | met | `make clock-report`, run 036 |
+| data slew | 60 ps | 140 pins over at SS, 109 TT, 102 FF, both modes; worst 135.1 ps (run 028, the RTL before the change: 140, 100, 102, worst 88.0 ps; run 033, before the slew stage: 858, 699, 659) | open | run 036 |
+| capacitance | Liberty limits | none over | met | run 036 |
+| power | workload at TT | 42.77 mW | measured | run 036 |
+| IR drop per rail | at most 2.5% | 0.65% (VSS; VDD 0.56%) | met | run 036 |
+| utilization | 52% placed; the floorplan check allows 3 points on the final database | 52.8% planned, 53.1% placed (CI), 56.4% final (run 028: 55.0%) | open | run 036 |
+| die area | at most 64,000 um2 | 298.4 x 214.4 um, 63,960 um2 | met | run 036 |
+| aspect ratio, pins, macros, pin faces | by edge and place | as planned | met | floorplan check, run 036 |
+| scan chains | at most 16 | 16; shift simulation passes on the final database | met | run 036 |
+| SLVT share | at most 25% | 4.6% final | met | run 036 |
+| four-state reset | no control output unknown | none unknown on the final netlist | met | run 036 |
+| clock nets on M5 to M7 | at least 95% of length | 90.8% | open | run 036 |
+| global route | no overflow | none | met | run 029 |
+| detailed route | no violation | 0 violations after every route of the flow | met | run 036 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on the windows that sign-off draws; LVS traces metal to the cell pins, no device deck in the kit) | met | run 036 |
+| timing model against the block | project check, 5 ps | within 4.45 ps in both modes at SS and FF (worst: sch_enq_queue[0] clock-to-output at SS) | met | run 036 |
 
 ## Running it
 
@@ -114,7 +120,8 @@ the Debian package `rumur`.
 | `make cts`, `groute`, `route`, `final` | clock tree, global route with repair on the router's parasitics, detailed route with fill, final database with parasitics |
 | `make eco-fix` | ECO on the routed database's extraction, in two passes (`9_fix.odb`, then `9_fix2.odb` on the first pass's result and extraction): leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and, in the first pass, data nets with a sink over 54 ps split by twin drivers (data twins at half drive, pulled back towards their driver while the net that drives them reads over 48 ps, scaled by at least 1.5); in the second pass, their drivers sized up instead, and those already the largest of their family split in place; the buffers on clock gates' outputs at the centres of their loads, the gates sized for their output slew and the buffers pulled back where the largest gate reads slow; setup repaired by moves that make no net and hold repaired, both on the extraction with the changed nets estimated (`flow/spef_merge.py`) and the SDC read on the extraction; the first pass then routes every net on the guides, the second only the changed nets and the scan enable nets, with the kept wires, for up to eight passes before it routes every net on the guides; the stage stops if its route leaves a violation |
 | `make vt-swap` | on `9_fix2.odb`'s extraction, with the SDC read on it, the drivers of clock nets over 38 ps at SS and the clock cells of the latest gated trees (kept within 0.5 ps of hold, and above 1 ps unless they make it better, then the SDC read again), then LVT cells on setup paths under 10 ps and on slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which the hold stage reads |
-| `make eco-hold` | on the same extraction, hold paths under 3 ps at FF or SS buffered without a setup miss, only their nets routed again, into `9_hold.odb`, which `final` reads; with hold at 3 ps or more it passes `9_eco.odb` on unchanged |
+| `make eco-hold` | on the same extraction, hold paths under 3 ps at FF or SS buffered without a setup miss, only their nets routed again, into `9_hold.odb`; with hold at 3 ps or more it passes `9_eco.odb` on unchanged |
+| `make eco-slew` | on the extraction of `9_hold.odb`, every data net with a sink over 60 ps at SS and more than 25 ps of setup slack gets a BUFx12f halfway to its sinks over 48 ps, which it drives; only the repeaters are legalized and only their nets routed again, with the kept wires; the stage runs three times, each on the extraction of the one before, into `9_slew.odb`, `9_slew2.odb` and `9_slew3.odb`, which `final` reads |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/`, with timing models of the func and shift modes at SS and FF |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
@@ -138,63 +145,73 @@ a link to a cache folder if you like. A change of `flow/settings.tcl` or
 
 Closed: the specification (`doc/spec.rst` and its sections), the interface
 document, the review table, the full-size RTL, the testbench with its
-reference model, twelve runs and cases C1 to C15, the Murphi models, the
+reference model, twelve runs and cases C1 to C16, the Murphi models, the
 constraints of both modes and the long-life grade script, the flow scripts
 from synthesis to GDS with the density screen over the queue cache, the
 repair stage on the routed database's extraction in two passes, the
-threshold-voltage swap stage with its clock swaps, the hold stage after it,
-the hand-off views with timing models of both modes, the timing model check,
-the integration notes (`doc/integration.rst`) and the hand-off note
-(`doc/handoff.rst`), both written for release 1.0 from run 015. Routing,
-DRC and LVS pass since run 015, the timing model check since run 014 (of
-both modes since run 031), sign-off's clock group (clock slew at the
-registers, port windows) since run 016 but for runs 019 and 020, hold at
-every corner in runs 018, 019, 023, 024, 027, 028, 031 and 033, setup at
-every corner in runs 024, 027, 028 and 031 to 033, the project's flop spread
-in runs 024, 027, 028, 032 and 033, and the floorplan targets in runs 018 to
-028.
+threshold-voltage swap stage with its clock swaps, the hold stage and the
+slew stage after it, the hand-off views with timing models of both modes,
+the timing model check, the integration notes (`doc/integration.rst`) and
+the hand-off note (`doc/handoff.rst`), both written for release 1.0 from
+run 015. Routing, DRC and LVS pass since run 015, the timing model check
+since run 014 (of both modes since run 031), sign-off's clock group (clock
+slew at the registers, port windows) since run 016 but for runs 019 and 020,
+hold at every corner in runs 018, 019, 023, 024, 027, 028 and 031 to 036 but
+032, setup at every corner in runs 024, 027, 028 and 031 to 036, the
+project's flop spread in runs 024, 027, 028 and 032 to 036, and the
+floorplan targets in runs 018 to 028.
 
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
-steps after placement run side by side. A dry run of d3a1786, whose CI
-inputs are those of this commit (the later commits change documents,
-records and the pending rows only), on a clean clone with an empty HOME on
-three cores beside run 033, passed 11, failed 0, in 23 minutes 39 seconds
-(placement at 53.1%, 88,573 cells); one of 3494799 on three cores beside
-run 031, 11 and 0 in 27 minutes 15 seconds.
+steps after placement run side by side. The function checks end open, not
+failed, because the latency run's misses stand in `signoff/pending`. A dry
+run of ab71277, whose CI inputs are those of this commit (the later commits
+change the flow after placement, documents, records and the text of the
+pending rows), on a clean clone with an empty HOME on three cores beside
+runs 034 and 035, passed 11, failed 0, in 21 minutes 48 seconds.
 
-Open (each item has its row and figure in `signoff/pending`, but the
-last three: the hold stage's untested stop, the IR drop note and the
-dequeue pipeline's stated limits):
+Open (each item has its row and figure in `signoff/pending`, but the last
+three: the untested stops of the hold and slew stages, the IR drop note and
+the dequeue pipeline's stated limit on link writes):
 
-- Data slew, 858 pins over 60 ps at SS, 699 at TT, 659 at FF in both modes, worst 153.4 ps. Of run 032's 836 distinct pins over at SS, 748
-  lie in the queue cache region and 582 on nets driven by BUFx24; the worst
-  is on a net that drives first-pass split drivers, whose placement
-  estimates read low against the extraction. The RTL of 9a5d3a1 placed
-  3,091 cells more than run 015's into the same die (runs/029, runs/031). Run 028, of the RTL before the change, had
-  140 pins over at SS.
-- The clock tree report: 247 clock pins over 40 ps at SS (142 at TT, 122 at FF), worst 96.3 ps, all on nets above the leaves: the
-  nets of the buffers on the cache's clock gates and the gates' own
-  outputs, bound by their wire. A rule of twice the width and spacing on
-  those nets was tried in run 025 and stopped: its detailed route did not
-  converge. The flop spread passes (55.5 ps at SS).
+- Dequeue latency with single-bit errors: case C16 measures 17 cycles, with
+  518 requests over t + 7. A request that follows one on its queue in the
+  next cycle takes its pointer from the raw read of the request ahead, so a
+  corrected error in that read replays it and every younger request. The
+  interface states this behaviour (section Scheduler), but the requirements
+  include correction in the seven cycles. The latency run fails in the
+  bench and in gate simulation, coverage and the mutant check cannot run
+  while it fails, and the goal has no figure. Trial 034a (runs/034a)
+  corrected the pointer in the cycle and met 7 cycles in the bench, but its
+  dequeue loop placed at -62.4 ps against -0.05 ps, and its planned
+  utilization of 53.0% stopped the floorplan stage.
+- Data slew, 140 pins over 60 ps at SS, 109 at TT and 102 at FF in both
+  modes, worst 135.1 ps (run 028, the RTL before the change: 140, 100, 102,
+  worst 88.0 ps). Of the 119 pins at SS that a reading of the final database
+  outside the flow maps to nets, 61 sit on clock nets above the leaves, which the slew stage leaves alone,
+  and most others on nets within its 25 ps setup floor, the worst on the
+  path that sets setup at SS.
+- The clock tree report: 246 clock pins over 40 ps at SS (141 at TT, 123 at
+  FF), worst 96.3 ps, all on nets above the leaves: the east clock tap's
+  first net and the nets of the buffers on the cache's clock gates, bound by
+  their wire (run 028: 183, worst 80.0 ps). A rule of twice the width and
+  spacing on those nets was tried in run 025 and stopped: its detailed route
+  did not converge. The flop spread passes (55.5 ps at SS).
 - The clock layer share (90.8%).
-- Final utilization 56.2%, over the floorplan check's 3 points above the
-  52% target (run 028: 55.0%): the ECO's splits and hold buffers on the
-  denser placement.
-- The hold stage (`flow/eco_hold.tcl`, from 769a007) stops on a route
-  that leaves violations, as the ECO passes do, but that stop has not been
-  seen failing on a bad input; in run 033 its route ended clean.
+- Final utilization 56.4%, over the floorplan check's 3 points above the 52%
+  target (run 028: 55.0%): the ECO's splits, the hold buffers and the slew
+  stage's repeaters on the denser placement of 9a5d3a1.
+- The hold stage (`flow/eco_hold.tcl`) and the slew stage
+  (`flow/eco_slew.tcl`) stop on a route that leaves violations, as the ECO
+  passes do, but neither stop has been seen failing on a bad input; their
+  routes ended clean in runs 033 to 036.
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
-- Two limits of the dequeue pipeline, stated in the interface and in review
-  rows E33 and E34: a stream of requests in consecutive cycles that all read
-  cells of one link bank holds every link write for as long as it reads
-  there, and a corrected error in the bits that a following request
-  takes before correction delays that request and every later one past
-  t + 7.
+- A limit of the dequeue pipeline, stated in the interface and in review row
+  E33: a stream of requests in consecutive cycles that all read cells of one
+  link bank holds every link write for as long as it reads there.
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
-Figures in this file come from run 033 (runs/031) unless a row names
+Figures in this file come from run 036 (runs/034) unless a row names
 another run.
