@@ -156,6 +156,14 @@ the others are on 20 nets within 25 ps of setup, among them the net of
 ``eco_slew_repeater_6`` (135.1 ps, 3.6 ps of slack), which the worst setup
 path crosses.
 
+A repeater does not speed up the paths through its net in this flow. A
+reading outside the flow of the 55 nets that had a sink at 90 ps or more in
+run 033 found the worst setup slack at their drivers 24 ps lower on average
+in run 036 (4 of them higher), with the repeaters' own delay and new wires:
+``eco2_data_split_28_net`` went from 40.5 to 3.6 ps and
+``eco2_data_split_115_net`` from 50.0 to 9.6 ps. So the setup floor cannot
+be lowered for the slowest nets, and 25 ps leaves little room.
+
 Final utilization went from 56.2% to 56.4% with the 348 BUFx12f
 repeaters, on top of the ECO's splits, and stays over the floorplan check's
 bound of 55%. Neither
