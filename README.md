@@ -191,7 +191,8 @@ the dequeue pipeline's stated limit on link writes):
   worst 88.0 ps). Of the 119 pins at SS that a reading of the final database
   outside the flow maps to nets, 61 sit on clock nets above the leaves, which the slew stage leaves alone,
   and most others on nets within its 25 ps setup floor, the worst on the
-  path that sets setup at SS.
+  path that sets setup at SS. The floor stays, since the repeaters took 24 ps
+  of setup slack on average from the paths through their nets (runs/034).
 - The clock tree report: 246 clock pins over 40 ps at SS (141 at TT, 123 at
   FF), worst 96.3 ps, all on nets above the leaves: the east clock tap's
   first net and the nets of the buffers on the cache's clock gates, bound by
