@@ -166,10 +166,10 @@ fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults; the
 steps after placement run side by side. The function checks end open, not
 failed, because the latency run's misses stand in `signoff/pending`. A dry
-run of ab71277, whose CI inputs are those of this commit (the later commits
-change the flow after placement, documents, records and the text of the
-pending rows), on a clean clone with an empty HOME on three cores beside
-runs 034 and 035, passed 11, failed 0, in 21 minutes 48 seconds.
+run of f647b8f, whose CI inputs are those of this commit (the later commits
+change documents and records only), on a clean clone with an empty HOME on
+three cores, passed 11, failed 0, in 21 minutes 54 seconds; one of ab71277
+beside runs 034 and 035, 11 and 0 in 21 minutes 48 seconds.
 
 Open (each item has its row and figure in `signoff/pending`, but the last
 three: the untested stops of the hold and slew stages, the IR drop note and
