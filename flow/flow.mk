@@ -12,7 +12,7 @@ TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(LOGS))/times.txt
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold eco-slew final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault spef-merge-fault flow-clean
+.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold eco-slew final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault eco-hold-fault eco-slew-fault spef-merge-fault flow-clean
 
 grade: $(GRADE_DIR)/grade.tcl
 synth: $(BUILD)/1_synth.v
@@ -238,6 +238,29 @@ check-floorplan-fault: $(CHECK_ODB)
 	  echo "check_floorplan passed scan inputs that reach no chain"; exit 1; \
 	fi
 	grep "miss: 0 scan chains" $(BUILD)/faults/cut_scan_in.log
+
+# The hold and slew stages must stop when their route leaves violations:
+# each with its route ended at iteration 1, the hold stage with a hold
+# target that makes it repair.
+HOLD_FAULTS := $(BUILD)/faults/hold_route
+eco-hold-fault: $(BUILD)/9_eco.odb $(BUILD)/9_fix2.spef
+	mkdir -p $(HOLD_FAULTS)
+	ln -sf $(abspath $(BUILD))/9_eco.odb $(HOLD_FAULTS)/9_eco.odb
+	ln -sf $(abspath $(BUILD))/9_fix2.spef $(HOLD_FAULTS)/9_fix2.spef
+	if $(STAGE_ENV) OUT_DIR=$(HOLD_FAULTS) $(OPENROAD) tests/faults/hold_route_cut.tcl > $(HOLD_FAULTS).log 2>&1; then \
+	  echo "the hold stage passed a route that it had cut"; exit 1; \
+	fi
+	grep "FLOW FAIL: eco hold: the detailed route ended with [1-9][0-9]* violations" $(HOLD_FAULTS).log
+
+SLEW_FAULTS := $(BUILD)/faults/slew_route
+eco-slew-fault: $(BUILD)/9_hold.odb $(BUILD)/9_hold.spef
+	mkdir -p $(SLEW_FAULTS)
+	ln -sf $(abspath $(BUILD))/9_hold.odb $(SLEW_FAULTS)/9_hold.odb
+	ln -sf $(abspath $(BUILD))/9_hold.spef $(SLEW_FAULTS)/9_hold.spef
+	if $(STAGE_ENV) OUT_DIR=$(SLEW_FAULTS) SLEW_FROM=9_hold SLEW_TO=9_slew SLEW_PREFIX=eco_slew $(OPENROAD) tests/faults/slew_route_cut.tcl > $(SLEW_FAULTS).log 2>&1; then \
+	  echo "the slew stage passed a route that it had cut"; exit 1; \
+	fi
+	grep "FLOW FAIL: eco slew: the detailed route ended with [1-9][0-9]* violations" $(SLEW_FAULTS).log
 
 # The swap stage must stop on an SLVT twin one site wider than its LVT
 # master, and on a database whose SLVT share already stands at the limit.

@@ -169,7 +169,16 @@ repeaters, on top of the ECO's splits, and stays over the floorplan check's
 bound of 55%. Neither
 the clock pins over 40 ps nor the clock layer share (90.8%) changed.
 
-Not checked: the slew stage's stop on a route that leaves violations has not
-been seen failing on a bad input (its routes ended clean), like the hold
-stage's. No run rebuilt the stages before the hold stage from the sources
-of these commits.
+The stops of the slew and hold stages on a route that leaves violations
+were seen failing on run 036's build (``make eco-slew-fault`` and
+``eco-hold-fault``, each with the detailed route ended at iteration 1)::
+
+  FLOW FAIL: eco slew: the detailed route ended with 699 violations (9_slew_drc.rpt)
+  FLOW FAIL: eco hold: the detailed route ended with 44 violations (9_hold_drc.rpt)
+
+The hold stage's fault raises its target to 12 ps so that it repairs (225
+buffers on run 032's threshold-stage database); with 30 ps the repair itself
+stopped first (``hold repair stopped: RSZ-0060`` after 1,093 buffers).
+
+Not checked: no run rebuilt the stages before the hold stage from the
+sources of these commits.

@@ -122,6 +122,7 @@ the Debian package `rumur`.
 | `make vt-swap` | on `9_fix2.odb`'s extraction, with the SDC read on it, the drivers of clock nets over 38 ps at SS and the clock cells of the latest gated trees (kept within 0.5 ps of hold, and above 1 ps unless they make it better, then the SDC read again), then LVT cells on setup paths under 10 ps and on slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which the hold stage reads |
 | `make eco-hold` | on the same extraction, hold paths under 3 ps at FF or SS buffered without a setup miss, only their nets routed again, into `9_hold.odb`; with hold at 3 ps or more it passes `9_eco.odb` on unchanged |
 | `make eco-slew` | on the extraction of `9_hold.odb`, every data net with a sink over 60 ps at SS and more than 25 ps of setup slack gets a BUFx12f halfway to its sinks over 48 ps, which it drives; only the repeaters are legalized and only their nets routed again, with the kept wires; the stage runs three times, each on the extraction of the one before, into `9_slew.odb`, `9_slew2.odb` and `9_slew3.odb`, which `final` reads |
+| `make eco-hold-fault`, `eco-slew-fault` | the hold stage (with a 12 ps hold target) and the first slew pass with their detailed route ended at iteration 1, which must stop on the violations left: seen failing on run 036's build with 44 and 699 violations |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/`, with timing models of the func and shift modes at SS and FF |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
 | `make early` | early sign-off of the constraints and taps on the placed database |
@@ -167,13 +168,13 @@ floorplan check and the reset and scan simulations with their faults; the
 steps after placement run side by side. The function checks end open, not
 failed, because the latency run's misses stand in `signoff/pending`. A dry
 run of f647b8f, whose CI inputs are those of this commit (the later commits
-change documents and records only), on a clean clone with an empty HOME on
+change documents, records and fault targets outside CI), on a clean clone with an empty HOME on
 three cores, passed 11, failed 0, in 21 minutes 54 seconds; one of ab71277
 beside runs 034 and 035, 11 and 0 in 21 minutes 48 seconds.
 
 Open (each item has its row and figure in `signoff/pending`, but the last
-three: the untested stops of the hold and slew stages, the IR drop note and
-the dequeue pipeline's stated limit on link writes):
+two: the IR drop note and the dequeue pipeline's stated limit on link
+writes):
 
 - Dequeue latency with single-bit errors: case C16 measures 17 cycles, with
   518 requests over t + 7. A request that follows one on its queue in the
@@ -203,10 +204,6 @@ the dequeue pipeline's stated limit on link writes):
 - Final utilization 56.4%, over the floorplan check's 3 points above the 52%
   target (run 028: 55.0%): the ECO's splits, the hold buffers and the slew
   stage's repeaters on the denser placement of 9a5d3a1.
-- The hold stage (`flow/eco_hold.tcl`) and the slew stage
-  (`flow/eco_slew.tcl`) stop on a route that leaves violations, as the ECO
-  passes do, but neither stop has been seen failing on a bad input; their
-  routes ended clean in runs 033 to 036.
 - IR drop is fed over all the M9 pin shapes, since the requirements give no
   bump places; with real bumps it will read higher.
 - A limit of the dequeue pipeline, stated in the interface and in review row
