@@ -454,7 +454,7 @@ Directed cases
      - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
-Cache entry of the queue engine specification). With the term dropped by hand
+Cache entry of the queue engine specification). With the term dropped
 in a copy of the RTL, and the twelve runs built with the Verilator options
 that the sign-off bench check logs, only the ``evict`` run fails, first with
 ``response op 5 address 24 data 00014311, expected 000fc011 under mask
@@ -581,7 +581,7 @@ the cell that the entry expects next (section Decision of the queue engine
 specification). Offsets 1 and 2 make the third request read no cell and
 then take c's first cell from the merge, while the entry expects p2, so the
 request must be replayed. With the dequeue decision as it was before commit
-3d8d2e5 (kind 2 for every such request), applied by hand to a copy of the
+3d8d2e5 (kind 2 for every such request), put into a copy of the
 RTL, only the ``ecc`` run fails, first with ``queue 94: descriptor kind 2,
 expected kind 0 cell 63``, and the other eleven pass.
 
@@ -616,7 +616,7 @@ later delays x was released after its write had gone. ``egr_rel_ready`` was
 checked low with x and w waiting in 24 trials (delays 1 to 24 with w).
 Seeds 1 to 10 give the same.
 
-With the hold removed by hand in a copy of the RTL (``head_linking`` tied to
+With the hold removed in a copy of the RTL (``head_linking`` tied to
 0 in the release port), only the ``reserve`` run fails, on seeds 1 to 10. The
 first error on seed 1 is ``queue 311 cell 3388 eop 1 length 15, expected eop
 0 length 63``. x was freed at once, offered again while the requests ran and
