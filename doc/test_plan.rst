@@ -863,7 +863,7 @@ fifth, mutant 92, still survives, in every draw so far.
      - one configuration read result without a grant, right after reset
      - none
 
-Each mutant was applied by hand to a copy of the RTL, as the sign-off
+Each mutant was put into a copy of the RTL, as the sign-off
 mutant check places it (one bank and walker for 9, one k for 20, bank 0
 for 105, bank 2 for 92), and the twelve runs were built from it with the
 sign-off bench check's Verilator command. The unchanged RTL passes all
@@ -879,7 +879,7 @@ newest of its matching entries by age from the queue head. No run then made
 an internal read find a queued write, so the internal reads' pick was never
 used. Yosys shared the compare with the dequeue pick, and no dequeue read
 found two queued writes of one word either. On b31cc78 with C8 added, the
-mutant applied by hand in the same way (bank 0, entry 7 against entry 1)
+mutant put in the same way (bank 0, entry 7 against entry 1)
 fails only the ``reserve`` run, first with ``cell 8188 offered while
 allocated (state 1)`` at cycle 13750 and then with ``2 free cells of bank 0
 are not offered``. The pop took the OR of the two words, whose next is all
@@ -895,7 +895,7 @@ Commit a022b3a replaced the pick by age with the latest mark, so the compare
 is gone. The latest mark had the same gap, and after commit 39e08ac, in which
 requests to an empty queue stopped holding the banks, C8 and C9 no longer
 reached their states at all. With their present set-up, these faults were
-applied by hand to bank 0 of a copy of the RTL at ad3ae9b, each selected by
+put into bank 0 of a copy of the RTL at ad3ae9b, each selected by
 a plusarg: the internal reads' compare ignoring the mark (of every entry, or
 of one of the eight), a push that leaves the mark of an older write of its
 word, and an entry whose mark no newer write clears (one of the eight). The
@@ -938,7 +938,7 @@ twelve runs without C8, C9 and C12 pass on each of these faults, and the
 
 Dropping the forwarding of a write drained in the cycle of a dequeue read
 fails the ``latency``, ``unicast``, ``limits`` and ``handover`` runs with or
-without these cases. Mutant 105 as placed by hand fails the ``ecc`` run on
+without these cases. Mutant 105 as placed in the copy fails the ``ecc`` run on
 seeds 1 to 10. The unchanged RTL passes all twelve runs, and the ``reserve``
 and ``ecc`` runs on seeds 1 to 10. The sign-off mutant check, run on the
 bench with C12 (the same draw as at ad3ae9b), gives mutant 105 as caught by

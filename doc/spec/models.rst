@@ -267,7 +267,7 @@ taken, makes c the tail, and queues the link from b to c. The second request's
 stage 5 writes head 0 in cycle 6, while the tail is c and not taken. The
 request of cycle 14 gets an empty-queue answer although c was notified.
 
-Run with ``SCENARIO_APPEND`` from 0 to 6 (by hand, not in ``make model``), the
+Run with ``SCENARIO_APPEND`` from 0 to 6 (outside ``make model``), the
 variant fails for c appended in cycles 3 to 6, in cycles 5 and 6 as a link
 write to a freed cell. With the decision at stage 5 all seven offsets deliver
 a, b and c, with every release and bank timing.
@@ -337,7 +337,7 @@ entry's head is b, so it reads c and is replayed.
 With ``STALE_TAIL`` and the replay check off, no order or ownership check
 fails and every replay starts at a speculative request, with one queue or
 two. The replay still breaks the seven-cycle bound of that request and of
-every younger one. Run by hand with ``SCENARIO_APPEND`` from 0 to 6 and the
+every younger one. Run outside ``make model`` with ``SCENARIO_APPEND`` from 0 to 6 and the
 request one, two or three behind, the default rules give no error at any
 offset. ``STALE_TAIL`` replays for c appended in cycle 2 with the request two
 or three behind, and at no other offset.
@@ -539,7 +539,7 @@ What the models leave out
   covered by one of the runs above.
 * A case in which the pointer compare of the late answer decides. With the
   RTL's tail flag, every request that read no cell and gains one by a merge
-  gains the cell that the entry expects next. Without the compare (by hand),
+  gains the cell that the entry expects next. Without the compare (in a copy of the model),
   ``pipeline_speculate`` and ``pipeline_speculate_one`` explore the same
   states. Only with ``STALE_TAIL`` does the compare turn a late answer into a
   replay.
