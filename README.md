@@ -169,8 +169,9 @@ steps after placement run side by side. The function checks end open, not
 failed, because the latency run's misses stand in `signoff/pending`. A dry
 run of f647b8f, whose CI inputs are those of this commit (the later commits
 change documents, records and fault targets outside CI), on a clean clone with an empty HOME on
-three cores, passed 11, failed 0, in 21 minutes 54 seconds; one of ab71277
-beside runs 034 and 035, 11 and 0 in 21 minutes 48 seconds.
+three cores, passed 11, failed 0, in 21 minutes 54 seconds; one of 7484f35,
+whose later commits change this file alone, 11 and 0 in 20 minutes 17 seconds; one of
+ab71277 beside runs 034 and 035, 11 and 0 in 21 minutes 48 seconds.
 
 Open (each item has its row and figure in `signoff/pending`, but the last
 two: the IR drop note and the dequeue pipeline's stated limit on link
