@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 9_slew3
+load_stage 9_setup
 set_propagated_clock [all_clocks]
 
 check_placement -verbose

@@ -12,7 +12,7 @@ TIMED = /usr/bin/time -f "$(1) %e s" -a -o $(abspath $(LOGS))/times.txt
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold eco-slew final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault eco-hold-fault eco-slew-fault spef-merge-fault flow-clean
+.PHONY: grade synth floorplan pdn scan place-global repair place cts groute route eco-fix vt-swap eco-hold eco-slew eco-setup final gds views route-more check-floorplan check-floorplan-fault vt-swap-fault eco-hold-fault eco-slew-fault spef-merge-fault flow-clean
 
 grade: $(GRADE_DIR)/grade.tcl
 synth: $(BUILD)/1_synth.v
@@ -29,6 +29,7 @@ eco-fix: $(BUILD)/9_fix2.odb
 vt-swap: $(BUILD)/9_eco.odb
 eco-hold: $(BUILD)/9_hold.odb
 eco-slew: $(BUILD)/9_slew3.odb
+eco-setup: $(BUILD)/9_setup.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -140,7 +141,15 @@ $(BUILD)/9_slew3.odb: export SLEW_PREFIX = eco_slew3
 $(BUILD)/9_slew3.odb: flow/eco_slew.tcl $(BUILD)/9_slew2.odb $(BUILD)/9_slew2.spef
 	$(call openroad_stage,eco_slew3,flow/eco_slew.tcl,9_slew3)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_slew3.odb
+$(BUILD)/9_slew3.spef: export EXTRACT_STAGE = 9_slew3
+$(BUILD)/9_slew3.spef: flow/eco_extract.tcl $(BUILD)/9_slew3.odb
+	$(call openroad_stage,eco_slew3_extract,flow/eco_extract.tcl,9_slew3_extract)
+
+# setup repair on the third slew pass's result and its extraction
+$(BUILD)/9_setup.odb: flow/eco_setup.tcl $(BUILD)/9_slew3.odb $(BUILD)/9_slew3.spef
+	$(call openroad_stage,eco_setup,flow/eco_setup.tcl,9_setup)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/9_setup.odb
 	$(call openroad_stage,finish,flow/finish.tcl,10_final)
 
 # GDS: the routed DEF streamed with the kit's cell layouts; the SRAMs have

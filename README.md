@@ -128,7 +128,8 @@ the Debian package `rumur`.
 | `make eco-fix` | ECO on the routed database's extraction, in two passes (`9_fix.odb`, then `9_fix2.odb` on the first pass's result and extraction): leaf clock nets over 34 ps at SS, the clock nets above them that the splits load, and, in the first pass, data nets with a sink over 54 ps split by twin drivers (data twins at half drive, pulled back towards their driver while the net that drives them reads over 48 ps, scaled by at least 1.5); in the second pass, their drivers sized up instead, and those already the largest of their family split in place; the buffers on clock gates' outputs at the centres of their loads, the gates sized for their output slew and the buffers pulled back where the largest gate reads slow; setup repaired by moves that make no net and hold repaired, both on the extraction with the changed nets estimated (`flow/spef_merge.py`) and the SDC read on the extraction; the first pass then routes every net on the guides, the second only the changed nets and the scan enable nets, with the kept wires, for up to eight passes before it routes every net on the guides; the stage stops if its route leaves a violation |
 | `make vt-swap` | on `9_fix2.odb`'s extraction, with the SDC read on it, the drivers of clock nets over 38 ps at SS and the clock cells of the latest gated trees (kept within 0.5 ps of hold, and above 1 ps unless they make it better, then the SDC read again), then LVT cells on setup paths under 10 ps and on slow data nets, swapped to their SLVT twins, into `9_eco.odb`, which the hold stage reads |
 | `make eco-hold` | on the same extraction, hold paths under 3 ps at FF or SS buffered without a setup miss, only their nets routed again, into `9_hold.odb`; with hold at 3 ps or more it passes `9_eco.odb` on unchanged |
-| `make eco-slew` | on the extraction of `9_hold.odb`, every data net with a sink over 60 ps at SS and more than 25 ps of setup slack gets a BUFx12f halfway to its sinks over 48 ps, which it drives; only the repeaters are legalized and only their nets routed again, with the kept wires; the stage runs three times, each on the extraction of the one before, into `9_slew.odb`, `9_slew2.odb` and `9_slew3.odb`, which `final` reads |
+| `make eco-slew` | on the extraction of `9_hold.odb`, every data net with a sink over 60 ps at SS and more than 25 ps of setup slack gets a BUFx12f halfway to its sinks over 48 ps, which it drives; only the repeaters are legalized and only their nets routed again, with the kept wires; the stage runs three times, each on the extraction of the one before, into `9_slew.odb`, `9_slew2.odb` and `9_slew3.odb` |
+| `make eco-setup` | on the extraction of `9_slew3.odb`, with the SDC read on it, LVT cells on setup paths under 10 ps at SS swapped to their SLVT twins, worst endpoint first, each kept where it raises the slack at its output by more than it costs its drivers and undone on a path under the hold margin at FF or SS; no cell moves and no wire changes; into `9_setup.odb`, which `final` reads |
 | `make eco-hold-fault`, `eco-slew-fault` | the hold stage (with a 12 ps hold target) and the first slew pass with their detailed route ended at iteration 1, which must stop on the violations left: seen failing on run 036's build with 44 and 699 violations |
 | `make gds`, `views` | GDS, and the hand-off views in `build/irsina_qm/views/`, with timing models of the func and shift modes at SS and FF |
 | `make signoff` | from a clean checkout to GDS and views, then the whole sign-off run and the project's checks (`scripts/signoff_all.sh`) |
