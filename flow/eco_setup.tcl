@@ -1,28 +1,20 @@
 # Setup ECO on the routed database, after the slew passes (9_slew3 to
 # 9_setup), on the extraction of 9_slew3.
 #
-# The slew passes time their repeaters and new wires only on the
-# extraction after them, and nothing after the third pass repaired setup:
-# on run 038's final database the flow's report read -23.45 ps at SS
-# (lookup_queue_q[6] in the append unit to victim_head[36] in the miss
-# unit), and sign-off read the same. In run 039 the first slew pass took
-# setup at SS from -4.67 ps (its own extraction of 9_hold) to -23.48 ps.
+# The slew passes judge each net against their setup floor on its own and
+# time their repeaters only on the extraction after them, so several
+# repeaters can add up on one path; this stage repairs setup after them.
 #
-# This stage swaps LVT cells on the paths of every endpoint under
-# eco_setup_margin at SS to their SLVT twins, worst endpoint first, as the
-# threshold stage does (flow/eco_vt.tcl): a swap stays where it raises the
-# slack at the cell's output by more than it lowers the slack at the pins
-# driving its inputs, and a swapped cell on a path under the hold margin at
-# FF or SS goes back. A twin keeps the footprint and pins, so no cell moves
-# and no wire changes, and the extraction stays that of the wires.
-#
-# The stage sizes nothing. In trials on run 039's detailed route and its
-# extraction, repair_timing's sizing and pin swaps stopped OpenROAD with
-# signal 11 (in GlobalRouter::addDirtyNet) at their first move, with and
-# without the routing layers, the layer adjustments, fill removal and a
-# placement estimate set ahead of them; a sizing loop of this stage's own
-# (each logic cell on the path trying the larger cells of its family) had
-# not finished one cell in ten minutes.
+# LVT cells on the paths of every endpoint under eco_setup_margin at SS go
+# to their SLVT twins, worst endpoint first, as in the threshold stage
+# (flow/eco_vt.tcl): a swap stays where it raises the slack at the cell's
+# output by more than it lowers the slack at the pins driving its inputs,
+# and a swapped cell on a path under the hold margin at FF or SS goes back.
+# A twin keeps the footprint and pins, so no cell moves and no wire
+# changes. A path whose cells are all SLVT is left as it is: the stage
+# sizes nothing, since repair_timing's resize and pin swap stop OpenROAD
+# with signal 11 (in GlobalRouter::addDirtyNet) on the routed database
+# (runs/039).
 source [file join [file dirname [info script]] common.tcl]
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1

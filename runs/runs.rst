@@ -498,3 +498,23 @@ otherwise. Hold is not timed before the clock tree.
      - not yet routed
      - 89,379 placed cells, planned utilization 53.0%
      - runs/037
+   * - 038
+     - 62ba424 (clone of a951c12)
+     - ``make signoff`` of a951c12 from a clean clone (12 threads), through the slew passes and the final database; stopped in the views with its session
+     - -60.4 (after the tree), -59.6 (global route), -4.67 (hold stage, extracted), -23.45 (final report)
+     - -2.35 (global route)
+     - +6.03 at FF after the hold stage
+     - none
+     - 0 violations after every route
+     - 34,876 um2 design area with the macros (56%)
+     - runs/037
+   * - 039
+     - 62ba424 (clone of a0da184, setup stage of 2536c1c)
+     - ``make signoff`` from a clean clone (12 threads) to the final database with the setup stage, then sign-off's slack group (3 cores)
+     - -23.45 (before the setup stage), -4.84 (after it), -4.835 (sign-off, 1 endpoint)
+     - -0.005 (sign-off)
+     - +7.09 (sign-off)
+     - none
+     - 0 violations after every route
+     - 34,876 um2 design area with the macros (56%)
+     - runs/039

@@ -9,9 +9,9 @@ for every dequeue request of the scheduler. It is one flat level,
 `irsina_qm`, on ASAP7 at 800 MHz, with nine SRAM macros, taken to the
 long-life grade (aging derate, 60/40 ps transitions, clock trunks on M5 to M7).
 
-![final database of run 036: macros blue, cells green, clock trunk red](runs/036_final_layout.png)
+![final database of run 039: macros blue, cells green, clock trunk red](runs/039_final_layout.png)
 
-The picture is run 036's final database: macros blue, standard cells green
+The picture is run 039's final database, the layout of 62ba424: macros blue, standard cells green
 by density and the clock nets above the leaf buffers red.
 
 The RTL is frozen at 62ba424 (specification, section RTL freeze). A request
@@ -34,29 +34,28 @@ figure takes in C17's requests from a misled follower on and reads 12
 cycles against at most 7 (sign-off bench and goals groups at 62ba424 with
 the bench of 68af44c).
 
-The layout of 62ba424 is run 038 (runs/037), `make signoff` (12 threads on
-cores 0 to 11) of a clean clone of a951c12, whose RTL, flow and settings are
-those of 62ba424. It repeats run 037, whose machine stopped during its
-detailed route: placement (-0.8 ps, 89,379 cells), the clock tree (-60.4
-ps, 2,847 hold buffers) and the global route (-59.6 ps, no overflow) gave
-run 037's figures again. Its detailed route ended with no violation; its
-ECO, threshold, hold and three slew passes ran (157, 24 and 2 repeaters),
-and the flow's own report on the final database reads setup -23.45 ps at
-SS and 56% utilization (design area 34,876 um2 with the macros). The
-session stopped while it wrote the views, before the sign-off step, so
-no layout of 62ba424 has been signed off yet, so every
-layout figure of the table is still that of **run 036**, the layout of
-9a5d3a1, the RTL before the change: `make signoff` of 8b35c98 (12 threads)
-from run 035's outputs up to the second slew pass, with the verdict
-`SIGNOFF OPEN irsina_qm (not signed off): 22 passed; open: bench, coverage,
-mutants, gatesim, electrical, goals`. Routing, DRC, LVS, setup (+3.6 ps at
-SS) and hold (+6.2 ps at FF) at every corner in both modes, the clock group,
-equivalence, power and IR drop passed there. Data slew missed by 140 pins at
-SS, 109 at TT and 102 at FF, worst 135.1 ps (run 028: 140, 100, 102, worst
-88.0 ps); the clock tree report failed on 246 clock pins over 40 ps at SS,
-worst 96.3 ps (run 028: 183, worst 80.0 ps); the clock layer share read
-90.8% and the final utilization 56.4% (run 028: 55.0%). Each miss stands in
-`signoff/pending` with its figure and cause.
+The layout of 62ba424 is run 039 (runs/039), `make signoff` (12 threads on
+cores 0 to 11) of a clean clone of a0da184, which took the setup stage of
+2536c1c before its final step; every stage up to the third slew pass gave
+run 038's figures again. The setup stage (`flow/eco_setup.tcl`, after the
+slew passes) swaps LVT cells on paths under 10 ps at SS to SLVT. Sign-off's
+slack group on run 039's final database reads setup **-4.835 ps** at SS on
+one endpoint (`victim_head[33]`, whose path is all SLVT), hold +7.09 ps, 35
+of 36 items passed (without the stage, run 038 and a sign-off of a0da184:
+-23.45 ps on 7 endpoints). That miss stands in
+`signoff/pending`. The whole sign-off run of run 039 had not ended when
+these figures were written, so every other layout figure of the table is
+still that of **run 036**, the layout of 9a5d3a1, the RTL before the change:
+`make signoff` of 8b35c98 (12 threads) from run 035's outputs up to the
+second slew pass, with the verdict `SIGNOFF OPEN irsina_qm (not signed off):
+22 passed; open: bench, coverage, mutants, gatesim, electrical, goals`.
+Routing, DRC, LVS, hold (+6.2 ps at FF) at every corner in both modes, the
+clock group, equivalence, power and IR drop passed there. Data slew missed
+by 140 pins at SS, 109 at TT and 102 at FF, worst 135.1 ps (run 028: 140,
+100, 102, worst 88.0 ps); the clock tree report failed on 246 clock pins
+over 40 ps at SS, worst 96.3 ps (run 028: 183, worst 80.0 ps); the clock
+layer share read 90.8% and the final utilization 56.4% (run 028: 55.0%).
+Each miss stands in `signoff/pending` with its figure and cause.
 
 Release 1.0 is commit 8524711, built and checked by run 015 (runs/015),
 whose verdict was `SIGNOFF OPEN irsina_qm (not signed off): 25 passed; open:
@@ -87,7 +86,7 @@ at 8b35c98), unless the row names another run.
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 036 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
 | cells | about 50,000 placed | 66,601 logic cells by sign-off's count (buffers and ties aside; its limit 150,000), 88,573 placed, 100,961 final with buffers and fill | over the plan of 50,000 placed and over the 100,000 noted as the ceiling in the limits | run 029 (placed), run 036 |
-| setup slack at SS, aged | not negative at sign-off | +3.6 ps (TT +148.7, FF +205.8); run 033, before the slew stage: +6.1 ps | met | run 036 |
+| setup slack at SS, aged | not negative at sign-off | -4.835 ps at SS, func mode, 1 of 25,865 endpoints (`lookup_queue_q[6]` to `victim_head[33]`); 35 of 36 slack items pass; run 038 without the setup stage: -23.45 ps, 7 endpoints; run 036 (9a5d3a1): +3.6 ps | open | sign-off slack group, run 039 |
 | hold | not negative, every corner | +16.4 ps SS, +15.5 ps TT, +6.2 ps FF, both modes | met | run 036 |
 | port register skew | at most 62.5 ps | 25.8 ps, every corner passes | met | run 036 |
 | clock slew | 40 ps | 30.0 ps at TT, no register clock pin over; in the project's report 246 clock pins over at SS, worst 96.3 ps, all on nets above the leaves (run 028: 183, worst 80.0 ps) | met at sign-off; project report open | run 036 |
@@ -182,9 +181,18 @@ Open (each item has its row and figure in `signoff/pending`, but the last
 two: the IR drop note and the dequeue pipeline's stated limit on link
 writes):
 
-- The layout of 62ba424: run 038 reached the views without sign-off, its final setup on the flow's report -23.45 ps at SS, and no netlist of 62ba424 has
-  been through gate simulation, equivalence or sign-off. Every layout item
-  below is run 036's, the layout of 9a5d3a1.
+- Setup at SS, -4.835 ps on one endpoint at sign-off (run 039's slack
+  group): the path from `lookup_queue_q[6]` to `victim_head[33]` is all
+  SLVT, and the setup stage sizes nothing, since repair_timing's sizing
+  stops OpenROAD with signal 11 on the routed database (runs/039). The
+  slew stage judges its setup floor net by net, so its repeaters can add
+  up on one path; four of them lie on the paths from `lookup_queue_q[6]`.
+  The setup stage's own stops (an SLVT share over the limit, a twin of
+  another size) have no fault input and have not been seen failing.
+- The layout of 62ba424 has been through sign-off's slack group only (run
+  039); its netlist has not been through gate simulation, equivalence or
+  the other groups when this was written. Every other layout item below is
+  run 036's, the layout of 9a5d3a1.
 - The dequeue latency goal, 12 cycles against at most 7: a request that
   follows one whose entry a configuration `link_write` with flips still
   holds in its bank's write queue is answered after a replay, in 12 cycles
@@ -228,5 +236,6 @@ writes):
 
 The design is flat, so flat timing across a hierarchy has nothing to compare.
 Layout figures in this file come from run 036 (runs/034), the layout of
-9a5d3a1, unless a row names another run; function figures come from the
+9a5d3a1, unless a row names another run (setup: run 039, runs/039, the layout
+of 62ba424 with the flow of 2536c1c); function figures come from the
 sign-off function group at 62ba424.
