@@ -163,5 +163,11 @@ limit, a twin of another size) have no fault input and have not been seen
 failing.
 
 The whole sign-off run of this database (``scripts/signoff_all.sh``, 8
-cores) was started after the slack group and had not ended when this
-record was written; none of its figures is used here.
+cores, with the pending list of a0da184) read ``SIGNOFF FAIL irsina_qm (not
+signed off): 25 passed; failed: slack; open: electrical, goals``; gate
+simulation 24 of 24; data slew 139, 111 and 109 pins over at SS, TT and FF,
+worst 97.4 ps; the project's clock tree report failed on a flop spread of
+71.8 ps at SS and 224 clock pins over 40 ps; clock layer share 90.9%; final
+utilization 56.5%; scan shift and four-state reset passed; the timing
+model check had not ended when this record was written. ``runs/signoff.csv``
+holds that run's recorded figures.

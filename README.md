@@ -43,9 +43,18 @@ slack group on run 039's final database reads setup **-4.835 ps** at SS on
 one endpoint (`victim_head[33]`, whose path is all SLVT), hold +7.09 ps, 35
 of 36 items passed (without the stage, run 038 and a sign-off of a0da184:
 -23.45 ps on 7 endpoints). That miss stands in
-`signoff/pending`. The whole sign-off run of run 039 had not ended when
-these figures were written, so every other layout figure of the table is
-still that of **run 036**, the layout of 9a5d3a1, the RTL before the change:
+`signoff/pending`. The whole sign-off run of run 039 (`scripts/signoff_all.sh`, 8 cores, on the
+pending list of a0da184, which lacked the setup row) read `SIGNOFF FAIL
+irsina_qm (not signed off): 25 passed; failed: slack; open: electrical,
+goals`: gate simulation (24 of 24), equivalence, LVS, DRC, routing, power,
+IR drop and the clock group passed; data slew 139, 111 and 109 pins over
+at SS, TT and FF, worst 97.4 ps at SS; the project's clock tree report
+failed on a flop spread of 71.8 ps at SS (62.5 ps allowed) and 224 clock
+pins over 40 ps; clock layer share 90.9%; final utilization 56.5%; its
+timing model check had not ended when this was written. This commit's
+`signoff/pending` also lists the setup item; no sign-off run with it was
+made. The rows of the table
+that name no run are still those of **run 036**, the layout of 9a5d3a1, the RTL before the change:
 `make signoff` of 8b35c98 (12 threads) from run 035's outputs up to the
 second slew pass, with the verdict `SIGNOFF OPEN irsina_qm (not signed off):
 22 passed; open: bench, coverage, mutants, gatesim, electrical, goals`.
