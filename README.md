@@ -51,7 +51,7 @@ IR drop and the clock group passed; data slew 139, 111 and 109 pins over
 at SS, TT and FF, worst 97.4 ps at SS; the project's clock tree report
 failed on a flop spread of 71.8 ps at SS (62.5 ps allowed) and 224 clock
 pins over 40 ps; clock layer share 90.9%; final utilization 56.5%; its
-timing model check had not ended when this was written. This commit's
+timing model check passed. This commit's
 `signoff/pending` also lists the setup item; no sign-off run with it was
 made. The rows of the table
 that name no run are still those of **run 036**, the layout of 9a5d3a1, the RTL before the change:
