@@ -99,7 +99,7 @@ module irsina_qm (
   logic        aux_wr_ready;
   logic [12:0] aux_wr_cell;
   logic [31:0] aux_wr_data;
-  logic [38:0] aux_wr_flip;
+  logic [11:0] aux_wr_flips;
   logic        miss_rd_valid;
   logic        miss_rd_ready;
   logic [12:0] miss_rd_cell;
@@ -117,6 +117,8 @@ module irsina_qm (
   logic [3:0][38:0] deq_rd_code;
   logic [3:0][38:0] deq_rd_forward;
   logic [3:0]       deq_rd_forwarded;
+  logic [3:0]       deq_rd_forward_corrected;
+  logic [3:0]       deq_rd_forward_uncorrectable;
 
   // Cells and discards
 
@@ -217,7 +219,7 @@ module irsina_qm (
   logic         cfg_wr_ready;
   logic [12:0]  cfg_wr_cell;
   logic [31:0]  cfg_wr_data;
-  logic [38:0]  cfg_wr_flip;
+  logic [11:0]  cfg_wr_flips;
 
   // Forty cache entries come nearest the planned cell count (see the
   // queue engine section of the specification) and still hold the 32
@@ -271,6 +273,8 @@ module irsina_qm (
     .deq_rd_code        (deq_rd_code),
     .deq_rd_forward     (deq_rd_forward),
     .deq_rd_forwarded   (deq_rd_forwarded),
+    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
+    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
     .deq_out_valid      (deq_out_valid),
     .deq_out_data       (deq_out_data),
     .qcfg_valid         (qcfg_valid),
@@ -310,7 +314,7 @@ module irsina_qm (
     .aux_wr_ready       (aux_wr_ready),
     .aux_wr_cell        (aux_wr_cell),
     .aux_wr_data        (aux_wr_data),
-    .aux_wr_flip        (aux_wr_flip),
+    .aux_wr_flips       (aux_wr_flips),
     .miss_rd_valid      (miss_rd_valid),
     .miss_rd_ready      (miss_rd_ready),
     .miss_rd_cell       (miss_rd_cell),
@@ -337,6 +341,8 @@ module irsina_qm (
     .deq_rd_forward2    (deq_rd_forward[2]),
     .deq_rd_forward3    (deq_rd_forward[3]),
     .deq_rd_forwarded   (deq_rd_forwarded),
+    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
+    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
     .ing_cell_valid     (ing_cell_valid),
     .ing_cell_ready     (ing_cell_ready),
     .ing_cell_ptr       (ing_cell_ptr),
@@ -473,7 +479,7 @@ module irsina_qm (
     .aux_wr_ready    (aux_wr_ready),
     .aux_wr_cell     (aux_wr_cell),
     .aux_wr_data     (aux_wr_data),
-    .aux_wr_flip     (aux_wr_flip),
+    .aux_wr_flips    (aux_wr_flips),
     .grp_valid       (grp_valid),
     .grp_ready       (grp_ready),
     .grp_write       (grp_write),
@@ -486,7 +492,7 @@ module irsina_qm (
     .cfg_wr_ready    (cfg_wr_ready),
     .cfg_wr_cell     (cfg_wr_cell),
     .cfg_wr_data     (cfg_wr_data),
-    .cfg_wr_flip     (cfg_wr_flip)
+    .cfg_wr_flips    (cfg_wr_flips)
   );
 
   qm_config u_config (
@@ -520,7 +526,7 @@ module irsina_qm (
     .cfg_wr_ready      (cfg_wr_ready),
     .cfg_wr_cell       (cfg_wr_cell),
     .cfg_wr_data       (cfg_wr_data),
-    .cfg_wr_flip       (cfg_wr_flip),
+    .cfg_wr_flips      (cfg_wr_flips),
     .aux_rd_valid      (aux_rd_valid),
     .aux_rd_ready      (aux_rd_ready),
     .aux_rd_cell       (aux_rd_cell),

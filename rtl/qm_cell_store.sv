@@ -29,7 +29,7 @@ module qm_cell_store (
   output logic        aux_wr_ready,
   input  logic [12:0] aux_wr_cell,
   input  logic [31:0] aux_wr_data,
-  input  logic [38:0] aux_wr_flip,
+  input  logic [11:0] aux_wr_flips,
 
   // link reads
   input  logic        miss_rd_valid,
@@ -60,6 +60,8 @@ module qm_cell_store (
   output logic [38:0] deq_rd_forward2,
   output logic [38:0] deq_rd_forward3,
   output logic [3:0]  deq_rd_forwarded,
+  output logic [3:0]  deq_rd_forward_corrected,
+  output logic [3:0]  deq_rd_forward_uncorrectable,
 
   // free cells
   output logic        ing_cell_valid,
@@ -104,6 +106,7 @@ module qm_cell_store (
   // write ports
   logic [1:0][12:0]  port_cell;
   logic [1:0][38:0]  port_code;
+  logic [11:0]       port_flips;
   logic [38:0]       aux_code;
   logic [38:0]       ing_code;
   logic [38:0]       miss_code;
@@ -252,7 +255,8 @@ module qm_cell_store (
 
   assign port_cell[0] = aux_wr_valid ? aux_wr_cell : ing_wr_cell;
   assign port_cell[1] = miss_wr_valid ? miss_wr_cell : app_wr_cell;
-  assign port_code[0] = aux_wr_valid ? (aux_code ^ aux_wr_flip) : ing_code;
+  assign port_code[0] = aux_wr_valid ? aux_code : ing_code;
+  assign port_flips = aux_wr_valid ? aux_wr_flips : 12'd0;
   assign port_code[1] = miss_wr_valid ? miss_code : app_code;
 
   // refill reads, one at a time
@@ -390,6 +394,7 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[0]),
     .wr_addr              (bank_wr_addr[0]),
     .wr_code              (port_code),
+    .wr_flips             (port_flips),
     .wr_ready             (bank_wr_ready[0]),
     .push_valid           (bank_push_valid[0]),
     .push_addr            (bank_push_addr[0]),
@@ -400,6 +405,8 @@ module qm_cell_store (
     .deq_code             (deq_code[0]),
     .deq_forward          (deq_forward[0]),
     .deq_forwarded        (deq_rd_forwarded[0]),
+    .deq_forward_corrected     (deq_rd_forward_corrected[0]),
+    .deq_forward_uncorrectable (deq_rd_forward_uncorrectable[0]),
     .pop_req              (pop_req[0]),
     .pop_addr             (pop_addr[0]),
     .pop_grant            (pop_grant[0]),
@@ -435,6 +442,7 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[1]),
     .wr_addr              (bank_wr_addr[1]),
     .wr_code              (port_code),
+    .wr_flips             (port_flips),
     .wr_ready             (bank_wr_ready[1]),
     .push_valid           (bank_push_valid[1]),
     .push_addr            (bank_push_addr[1]),
@@ -445,6 +453,8 @@ module qm_cell_store (
     .deq_code             (deq_code[1]),
     .deq_forward          (deq_forward[1]),
     .deq_forwarded        (deq_rd_forwarded[1]),
+    .deq_forward_corrected     (deq_rd_forward_corrected[1]),
+    .deq_forward_uncorrectable (deq_rd_forward_uncorrectable[1]),
     .pop_req              (pop_req[1]),
     .pop_addr             (pop_addr[1]),
     .pop_grant            (pop_grant[1]),
@@ -480,6 +490,7 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[2]),
     .wr_addr              (bank_wr_addr[2]),
     .wr_code              (port_code),
+    .wr_flips             (port_flips),
     .wr_ready             (bank_wr_ready[2]),
     .push_valid           (bank_push_valid[2]),
     .push_addr            (bank_push_addr[2]),
@@ -490,6 +501,8 @@ module qm_cell_store (
     .deq_code             (deq_code[2]),
     .deq_forward          (deq_forward[2]),
     .deq_forwarded        (deq_rd_forwarded[2]),
+    .deq_forward_corrected     (deq_rd_forward_corrected[2]),
+    .deq_forward_uncorrectable (deq_rd_forward_uncorrectable[2]),
     .pop_req              (pop_req[2]),
     .pop_addr             (pop_addr[2]),
     .pop_grant            (pop_grant[2]),
@@ -525,6 +538,7 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[3]),
     .wr_addr              (bank_wr_addr[3]),
     .wr_code              (port_code),
+    .wr_flips             (port_flips),
     .wr_ready             (bank_wr_ready[3]),
     .push_valid           (bank_push_valid[3]),
     .push_addr            (bank_push_addr[3]),
@@ -535,6 +549,8 @@ module qm_cell_store (
     .deq_code             (deq_code[3]),
     .deq_forward          (deq_forward[3]),
     .deq_forwarded        (deq_rd_forwarded[3]),
+    .deq_forward_corrected     (deq_rd_forward_corrected[3]),
+    .deq_forward_uncorrectable (deq_rd_forward_uncorrectable[3]),
     .pop_req              (pop_req[3]),
     .pop_addr             (pop_addr[3]),
     .pop_grant            (pop_grant[3]),

@@ -53,6 +53,8 @@ module qm_qe_dequeue
   input  logic [3:0][38:0]   deq_rd_code,
   input  logic [3:0][38:0]   deq_rd_forward,
   input  logic [3:0]         deq_rd_forwarded,
+  input  logic [3:0]         deq_rd_forward_corrected,
+  input  logic [3:0]         deq_rd_forward_uncorrectable,
 
   // decision
   output logic               dec_we,
@@ -112,7 +114,6 @@ module qm_qe_dequeue
   qm_qe_walk_t   s4_walk;
   logic [12:0]   s4_ptr;
   logic          s4_has;
-  logic          s4_unsure;
   logic [3:0]    s4_bank;
   logic [3:0]    s4_bank_raw;
   qm_qe_head_t   s4_entry_head;
@@ -135,7 +136,6 @@ module qm_qe_dequeue
   logic          s5_candidate_hit;
   logic [31:0]   s5_candidate_word;
   logic          s5_late;
-  logic          s5_unsure;
 
   logic          s1_pending;
   logic          s1_valid;
@@ -163,6 +163,8 @@ module qm_qe_dequeue
   logic [38:0]   s4_macro_code;
   logic [38:0]   s4_forward_code;
   logic          s4_forwarded;
+  logic          s4_forward_corrected;
+  logic          s4_forward_uncorrectable;
   logic [31:0]   s4_raw_macro;
   logic [31:0]   s4_forward_word;
   logic [31:0]   s4_fixed_word;
@@ -404,14 +406,6 @@ module qm_qe_dequeue
     s4_has <= s3_has;
   end
 
-  // A follower that read with the plain successor of a forwarded entry with
-  // an error carries the corrected walk state but not the read that goes
-  // with it, so the decision must replay it and never answer it as late.
-  always_ff @(posedge clk) begin
-    s4_unsure <= (s3_follow == 2'd1) & s4_forwarded & (qm_qe_syndrome(s4_forward_code) != 7'd0);
-    s5_unsure <= s4_unsure;
-  end
-
   // Each bank select has two copies, one for the decoder and one for the raw
   // bypass, so neither drives all 39 bits of four banks. The raw copy is
   // zero without a read, which leaves the raw word unused.
@@ -457,21 +451,24 @@ module qm_qe_dequeue
     s4_macro_code = '0;
     s4_forward_code = '0;
     s4_forwarded = 1'b0;
+    s4_forward_corrected = 1'b0;
+    s4_forward_uncorrectable = 1'b0;
     s4_raw_macro = '0;
     for (int b = 0; b < 4; b++) begin
       s4_macro_code = s4_macro_code | ({39{s4_bank[b]}} & deq_rd_code[b]);
       s4_forward_code = s4_forward_code | ({39{s4_bank[b]}} & deq_rd_forward[b]);
       s4_forwarded = s4_forwarded | (s4_bank[b] & deq_rd_forwarded[b]);
+      s4_forward_corrected = s4_forward_corrected | (s4_bank[b] & deq_rd_forward_corrected[b]);
+      s4_forward_uncorrectable = s4_forward_uncorrectable | (s4_bank[b] & deq_rd_forward_uncorrectable[b]);
       s4_raw_macro = s4_raw_macro | ({32{s4_bank_raw[b]}} & deq_rd_code[b][31:0]);
     end
   end
 
   // The bank's forwarded entry and its match flag come late, after the
-  // bank's compare in this cycle. The follower's pointer from that entry is
-  // its plain successor, which leaves out correction, and the flag selects
-  // it at the end. An error in a forwarded entry can only have been written
-  // with a link write's flips, and the decision replays a follower that it
-  // misled.
+  // bank's compare in this cycle. A forwarded entry is always the clean word,
+  // with the error class of a test write's flips beside it, so the
+  // follower's pointer from it is its plain successor, which the flag
+  // selects at the end.
   assign s4_code = s4_forwarded ? s4_forward_code : s4_macro_code;
   assign s4_syndrome = qm_qe_syndrome(s4_macro_code);
 
@@ -549,8 +546,8 @@ module qm_qe_dequeue
     s5_ptr <= s4_ptr;
     s5_has <= s4_has;
     s5_data <= s4_data;
-    s5_corrected <= s4_corrected;
-    s5_uncorrectable <= s4_uncorrectable;
+    s5_corrected <= s4_corrected | (s4_forwarded & s4_forward_corrected);
+    s5_uncorrectable <= s4_uncorrectable | (s4_forwarded & s4_forward_uncorrectable);
     // an append at this edge moves the tail past the cell
     s5_tail <= s4_tail & ~(append_we && append_index == s4_index);
     s5_link_hit <= |s4_link_match[2:0];
@@ -619,7 +616,7 @@ module qm_qe_dequeue
   // A request that read no cell and met an append after its read was made
   // before the element's notice, so it is answered empty. It must be the
   // element that the entry expects next; any other miss is a wrong prediction.
-  assign s5_late = ~s5_has & ~s5_unsure & qm_qe_has_pointer(s5_walk) & (qm_qe_pointer(s5_walk) == expected);
+  assign s5_late = ~s5_has & qm_qe_has_pointer(s5_walk) & (qm_qe_pointer(s5_walk) == expected);
 
   assign stopped = entry_head.stopped;
   assign empty = ~stopped & (~expected_valid | s5_late);

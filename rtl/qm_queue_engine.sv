@@ -59,6 +59,8 @@ module qm_queue_engine
   input  logic [3:0][38:0] deq_rd_code,
   input  logic [3:0][38:0] deq_rd_forward,
   input  logic [3:0]       deq_rd_forwarded,
+  input  logic [3:0]       deq_rd_forward_corrected,
+  input  logic [3:0]       deq_rd_forward_uncorrectable,
 
   // descriptors
   output logic             deq_out_valid,
@@ -323,6 +325,8 @@ module qm_queue_engine
     .deq_rd_code       (deq_rd_code),
     .deq_rd_forward    (deq_rd_forward),
     .deq_rd_forwarded  (deq_rd_forwarded),
+    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
+    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
     .dec_we            (dec_we),
     .dec_index         (dec_index),
     .dec_head          (dec_head),
