@@ -358,11 +358,9 @@ may name any queue, the same one in consecutive cycles too.
 A request of cycle t for a cached queue, with no miss, the reader ready and no
 configuration response waiting for the egress port, has its descriptor valid
 on ``egr_desc_*`` in cycle t + 7 at the latest, single-bit correction included.
-An entry written by ``link_write`` with flips is corrected within this bound
-once the write has reached its link bank's memory, but while the write still
-waits in the bank's write queue, a request to the same queue in the cycle
-after one that reads the entry can be answered after a replay, later than
-t + 7, together with every request after it. A configuration response that
+This holds for an entry that ``link_write`` wrote with flips as well, whether
+it is read from its link bank's memory or while the write still waits in the
+bank. A configuration response that
 takes the egress port delays the descriptors behind it by one cycle. A cache
 miss or a configuration operation, of any queue, holds every request behind
 it for the cycles that it needs. A request

@@ -528,10 +528,9 @@ What the models leave out
 * Packets of more than one cell in the pipeline model, and packets of more
   than two cells or groups other than one of fanout two in the message model.
 * SEC-DED errors and stopped queues. The RTL corrects a follower's pointer
-  from the macro data in its own cycle, so a stored single-bit error causes
-  no replay there. Only an entry that a ``link_write`` wrote with flips,
-  forwarded from its bank's write queue, can replay a follower (section
-  Decision of the queue engine).
+  from the macro data in its own cycle, and a link bank forwards an entry
+  that a ``link_write`` wrote with flips as its clean word, so a single-bit
+  error causes no replay there.
 * Configuration operations, including the eviction that each one makes.
 * Bank arbitration other than the wait of a link write: the dequeue reads
   never wait, and the retry register of a bank, the free-list pop engines,

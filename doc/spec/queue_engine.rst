@@ -356,10 +356,7 @@ request's entry at that edge, so the successor that stage 5 passes back agrees
 with its decision.
 
 So requests to one queue can follow one per cycle, and each keeps the
-seven-cycle bound, single-bit correction included. The one exception is the
-request behind one that reads an entry written by a configuration
-``link_write`` with flips while that write still waits in its bank (section
-Decision).
+seven-cycle bound, single-bit correction included.
 
 Follower pointer
 ~~~~~~~~~~~~~~~~
@@ -408,14 +405,14 @@ macro, and every single flip of the 39 code bits or none.
 ``make follow-proof-fault`` runs it on a copy whose field flip ignores the
 type bit, and the proof must fail.
 
-The pointer from the forwarded entry is the plain successor of its raw word,
+The pointer from the forwarded entry is the plain successor of its word,
 without correction. The entry reaches the queue engine about 170 ps after
-the macro data, and a syndrome behind it does not fit in the cycle. A
-syndrome kept with every write-queue entry would plan the block above 53%,
-one point over the target (section Size of the floorplan). A forwarded
-entry has not been stored in the macro yet, so it has an error only when a
-configuration ``link_write`` wrote it with flips. A follower that such an
-error misleads is replayed (section Decision).
+the macro data, and a syndrome behind it does not fit in the cycle. It needs
+none, because a link bank forwards a configuration ``link_write`` with flips
+as its clean code word, with the write's error class beside it (section Link
+banks of the cell store). The decision takes the corrected and uncorrectable
+flags of a forwarded word from that class (``deq_rd_forward_corrected``,
+``deq_rd_forward_uncorrectable``).
 
 Decision
 ~~~~~~~~
@@ -439,9 +436,7 @@ committed before it.
    * - no next cell (not in a copy, tail taken)
      - kind 2, no change, ``cnt_empty``
    * - request read no cell in stage 3, and an append reached its walk
-       state afterwards with the cell that the entry expects next, unless
-       the request ahead took a forwarded entry with a nonzero syndrome
-       (``s4_unsure``)
+       state afterwards with the cell that the entry expects next
      - kind 2, no change, ``cnt_empty``
    * - request's pointer differs from the expected cell, or it had none
      - replay
@@ -470,21 +465,12 @@ request order across queues, and it also buffers requests while stage 1 waits
 for a miss. A replayed request finds the entry settled, and appends reach it
 through the merge, so it is decided correctly the second time.
 
-A single-bit error in an entry read from the macro does not make a
-prediction wrong, because the follower's pointer is corrected in its own
-cycle. The stage 4 tail compare and the merges follow the tail and the
-appends in between, and the pipeline model, at its size, finds no replay
-from them (section Pipeline model of the protocol models).
-
-The replay is reached when a follower's pointer came from a forwarded entry
-with an error in a bit that the successor depends on. Only the flips of
-a configuration ``link_write`` can put the error there, and only while that
-write still waits in its bank's write queue or retry register. The follower
-has the plain successor of the raw entry (section Follower pointer), the
-decision finds its pointer wrong, and the follower and every younger request
-are replayed. They are answered with the right cells and in order, but five
-cycles or more late, so they miss t + 7. The request that read the entry
-is answered on time from the corrected word.
+A single-bit error in an entry does not make a prediction wrong. The
+follower's pointer from the macro data is corrected in its own cycle, and a
+forwarded entry is the clean word. The stage 4 tail compare and the merges
+follow the tail and the appends in between, and the pipeline model, at its
+size, finds no replay from them (section Pipeline model of the protocol
+models).
 
 In the example of a queue with cells a and b (b the tail), requests in cycles
 0 and 1 and an append of c in cycle 3: the first request returns a and writes
@@ -595,9 +581,9 @@ Hazards
    * - two write-backs to one table word
      - single miss handler, one job at a time
    * - single-bit error in a read that a follower's pointer comes from
-     - flips from the syndrome correct the pointer in its cycle
-       (``qm_qe_follow``). An error in a forwarded entry, which only a
-       ``link_write`` with flips can cause, replays the follower.
+     - flips from the syndrome correct the pointer from the macro data in
+       its cycle (``qm_qe_follow``); a forwarded entry is the clean word,
+       with its error class beside it
    * - double-bit error
      - kind 3, queue stopped until ``queue_flush``
 
@@ -605,9 +591,7 @@ Decisions
 ~~~~~~~~~
 
 * Replay flushes every younger request, not only those of the same queue, so
-  descriptors stay in request order. The cost falls on every queue, but only
-  a ``link_write`` with flips, read while the write still waits in its bank,
-  leads to a replay (section Decision).
+  descriptors stay in request order. The cost falls on every queue.
 * A cell whose link write still waits in the link write queue is handed out
   with the forwarded entry, and its release waits at the release port
   instead. The freed cell's later writes (the free-list write of its list, and
