@@ -99,7 +99,7 @@ module irsina_qm (
   logic        aux_wr_ready;
   logic [12:0] aux_wr_cell;
   logic [31:0] aux_wr_data;
-  logic [11:0] aux_wr_flips;
+  logic [38:0] aux_wr_flip;
   logic        miss_rd_valid;
   logic        miss_rd_ready;
   logic [12:0] miss_rd_cell;
@@ -117,8 +117,8 @@ module irsina_qm (
   logic [3:0][38:0] deq_rd_code;
   logic [3:0][38:0] deq_rd_forward;
   logic [3:0]       deq_rd_forwarded;
-  logic [3:0]       deq_rd_forward_corrected;
-  logic [3:0]       deq_rd_forward_uncorrectable;
+  logic [3:0]       deq_rd_forward_test;
+  logic [31:0]      test_word;
 
   // Cells and discards
 
@@ -219,7 +219,7 @@ module irsina_qm (
   logic         cfg_wr_ready;
   logic [12:0]  cfg_wr_cell;
   logic [31:0]  cfg_wr_data;
-  logic [11:0]  cfg_wr_flips;
+  logic [38:0]  cfg_wr_flip;
 
   // Forty cache entries come nearest the planned cell count (see the
   // queue engine section of the specification) and still hold the 32
@@ -273,8 +273,8 @@ module irsina_qm (
     .deq_rd_code        (deq_rd_code),
     .deq_rd_forward     (deq_rd_forward),
     .deq_rd_forwarded   (deq_rd_forwarded),
-    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
-    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
+    .deq_rd_forward_test (deq_rd_forward_test),
+    .test_word          (test_word),
     .deq_out_valid      (deq_out_valid),
     .deq_out_data       (deq_out_data),
     .qcfg_valid         (qcfg_valid),
@@ -314,7 +314,7 @@ module irsina_qm (
     .aux_wr_ready       (aux_wr_ready),
     .aux_wr_cell        (aux_wr_cell),
     .aux_wr_data        (aux_wr_data),
-    .aux_wr_flips       (aux_wr_flips),
+    .aux_wr_flip        (aux_wr_flip),
     .miss_rd_valid      (miss_rd_valid),
     .miss_rd_ready      (miss_rd_ready),
     .miss_rd_cell       (miss_rd_cell),
@@ -341,8 +341,8 @@ module irsina_qm (
     .deq_rd_forward2    (deq_rd_forward[2]),
     .deq_rd_forward3    (deq_rd_forward[3]),
     .deq_rd_forwarded   (deq_rd_forwarded),
-    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
-    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
+    .deq_rd_forward_test (deq_rd_forward_test),
+    .test_word          (test_word),
     .ing_cell_valid     (ing_cell_valid),
     .ing_cell_ready     (ing_cell_ready),
     .ing_cell_ptr       (ing_cell_ptr),
@@ -479,7 +479,7 @@ module irsina_qm (
     .aux_wr_ready    (aux_wr_ready),
     .aux_wr_cell     (aux_wr_cell),
     .aux_wr_data     (aux_wr_data),
-    .aux_wr_flips    (aux_wr_flips),
+    .aux_wr_flip     (aux_wr_flip),
     .grp_valid       (grp_valid),
     .grp_ready       (grp_ready),
     .grp_write       (grp_write),
@@ -492,7 +492,7 @@ module irsina_qm (
     .cfg_wr_ready    (cfg_wr_ready),
     .cfg_wr_cell     (cfg_wr_cell),
     .cfg_wr_data     (cfg_wr_data),
-    .cfg_wr_flips    (cfg_wr_flips)
+    .cfg_wr_flip     (cfg_wr_flip)
   );
 
   qm_config u_config (
@@ -526,7 +526,7 @@ module irsina_qm (
     .cfg_wr_ready      (cfg_wr_ready),
     .cfg_wr_cell       (cfg_wr_cell),
     .cfg_wr_data       (cfg_wr_data),
-    .cfg_wr_flips      (cfg_wr_flips),
+    .cfg_wr_flip       (cfg_wr_flip),
     .aux_rd_valid      (aux_rd_valid),
     .aux_rd_ready      (aux_rd_ready),
     .aux_rd_cell       (aux_rd_cell),

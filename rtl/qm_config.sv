@@ -39,7 +39,7 @@ module qm_config (
   input  logic         cfg_wr_ready,
   output logic [12:0]  cfg_wr_cell,
   output logic [31:0]  cfg_wr_data,
-  output logic [11:0]  cfg_wr_flips,
+  output logic [38:0]  cfg_wr_flip,
 
   output logic         aux_rd_valid,
   input  logic         aux_rd_ready,
@@ -160,8 +160,12 @@ module qm_config (
   assign qcfg_queue = address[8:0];
   assign qcfg_data = data;
 
-  // link test accesses
-  assign cfg_wr_flips = {flip_a, flip_b};
+  // Link test accesses; check bit flips count from 1, and 0 flips none
+  always_comb begin
+    for (int i = 0; i < 39; i++) begin
+      cfg_wr_flip[i] = (flip_a == 6'(i + 1)) || (flip_b == 6'(i + 1));
+    end
+  end
 
   assign cfg_wr_valid = state == EXEC && op == OP_LINK_WRITE;
   assign cfg_wr_cell = address;

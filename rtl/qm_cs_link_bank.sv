@@ -7,10 +7,9 @@
 // in a later cycle. Writes wait in an 8-entry queue, and every read compares
 // its address with the queue and takes the newest matching entry one cycle
 // later in place of the macro data. Internal reads are decoded a cycle after
-// that. A test write keeps its clean code word and its two flip positions
-// until it reaches the macro, so a dequeue read forwards the word clean with
-// its error class, and the flips are applied at the macro and for internal
-// reads.
+// that. A test write with flips is marked while it waits, so that the queue
+// engine can take the clean word for a dequeue read that the bank forwards
+// it to.
 module qm_cs_link_bank #(
   parameter logic [1:0] BANK = 2'd0
 ) (
@@ -26,7 +25,7 @@ module qm_cs_link_bank #(
   input  logic [1:0]        wr_valid,
   input  logic [1:0][10:0]  wr_addr,
   input  logic [1:0][38:0]  wr_code,
-  input  logic [11:0]       wr_flips,
+  input  logic              wr_test,
   output logic              wr_ready,
 
   input  logic              push_valid,
@@ -39,8 +38,8 @@ module qm_cs_link_bank #(
   output logic [38:0]       deq_code,
   output logic [38:0]       deq_forward,
   output logic              deq_forwarded,
-  output logic              deq_forward_corrected,
-  output logic              deq_forward_uncorrectable,
+  output logic              deq_forward_test,
+  output logic              test_busy,
 
   input  logic              pop_req,
   input  logic [10:0]       pop_addr,
@@ -73,31 +72,11 @@ module qm_cs_link_bank #(
     7'h19, 7'h16, 7'h15, 7'h13, 7'h0e, 7'h0d, 7'h0b, 7'h07
   };
 
-  // Test write flips: two code bit positions counted from 1, where 0 and
-  // positions past the code flip nothing and two equal positions flip one bit
-  function automatic logic [38:0] flip_mask(logic [11:0] flips);
-    logic [38:0] mask;
-    for (int i = 0; i < 39; i++)
-      mask[i] = (flips[11:6] == 6'(i + 1)) | (flips[5:0] == 6'(i + 1));
-    return mask;
-  endfunction
-
-  // error class of the flipped word: {uncorrectable, corrected}
-  function automatic logic [1:0] flip_error(logic [11:0] flips);
-    logic first;
-    logic second;
-    first = (flips[11:6] != 6'd0) & (flips[11:6] <= 6'd39);
-    second = (flips[5:0] != 6'd0) & (flips[5:0] <= 6'd39);
-    return {first & second & (flips[11:6] != flips[5:0]),
-            (first ^ second) | (first & second & (flips[11:6] == flips[5:0]))};
-  endfunction
-
   // write queue
   logic [DEPTH-1:0]        queue_valid;
   logic [10:0]             queue_addr [DEPTH];
   logic [38:0]             queue_code [DEPTH];
-  logic [11:0]             queue_flips [DEPTH];
-  logic [1:0]              queue_error [DEPTH];
+  logic [DEPTH-1:0]        queue_test;
   logic [2:0]              queue_head;
   logic [2:0]              queue_tail;
   logic [3:0]              queue_count;
@@ -108,8 +87,7 @@ module qm_cs_link_bank #(
   logic [2:0]              source_valid;
   logic [10:0]             source_addr [3];
   logic [38:0]             source_code [3];
-  logic [11:0]             source_flips [3];
-  logic [1:0]              source_error [3];
+  logic [2:0]              source_test;
   logic [1:0]              enqueue_count;
   logic [DEPTH-1:0]        slot_first;
   logic [DEPTH-1:0]        slot_second;
@@ -145,8 +123,7 @@ module qm_cs_link_bank #(
   logic                    retry_disc;
   logic [10:0]             retry_addr;
   logic [38:0]             retry_code;
-  logic [11:0]             retry_flips;
-  logic [1:0]              retry_error;
+  logic                    retry_test;
   logic [2:0]              retry_tag;
   logic                    retry_latest;
   logic                    retry_superseded;
@@ -177,8 +154,6 @@ module qm_cs_link_bank #(
   logic [10:0]             macro_addr;
   logic [38:0]             macro_wdata;
   logic [38:0]             macro_rdata;
-  logic [38:0]             write_code;
-  logic [11:0]             write_flips;
 
   // data stage
   logic [10:0]             data_deq_addr;
@@ -193,8 +168,6 @@ module qm_cs_link_bank #(
   logic [2:0]              data_tag;
   logic [38:0]             forward_deq_code;
   logic [38:0]             forward_code;
-  logic [11:0]             forward_flips;
-  logic [1:0]              forward_deq_error;
   logic [38:0]             read_code;
 
   // decode stage
@@ -235,12 +208,7 @@ module qm_cs_link_bank #(
     source_valid[2] = push_valid;
     source_addr[2] = push_addr;
     source_code[2] = push_code;
-    source_flips[0] = wr_flips;
-    source_flips[1] = 12'd0;
-    source_flips[2] = 12'd0;
-    source_error[0] = flip_error(wr_flips);
-    source_error[1] = 2'd0;
-    source_error[2] = 2'd0;
+    source_test = {2'b00, wr_test};
   end
 
   // Enqueue slots come from the registered tail, so the write valids, which
@@ -355,9 +323,7 @@ module qm_cs_link_bank #(
   assign macro_addr = deq_valid ? deq_addr : chosen_addr;
   assign macro_ce = deq_valid | init_write | start;
   assign macro_we = ~deq_valid & (init_write | (start & access_write));
-  assign write_code = retry_valid ? retry_code : queue_code[queue_head];
-  assign write_flips = retry_valid ? retry_flips : queue_flips[queue_head];
-  assign macro_wdata = init_write ? init_code : (write_code ^ flip_mask(write_flips));
+  assign macro_wdata = init_write ? init_code : (retry_valid ? retry_code : queue_code[queue_head]);
 
   // retry register
   assign retry_superseded = (source_valid[0] & (source_addr[0] == chosen_addr)) |
@@ -390,8 +356,7 @@ module qm_cs_link_bank #(
       retry_disc <= choose_disc;
       retry_addr <= chosen_addr;
       retry_code <= queue_code[queue_head];
-      retry_flips <= queue_flips[queue_head];
-      retry_error <= queue_error[queue_head];
+      retry_test <= queue_test[queue_head];
       retry_tag <= disc_tag;
       retry_latest <= queue_latest[queue_head] & ~retry_superseded;
     end else if (retry_superseded) begin
@@ -465,18 +430,15 @@ module qm_cs_link_bank #(
       if (load_lane0[i]) begin
         queue_addr[i] <= source_addr[0];
         queue_code[i] <= source_code[0];
-        queue_flips[i] <= source_flips[0];
-        queue_error[i] <= source_error[0];
+        queue_test[i] <= source_test[0];
       end else if (load_lane1[i]) begin
         queue_addr[i] <= source_addr[1];
         queue_code[i] <= source_code[1];
-        queue_flips[i] <= source_flips[1];
-        queue_error[i] <= source_error[1];
+        queue_test[i] <= source_test[1];
       end else if (load_push[i]) begin
         queue_addr[i] <= source_addr[2];
         queue_code[i] <= source_code[2];
-        queue_flips[i] <= source_flips[2];
-        queue_error[i] <= source_error[2];
+        queue_test[i] <= source_test[2];
       end
     end
   end
@@ -535,24 +497,21 @@ module qm_cs_link_bank #(
   // queue holds four entries or fewer and a push alone goes to the tail.
   always_comb begin
     forward_deq_code = {39{data_deq_retry}} & retry_code;
-    forward_deq_error = {2{data_deq_retry}} & retry_error;
     forward_code = '0;
-    forward_flips = '0;
     for (int i = 0; i < DEPTH; i++) begin
       forward_deq_code = forward_deq_code | ({39{data_deq_match[i]}} & queue_code[i]);
-      forward_deq_error = forward_deq_error | ({2{data_deq_match[i]}} & queue_error[i]);
       forward_code = forward_code | ({39{data_chosen_match[i]}} & queue_code[i]);
-      forward_flips = forward_flips | ({12{data_chosen_match[i]}} & queue_flips[i]);
     end
   end
 
-  // An internal read sees a test write as the macro will hold it.
-  assign read_code = (|data_chosen_match) ? (forward_code ^ flip_mask(forward_flips)) : macro_rdata;
+  assign read_code = (|data_chosen_match) ? forward_code : macro_rdata;
   assign deq_code = macro_rdata;
   assign deq_forward = forward_deq_code;
   assign deq_forwarded = (|data_deq_match) | data_deq_retry;
-  assign deq_forward_corrected = forward_deq_error[0];
-  assign deq_forward_uncorrectable = forward_deq_error[1];
+  assign deq_forward_test = (|(data_deq_match & queue_test)) | (data_deq_retry & retry_test);
+
+  // a test write still queued or held for a retry
+  assign test_busy = (|(queue_valid & queue_test)) | (retry_valid & retry_write & retry_test);
 
   // decode stage
   always_ff @(posedge clk) begin

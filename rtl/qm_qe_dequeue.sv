@@ -53,8 +53,8 @@ module qm_qe_dequeue
   input  logic [3:0][38:0]   deq_rd_code,
   input  logic [3:0][38:0]   deq_rd_forward,
   input  logic [3:0]         deq_rd_forwarded,
-  input  logic [3:0]         deq_rd_forward_corrected,
-  input  logic [3:0]         deq_rd_forward_uncorrectable,
+  input  logic [3:0]         deq_rd_forward_test,
+  input  logic [31:0]        test_word,
 
   // decision
   output logic               dec_we,
@@ -163,8 +163,7 @@ module qm_qe_dequeue
   logic [38:0]   s4_macro_code;
   logic [38:0]   s4_forward_code;
   logic          s4_forwarded;
-  logic          s4_forward_corrected;
-  logic          s4_forward_uncorrectable;
+  logic          s4_forward_test;
   logic [31:0]   s4_raw_macro;
   logic [31:0]   s4_forward_word;
   logic [31:0]   s4_fixed_word;
@@ -451,24 +450,23 @@ module qm_qe_dequeue
     s4_macro_code = '0;
     s4_forward_code = '0;
     s4_forwarded = 1'b0;
-    s4_forward_corrected = 1'b0;
-    s4_forward_uncorrectable = 1'b0;
+    s4_forward_test = 1'b0;
     s4_raw_macro = '0;
     for (int b = 0; b < 4; b++) begin
       s4_macro_code = s4_macro_code | ({39{s4_bank[b]}} & deq_rd_code[b]);
       s4_forward_code = s4_forward_code | ({39{s4_bank[b]}} & deq_rd_forward[b]);
       s4_forwarded = s4_forwarded | (s4_bank[b] & deq_rd_forwarded[b]);
-      s4_forward_corrected = s4_forward_corrected | (s4_bank[b] & deq_rd_forward_corrected[b]);
-      s4_forward_uncorrectable = s4_forward_uncorrectable | (s4_bank[b] & deq_rd_forward_uncorrectable[b]);
+      s4_forward_test = s4_forward_test | (s4_bank[b] & deq_rd_forward_test[b]);
       s4_raw_macro = s4_raw_macro | ({32{s4_bank_raw[b]}} & deq_rd_code[b][31:0]);
     end
   end
 
   // The bank's forwarded entry and its match flag come late, after the
-  // bank's compare in this cycle. A forwarded entry is always the clean word,
-  // with the error class of a test write's flips beside it, so the
-  // follower's pointer from it is its plain successor, which the flag
-  // selects at the end.
+  // bank's compare in this cycle. The follower's pointer from that entry is
+  // its plain successor, which leaves out correction, and the flag selects
+  // it at the end. Only a test write's flips can put an error into a
+  // forwarded entry, so for that write the cell store's clean copy of its
+  // data word stands in.
   assign s4_code = s4_forwarded ? s4_forward_code : s4_macro_code;
   assign s4_syndrome = qm_qe_syndrome(s4_macro_code);
 
@@ -506,7 +504,7 @@ module qm_qe_dequeue
       s4_forward_word = s4_link_word;
     end else begin
       s4_raw_word = s4_raw_macro;
-      s4_forward_word = s4_forward_code[31:0];
+      s4_forward_word = s4_forward_test ? test_word : s4_forward_code[31:0];
     end
   end
 
@@ -546,8 +544,8 @@ module qm_qe_dequeue
     s5_ptr <= s4_ptr;
     s5_has <= s4_has;
     s5_data <= s4_data;
-    s5_corrected <= s4_corrected | (s4_forwarded & s4_forward_corrected);
-    s5_uncorrectable <= s4_uncorrectable | (s4_forwarded & s4_forward_uncorrectable);
+    s5_corrected <= s4_corrected;
+    s5_uncorrectable <= s4_uncorrectable;
     // an append at this edge moves the tail past the cell
     s5_tail <= s4_tail & ~(append_we && append_index == s4_index);
     s5_link_hit <= |s4_link_match[2:0];

@@ -59,8 +59,8 @@ module qm_queue_engine
   input  logic [3:0][38:0] deq_rd_code,
   input  logic [3:0][38:0] deq_rd_forward,
   input  logic [3:0]       deq_rd_forwarded,
-  input  logic [3:0]       deq_rd_forward_corrected,
-  input  logic [3:0]       deq_rd_forward_uncorrectable,
+  input  logic [3:0]       deq_rd_forward_test,
+  input  logic [31:0]      test_word,
 
   // descriptors
   output logic             deq_out_valid,
@@ -325,8 +325,8 @@ module qm_queue_engine
     .deq_rd_code       (deq_rd_code),
     .deq_rd_forward    (deq_rd_forward),
     .deq_rd_forwarded  (deq_rd_forwarded),
-    .deq_rd_forward_corrected     (deq_rd_forward_corrected),
-    .deq_rd_forward_uncorrectable (deq_rd_forward_uncorrectable),
+    .deq_rd_forward_test (deq_rd_forward_test),
+    .test_word         (test_word),
     .dec_we            (dec_we),
     .dec_index         (dec_index),
     .dec_head          (dec_head),

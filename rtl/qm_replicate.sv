@@ -55,7 +55,7 @@ module qm_replicate #(
   input  logic         aux_wr_ready,
   output logic [12:0]  aux_wr_cell,
   output logic [31:0]  aux_wr_data,
-  output logic [11:0]  aux_wr_flips,
+  output logic [38:0]  aux_wr_flip,
 
   input  logic         grp_valid,
   output logic         grp_ready,
@@ -70,7 +70,7 @@ module qm_replicate #(
   output logic         cfg_wr_ready,
   input  logic [12:0]  cfg_wr_cell,
   input  logic [31:0]  cfg_wr_data,
-  input  logic [11:0]  cfg_wr_flips
+  input  logic [38:0]  cfg_wr_flip
 );
 
   localparam int CW = $clog2(RESULT_DEPTH + 1);
@@ -297,7 +297,7 @@ module qm_replicate #(
   assign aux_wr_valid = tail_pending || cfg_wr_valid;
   assign aux_wr_cell = tail_pending ? tail_q : cfg_wr_cell;
   assign aux_wr_data = tail_pending ? {13'd0, 1'b0, 1'b1, tail_len_q, 11'd0} : cfg_wr_data;
-  assign aux_wr_flips = tail_pending ? 12'd0 : cfg_wr_flips;
+  assign aux_wr_flip = tail_pending ? 39'd0 : cfg_wr_flip;
   assign cfg_wr_ready = aux_wr_ready && !tail_pending;
 
   // Refused copy cells
