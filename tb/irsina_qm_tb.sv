@@ -1009,36 +1009,48 @@ module irsina_qm_tb;
                second, flip - 1, model.watched_late - late_before);
   endtask
 
-  // Case C17. Queue q holds one element whose cells all lie in one link
-  // bank: a packet of data cells, or with copy a copy of a payload (q the
-  // only member of group g). q is requested in every cycle, and such a
-  // stream holds the bank. Behind its first requests the writer sends a
-  // packet to queue spare whose link writes, spares of them, go to the same
-  // bank, then a link_write of the target cell with code bit flip - 1
-  // inverted. All of them wait in the bank. The link_write's response
-  // delays every later descriptor of the stream by one cycle, so the
-  // requests up to it are allowed t + 8, and once it is taken the stream
-  // leaves out one cycle. The bank does its oldest access in that cycle,
-  // the link_write stays, and the requests behind the gap are due by t + 7
-  // again. The read of the target is then forwarded with the error, and the
-  // request in the next cycle, the follower, takes its pointer from it.
-  // reached tells whether the trial got there, as far as the ports show.
-  //
-  // A follower's pointer from a forwarded entry is not corrected. When the
-  // inverted bit is one that the pointer depends on, the follower is
-  // replayed with every request behind it, so these requests are allowed
-  // REPLAY_CYCLES more and must all come late. misled tells whether the
-  // trial reached its state with such a bit, and replayed whether the
-  // requests then came late.
+  // Cases C17 and C18. Queue q holds one element whose cells all lie in one
+  // link bank: a packet of data cells, or with copy a copy of a payload (q
+  // the only member of group g). With lowest the packet takes the lowest
+  // held cells of the bank from cell 8 on (8, 12, ... 116 in bank 0). q is
+  // requested in every cycle, and such a stream holds the bank. Behind its
+  // first requests the writer sends a packet to queue spare whose link
+  // writes, spares of them, go to the same bank, then a link_write of the
+  // target cell with its own entry and code bit flip - 1 inverted. All of
+  // them wait in the bank. The link_write's response delays every later
+  // descriptor of the stream by one cycle, so the requests made from the
+  // link_write on are allowed t + 8, and once the response is taken the
+  // stream leaves out one cycle. The bank does its oldest access in that
+  // cycle and the link_write stays, in the retry register behind one link
+  // write or in the write queue behind more. The read of the target is
+  // then forwarded with the error, and the request in the next cycle, the
+  // follower, takes its pointer from it. From the gap on every request is
+  // due by t + 7. reached tells whether the trial got there, as far as the
+  // ports show, and behind_max keeps the worst latency from the gap on.
   localparam int FORWARD_CELLS = 28;
   localparam int FORWARD_TARGET = 24;
 
-  // A replay costs five cycles as measured, and the bound allows one.
-  localparam int REPLAY_CYCLES = 5;
+  int forward_trials = 0;
 
-  task automatic forwarded_entry(int q, int g, int spare, bit copy, int bank, int spares, int flip,
-                                 output bit reached, output bit misled, output bit replayed, inout int replay_max,
-                                 inout int replay_count);
+  // the lowest held cell of a bank from cell from on, out of the writer's pool
+  function automatic bit [12:0] take_lowest_held(int bank, int from);
+    int best;
+    best = -1;
+    foreach (writer.pool[i])
+      if (writer.pool[i][1:0] == 2'(bank) && writer.pool[i] >= 13'(from)
+          && (best < 0 || writer.pool[i] < writer.pool[best]))
+        best = i;
+    if (best < 0) begin
+      fail($sformatf("the writer holds no cell of bank %0d from cell %0d on", bank, from));
+      return 13'd0;
+    end
+    take_lowest_held = writer.pool[best];
+    writer.pool.delete(best);
+  endfunction
+
+  task automatic forwarded_entry(int q, int g, int spare, bit copy, int bank, int spares, int flip, bit lowest,
+                                 string what, string group, int expect_source, output bit reached,
+                                 inout int behind_max);
     qm_job element;
     qm_job spare_packet;
     longint requests [$];
@@ -1052,40 +1064,33 @@ module irsina_qm_tb;
     bit held;
     int waited;
     int late_before;
-    int behind;
-    int late;
-    bit moves;
-    string what;
+    int watched_before;
 
-    what = $sformatf("case C17 on queue %0d, bank %0d, code bit %0d", q, bank, flip - 1);
     reached = 0;
-    misled = 0;
-    replayed = 0;
     late_before = model.watched_late;
-    model.replay_latencies.delete();
-
-    // Outside a copy walk the pointer follows next and the type bit, and in
-    // a copy walk next and end of packet.
-    moves = flip - 1 >= 19 || flip - 1 == (copy ? 17 : 18);
     element = copy ? writer.multicast(g, FORWARD_CELLS) : writer.unicast(q, FORWARD_CELLS);
     for (int i = 0; i < FORWARD_CELLS; i++)
-      element.cells.push_back(take_held(bank));
+      element.cells.push_back(lowest ? take_lowest_held(bank, 8) : take_held(bank));
     for (int i = 0; i < FORWARD_CELLS - 1; i++)
       element.lengths[i] = 6'(urange(0, 63));
     wait_notices();
     wait_idle(what);
     wait_cycles(4);
+    probe_trial = forward_trials++;
+    probe_group = group;
+    probe_target = element.cells[FORWARD_TARGET];
+    probe_expect = expect_source;
 
     // stream, writes behind it, gap once the response is out
     total = copy ? FORWARD_CELLS + 1 : FORWARD_CELLS;
     index = copy ? FORWARD_TARGET + 1 : FORWARD_TARGET;
-    model.latency_extra = 1;
     sent = 0;
     gap = -1;
     answers = 0;
     answer = -1;
     corrected = 0;
     waited = 0;
+    watched_before = model.watched_max;
     while (answers < total && waited < 400) begin
       if (sent == 4 && gap < 0) begin
         spare_packet = writer.unicast(spare, spares + 1);
@@ -1094,14 +1099,16 @@ module irsina_qm_tb;
         spare_packet.cells.push_back(take_held((bank + 1) % 4));
         void'(writer.config_op(9, element.cells[FORWARD_TARGET],
                                data_entry(element.cells[FORWARD_TARGET + 1], 0, element.lengths[FORWARD_TARGET]), flip));
+        model.latency_extra = 1;
       end
       if (sent > 4 && sent <= index && gap < 0 && writer.idle() && model.responses.size() == 0) begin
         gap = sent;
         model.latency_extra = 0;
+        watched_before = model.watched_max > watched_before ? model.watched_max : watched_before;
+        model.watched_max = 0;
       end else if (sent < total) begin
         if (sent == index && gap < 0)
           fail($sformatf("%s: the link_write was not answered within %0d requests", what, index));
-        model.latency_replay = (moves && sent > index) ? REPLAY_CYCLES : 0;
         direct(q);
         sent++;
       end
@@ -1118,7 +1125,6 @@ module irsina_qm_tb;
       end
     end
     model.latency_extra = 0;
-    model.latency_replay = 0;
     if (answers < total)
       fail($sformatf("%s: %0d of %0d requests answered", what, answers, total));
 
@@ -1131,36 +1137,15 @@ module irsina_qm_tb;
       fail($sformatf("%s: the requests did not come in consecutive cycles", what));
     reached = held && gap >= 0 && answer == index && corrected;
     wait_idle(what);
+    probe_target = -1;
+    if (gap >= 0 && model.watched_max > behind_max)
+      behind_max = model.watched_max;
     if (model.watched_late != late_before)
-      $display("%s inverted: %0d requests late", what, model.watched_late - late_before);
-
-    // Replay seen as latency. Without a misled follower these requests are
-    // held to t + 7 like the others.
-    behind = total - index - 1;
-    misled = reached && moves;
-    late = 0;
-    foreach (model.replay_latencies[i]) begin
-      if (model.replay_latencies[i] > model.latency_bound)
-        late++;
-      if (misled) begin
-        replay_count++;
-        if (model.replay_latencies[i] > replay_max)
-          replay_max = model.replay_latencies[i];
-      end else begin
-        model.watched_count++;
-        if (model.replay_latencies[i] > model.watched_max)
-          model.watched_max = model.replay_latencies[i];
-        if (model.replay_latencies[i] > model.latency_bound && model.replay_latencies[i] <= model.latency_bound + REPLAY_CYCLES)
-          model.watched_late++;
-      end
-    end
-    replayed = misled && late == behind;
-    if (misled && late != behind)
-      fail($sformatf("%s: %0d of the %0d requests from the follower on came late, expected all of them (a replay)",
-                     what, late, behind));
-    if (!misled && late != 0)
-      fail($sformatf("%s: %0d requests from the follower on came late, with no forwarded error in the follower's pointer",
-                     what, late));
+      $display("%s: %0d requests late, worst latency %0d cycles from the gap on (cells %0d to %0d, cell %0d rewritten)",
+               what, model.watched_late - late_before, model.watched_max, element.cells[0],
+               element.cells[FORWARD_CELLS - 1], element.cells[FORWARD_TARGET]);
+    if (watched_before > model.watched_max)
+      model.watched_max = watched_before;
 
     // A cell that a failed trial leaves in the queue would shift the trials
     // after it by one request, so it is taken out here.
@@ -1177,10 +1162,9 @@ module irsina_qm_tb;
   // Cached queues with the reader ready and no configuration response
   // waiting. Every request is bounded at t + 7: bursts to filled queues,
   // cases C10, C11 and C15, traffic in which the queue requested is appended
-  // to, case C16 with corrected errors in the entries read ahead, and case
-  // C17 with such entries forwarded from a link bank (t + 8 for requests
-  // behind its link_write's response, t + 12 for a follower misled by the
-  // error and the requests behind it).
+  // to, case C16 with corrected errors in the entries read ahead, and cases
+  // C17 and C18 with such entries forwarded from a link bank (t + 8 for
+  // requests made while the link_write's response is due).
   task automatic run_latency();
     int queues [$];
     int members [$];
@@ -1200,14 +1184,15 @@ module irsina_qm_tb;
     int walk_late [3];
     int trial;
     int forwarded [2];
-    int misled [2];
-    int replays [2];
-    int replay_max [2];
+    int behind_max [2];
     int forwarded_max;
-    int replay_count;
+    int flips [$];
+    int spares;
+    int reached_count;
+    int trials;
     bit reached;
-    bit wrong;
-    bit replayed;
+    string what;
+    string group;
     for (int i = 0; i < 8; i++)
       queues.push_back(i * 64 + 5);
     pick_members(members, 3, queues);
@@ -1378,67 +1363,94 @@ module irsina_qm_tb;
     config_read(7, 7, 0, misses_after);
     misses += misses_after[15:0] - misses_before[15:0];
 
-    // Case C17 on queues 101 to 103, after C16 for the same reason. The
-    // reader releases late, so that no free-list write enters a bank while a
-    // stream holds it.
+    // Cases C17 and C18 on queues 101 to 105, after C16 for the same
+    // reason. The reader releases late, so that no free-list write enters a
+    // bank while a stream holds it.
     set_group(5, '{102});
-    for (int i = 101; i <= 103; i++)
+    for (int i = 101; i <= 105; i++)
       void'(writer.unicast(i, 1));
     wait_notices();
-    drain("case C17 warm-up");
+    drain("cases C17 and C18 warm-up");
     scheduler.mode = SERVE_NONE;
     reader.delay_min = 64;
     reader.delay_max = 64;
     config_read(7, 7, 0, misses_before);
     model.latency_watch = 1;
     trial = 0;
-    replay_count = 0;
     for (int copy = 0; copy <= 1; copy++) begin
       model.watched_max = 0;
       model.extra_max = 0;
       late_before = model.watched_late;
       forwarded[copy] = 0;
-      misled[copy] = 0;
-      replays[copy] = 0;
-      replay_max[copy] = 0;
+      behind_max[copy] = 0;
+      group = copy ? "C17, copy walks" : "C17, data cells";
       for (int flip = 18; flip <= 32; flip++) begin
-        forwarded_entry(101 + copy, 5, 103, copy, trial % 4, 1 + (trial / 4) % 2, flip, reached, wrong, replayed,
-                        replay_max[copy], replay_count);
+        what = $sformatf("case C17 on queue %0d, bank %0d, code bit %0d inverted", 101 + copy, trial % 4, flip - 1);
+        forwarded_entry(101 + copy, 5, 103, copy, trial % 4, 1 + (trial / 4) % 2, flip, 0, what, group, 0, reached,
+                        behind_max[copy]);
         forwarded[copy] += reached;
-        misled[copy] += wrong;
-        replays[copy] += replayed;
         trial++;
       end
-      $display("case C17, %0s: %0d of 15 follower reads forwarded with an error, %0d of %0d with a wrong pointer replayed, worst latency %0d cycles (%0d behind the response, %0d replayed), %0d requests late",
-               copy ? "copy walks" : "data cells", forwarded[copy], replays[copy], misled[copy], model.watched_max,
-               model.extra_max, replay_max[copy], model.watched_late - late_before);
+      $display("case %0s: %0d of 15 follower reads forwarded with an error, worst latency %0d cycles (%0d behind the response, %0d from the gap on), %0d requests late",
+               group, forwarded[copy], model.watched_max, model.extra_max, behind_max[copy],
+               model.watched_late - late_before);
       if (forwarded[copy] == 0)
-        fail($sformatf("case C17, %0s: no follower read was forwarded with an error", copy ? "copy walks" : "data cells"));
+        fail($sformatf("case %0s: no follower read was forwarded with an error", group));
       if (model.watched_max > worst_all)
         worst_all = model.watched_max;
     end
+    forwarded_max = behind_max[0] > behind_max[1] ? behind_max[0] : behind_max[1];
+
+    // Case C18 on queues 104 and 105. Before each trial the writer takes
+    // every cell it is offered, so that the packet gets cells 8 to 116 of
+    // its bank whenever they are free.
+    flips = '{20, 19, 27};
+    writer.take_all = 1;
+    for (int retry = 0; retry <= 1; retry++) begin
+      model.watched_max = 0;
+      model.extra_max = 0;
+      late_before = model.watched_late;
+      behind_max[0] = 0;
+      reached_count = 0;
+      trials = 0;
+      spares = retry ? 1 : 3;
+      group = retry ? "C18, retry register" : "C18, write queue";
+      foreach (flips[i])
+        for (int bank = 0; bank < 4; bank++) begin
+          wait_offers_stopped();
+          what = $sformatf("case %0s, bank %0d, code bit %0d inverted", group, bank, flips[i] - 1);
+          forwarded_entry(104, 0, 105, 0, bank, spares, flips[i], 1, what, group, retry ? 2 : 1, reached,
+                          behind_max[0]);
+          if (!reached)
+            fail($sformatf("%s: the follower's read ahead was not forwarded with the error", what));
+          reached_count += reached;
+          trials++;
+        end
+      $display("case %0s: %0d of %0d follower reads forwarded with an error, worst latency %0d cycles (%0d behind the response, %0d from the gap on), %0d requests late",
+               group, reached_count, trials, model.watched_max, model.extra_max, behind_max[0],
+               model.watched_late - late_before);
+      if (model.watched_max > worst_all)
+        worst_all = model.watched_max;
+      if (behind_max[0] > forwarded_max)
+        forwarded_max = behind_max[0];
+    end
+    writer.take_all = 0;
     model.latency_watch = 0;
     reader.delay_min = 1;
     reader.delay_max = 8;
-    check_counters("case C17 counters");
+    check_counters("cases C17 and C18 counters");
     config_read(7, 7, 0, misses_after);
     misses += misses_after[15:0] - misses_before[15:0];
 
     $display("cache misses while latency was measured: %0d", misses);
     if (misses != 0)
       fail($sformatf("%0d cache misses while latency was measured", misses));
-    $display("requests bounded: %0d (and %0d behind a configuration response, %0d from a misled follower on), late: %0d",
-             model.watched_count, model.extra_count, replay_count, model.watched_late);
-    // The requirement's figure is the worst of every request to a cached
-    // queue with no miss, the reader ready and no configuration response
-    // waiting, so it takes in case C17's requests from a misled follower on,
-    // which the run bounds at t + 12 (the interface's stated limit). The run
-    // itself fails on any other request later than t + 7.
-    forwarded_max = replay_max[0] > replay_max[1] ? replay_max[0] : replay_max[1];
-    $display("FIGURE deq_latency_cycles %0d", worst_all > forwarded_max ? worst_all : forwarded_max);
+    $display("requests bounded: %0d (and %0d behind a configuration response), late: %0d",
+             model.watched_count, model.extra_count, model.watched_late);
+    $display("FIGURE deq_latency_cycles %0d", worst_all);
     $display("FIGURE forwarded_flip_latency_cycles %0d", forwarded_max);
     if (worst_all > 7)
-      fail($sformatf("dequeue latency %0d cycles outside case C17's misled followers, above 7", worst_all));
+      fail($sformatf("dequeue latency %0d cycles, above 7", worst_all));
     drain("latency drain");
     audit("latency");
   endtask

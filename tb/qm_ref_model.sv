@@ -6,6 +6,14 @@ package qm_ref_model_pkg;
   int     errors = 0;
   int unsigned rng_state = 32'h1234_5678;
 
+  // Trial of a forwarding case, for a coverage probe bound into the link
+  // banks outside the bench. expect: 0 any source, 1 the write queue, 2 the
+  // retry register.
+  int     probe_trial = -1;
+  string  probe_group = "";
+  int     probe_target = -1;
+  int     probe_expect = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
@@ -81,7 +89,6 @@ package qm_ref_model_pkg;
     bit        request_counted [512][$];
     bit        request_watched [512][$];
     int        request_extra [512][$];
-    int        request_replay [512][$];
     int        occupancy [512];
     bit [5:0]  limit [512];
     bit        stopped [512];
@@ -113,13 +120,6 @@ package qm_ref_model_pkg;
     int        latency_extra = 0;
     int        extra_max;
     int        extra_count;
-
-    // A follower misled by an error in a forwarded entry is replayed with
-    // the requests behind it. Requests that may meet such a replay are given
-    // latency_replay cycles more, and their latencies are kept apart for the
-    // case to judge, since only it knows whether the replay was due.
-    int        latency_replay = 0;
-    int        replay_latencies [$];
 
     // the last egress descriptor of a request, for the scheduler's counts
     int        answer_queue;
@@ -158,7 +158,6 @@ package qm_ref_model_pkg;
         request_counted[q].delete();
         request_watched[q].delete();
         request_extra[q].delete();
-        request_replay[q].delete();
         occupancy[q] = 0;
         limit[q] = 6'd63;
         stopped[q] = 0;
@@ -444,7 +443,6 @@ package qm_ref_model_pkg;
       request_counted[q].push_back(counted);
       request_watched[q].push_back(latency_watch);
       request_extra[q].push_back(latency_extra);
-      request_replay[q].push_back(latency_replay);
       outstanding++;
     endfunction
 
@@ -457,7 +455,6 @@ package qm_ref_model_pkg;
       int       latency;
       bit       watched;
       int       extra;
-      int       replay;
       bit [12:0] ptr;
       expect_t  e;
       response_t r;
@@ -488,7 +485,6 @@ package qm_ref_model_pkg;
       backed = request_backed[q].pop_front();
       watched = request_watched[q].pop_front();
       extra = request_extra[q].pop_front();
-      replay = request_replay[q].pop_front();
       answer_queue = q;
       answer_kind = kind;
       answer_counted = request_counted[q].pop_front();
@@ -497,7 +493,7 @@ package qm_ref_model_pkg;
         latency_max = latency;
       latency_sum += latency;
       latency_count++;
-      if (watched && extra == 0 && replay == 0) begin
+      if (watched && extra == 0) begin
         watched_count++;
         if (latency > watched_max)
           watched_max = latency;
@@ -507,12 +503,10 @@ package qm_ref_model_pkg;
         if (latency > extra_max)
           extra_max = latency;
       end
-      if (watched && replay != 0)
-        replay_latencies.push_back(latency);
-      if (watched && latency > latency_bound + extra + replay) begin
+      if (watched && latency > latency_bound + extra) begin
         watched_late++;
         fail($sformatf("queue %0d: descriptor kind %0d cell %0d for the request of cycle %0d valid in cycle %0d, latency %0d, expected at most %0d",
-                       q, kind, d[52:40], request_cycle[q][0], first, latency, latency_bound + extra + replay));
+                       q, kind, d[52:40], request_cycle[q][0], first, latency, latency_bound + extra));
       end
       void'(request_cycle[q].pop_front());
       if (d[13:0] != 0)
