@@ -106,24 +106,21 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        to three cells, one to eight in the last, 20% copies in the third) and
        the scheduler requests each of its cells in the cycle of the notice. In
        the last three, requests to six other filled queues take the cycles in
-       between. Cases C16 and C17 come last, each on queues that it brings
-       into the cache itself, C16 with the writer holding every cell it is
-       offered. The reader is always ready and the miss counter must not
-       move. No configuration response is pending, except in C17, whose
-       ``link_write`` response takes the egress port in the middle of a
-       stream of requests. The requests of that stream up to the gap that
-       follows the response must be answered by t + 8 (section Scheduler of
-       the interface document) and are counted apart. So are the requests
-       of a C17 trial from a follower misled by a forwarded error on, which
-       must be answered by t + 12, and ``FIGURE
-       forwarded_flip_latency_cycles`` is the worst of them. Every other
-       request of the run must be answered by t + 7, counted from the
-       request cycle to the first cycle the descriptor is valid. ``FIGURE
-       deq_latency_cycles``, which the requirements bound at 7, is the
-       worst of these and of C17's requests from a misled follower on,
-       since those too go to a cached queue with no miss, the reader ready
-       and no configuration response waiting.
-     - R6, R16, C10, C11, C15, C16, C17
+       between. Cases C16, C17 and C18 come last, on queues that they bring
+       into the cache themselves, C16 and C18 with the writer holding every
+       cell it is offered. The reader is always ready and the miss counter
+       must not move. No configuration response is pending, except in C17
+       and C18, whose ``link_write`` response takes the egress port in the
+       middle of a stream of requests. The requests of that stream made
+       from the ``link_write`` on up to the gap that follows the response
+       must be answered by t + 8 (section Scheduler of the interface
+       document) and are counted apart. Every other request of the run must
+       be answered by t + 7, counted from the request cycle to the first
+       cycle the descriptor is valid. ``FIGURE deq_latency_cycles``, which
+       the requirements bound at 7, is the worst of these, and ``FIGURE
+       forwarded_flip_latency_cycles`` the worst of the requests of C17 and
+       C18 from the gap on.
+     - R6, R16, C10, C11, C15, C16, C17, C18
    * - ``unicast``
      - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
        requests, ready and releases; requests to queues that never held
@@ -466,21 +463,35 @@ Directed cases
        every cycle, which holds that bank. After four requests the writer
        sends a packet to queue 103 with one or two link writes into the same
        bank, then a ``link_write`` of cell 24 of the packet or payload with
-       one code bit inverted, each of bits 17 to 31 in turn. Once its
-       response has been taken, the stream leaves out one cycle and then
-       requests the rest of the queue. The cell with the error must come
-       with the corrected flag, and every request before the gap must be
-       answered by t + 8. The request behind the cell, the follower, takes
-       its pointer from the forwarded entry without correction and is
-       replayed when that pointer is wrong (section Scheduler of the
-       interface document). Where the inverted bit is one that the pointer
-       depends on (next and type in the packet, next and end of packet in
-       the payload), the follower and the two requests behind it must all
-       come later than t + 7, which shows their replay, and by t + 12.
-       Every other request behind the gap must be answered by t + 7. The
-       case prints how many trials reached a forwarded read of the cell
-       with a request in the next cycle and how many of them replayed, and
-       fails if a sweep reached none.
+       its own entry and one code bit inverted, each of bits 17 to 31 in
+       turn. Once its response has been taken, the stream leaves out one
+       cycle and then requests the rest of the queue. The cell with the
+       error must come with the corrected flag, and every cell must match
+       the model. The requests made from the ``link_write`` up to the gap
+       must be answered by t + 8, and every other request by t + 7, the
+       follower (the request behind the cell, whose pointer comes from the
+       forwarded entry) and the requests behind it included. The case
+       prints how many trials reached a forwarded read of the cell with a
+       request in the next cycle, and fails if a sweep reached none.
+     - ``latency``
+   * - C18
+     - Queue 104 holds a 28-cell packet on cells 8, 12, ... 116 of bank 0
+       (9 to 117 in bank 1, and so on), linked in that order, whenever the
+       writer holds them. It is requested in every cycle. After four
+       requests the writer sends a packet to queue 105 with three link
+       writes into the same bank, then a ``link_write`` of cell 104 (105,
+       106, 107) with its own entry and code bit 19, 18 (the type bit) or 26
+       inverted. Once its response has been taken, the stream leaves out
+       one cycle and then requests the rest of the queue. With three link
+       writes ahead the ``link_write`` waits in the bank's write queue when
+       the cell is read. A second sweep sends one link write, so that the
+       ``link_write`` is the access that a late dequeue read displaces into
+       the retry register, and is read there. Each sweep runs every bit on
+       every bank. Each cell must match the model, the rewritten one with
+       the corrected flag, and every request must be answered by t + 7, but
+       for those made from the ``link_write`` up to the gap (t + 8). Every
+       trial must reach the forwarded read of the cell with a request in
+       the next cycle.
      - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
@@ -791,108 +802,108 @@ fails, in case C13, as described above. The last column is the run's
      - copy walks, bit 17 of p1 and of p2 (17 late)
      - 17 cycles
 
-Case C17 is there for the follower's pointer when the read ahead is
-forwarded by its link bank. Since fdab00a a bank sends its macro data, the
-entry that it forwards from its write queue or retry register, and the match
-flag to the queue engine apart. At fdab00a the flag selected between the
-follower's pointers corrected from each word, and C17 was written to hold
-that to t + 7. Since 05b436c the pointer from a forwarded entry is the plain
-successor of its raw word, which the flag selects at the end, so an error in
-it is not corrected (section Follower pointer of the queue engine
-specification). Such an error can only come from the flips of a
-``link_write`` whose write still waits in its bank. The decision finds the
-follower's pointer wrong and replays the follower with every younger
-request, which section Scheduler of the interface document states as a
-limit of the t + 7 bound. C16 waits for each ``link_write``'s response
-before its requests, so its errors have reached the macro. The ``ecc`` run
-forwards errors to a request one behind in C9 and C12, but in length bits,
-which no pointer depends on, and with no latency bound.
+Cases C17 and C18 are there for the follower's pointer when the read ahead is
+forwarded by its link bank. A bank sends its macro data, the entry that it
+forwards from its write queue or retry register, and the match flag to the
+queue engine apart. An error in a forwarded entry can only come from the
+flips of a ``link_write`` whose write still waits in its bank. The
+requirement of at most seven cycles holds for it as for an error read from
+the macro, so every request behind the gap, the follower and the requests
+behind it included, is held to t + 7. C16 waits for each ``link_write``'s
+response before its requests, so its errors have reached the macro. The
+``ecc`` run forwards errors to a request one behind in C9 and C12, but in
+length bits, which no pointer depends on, and with no latency bound.
 
 A stream of requests that reads one bank in every cycle holds every access of
-that bank (section Link writes of the interface document), so C17 builds its
-element from cells of one bank. The first write to reach the bank after the
-stream starts is granted and then moved to the retry register by the read
+that bank (section Link writes of the interface document), so both cases
+build their element from cells of one bank. The follower's read arrives
+late, without a claim. The first write to reach the bank after the stream
+starts is granted and then moved to the retry register by the dequeue read
 that lands in the same cycle, and later writes wait in the queue. The
 ``link_write``'s response takes the egress port while the stream's
 descriptors leave one per cycle, so every later descriptor is one cycle late
 until a cycle without one. The stream therefore leaves out one request once
 the response has been taken. In that cycle the bank does the access in its
-retry register, the packet's first link write, and the ``link_write`` stays,
-in the retry register behind one link write or in the queue behind two. The
-trials take one and two link writes in turns of four. The gap came after 16
-or 17 requests on seed 1, seven or more ahead of the cell's request.
-
-The bench cannot see where an entry comes from. It counts a trial as reached
-when the requests up to the one behind the cell came in consecutive cycles
-but for the gap, the gap came before the cell's request, and the cell came
-with the corrected flag. On the RTL of fdab00a, a copy that printed every
-read forwarded with a non-zero syndrome showed 30 such reads in the
-``latency`` run on seed 1, all in C17 and each with a request behind it,
-8 from the retry register and 7 from the write queue in each sweep, and 24
-in the ``ecc`` run (C9 and C12, all from the write queue).
+retry register, the packet's first link write. The next write is then
+displaced into the retry register by the next read. With one link write
+ahead that is the ``link_write`` itself, which the cell's read then finds in
+the retry register. With two or more ahead it finds it in the write queue.
+C17 takes one and two link writes in turns of four, and C18 runs a sweep
+with three and a sweep with one.
 
 Which code bits the follower's pointer depends on follows from the link entry
 format (section Link entry of the interface document): next (31:19) and the
 type bit (18) of a data cell outside a copy walk, and next and end of packet
-(17) of a payload cell in a copy walk. In a reached trial on such a bit, the
-follower and the requests behind it to the end of the stream (three requests
-in each trial) must all be answered later than t + 7, which is how their
-replay shows at the ports, and by t + 12. The run's t + 7 check counts them
-apart, and the worst of them is ``FIGURE forwarded_flip_latency_cycles``;
-``FIGURE deq_latency_cycles`` takes them in, so that the sign-off goal on it
-fails while the pipeline has this limit. The trials on bit 17 of a data cell and on
-bit 18 of a payload cell, and any trial that does not reach its state, are
-held to t + 7 like every other request. A replay sends the follower from
-the decision back to the lookup, and it and the requests behind it pass the
-five stages again, one per cycle. Every replayed request on seed 1 came five
-cycles late, in 12 cycles, so the bound allows one replay and no more. An RTL
-that corrects the forwarded pointer again fails this case, which must then
-change with the interface's statement.
+(17) of a payload cell in a copy walk. C18 takes two bits of next and the
+type bit. Every trial reads the cell with the error with the follower one
+cycle behind, and C17 also sweeps bits that no pointer depends on.
 
-A copy of the RTL of 05b436c kept outside the repository, in which the
-dequeue pipeline prints every replay and every read forwarded by a bank, was
-built with the sign-off bench check's Verilator command. On seed 1 it shows
-27 replays in the ``latency`` run, one in each C17 trial that the bench
-counts as replayed, and none in the other eleven runs.
+The bench cannot see where an entry comes from. It counts a trial as reached
+when the requests up to the one behind the cell came in consecutive cycles
+but for the gap, the gap came before the cell's request, and the cell came
+with the corrected flag. C17 fails when a sweep reaches no trial, and C18
+when any trial is not reached. Which place served the read is shown by
+``tb/probes/qm_tb_forward_probe.sv``, which is not part of the bench. It is
+bound into every link bank and counts, for each trial, the dequeue reads of
+the rewritten cell that the bank forwarded from its retry register and from
+its write queue, as the bench names the trial in its package. It prints a
+line for each sweep and stops with an error when a C18 trial was not served
+from the place that its sweep sets, or when the ``latency`` run has no C18
+read from the retry register or from the write queue. It names signals of
+the link bank, so it must follow the RTL. It is built with the bench files
+of the design file followed by the probe, with the Verilator options that
+the sign-off bench check logs (``--timing --timescale 1ns/1ps --cc --main
+--exe --top-module irsina_qm_tb --x-initial unique --x-assign unique``).
 
-At fae6d36 (sign-off function group, seed 1), C17 reaches its state in 15
-of 15 trials of each sweep. In the data cells the 14 trials on bits 18 to 31
-replay, and the trial on bit 17, which the walk of a packet does not use,
-stays within t + 7. In the copy walks the trial on bit 18 stays within
-t + 7, and the 14 trials on bits 17 and 19 to 31 replay. Every replayed
-request takes 12 cycles (``FIGURE forwarded_flip_latency_cycles 12``), the
-other requests behind the gap at most 7 and the 494 before it at most 8, and
-the worst of every other request is 7. All twelve runs pass. With the
-figure taking C17's misled followers in, the sign-off bench and goals groups
-on the RTL of 62ba424 read ``FIGURE deq_latency_cycles 12``: the bench passes
-15 of 15 items and the goal of at most 7 cycles fails.
+.. list-table:: Forward probe, ``latency`` run, seed 1
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-On the RTL of 05b436c (sign-off bench group at 5f911c2) the copy walk trial
-on bit 17 failed, and the ``latency`` run with it (4 errors, seeds 1 to 5).
-The follower's plain successor took the inverted end of packet as the end of
-the copy, found the queue taken and read no cell. The walk state that it
-carried came from the corrected word and pointed at the cell that the entry
-expects, so the decision answered it kind 2 as a late request, with the
-first error ``queue 102: descriptor kind 2, expected kind 0 cell 3643``. The
-interface promises no kind 2 answer while the scheduler's count for the
-queue is positive, and its statement of the limit promises a replay. Since
-fae6d36 stage 4 marks a follower whose request ahead took a forwarded entry
-with a nonzero syndrome, and the decision never answers such a follower as
-late, so it is replayed. The trial dequeues any cell left in the queue, so a
-failing trial does not shift the trials after it.
+   * - sweep
+     - trials
+     - retry register
+     - write queue
+   * - C17, data cells
+     - 15
+     - 8
+     - 7
+   * - C17, copy walks
+     - 15
+     - 8
+     - 7
+   * - C18, write queue
+     - 12
+     - 0
+     - 12
+   * - C18, retry register
+     - 12
+     - 12
+     - 0
 
-Before C17 checked the replay, the same bench group on 05b436c failed the
-``latency`` run with 72 errors and ``FIGURE deq_latency_cycles 12``, first
-``queue 101: descriptor kind 0 cell 3233 for the request of cycle 45924 valid
-in cycle 45936, latency 12, expected at most 7``. Each data cell trial on
-bits 18 to 31 made three requests late (42). In the copy walks, the kind 2
-answer on bit 17 left a cell in the queue that put every later trial one
-request off, so only one trial counted as reached, and 26 requests were late,
-two in each trial on bits 19 to 31.
+With the C18 sweep meant for the retry register sending three link writes
+instead of one, the probe reports ``forward probe, case C18, retry register:
+12 trials without a read forwarded from the expected place`` and ``forward
+probe: case C18 forwarded no read of its rewritten cell from the retry
+register``.
 
-The ``latency`` run takes 60,274 cycles on seed 1 (59,917 at fdab00a), and
-the sign-off bench group at 5f911c2 gave 2.6 s of RTL simulation for the
-twelve runs together, 0.52 s of it for the ``latency`` run.
+On the RTL of abbd5bb the follower's pointer from a forwarded entry is the
+plain successor of the raw word, and the follower is replayed with the
+requests behind it. The ``latency`` run fails with 157 errors and ``FIGURE
+deq_latency_cycles 12`` (``FIGURE forwarded_flip_latency_cycles 12``). All
+54 trials reach their state. Each trial on a bit that the pointer depends
+on makes its last three requests late, in 12 cycles (42 in each C17 sweep,
+36 in each C18 sweep), and the C17 trials on bit 17 of a data cell and bit
+18 of a payload cell stay within t + 7. The first errors are
+``queue 101: descriptor kind 0 cell 3233 for the request of cycle 45942 valid
+in cycle 45954, latency 12, expected at most 7`` in C17, ``queue 104:
+descriptor kind 0 cell 108 for the request of cycle 53681 valid in cycle
+53693, latency 12, expected at most 7`` in the write queue sweep of C18
+(bank 0, bit 19, the follower of cell 104), and the same cell 108 for the
+request of cycle 58745, valid in cycle 58757, in its retry register sweep.
+The bench prints its first 40 errors, all in C17, so the C18 lines come from
+a copy with that limit raised. Every other request of the run, the 686 made while a
+response was due included, is within its bound. The run takes 72,021
+cycles on seed 1.
 
 Scan shift simulation
 ---------------------
@@ -945,9 +956,9 @@ Not checked
   cell is released at once, but the append's link write of it always
   leaves the pipeline first.
 * C13 no longer reaches the decision's rule that it was written for. On the
-  RTL of fae6d36 only C17 replays requests, each time a follower one behind
-  with two requests behind it, so no replay meets an append, a miss or a
-  request to another queue.
+  RTL of abbd5bb only C17 and C18 replay requests, each time a follower one
+  behind with two requests behind it, so no replay meets an append, a miss
+  or a request to another queue.
 * In C14 the reader has no third cell to release while the release buffer
   is full, so a release that waits on a low ``egr_rel_ready`` is not
   exercised there.
@@ -955,15 +966,15 @@ Not checked
   the first member of the group gets one. The errors are single-bit errors.
   A queue's tail cell is read from the cache entry, not from its bank, and
   the block writes its entry from the descriptor, so it gets no error.
-* In C17 the forwarded entry with the error is always cell 24 of a data
-  packet or of a payload, with an error in bits 17 to 31. No forwarded copy
-  cell gets one, and neither do the payload head or the check bits of a
-  forwarded entry. Whether the entry waits in the write queue or the retry
-  register is set only by the number of link writes ahead of it, which the
-  ports do not show. The requests of C17 before its gap are bounded at
-  t + 8, not t + 7, and those from a misled follower on at t + 12. The
-  stream ends two requests behind the follower, so how long a replay delays
-  a longer stream is not measured.
+* In C17 and C18 the forwarded entry with the error is always cell 24 of a
+  data packet or of a payload, with an error in bits 17 to 31. No forwarded
+  copy cell gets one, and neither do the payload head or the check bits of
+  a forwarded entry. Whether the entry waits in the write queue or the
+  retry register is set only by the number of link writes ahead of it,
+  which the ports do not show, and only the forward probe outside the
+  bench checks it. The requests made from the ``link_write`` up to the gap
+  are bounded at t + 8, not t + 7. The stream ends three requests behind
+  the cell.
 * Requests to an empty queue read no link bank, so the link bank part of
   the unicast run, whose first two stretches request empty queues, bounds
   link write waits and offer gaps under such requests only in its third
