@@ -117,8 +117,8 @@ module irsina_qm (
   logic [3:0][38:0] deq_rd_code;
   logic [3:0][38:0] deq_rd_forward;
   logic [3:0]       deq_rd_forwarded;
-  logic [3:0]       deq_rd_forward_test;
-  logic [31:0]      test_word;
+  logic             test_pending;
+  logic             test_current;
 
   // Cells and discards
 
@@ -273,8 +273,9 @@ module irsina_qm (
     .deq_rd_code        (deq_rd_code),
     .deq_rd_forward     (deq_rd_forward),
     .deq_rd_forwarded   (deq_rd_forwarded),
-    .deq_rd_forward_test (deq_rd_forward_test),
-    .test_word          (test_word),
+    .test_current       (test_current),
+    .test_cell          (cfg_wr_cell),
+    .test_word          (cfg_wr_data),
     .deq_out_valid      (deq_out_valid),
     .deq_out_data       (deq_out_data),
     .qcfg_valid         (qcfg_valid),
@@ -315,6 +316,9 @@ module irsina_qm (
     .aux_wr_cell        (aux_wr_cell),
     .aux_wr_data        (aux_wr_data),
     .aux_wr_flip        (aux_wr_flip),
+    .test_cell          (cfg_wr_cell),
+    .test_pending       (test_pending),
+    .test_current       (test_current),
     .miss_rd_valid      (miss_rd_valid),
     .miss_rd_ready      (miss_rd_ready),
     .miss_rd_cell       (miss_rd_cell),
@@ -341,8 +345,6 @@ module irsina_qm (
     .deq_rd_forward2    (deq_rd_forward[2]),
     .deq_rd_forward3    (deq_rd_forward[3]),
     .deq_rd_forwarded   (deq_rd_forwarded),
-    .deq_rd_forward_test (deq_rd_forward_test),
-    .test_word          (test_word),
     .ing_cell_valid     (ing_cell_valid),
     .ing_cell_ready     (ing_cell_ready),
     .ing_cell_ptr       (ing_cell_ptr),
@@ -501,6 +503,7 @@ module irsina_qm (
     .scan_en           (scan_en),
     .cfg_req_valid     (cfg_req_valid),
     .cfg_req_ready     (cfg_req_ready),
+    .test_pending      (test_pending),
     .cfg_req_data      (cfg_req_data),
     .busy              (cfg_busy),
     .cfg_resp_valid    (cfg_resp_valid),

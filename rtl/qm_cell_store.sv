@@ -30,6 +30,9 @@ module qm_cell_store (
   input  logic [12:0] aux_wr_cell,
   input  logic [31:0] aux_wr_data,
   input  logic [38:0] aux_wr_flip,
+  input  logic [12:0] test_cell,
+  output logic        test_pending,
+  output logic        test_current,
 
   // link reads
   input  logic        miss_rd_valid,
@@ -60,8 +63,6 @@ module qm_cell_store (
   output logic [38:0] deq_rd_forward2,
   output logic [38:0] deq_rd_forward3,
   output logic [3:0]  deq_rd_forwarded,
-  output logic [3:0]  deq_rd_forward_test,
-  output logic [31:0] test_word,
 
   // free cells
   output logic        ing_cell_valid,
@@ -107,10 +108,9 @@ module qm_cell_store (
   logic [1:0][12:0]  port_cell;
   logic [1:0][38:0]  port_code;
   logic [38:0]       aux_code;
-  logic              aux_test;
-  logic              aux_go;
-  logic              port_test;
-  logic [3:0]        bank_test_busy;
+  logic              test_accept;
+  logic              test_superseded;
+  logic [3:0]        bank_wr_idle;
   logic [38:0]       ing_code;
   logic [38:0]       miss_code;
   logic [38:0]       app_code;
@@ -229,7 +229,7 @@ module qm_cell_store (
   // write lanes: the rare ports (refill evictions, payload tails and test
   // writes) go ahead of the writer and the append pipeline on their lane
   assign write_ready = init_done & (&bank_wr_ready);
-  assign aux_wr_ready = aux_go;
+  assign aux_wr_ready = write_ready;
   assign miss_wr_ready = write_ready;
   assign ing_wr_ready = write_ready & ~aux_wr_valid;
   assign app_wr_ready = write_ready & ~miss_wr_valid;
@@ -260,16 +260,35 @@ module qm_cell_store (
   assign port_cell[1] = miss_wr_valid ? miss_wr_cell : app_wr_cell;
   assign port_code[0] = aux_wr_valid ? (aux_code ^ aux_wr_flip) : ing_code;
 
-  // One test write with flips waits in the banks at a time, and its clean
-  // data word is kept here for the queue engine. A second one waits at the
-  // port until the first has reached its macro.
-  assign aux_test = |aux_wr_flip;
-  assign aux_go = write_ready & ~(aux_test & (|bank_test_busy));
-  assign port_test = aux_wr_valid & aux_test;
+  // Test write with flips. Configuration takes no further request while one
+  // waits in its bank, so its cell and data word stay in the configuration
+  // registers. It is current while it is the newest write of its cell, which
+  // tells the queue engine that a forwarded read of the cell got the flipped
+  // word.
+  assign test_accept = aux_wr_valid & aux_wr_ready & (|aux_wr_flip);
+
+  always_comb begin
+    test_superseded = write_ready & (aux_wr_valid | ing_wr_valid) & ~test_accept & (port_cell[0] == test_cell);
+    test_superseded = test_superseded | (write_ready & (miss_wr_valid | app_wr_valid) & (port_cell[1] == test_cell));
+    for (int b = 0; b < 4; b++)
+      test_superseded = test_superseded | (bank_push_valid[b] & ({bank_push_addr[b], 2'(b)} == test_cell));
+  end
 
   always_ff @(posedge clk) begin
-    if (aux_wr_valid && aux_go && aux_test)
-      test_word <= aux_wr_data;
+    if (rst) begin
+      test_pending <= 1'b0;
+      test_current <= 1'b0;
+    end else if (test_accept) begin
+      test_pending <= 1'b1;
+      test_current <= 1'b1;
+    end else begin
+      if (bank_wr_idle[test_cell[1:0]]) begin
+        test_pending <= 1'b0;
+        test_current <= 1'b0;
+      end
+      if (test_superseded)
+        test_current <= 1'b0;
+    end
   end
   assign port_code[1] = miss_wr_valid ? miss_code : app_code;
 
@@ -361,7 +380,7 @@ module qm_cell_store (
   for (genvar b = 0; b < 4; b++) begin : g_route
     assign result_next[b] = result_data[b][31:19];
     // the bank is decoded per port, and the rare port's valid only selects
-    assign bank_wr_valid[b][0] = aux_wr_valid ? (aux_go & (aux_wr_cell[1:0] == 2'(b))) : (write_ready & ing_wr_valid & (ing_wr_cell[1:0] == 2'(b)));
+    assign bank_wr_valid[b][0] = write_ready & (aux_wr_valid ? (aux_wr_cell[1:0] == 2'(b)) : (ing_wr_valid & (ing_wr_cell[1:0] == 2'(b))));
     assign bank_wr_valid[b][1] = write_ready & (miss_wr_valid ? (miss_wr_cell[1:0] == 2'(b)) : (app_wr_valid & (app_wr_cell[1:0] == 2'(b))));
     for (genvar k = 0; k < 2; k++) begin : g_lane
       assign bank_wr_addr[b][k] = port_cell[k][12:2];
@@ -408,8 +427,8 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[0]),
     .wr_addr              (bank_wr_addr[0]),
     .wr_code              (port_code),
-    .wr_test              (port_test),
     .wr_ready             (bank_wr_ready[0]),
+    .wr_idle              (bank_wr_idle[0]),
     .push_valid           (bank_push_valid[0]),
     .push_addr            (bank_push_addr[0]),
     .push_next            (bank_push_next[0]),
@@ -419,8 +438,6 @@ module qm_cell_store (
     .deq_code             (deq_code[0]),
     .deq_forward          (deq_forward[0]),
     .deq_forwarded        (deq_rd_forwarded[0]),
-    .deq_forward_test     (deq_rd_forward_test[0]),
-    .test_busy            (bank_test_busy[0]),
     .pop_req              (pop_req[0]),
     .pop_addr             (pop_addr[0]),
     .pop_grant            (pop_grant[0]),
@@ -456,8 +473,8 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[1]),
     .wr_addr              (bank_wr_addr[1]),
     .wr_code              (port_code),
-    .wr_test              (port_test),
     .wr_ready             (bank_wr_ready[1]),
+    .wr_idle              (bank_wr_idle[1]),
     .push_valid           (bank_push_valid[1]),
     .push_addr            (bank_push_addr[1]),
     .push_next            (bank_push_next[1]),
@@ -467,8 +484,6 @@ module qm_cell_store (
     .deq_code             (deq_code[1]),
     .deq_forward          (deq_forward[1]),
     .deq_forwarded        (deq_rd_forwarded[1]),
-    .deq_forward_test     (deq_rd_forward_test[1]),
-    .test_busy            (bank_test_busy[1]),
     .pop_req              (pop_req[1]),
     .pop_addr             (pop_addr[1]),
     .pop_grant            (pop_grant[1]),
@@ -504,8 +519,8 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[2]),
     .wr_addr              (bank_wr_addr[2]),
     .wr_code              (port_code),
-    .wr_test              (port_test),
     .wr_ready             (bank_wr_ready[2]),
+    .wr_idle              (bank_wr_idle[2]),
     .push_valid           (bank_push_valid[2]),
     .push_addr            (bank_push_addr[2]),
     .push_next            (bank_push_next[2]),
@@ -515,8 +530,6 @@ module qm_cell_store (
     .deq_code             (deq_code[2]),
     .deq_forward          (deq_forward[2]),
     .deq_forwarded        (deq_rd_forwarded[2]),
-    .deq_forward_test     (deq_rd_forward_test[2]),
-    .test_busy            (bank_test_busy[2]),
     .pop_req              (pop_req[2]),
     .pop_addr             (pop_addr[2]),
     .pop_grant            (pop_grant[2]),
@@ -552,8 +565,8 @@ module qm_cell_store (
     .wr_valid             (bank_wr_valid[3]),
     .wr_addr              (bank_wr_addr[3]),
     .wr_code              (port_code),
-    .wr_test              (port_test),
     .wr_ready             (bank_wr_ready[3]),
+    .wr_idle              (bank_wr_idle[3]),
     .push_valid           (bank_push_valid[3]),
     .push_addr            (bank_push_addr[3]),
     .push_next            (bank_push_next[3]),
@@ -563,8 +576,6 @@ module qm_cell_store (
     .deq_code             (deq_code[3]),
     .deq_forward          (deq_forward[3]),
     .deq_forwarded        (deq_rd_forwarded[3]),
-    .deq_forward_test     (deq_rd_forward_test[3]),
-    .test_busy            (bank_test_busy[3]),
     .pop_req              (pop_req[3]),
     .pop_addr             (pop_addr[3]),
     .pop_grant            (pop_grant[3]),

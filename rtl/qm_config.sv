@@ -10,6 +10,7 @@ module qm_config (
 
   input  logic         cfg_req_valid,
   output logic         cfg_req_ready,
+  input  logic         test_pending,
   input  logic [63:0]  cfg_req_data,
   output logic         busy,
 
@@ -94,7 +95,9 @@ module qm_config (
   logic [31:0] resp_value;
   logic        resp_error;
 
-  assign cfg_req_ready = state == IDLE;
+  // A link write with flips holds the next request until it has reached its
+  // link bank's macro, since the queue engine reads its cell and data here.
+  assign cfg_req_ready = (state == IDLE) & ~test_pending;
   assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
@@ -225,7 +228,7 @@ module qm_config (
     end else begin
       case (state)
         IDLE: begin
-          if (cfg_req_valid) begin
+          if (cfg_req_valid && cfg_req_ready) begin
             state <= EXEC;
             resp_value <= 32'd0;
             resp_error <= 1'b0;

@@ -7,9 +7,7 @@
 // in a later cycle. Writes wait in an 8-entry queue, and every read compares
 // its address with the queue and takes the newest matching entry one cycle
 // later in place of the macro data. Internal reads are decoded a cycle after
-// that. A test write with flips is marked while it waits, so that the queue
-// engine can take the clean word for a dequeue read that the bank forwards
-// it to.
+// that.
 module qm_cs_link_bank #(
   parameter logic [1:0] BANK = 2'd0
 ) (
@@ -25,8 +23,8 @@ module qm_cs_link_bank #(
   input  logic [1:0]        wr_valid,
   input  logic [1:0][10:0]  wr_addr,
   input  logic [1:0][38:0]  wr_code,
-  input  logic              wr_test,
   output logic              wr_ready,
+  output logic              wr_idle,
 
   input  logic              push_valid,
   input  logic [10:0]       push_addr,
@@ -38,8 +36,6 @@ module qm_cs_link_bank #(
   output logic [38:0]       deq_code,
   output logic [38:0]       deq_forward,
   output logic              deq_forwarded,
-  output logic              deq_forward_test,
-  output logic              test_busy,
 
   input  logic              pop_req,
   input  logic [10:0]       pop_addr,
@@ -76,7 +72,6 @@ module qm_cs_link_bank #(
   logic [DEPTH-1:0]        queue_valid;
   logic [10:0]             queue_addr [DEPTH];
   logic [38:0]             queue_code [DEPTH];
-  logic [DEPTH-1:0]        queue_test;
   logic [2:0]              queue_head;
   logic [2:0]              queue_tail;
   logic [3:0]              queue_count;
@@ -87,7 +82,6 @@ module qm_cs_link_bank #(
   logic [2:0]              source_valid;
   logic [10:0]             source_addr [3];
   logic [38:0]             source_code [3];
-  logic [2:0]              source_test;
   logic [1:0]              enqueue_count;
   logic [DEPTH-1:0]        slot_first;
   logic [DEPTH-1:0]        slot_second;
@@ -123,7 +117,6 @@ module qm_cs_link_bank #(
   logic                    retry_disc;
   logic [10:0]             retry_addr;
   logic [38:0]             retry_code;
-  logic                    retry_test;
   logic [2:0]              retry_tag;
   logic                    retry_latest;
   logic                    retry_superseded;
@@ -208,7 +201,6 @@ module qm_cs_link_bank #(
     source_valid[2] = push_valid;
     source_addr[2] = push_addr;
     source_code[2] = push_code;
-    source_test = {2'b00, wr_test};
   end
 
   // Enqueue slots come from the registered tail, so the write valids, which
@@ -286,6 +278,9 @@ module qm_cs_link_bank #(
   assign access_disc = retry_valid ? retry_disc : choose_disc;
   assign access_valid = retry_valid | pop_req | queue_nonempty | miss_req | aux_req | disc_req;
 
+  // no write queued or held for a retry
+  assign wr_idle = ~queue_nonempty & ~retry_valid;
+
   // The read address leaves out the queue head, since a drain never uses the
   // forwarding compare; that keeps the head select off the compare path.
   always_comb begin
@@ -356,7 +351,6 @@ module qm_cs_link_bank #(
       retry_disc <= choose_disc;
       retry_addr <= chosen_addr;
       retry_code <= queue_code[queue_head];
-      retry_test <= queue_test[queue_head];
       retry_tag <= disc_tag;
       retry_latest <= queue_latest[queue_head] & ~retry_superseded;
     end else if (retry_superseded) begin
@@ -430,15 +424,12 @@ module qm_cs_link_bank #(
       if (load_lane0[i]) begin
         queue_addr[i] <= source_addr[0];
         queue_code[i] <= source_code[0];
-        queue_test[i] <= source_test[0];
       end else if (load_lane1[i]) begin
         queue_addr[i] <= source_addr[1];
         queue_code[i] <= source_code[1];
-        queue_test[i] <= source_test[1];
       end else if (load_push[i]) begin
         queue_addr[i] <= source_addr[2];
         queue_code[i] <= source_code[2];
-        queue_test[i] <= source_test[2];
       end
     end
   end
@@ -508,10 +499,6 @@ module qm_cs_link_bank #(
   assign deq_code = macro_rdata;
   assign deq_forward = forward_deq_code;
   assign deq_forwarded = (|data_deq_match) | data_deq_retry;
-  assign deq_forward_test = (|(data_deq_match & queue_test)) | (data_deq_retry & retry_test);
-
-  // a test write still queued or held for a retry
-  assign test_busy = (|(queue_valid & queue_test)) | (retry_valid & retry_write & retry_test);
 
   // decode stage
   always_ff @(posedge clk) begin

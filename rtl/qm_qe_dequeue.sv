@@ -53,7 +53,8 @@ module qm_qe_dequeue
   input  logic [3:0][38:0]   deq_rd_code,
   input  logic [3:0][38:0]   deq_rd_forward,
   input  logic [3:0]         deq_rd_forwarded,
-  input  logic [3:0]         deq_rd_forward_test,
+  input  logic               test_current,
+  input  logic [12:0]        test_cell,
   input  logic [31:0]        test_word,
 
   // decision
@@ -163,6 +164,7 @@ module qm_qe_dequeue
   logic [38:0]   s4_macro_code;
   logic [38:0]   s4_forward_code;
   logic          s4_forwarded;
+  logic          s4_test_live;
   logic          s4_forward_test;
   logic [31:0]   s4_raw_macro;
   logic [31:0]   s4_forward_word;
@@ -450,13 +452,11 @@ module qm_qe_dequeue
     s4_macro_code = '0;
     s4_forward_code = '0;
     s4_forwarded = 1'b0;
-    s4_forward_test = 1'b0;
     s4_raw_macro = '0;
     for (int b = 0; b < 4; b++) begin
       s4_macro_code = s4_macro_code | ({39{s4_bank[b]}} & deq_rd_code[b]);
       s4_forward_code = s4_forward_code | ({39{s4_bank[b]}} & deq_rd_forward[b]);
       s4_forwarded = s4_forwarded | (s4_bank[b] & deq_rd_forwarded[b]);
-      s4_forward_test = s4_forward_test | (s4_bank[b] & deq_rd_forward_test[b]);
       s4_raw_macro = s4_raw_macro | ({32{s4_bank_raw[b]}} & deq_rd_code[b][31:0]);
     end
   end
@@ -465,8 +465,14 @@ module qm_qe_dequeue
   // bank's compare in this cycle. The follower's pointer from that entry is
   // its plain successor, which leaves out correction, and the flag selects
   // it at the end. Only a test write's flips can put an error into a
-  // forwarded entry, so for that write the cell store's clean copy of its
-  // data word stands in.
+  // forwarded entry, so for a read of its cell while it is the cell's newest
+  // write, the clean data word of the configuration request stands in. The
+  // test flag is sampled with the bank's address cycle, as the bank's own
+  // forwarding state is.
+  always_ff @(posedge clk)
+    s4_test_live <= test_current;
+
+  assign s4_forward_test = s4_test_live & (s4_ptr == test_cell);
   assign s4_code = s4_forwarded ? s4_forward_code : s4_macro_code;
   assign s4_syndrome = qm_qe_syndrome(s4_macro_code);
 

@@ -59,7 +59,8 @@ module qm_queue_engine
   input  logic [3:0][38:0] deq_rd_code,
   input  logic [3:0][38:0] deq_rd_forward,
   input  logic [3:0]       deq_rd_forwarded,
-  input  logic [3:0]       deq_rd_forward_test,
+  input  logic             test_current,
+  input  logic [12:0]      test_cell,
   input  logic [31:0]      test_word,
 
   // descriptors
@@ -325,7 +326,8 @@ module qm_queue_engine
     .deq_rd_code       (deq_rd_code),
     .deq_rd_forward    (deq_rd_forward),
     .deq_rd_forwarded  (deq_rd_forwarded),
-    .deq_rd_forward_test (deq_rd_forward_test),
+    .test_current      (test_current),
+    .test_cell         (test_cell),
     .test_word         (test_word),
     .dec_we            (dec_we),
     .dec_index         (dec_index),
