@@ -1,9 +1,10 @@
 # Slew ECO on the routed database, after the hold stage: on the extraction
 # of the stage before, every data net with a sink over the grade's data slew
 # limit at SS gets a repeater halfway between its driver and its slow sinks,
-# which it then drives. Only the nets of the new cells are routed again, with
-# the kept wires. The stage runs three times (SLEW_FROM, SLEW_TO and
-# SLEW_PREFIX): from 9_hold to 9_slew, from 9_slew to 9_slew2 and from
+# which it then drives. Repeaters that take a path's setup under a margin on
+# the estimate are taken out again. Only the nets of the new cells are routed
+# again, with the kept wires. The stage runs three times (SLEW_FROM, SLEW_TO
+# and SLEW_PREFIX): from 9_hold to 9_slew, from 9_slew to 9_slew2 and from
 # 9_slew2 to 9_slew3.
 #
 # The sinks that run 033 left over the limit sat on 300 nets, 202 of them
@@ -63,7 +64,43 @@ proc slew_figures {label} {
   puts [format "eco slew %s: setup at SS %.2f ps, hold %.2f ps, %d data pins over %s ps at SS, worst %.1f ps" $label \
     [slack_ps [sta::worst_slack_cmd max]] [slack_ps [sta::worst_slack_cmd min]] [llength $pins] $::data_limit $worst]
 }
+
+# Setup at SS and hold at FF, from full path searches
+proc setup_ends {margin} {
+  find_timing_paths -path_delay max -scenes SS -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack
+}
+
+proc timing_figures {label} {
+  set wns 0.0
+  set tns 0.0
+  set ends [setup_ends 0]
+  foreach end $ends {
+    set wns [expr {min($wns, [get_property $end slack])}]
+    set tns [expr {$tns + [get_property $end slack]}]
+  }
+  set hold [get_property [find_timing_paths -path_delay min -scenes FF] slack]
+  puts [format "eco slew %s: setup WNS at SS %.2f ps, TNS %.3f ns, %d endpoints under zero; hold at FF %.2f ps" \
+    $label $wns [expr {$tns / 1000.0}] [llength $ends] $hold]
+}
+
+proc report_worst {label count} {
+  puts "eco slew: worst setup endpoints at SS $label"
+  foreach path [setup_ends 20] {
+    if {[incr count -1] < 0} {
+      break
+    }
+    puts [format "  %8.2f ps  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 slew_figures before
+timing_figures before
+report_worst before 20
+set under_before [dict create]
+foreach path [setup_ends 0] {
+  dict set under_before [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
 
 # nets to repair
 set clock_nets [dict create]
@@ -85,11 +122,10 @@ foreach entry [slew_violators] {
   dict set nets $name 1
 }
 
-# A net on a path within this slack (ps) of setup at SS keeps its wire, since
-# the repeater's new wires are timed only after the final extraction; in run
-# 034, with 20 ps, a repeater on the append pipeline's operand path took it
-# from over 20 ps to 1.5 ps. The repeater takes the sinks over four fifths of
-# the limit.
+# A net on a path within this slack (ps) of setup at SS keeps its wire. In
+# run 034, with 20 ps, a repeater on the append pipeline's operand path took
+# it from over 20 ps to 1.5 ps. The repeater takes the sinks over four
+# fifths of the limit.
 set setup_floor 25.0
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set far_slew [expr {$data_limit * 0.8}]
@@ -163,6 +199,180 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Setup check on the estimate
+#
+# The floor above is judged net by net, so the repeaters of one pass can add
+# up on a path: in run 039 four of them took an endpoint from over 25 ps to
+# -23.5 ps. Each pass therefore times the design with the repeaters' nets
+# on their placement estimate, merged into the extraction as in the ECO
+# (flow/eco_fix.tcl), and takes repeaters out again, worst endpoint first,
+# until no endpoint whose path they touch reads under the margin, or under
+# its own slack before the pass plus the margin where that was negative.
+# The margin covers the estimate against the next extraction.
+set slew_setup_margin 5.0
+
+# Run 039's first pass extracted its 314 changed nets at a median 1.33 times
+# their placement estimate's capacitance and 1.37 times its resistance (1.49
+# and 1.60 at the upper quartile), and read endpoints up to 50 ps slower
+# than the plain estimate of those nets. The estimate here takes the
+# platform's wire values scaled above that quartile.
+set stream [open $platform/setRC.tcl]
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] -> wire_resistance wire_capacitance]} {
+  fail "eco slew: no signal wire values in $platform/setRC.tcl"
+}
+close $stream
+set_wire_rc -signal -resistance [expr {$wire_resistance * 1.8}] -capacitance [expr {$wire_capacitance * 1.5}]
+set repeaters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ${prefix}_repeater_* [$inst getName]]} {
+    dict set repeaters [$inst getName] [[[$inst findITerm A] getNet] getName]
+  }
+}
+file delete -force {*}[glob -nocomplain $out_dir/${slew_to}_est*.spef]
+estimate_parasitics -placement -spef_file $out_dir/${slew_to}_est.spef
+set est_files [lsort [glob -nocomplain $out_dir/${slew_to}_est*.spef]]
+if {[llength $est_files] == 0} {
+  fail "eco slew: estimate_parasitics wrote no SPEF file"
+}
+
+proc read_estimate {} {
+  global block repeaters out_dir slew_from slew_to est_files flow_corners flow_dir
+  set listing [open $out_dir/${slew_to}_estimated_nets.txt w]
+  dict for {name input} $repeaters {
+    puts $listing "$input old"
+    puts $listing "[[[[$block findInst $name] findITerm Y] getNet] getName] new"
+  }
+  close $listing
+  foreach corner $flow_corners {
+    set est_file [lindex $est_files 0]
+    foreach candidate $est_files {
+      if {[string match *_${corner}.spef $candidate]} {
+        set est_file $candidate
+      }
+    }
+    if {[catch {exec python3 $flow_dir/spef_merge.py $out_dir/$slew_from.spef $est_file \
+        $out_dir/${slew_to}_estimated_nets.txt $out_dir/${slew_to}_merged.spef} message]} {
+      fail "eco slew: $message"
+    }
+    puts "eco slew: $corner: $message"
+    read_spef -corner $corner $out_dir/${slew_to}_merged.spef
+  }
+  file delete -force $out_dir/${slew_to}_merged.spef
+}
+
+# The repeaters that a path crosses, with their delay on it, and those
+# hanging on one of its nets
+proc path_repeaters {path} {
+  global repeaters
+  set crossed {}
+  set touched {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![$pin is_top_level_port]} {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $repeaters $name] && [get_property $pin direction] eq "output" && $previous ne ""} {
+        lappend crossed [list $name [expr {$arrival - $previous}]]
+      }
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [get_property $pin direction] ne "input"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name [$load instance]]
+        if {[dict exists $repeaters $name] && $name ni $touched} {
+          lappend touched $name
+        }
+      }
+    }
+    set previous $arrival
+  }
+  return [list [lsort -real -decreasing -index 1 $crossed] $touched]
+}
+
+proc remove_repeater {name} {
+  global block repeaters
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  dict unset repeaters $name
+}
+
+read_estimate
+slew_figures "with the repeaters (their nets on the estimate)"
+timing_figures "with the repeaters (their nets on the estimate)"
+set placed [dict size $repeaters]
+set round 0
+set untouched 0
+while {1} {
+  incr round
+  set chosen {}
+  set untouched 0
+  foreach path [setup_ends $slew_setup_margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set floor $slew_setup_margin
+    if {[dict exists $under_before $endpoint]} {
+      set floor [expr {$floor + [dict get $under_before $endpoint]}]
+    }
+    if {$slack >= $floor} {
+      continue
+    }
+    lassign [path_repeaters $path] crossed touched
+    if {[llength $touched] == 0} {
+      incr untouched
+      continue
+    }
+    # A repeater that this round already takes out may mend this path too.
+    set shared 0
+    foreach name $touched {
+      if {$name in $chosen} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      continue
+    }
+    # The repeaters that it crosses go, longest delay first, until their
+    # delay covers the shortfall, and the next round times it again.
+    set shortfall [expr {$floor - $slack}]
+    set taken {}
+    foreach entry $crossed {
+      lassign $entry name delay
+      lappend taken $name
+      set shortfall [expr {$shortfall - $delay}]
+      if {$shortfall <= 0} {
+        break
+      }
+    }
+    if {[llength $crossed] == 0} {
+      set taken $touched
+    }
+    lappend chosen {*}$taken
+    puts [format "eco slew: round %d, %s at %.2f ps (floor %.2f ps): %s" $round $endpoint $slack $floor [join $taken {, }]]
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  foreach name [lsort -unique $chosen] {
+    remove_repeater $name
+  }
+  read_estimate
+}
+puts "eco slew: $placed repeaters placed, [expr {$placed - [dict size $repeaters]}] taken out in [expr {$round - 1}] rounds, [dict size $repeaters] kept; $untouched endpoints under the margin that no repeater touches"
+slew_figures "after the setup check (repeaters' nets on the estimate)"
+timing_figures "after the setup check (repeaters' nets on the estimate)"
+report_worst "after the setup check" 20
+file delete -force {*}$est_files
 
 set dirty [dict create]
 foreach inst [$block getInsts] {
