@@ -444,7 +444,9 @@ descriptors, and each gets one response on the egress port, in order.
 
 Any other op gets a response with the error flag set. ``link_write`` and
 ``link_read`` are for tests of the error correction; ``link_write`` on a cell
-that is in use corrupts it.
+that is in use corrupts it. A ``link_write`` that inverts a code bit holds
+the next configuration request until its write has reached its link bank's
+memory, which a stream of dequeue requests to that bank delays.
 
 .. list-table:: Counters (16 bits, saturating)
    :header-rows: 1

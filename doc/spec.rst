@@ -132,7 +132,7 @@ reaches the bank after that edge. Writes on one port keep their order.
    * - ``miss_wr_{valid,ready,cell,data}``
      - queue engine
      - pending records of evicted queues
-   * - ``aux_wr_{valid,ready,cell,data,flips}``
+   * - ``aux_wr_{valid,ready,cell,data,flip}``
      - replication, configuration
      - payload tail entries; configuration test writes
    * - ``miss_rd_{valid,ready,cell}``, ``miss_rd_resp_{valid,data}``

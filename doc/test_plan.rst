@@ -905,6 +905,11 @@ a copy with that limit raised. Every other request of the run, the 686 made whil
 response was due included, is within its bound. The run takes 72,021
 cycles on seed 1.
 
+On the RTL of ec1f42c, where such a read takes the configuration request's
+clean data word for the follower, the ``latency`` run passes with ``FIGURE
+deq_latency_cycles 7`` and ``FIGURE forwarded_flip_latency_cycles 7``, and
+the probe build gives the same counts as the table above (Verilator, seed 1).
+
 Scan shift simulation
 ---------------------
 

@@ -62,9 +62,9 @@ given there are these:
    * - ``*_wr_data``, ``miss_rd_resp_data``, ``aux_rd_resp_data``
      - 32
      - link entry, uncoded; read responses are corrected
-   * - ``aux_wr_flips``
-     - 12
-     - two code bit positions to invert (flip_a, flip_b)
+   * - ``aux_wr_flip``
+     - 39
+     - code bits inverted after encoding
    * - ``deq_rd_valid``
      - 4
      - one dequeue read per bank
@@ -182,9 +182,8 @@ matching entries run while the macro reads, and no logic lies between the
 macro's read data and ``deq_rd_code``. The forwarded entry and its flag
 still reach the queue engine about 170 ps after the macro data, because the
 compare waits for the data cycle and each entry's match fans out over its
-39 code bits. The forwarded word is clean (section Write lanes), so the
-queue engine needs no correction behind it (section Follower pointer of the
-queue engine). An internal read
+39 code bits, so the queue engine keeps them out of the follower pointer's
+correction (section Follower pointer of the queue engine). An internal read
 whose macro cycle a dequeue read takes goes to the retry register, so the
 internal word is used only after a cycle in which an internal read had the
 macro, and the dequeue words only after a cycle with a dequeue read. We keep the two networks apart and pick nothing by age
@@ -242,13 +241,18 @@ is idle, ``ing_wr``. Lane 1 carries ``miss_wr`` or ``app_wr``. Each port has
 its own encoder, so the valid of the rare port selects between finished code
 words, and each bank decodes the cell's bank bits per port. The rare ports go first because evictions and configuration
 writes hold up a whole pipeline, while the writer and the append pipeline
-are buffered. Only lane 0 carries flips (``aux_wr_flips``). A queued write
-keeps its clean code word, the two flip positions and their error class
-(corrected or uncorrectable), and so does the retry register. The flips are
-applied to the word that goes to the macro and to the word that an internal
-read takes from the queue, so both see the write as the macro will hold it,
-while a dequeue read gets the clean word and the error class
-(``deq_rd_forward_corrected``, ``deq_rd_forward_uncorrectable``).
+are buffered. ``aux_wr_flip`` is applied after encoding on lane 0 only.
+
+A configuration test write with flips is tracked by two flags. ``test_pending``
+is set when the write is accepted and cleared once its bank has no write
+queued or held for a retry (``wr_idle``), so the write has reached the macro.
+Configuration takes no new request while it is set, so the write's cell and
+clean data word stay in the configuration registers. ``test_current`` is
+cleared earlier, by any later write of the same cell on either lane or from
+a free list, and marks the test write as the cell's newest write, the one that
+a dequeue read of the cell is forwarded (section Follower pointer of the queue
+engine). Only one such write is in the banks at a time, so one pair of flags
+covers the four banks.
 The three queue slots of an edge (tail, tail + 1, tail + 2) are decoded from
 the registered tail, so the write valids only steer a one-hot load select per
 entry.

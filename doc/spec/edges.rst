@@ -152,9 +152,9 @@ response leaves. Responses to operations without response data carry data 0.
    * - ``counter_read``, ``counter_clear``
      - local; a clear in the same cycle as an event wins
    * - ``link_write``
-     - one write on ``aux_wr`` with flip_a and flip_b; the link bank inverts
-       code bits flip_a - 1 and flip_b - 1 on the way to the macro (values
-       40 to 63 flip nothing)
+     - one write on ``aux_wr`` with the flip mask set at bits flip_a - 1 and
+       flip_b - 1 (values 40 to 63 flip nothing); with a bit set, no further
+       request is taken until ``test_pending`` falls
    * - ``link_read``
      - one read on ``aux_rd``; the error flag is the store's uncorrectable flag
 

@@ -528,9 +528,9 @@ What the models leave out
 * Packets of more than one cell in the pipeline model, and packets of more
   than two cells or groups other than one of fanout two in the message model.
 * SEC-DED errors and stopped queues. The RTL corrects a follower's pointer
-  from the macro data in its own cycle, and a link bank forwards an entry
-  that a ``link_write`` wrote with flips as its clean word, so a single-bit
-  error causes no replay there.
+  from the macro data in its own cycle, and takes the clean data word of a
+  ``link_write`` with flips for a read that its bank forwards that write to,
+  so a single-bit error causes no replay there.
 * Configuration operations, including the eviction that each one makes.
 * Bank arbitration other than the wait of a link write: the dequeue reads
   never wait, and the retry register of a bank, the free-list pop engines,

@@ -407,12 +407,17 @@ type bit, and the proof must fail.
 
 The pointer from the forwarded entry is the plain successor of its word,
 without correction. The entry reaches the queue engine about 170 ps after
-the macro data, and a syndrome behind it does not fit in the cycle. It needs
-none, because a link bank forwards a configuration ``link_write`` with flips
-as its clean code word, with the write's error class beside it (section Link
-banks of the cell store). The decision takes the corrected and uncorrectable
-flags of a forwarded word from that class (``deq_rd_forward_corrected``,
-``deq_rd_forward_uncorrectable``).
+the macro data, and a syndrome behind it does not fit in the cycle. A
+forwarded entry has not been stored in the macro yet, so it has an error
+only when a configuration ``link_write`` wrote it with flips. While such a
+write is its cell's newest (``test_current`` of the cell store, sampled in
+the read's stage 3 as the bank samples its own forwarding state), a stage 4
+read of that cell takes the request's clean data word from the configuration
+registers (``test_word``) in place of the forwarded word, for the successor
+and the walk state. The compare of ``s4_ptr`` with the cell runs from flops,
+so only the word select meets the late flag. The decoder still takes the
+forwarded code word, so the descriptor and its corrected and uncorrectable
+flags are those of the flipped entry.
 
 Decision
 ~~~~~~~~
@@ -467,7 +472,7 @@ through the merge, so it is decided correctly the second time.
 
 A single-bit error in an entry does not make a prediction wrong. The
 follower's pointer from the macro data is corrected in its own cycle, and a
-forwarded entry is the clean word. The stage 4 tail compare and the merges
+forwarded test write is replaced by its clean data word. The stage 4 tail compare and the merges
 follow the tail and the appends in between, and the pipeline model, at its
 size, finds no replay from them (section Pipeline model of the protocol
 models).
@@ -582,8 +587,8 @@ Hazards
      - single miss handler, one job at a time
    * - single-bit error in a read that a follower's pointer comes from
      - flips from the syndrome correct the pointer from the macro data in
-       its cycle (``qm_qe_follow``); a forwarded entry is the clean word,
-       with its error class beside it
+       its cycle (``qm_qe_follow``); a forwarded test write gives way to its
+       clean data word
    * - double-bit error
      - kind 3, queue stopped until ``queue_flush``
 
