@@ -266,13 +266,15 @@ placed the bank grants late), the link banks' forwarding networks (row E10,
 after runs 011 and 012), the dequeue decision against appends in flight,
 the release hold and the banks' retry register (rows E31, E32 and E34), and
 the follower's bank pointer corrected in its own cycle, with the banks'
-dequeue forwarding compare in the data cycle (row E34, commit 6da1726). The
-RTL is frozen at commit 62ba424, which reworks the dequeue loop of the last
-change for placement. Each bank compares from its own registered macro
-address and sends the forwarded entry beside the macro data, a follower's
-pointer from a forwarded entry is not corrected, and the decision replays a
-follower that an error in such an entry misled (row E34). Its bench passes
-with its coverage and mutants in the sign-off function group (test plan). A later change of function comes as an ECO
+dequeue forwarding compare in the data cycle (row E34, commit 6da1726), and
+62ba424, which reworks that dequeue loop for placement. The RTL is frozen at
+commit ec1f42c. Each bank compares from its own registered macro address and
+sends the forwarded entry beside the macro data. A follower's pointer from a
+forwarded entry is its plain successor, and for a configuration
+``link_write`` with flips, which holds the next configuration request until
+it reaches its macro, the request's clean data word stands in (row E34). Its
+bench passes with its coverage and mutants in the sign-off function group
+(test plan). A later change of function comes as an ECO
 (``eco/``), as a patch applied to a copy of ``rtl/`` with its own sign-off
 configuration.
 
