@@ -297,7 +297,7 @@ testbench runs (``+test=NAME``) described in the test plan.
      - medium
      - A request follows one on the same queue with the next pointer, end of packet and copy bits of that request's raw read. A corrected error in those bits makes its prediction wrong, and the replay delays it and every younger request by five cycles or more, so such requests miss t + 7 although the requirements include single-bit correction in the seven cycles. With E31, such a request that read no cell and then met an append could also have been answered kind 2 after the scheduler had counted it.
      - The follower's bank pointer from the macro data is corrected in its own cycle by ``qm_qe_follow`` (section Follower pointer of the queue engine specification). The successor is formed from the raw word as read and with its select bit inverted, and the flips from the word's syndrome, each one AND of three syndrome bits, pick one and correct the field last. Each link bank registers its own macro address and the entries that may match it, compares in the data cycle, and sends the macro data, the forwarded entry and the match flag apart. The pointer from a forwarded entry is its plain successor, and the flag picks it at the end, so the dequeue loop ends at the macro pins and the banks' address flops. A forwarded entry has an error only from a configuration ``link_write`` with flips. Such a write holds the next configuration request until it reaches its macro, so its cell and clean data word stay in the configuration registers, and while it is its cell's newest write a forwarded read of that cell takes the clean word for the follower's successor (ec1f42c). The walk state carried into stage 4 follows the word that the read took, the macro data with the follower's own flips or the forwarded entry as it is, so the decoder feeds stage 5 alone (62ba424). The kind 2 answer after an append needs the appended element to be the cell that the entry expects next, and any other such request is replayed.
-     - case C16 in ``latency`` (a single-bit error in each code bit of a read that a follower's pointer comes from): 7 cycles at fae6d36 and at 62ba424 in the sign-off function group (12 of 12 runs pass, coverage and mutants pass), 17 on the RTL of 9a5d3a1; case C17 in ``latency`` (a follower whose read ahead is forwarded with an error): replayed, 12 cycles, every other request within t + 7; ``FIGURE deq_latency_cycles`` takes those requests in and reads 12, so sign-off's goal of at most 7 cycles fails and the requirement is still missed in this case; on 05b436c its copy walk trial on end of packet was answered kind 2, which fae6d36 mends; ``make follow-proof`` (every walk state, word from the macro and single-bit error) and ``follow-proof-fault``; ``ecc`` (case C13, written for the replay of such a request). Run 037 placed 05b436c with the dequeue loop at +10.4 ps to a macro address and +27.4 ps from the banks' dequeue address flops (``data_deq_addr``) after the repair stage, the worst path of the design +1.0 ps at the ``s4_walk`` flops, planned utilization 52.9%. These forms failed there after the repair stage. One dequeue address flop set shared by the four banks, as synthesis merged it (6da1726), read -324.3 ps, about 300 ps of it wire. The bank's select of the forwarded entry over all 39 bits (bead0b6) read -86.8 ps, with about 160 ps in the select's fanout tree. The forwarded entry's own syndrome in the follower's correction (fdab00a) read -132.1 ps. The flag's select of the raw word ahead of the successor forms (9a33e69) read -64.2 ps.
+     - case C16 in ``latency`` (a single-bit error in each code bit of a read that a follower's pointer comes from): 7 cycles at fae6d36 and at 62ba424 in the sign-off function group (12 of 12 runs pass, coverage and mutants pass), 17 on the RTL of 9a5d3a1; cases C17 and C18 in ``latency`` (a follower whose read ahead is forwarded with an error from the write queue or the retry register, C18 on the 28-cell chain of one bank): 12 cycles on 62ba424, 7 on ec1f42c in the sign-off function group (15 of 15 bench items, coverage and mutants pass), ``FIGURE deq_latency_cycles 7``; ec1f42c's layout has not been timed yet (run 040); on 05b436c its copy walk trial on end of packet was answered kind 2, which fae6d36 mends; ``make follow-proof`` (every walk state, word from the macro and single-bit error) and ``follow-proof-fault``; ``ecc`` (case C13, written for the replay of such a request). Run 037 placed 05b436c with the dequeue loop at +10.4 ps to a macro address and +27.4 ps from the banks' dequeue address flops (``data_deq_addr``) after the repair stage, the worst path of the design +1.0 ps at the ``s4_walk`` flops, planned utilization 52.9%. These forms failed there after the repair stage. One dequeue address flop set shared by the four banks, as synthesis merged it (6da1726), read -324.3 ps, about 300 ps of it wire. The bank's select of the forwarded entry over all 39 bits (bead0b6) read -86.8 ps, with about 160 ps in the select's fanout tree. The forwarded entry's own syndrome in the follower's correction (fdab00a) read -132.1 ps. The flag's select of the raw word ahead of the successor forms (9a33e69) read -64.2 ps.
    * - E35
      - electrical, slack
      - On the RTL of 9a5d3a1 (88,573 placed cells in the same die), the first ECO pass's route with kept wires stalled at 4,016 and 2,282 violations (runs 029, 030); with the cache square's data nets left to the second pass, sign-off read 1,161 data slew pins at SS (run 031); the threshold stage's hold floor undid clock swaps that improved hold, and the flop spread read 98.7 ps; one shift path of the cache read -1.4 ps of hold at FF after the second pass's route (run 032).
