@@ -1159,6 +1159,120 @@ module irsina_qm_tb;
     wait_idle(what);
   endtask
 
+  // Case C19. The configuration unit keeps the address and data fields of
+  // its last request, and a forwarded read of that address takes the data
+  // field as its entry while the test flag of a link_write with flips is
+  // set. The flag must fall once that write has reached its macro. Queue q
+  // holds a packet of data cells in one link bank, whose first cell gets a
+  // link_write with code bit flip - 1 inverted, answered and drained before
+  // the stream. q is then requested in every cycle. After four requests the
+  // writer sends a four-cell packet to q in the same bank, then a link_read
+  // of its cell at position, whose data field is the inverse of that cell's
+  // entry. The link_read waits for the bank until the stream ends, and the
+  // packet's link writes wait too, the first in the retry register and the
+  // others in the write queue. The read of the cell is forwarded, and the
+  // follower takes its pointer from it. Every request is due by t + 7.
+  localparam int FLAG_PACKET_CELLS = 4;
+
+  task automatic flag_after_drain(int q, int bank, int position, int flip, string what, string group,
+                                  output bit reached);
+    qm_job element;
+    qm_job packet;
+    bit [12:0] target;
+    bit [31:0] value;
+    longint requests [$];
+    int total;
+    int index;
+    int sent;
+    int answers;
+    int answer;
+    bit corrected;
+    bit taken;
+    bit held;
+    int waited;
+    int late_before;
+
+    reached = 0;
+    late_before = model.watched_late;
+    element = writer.unicast(q, FORWARD_CELLS);
+    for (int i = 0; i < FORWARD_CELLS; i++)
+      element.cells.push_back(take_held(bank));
+    for (int i = 0; i < FORWARD_CELLS - 1; i++)
+      element.lengths[i] = 6'(urange(0, 63));
+    wait_notices();
+    wait_idle(what);
+
+    // test write on the first cell, drained before the stream
+    void'(writer.config_op(9, element.cells[0], data_entry(element.cells[1], 0, element.lengths[0]), flip));
+    wait_idle(what);
+    wait_cycles(8);
+
+    total = FORWARD_CELLS + FLAG_PACKET_CELLS;
+    index = FORWARD_CELLS + position;
+    sent = 0;
+    answers = 0;
+    answer = -1;
+    corrected = 1;
+    taken = 0;
+    waited = 0;
+    target = 0;
+    while (answers < total && waited < 400) begin
+      if (sent == 4 && packet == null) begin
+        packet = writer.unicast(q, FLAG_PACKET_CELLS);
+        for (int i = 0; i < FLAG_PACKET_CELLS; i++)
+          packet.cells.push_back(take_held(bank));
+        for (int i = 0; i < FLAG_PACKET_CELLS - 1; i++)
+          packet.lengths[i] = 6'(urange(0, 63));
+        target = packet.cells[position];
+        value = data_entry(packet.cells[position + 1], 0, packet.lengths[position]);
+        void'(writer.config_op(10, target, ~value, 0, 0, value, 32'hFFFF_FFFF));
+        probe_trial = forward_trials++;
+        probe_group = group;
+        probe_target = target;
+        probe_expect = position == 0 ? 2 : 1;
+      end
+      if (sent < total) begin
+        if (sent == index)
+          taken = writer.idle();
+        direct(q);
+        sent++;
+      end
+      @(tick);
+      waited++;
+      if (sch_deq_valid && sch_deq_queue == 9'(q))
+        requests.push_back(cycle);
+      if (egr_desc_valid && egr_desc_ready && egr_desc_data[63:62] == 2'd0 && egr_desc_data[61:53] == 9'(q)) begin
+        if (egr_desc_data[52:40] == target && packet != null) begin
+          answer = answers;
+          corrected = egr_desc_data[14];
+        end
+        answers++;
+      end
+    end
+    if (answers < total)
+      fail($sformatf("%s: %0d of %0d requests answered", what, answers, total));
+
+    // one request in every cycle, the link_read taken before the cell's
+    // request, and the cell read clean
+    held = requests.size() == total;
+    for (int i = 1; i < total && held; i++)
+      held = requests[i] - requests[i - 1] == 1;
+    if (!held)
+      fail($sformatf("%s: the requests did not come in consecutive cycles", what));
+    reached = held && taken && answer == index && !corrected;
+    wait_idle(what);
+    probe_target = -1;
+    if (model.watched_late != late_before)
+      $display("%s: %0d requests late, worst latency %0d cycles (cells %0d to %0d, cell %0d read ahead of the follower)",
+               what, model.watched_late - late_before, model.watched_max, element.cells[0],
+               packet.cells[FLAG_PACKET_CELLS - 1], target);
+
+    if (model.queue_cells[q].size() != 0) begin
+      direct(q, model.queue_cells[q].size());
+      wait_idle(what);
+    end
+  endtask
+
   // Cached queues with the reader ready and no configuration response
   // waiting. Every request is bounded at t + 7: bursts to filled queues,
   // cases C10, C11 and C15, traffic in which the queue requested is appended
@@ -1439,6 +1553,45 @@ module irsina_qm_tb;
     reader.delay_min = 1;
     reader.delay_max = 8;
     check_counters("cases C17 and C18 counters");
+    config_read(7, 7, 0, misses_after);
+    misses += misses_after[15:0] - misses_before[15:0];
+
+    // Case C19 on queue 106, each link bank with the cell read ahead of the
+    // follower in the retry register and in the write queue
+    void'(writer.unicast(106, 1));
+    wait_notices();
+    drain("case C19 warm-up");
+    scheduler.mode = SERVE_NONE;
+    reader.delay_min = 64;
+    reader.delay_max = 64;
+    writer.take_all = 1;
+    config_read(7, 7, 0, misses_before);
+    model.latency_watch = 1;
+    trial = 0;
+    for (int position = 0; position <= 1; position++) begin
+      model.watched_max = 0;
+      late_before = model.watched_late;
+      reached_count = 0;
+      group = position == 0 ? "C19, retry register" : "C19, write queue";
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_offers_stopped();
+        what = $sformatf("case %0s, bank %0d", group, bank);
+        flag_after_drain(106, bank, position, 33 + trial % 7, what, group, reached);
+        if (!reached)
+          fail($sformatf("%s: the follower's read ahead was not a clean forwarded read behind the link_read", what));
+        reached_count += reached;
+        trial++;
+      end
+      $display("case %0s: %0d of 4 follower reads forwarded behind the link_read, worst latency %0d cycles, %0d requests late",
+               group, reached_count, model.watched_max, model.watched_late - late_before);
+      if (model.watched_max > worst_all)
+        worst_all = model.watched_max;
+    end
+    writer.take_all = 0;
+    model.latency_watch = 0;
+    reader.delay_min = 1;
+    reader.delay_max = 8;
+    check_counters("case C19 counters");
     config_read(7, 7, 0, misses_after);
     misses += misses_after[15:0] - misses_before[15:0];
 
