@@ -106,9 +106,9 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        to three cells, one to eight in the last, 20% copies in the third) and
        the scheduler requests each of its cells in the cycle of the notice. In
        the last three, requests to six other filled queues take the cycles in
-       between. Cases C16, C17 and C18 come last, on queues that they bring
-       into the cache themselves, C16 and C18 with the writer holding every
-       cell it is offered. The reader is always ready and the miss counter
+       between. Cases C16 to C19 come last, on queues that they bring
+       into the cache themselves, C16, C18 and C19 with the writer holding
+       every cell it is offered. The reader is always ready and the miss counter
        must not move. No configuration response is pending, except in C17
        and C18, whose ``link_write`` response takes the egress port in the
        middle of a stream of requests. The requests of that stream made
@@ -120,7 +120,7 @@ the length of the refusal stretch in the limits run (default 4,000 cycles).
        the requirements bound at 7, is the worst of these, and ``FIGURE
        forwarded_flip_latency_cycles`` the worst of the requests of C17 and
        C18 from the gap on.
-     - R6, R16, C10, C11, C15, C16, C17, C18
+     - R6, R16, C10, C11, C15, C16, C17, C18, C19
    * - ``unicast``
      - Packets of 1 to 16 cells, a few of 40 to 255, on 24 queues with random
        requests, ready and releases; requests to queues that never held
@@ -492,6 +492,24 @@ Directed cases
        for those made from the ``link_write`` up to the gap (t + 8). Every
        trial must reach the forwarded read of the cell with a request in
        the next cycle.
+     - ``latency``
+   * - C19
+     - Queue 106 holds a 28-cell packet in one link bank, banks 0 to 3 in
+       turn. Its first cell gets a ``link_write`` with its own entry and one
+       check bit inverted, which is answered and reaches the macro before the
+       queue is requested in every cycle. After four requests the writer
+       sends a four-cell packet x0 to x3 to queue 106 in the same bank, then
+       a ``link_read`` of x0 (first sweep) or x1 (second sweep) whose data
+       field is the inverse of that cell's entry. The link writes of the
+       packet wait in the bank, x0 in the retry register and the others in
+       the write queue, and the ``link_read`` waits behind them until the
+       stream ends. The stream runs on into the packet, so the read of the
+       cell is forwarded and the request in the next cycle takes its
+       pointer from it. Every cell must match the model, the response must
+       give the cell's entry, and every request must be answered by t + 7.
+       Every trial must have the ``link_read`` taken before the cell's
+       request, the requests in consecutive cycles and the cell without
+       the corrected flag.
      - ``latency``
 
 Case C7 is there for the ``~fill_we`` term of the tail gate enable (section
@@ -879,6 +897,14 @@ the sign-off bench check logs (``--timing --timescale 1ns/1ps --cc --main
      - 12
      - 12
      - 0
+   * - C19, retry register
+     - 4
+     - 4
+     - 0
+   * - C19, write queue
+     - 4
+     - 0
+     - 4
 
 With the C18 sweep meant for the retry register sending three link writes
 instead of one, the probe reports ``forward probe, case C18, retry register:
@@ -1003,9 +1029,9 @@ fault run (``tests/faults/unreset_flop.tcl``) keeps the flop behind
 Mutant survivors
 ----------------
 
-Five mutants have survived in earlier draws. Four are caught since the bench
-gained the discard hold, the two-bank offers and cases C8 and C12. The
-fifth, mutant 92, still survives, in every draw so far.
+Six mutants have survived in earlier draws. Five are caught since the bench
+gained the discard hold, the two-bank offers and cases C8, C12 and C19. The
+sixth, mutant 92, still survives, in every draw so far.
 
 .. list-table::
    :header-rows: 1
@@ -1038,6 +1064,13 @@ fifth, mutant 92, still survives, in every draw so far.
        first edge after it was loaded, so a later dequeue read of its word
        takes the stale macro word
      - ``ecc``, C12
+   * - 4 at commit ed38b5c, ``qm_cell_store.sv:281``, the clear of
+       ``test_current`` stuck at 1 where the test write's bank has gone
+       idle
+     - the test flag stays set after the write has reached its macro, so a
+       forwarded read of the next configuration request's address takes
+       that request's data field as its entry
+     - ``latency``, C19
    * - 92, ``qm_cs_link_bank.sv:435`` (433 before fdab00a),
        reset value of ``data_aux`` inverted (bank 2)
      - one configuration read result without a grant, right after reset
@@ -1175,3 +1208,27 @@ the decision compares the read pointer with the entry, and stage 5 uses the
 cursor only for a request that read no cell, which a request inside a copy
 walk never is. We know of no run that can tell this mutant apart, and we
 read it as equivalent, which the mutant check does not prove.
+
+Case C19 is there for mutant 4 of the draw at ed38b5c (the RTL of ec1f42c),
+the clear of ``test_current`` at ``qm_cell_store.sv:281`` stuck at 1 where the
+test write's bank has gone idle. The flag then stays set after the write has
+reached its macro, until a write of the cell in the configuration address
+register. The next configuration request replaces that address and the
+data word, so the mutant shows only on a forwarded read of that request's
+address, with the request's data field unlike the cell's entry. No run made
+such a read before, and the mutant passed all twelve runs. C19 reads the cell
+of its ``link_read`` forwarded and sends the inverse of the entry as the data
+field. The ``link_read`` must follow the cell's link write, because a write
+of the cell in the address register clears the flag in the mutant as well.
+
+The mutant was put into a copy of the RTL in two forms, the clear removed and
+the clear replaced by a set, and the bench was built with the sign-off bench
+check's Verilator options and the forward probe. Both fail only in C19, in
+all 8 trials, with the same 20 requests late (the follower and two requests
+behind it in each retry register trial, the follower and one behind it in
+each write queue trial), ``FIGURE deq_latency_cycles 13`` and ``BENCH FAIL
+21 errors`` on seed 1. The first error is ``queue 106: descriptor kind 0 cell
+4256 for the request of cycle 63746 valid in cycle 63758, latency 12,
+expected at most 7`` (bank 0, the follower of cell 4252). On the unchanged
+RTL every C19 trial is reached, every request is within t + 7, and the
+``latency`` run passes in 74,967 cycles on seed 1 (71,913 before C19).
