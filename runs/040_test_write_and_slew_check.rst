@@ -134,6 +134,67 @@ The pass took 69 minutes on 3 threads and its detailed route peaked at
 24.3 GB. The repeater removal has no fault input and has not been seen
 failing. Passes 2 and 3 and the setup stage were not run in the trial.
 
+The flop spread of run 039
+--------------------------
+
+A reading of run 039's databases at SS outside the flow (OpenSTA on one
+thread, each database with its own extraction, the SDC read after it; the
+midpoint of early and late arrival of every flop, as the project's clock
+tree report takes it) gives the spread by stage. On the final database it
+repeats the report's 71.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - earliest, ps
+     - latest, ps
+     - spread, ps
+   * - ``7_cts``
+     - placement estimate
+     - 423.1
+     - 493.6
+     - 70.4
+   * - ``9_route``
+     - extraction
+     - 409.9
+     - 484.6
+     - 74.8
+   * - ``9_fix``
+     - extraction
+     - 412.9
+     - 494.1
+     - 81.2
+   * - ``9_fix2``
+     - extraction
+     - 412.7
+     - 524.6
+     - 111.9
+   * - ``9_eco`` to ``final``
+     - extraction
+     - 406.9
+     - 478.8
+     - 71.8
+
+The tree stage already leaves 70.4 ps. Its balance pads whole 25 ps steps
+and balances the mean arrival of each gate, while the large bank queue gates
+spread by about 20 ps inside themselves. The second ECO pass moves the
+buffers on the cache's clock gates towards their loads and takes the head
+gate of cache entry 14 from 474 to 524.6 ps. The threshold stage's clock
+swaps bring the late side back, but it stopped at that entry's flops, whose
+path had no LVT cell left, and its slew swap of the bank 2 queue gate's
+buffer made the earliest flops 5.8 ps earlier.
+
+Both threshold-stage points were tried on run 039's ``9_fix2.odb`` (one
+core, not committed): going on past a flop whose path has no LVT cell left,
+and leaving the slew swap off branches whose earliest flop clocks before the
+mean. The late arrival spread went from 103.4 ps to 79.2 ps, as before (79.3
+ps), with 500 clock swaps where the stage made 168, and 263 clock pins over
+40 ps where it left 226, so the change was dropped. The spread has to be
+mended where it is made, in the tree's balance and in the second ECO pass's
+buffer moves, which no run has tried yet.
+
 Run 040
 -------
 
