@@ -70,11 +70,18 @@ place its sweep intends. The sign-off function group at ec1f42c (4 cores):
              bench_forwarded_flip_latency_cycles=7
 
 Survivors 9 and 92 are those of earlier draws (test plan, section Mutant
-survivors). Survivor 4 is new. It leaves the test flag set after the write
+survivors). Survivor 4 was new. It leaves the test flag set after the write
 has reached its macro, so that the next configuration request's address and
-data would stand in for a later forwarded read of that address. No case of
-the bench makes that read. The goals group of that run stopped on the die
-area, which a run without a layout does not measure.
+data stand in for a later forwarded read of that address, and no case made
+that read. Case C19 (bce3a7a) makes it, with a ``link_read`` of a cell whose
+own link write still waits behind a stream of requests. On two mutated
+copies (the clear removed, and turned into a set) the ``latency`` run fails
+in all 8 trials of C19, 20 requests at 12 or 13 cycles (``FIGURE
+deq_latency_cycles 13``), and it passes on ec1f42c. The function group at
+79eab97 (bench, coverage and mutants, one core) then catches 29 of 30 over
+all modules, with survivors 9 and 92 as before, 98.8% of lines and 97.8% of
+branches. The goals group of the first run stopped on the die area, which a
+run without a layout does not measure.
 
 The slew stage's setup check
 ----------------------------

@@ -24,8 +24,9 @@ its write queue or retry register, the pointer is taken from the request's
 clean data word, which the configuration registers hold until the write has
 reached the macro (the next configuration request waits until then). Every
 request that the interface bounds is answered within t + 7, single-bit
-correction included, in the latency run's cases C16 to C18. The function
-figures below come from the sign-off function group at ec1f42c.
+correction included, in the latency run's cases C16 to C19. The function
+figures below come from the sign-off function group at 79eab97, whose RTL is
+ec1f42c's.
 
 ec1f42c has not been laid out yet. Run 040 (`make signoff`, 10 threads on
 cores 0 to 9, of a clean clone of ed38b5c, which holds ec1f42c's RTL and the
@@ -37,16 +38,16 @@ goals`. The misses of run 039 stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Layout figures are run 039's (the layout of 62ba424, sign-off at abbd5bb's
-pending list of a0da184 but the setup row); function figures are the sign-off
-function group's at ec1f42c.
+Layout figures are those of run 039's whole sign-off run, the layout of
+62ba424; function figures are the sign-off function group's at 79eab97 (the
+RTL of ec1f42c).
 
 | target | specification | measured | state | source |
 |---|---|---|---|---|
-| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, function group at ec1f42c |
-| dequeue latency, cached queue, no contention | at most 7 cycles, correction included | 7, in every case of the latency run (C16 to C18 included) | met | bench `test=latency` (`FIGURE deq_latency_cycles`), function group at ec1f42c |
-| bench runs on the RTL | all pass | 15 of 15 items (twelve runs, cases C1 to C18) | met | function group at ec1f42c |
-| mutants and coverage | sign-off `mutants`, `coverage` | 28 of 30 caught over all modules (survivor 4, the test flag's clear when its bank goes idle, is new; survivor 9 is read as equivalent in the test plan), 19 of 20 in control logic (92 survives); lines 98.8%, branches 97.8% | met; survivor 4 has no test yet | function group at ec1f42c |
+| sustained run (enqueues, copies, dequeues per cycle) | at least 1.25 | 1.691 | met | bench `test=workload`, function group at 79eab97 |
+| dequeue latency, cached queue, no contention | at most 7 cycles, correction included | 7, in every case of the latency run (C16 to C19 included) | met | bench `test=latency` (`FIGURE deq_latency_cycles`), function group at 79eab97 |
+| bench runs on the RTL | all pass | 15 of 15 items (twelve runs, cases C1 to C19) | met | function group at 79eab97 |
+| mutants and coverage | sign-off `mutants`, `coverage` | 29 of 30 caught over all modules (survivor 9 is read as equivalent in the test plan), 19 of 20 in control logic (92 survives); lines 98.8%, branches 97.8% | met | function group at 79eab97 |
 | netlist checks (gate simulation, equivalence, RTL) | pass on the final netlist | gate simulation 24 of 24, equivalence and RTL pass on 62ba424's netlist; not yet run on a netlist of ec1f42c | open for ec1f42c | run 039 |
 | structure, crossings, grid, macros, placement, corners, SDC, exceptions | pass | pass | met | run 039 |
 | cache entries | 32 to 96, nearest 50,000 cells | 40 | set | runs/001 |
@@ -116,7 +117,7 @@ a link to a cache folder if you like. A change of `flow/settings.tcl` or
 
 Closed: the specification (`doc/spec.rst` and its sections), the interface
 document, the review table, the RTL, the testbench with its reference model,
-twelve runs and cases C1 to C18, the Murphi models, the constraints of both
+twelve runs and cases C1 to C19, the Murphi models, the constraints of both
 modes and the long-life grade script, the flow scripts from synthesis to GDS,
 the hand-off views with timing models of both modes, the integration notes
 (`doc/integration.rst`) and the hand-off note (`doc/handoff.rst`, written for
