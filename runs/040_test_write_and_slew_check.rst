@@ -198,9 +198,17 @@ core, not committed): going on past a flop whose path has no LVT cell left,
 and leaving the slew swap off branches whose earliest flop clocks before the
 mean. The late arrival spread went from 103.4 ps to 79.2 ps, as before (79.3
 ps), with 500 clock swaps where the stage made 168, and 263 clock pins over
-40 ps where it left 226, so the change was dropped. The spread has to be
-mended where it is made, in the tree's balance and in the second ECO pass's
-buffer moves, which no run has tried yet.
+40 ps where it left 226, so the change was dropped.
+
+The tree's balance was tried on run 039's ``placed.odb`` (two cores, not
+committed) with the pad count of each gate rounded to the nearest step
+instead of down. It added 794 delay buffers where the stage adds 601, and
+its third pass still read gate means from 521.8 ps to 551.9 ps, 30.1 ps
+apart, against 496.0 ps to 527.8 ps in run 039, so insertion grew by 25 ps
+for no gain, and the trial was stopped in the stage's timing repair. The
+spread has to be mended in the balance itself (earliest and latest flops
+rather than gate means) and in the second ECO pass's buffer moves, which no
+run has tried yet.
 
 Run 040
 -------
