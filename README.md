@@ -126,9 +126,10 @@ release 1.0 from run 015). Release 1.0 is commit 8524711 (runs/015).
 CI runs the function checks, the merge of estimated parasitics with its
 fault inputs, the flow through detailed placement, early sign-off, the
 floorplan check and the reset and scan simulations with their faults, and the
-follower pointer's proof with its fault input. A dry run of be0d1e7 on a
-clean clone with an empty HOME, on three cores, passed 13, failed 0, in 38
-minutes.
+follower pointer's proof with its fault input. A dry run of cfd972f, whose
+CI inputs are those of this commit (the later commits change documents,
+records and the text of pending rows), on a clean clone with an empty HOME
+and three cores, passed 13, failed 0, in 38 minutes.
 
 Open, each with its row and figure in `signoff/pending` (the last two are
 notes):
