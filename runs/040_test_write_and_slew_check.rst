@@ -214,4 +214,41 @@ Run 040
 -------
 
 ``make signoff THREADS=10`` (cores 0 to 9) of a clean clone of ed38b5c,
-which holds ec1f42c's RTL and the slew stage's setup check. RUN040_STATE
+which holds ec1f42c's RTL and the slew stage's setup check. It was in the
+first ECO pass when this record was written; every later stage, the sign-off
+run and the project's checks are still to come. Figures from each stage's
+report, against run 039 (the layout of 62ba424):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - run 040
+     - run 039
+   * - synthesis, floorplan
+     - 2, 0.3
+     - 10,382 um2 of cells, 53.0% planned
+     - 10,392 um2, 53.0%
+   * - global placement, repair, detailed placement
+     - 14, 7, 1
+     - +1.79 ps, 32,909 um2 (53%)
+     - -0.80 ps, 32,954 um2
+   * - clock tree
+     - 19
+     - -71.22 ps, 33,538 um2 (54%)
+     - -60.43 ps, 33,589 um2
+   * - global route
+     - 29
+     - -60.17 ps, TNS -2.64 ns, no overflow, 34,272 um2 (55%)
+     - -59.58 ps, TNS -2.35 ns, no overflow, 34,297 um2
+   * - detailed route, extraction
+     - 48, 1
+     - no violation; setup -74.8 ps, hold +1.1 ps at SS on the extraction
+       (the ECO's first reading)
+     - no violation; -77.4 ps, +2.4 ps
+
+.. image:: 040_route_layout.png
+
+The picture is run 040's ``9_route.odb``: macros blue, standard cells green
+by density and the clock nets above the leaf buffers red.
