@@ -215,8 +215,8 @@ Run 040
 
 ``make signoff THREADS=10`` (cores 0 to 9) of a clean clone of ed38b5c,
 which holds ec1f42c's RTL and the slew stage's setup check. It was in the
-first ECO pass when this record was written; every later stage, the sign-off
-run and the project's checks are still to come. Figures from each stage's
+second ECO pass when this record was written; every later stage, the
+sign-off run and the project's checks are still to come. Figures from each stage's
 report, against run 039 (the layout of 62ba424):
 
 .. list-table::
@@ -247,6 +247,13 @@ report, against run 039 (the layout of 62ba424):
      - no violation; setup -74.8 ps, hold +1.1 ps at SS on the extraction
        (the ECO's first reading)
      - no violation; -77.4 ps, +2.4 ps
+   * - first ECO pass, extraction
+     - 52, 1
+     - no violation after its route; setup -19.0 ps, hold +1.2 ps, 812 data
+       and 0 clock pins over their limits at SS (the second pass's first
+       reading); 34,653 um2 (56%)
+     - no violation; -37.9 ps, +4.7 ps, 862 data and 16 clock pins; 34,675
+       um2
 
 .. image:: 040_route_layout.png
 

@@ -520,11 +520,11 @@ otherwise. Hold is not timed before the clock tree.
      - runs/039
    * - 040
      - the follower takes a test write's clean data word (ec1f42c; clone of ed38b5c with the slew stage's setup check)
-     - ``make signoff`` from a clean clone (10 threads); in the first ECO pass when recorded
-     - +1.79 (placed), -71.22 (after the tree), -60.17 (global route), -74.8 (routed, extracted)
+     - ``make signoff`` from a clean clone (10 threads); in the second ECO pass when recorded
+     - +1.79 (placed), -71.22 (after the tree), -60.17 (global route), -74.8 (routed, extracted), -19.0 (first ECO pass, extracted)
      - -2.64 (global route)
-     - +1.1 at SS on the routed extraction
+     - +1.2 at SS after the first ECO pass
      - none
-     - 0 violations after the detailed route
-     - 32,909 um2 placed (53%), 34,272 um2 after global route (55%)
+     - 0 violations after every route so far
+     - 32,909 um2 placed (53%), 34,653 um2 after the first ECO pass (56%)
      - runs/040

@@ -30,10 +30,10 @@ ec1f42c's.
 
 The layout of ec1f42c is not finished. Run 040 (`make signoff`, 10 threads
 on cores 0 to 9, of a clean clone of ed38b5c, which holds ec1f42c's RTL and
-the slew stage's setup check) was in its first ECO pass when this was
+the slew stage's setup check) was in its second ECO pass when this was
 written: planned utilization 53.0%, placed at +1.79 ps, no overflow at global
-route, no violation after the detailed route, setup -74.8 ps at SS on the
-routed extraction against run 039's -77.4 ps (runs/040). Every
+route, no violation after any route so far, setup -19.0 ps at SS after the
+first ECO pass against run 039's -37.9 ps (runs/040). Every
 layout figure below is therefore run 039's, the layout of 62ba424 with the
 flow of 2536c1c and its whole sign-off run (runs/039): `SIGNOFF FAIL
 irsina_qm (not signed off): 25 passed; failed: slack; open: electrical,
